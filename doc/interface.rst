@@ -1,12 +1,12 @@
 Pyramid-FJF interface
 =====================
 
-Pyramid-FJF is one block, ``pyramid_fjf``, that holds eight hardened copies of
-the tile ``fjf_tile``. This note gives every port and register of both levels
-and the formats that cross them. Times are in cycles of ``clk_core`` unless
-a line says otherwise. ``ENTRIES`` is the number of tower-bank entries per
-octant (80 in this build). ``HALO = ENTRIES - 64`` and
-``WORDS = ceil(ENTRIES / 6)``.
+Pyramid-FJF is one block, ``pyramid_fjf``, holding eight hardened copies of
+the tile ``fjf_tile``. Here are the ports of both levels, the formats that
+cross them, the tile pipeline and the register map, with the outcome wherever
+two requests can meet. Times are in cycles of ``clk_core`` unless a line
+says otherwise. ``ENTRIES`` is the number of tower-bank entries per octant
+(80 in this build), ``HALO = ENTRIES - 64`` and ``WORDS = ceil(ENTRIES / 6)``.
 
 Clocks and resets
 -----------------
@@ -19,16 +19,19 @@ Clocks and resets
      - description
    * - ``clk_core``
      - in
-     - 1.125 GHz core clock (888.9 ps)
+     - core clock, 1.125 GHz (888.9 ps)
    * - ``clk_cfg``
      - in
-     - 562.5 MHz register clock, divided from ``clk_core`` outside the block, rising edges aligned
+     - register clock, 562.5 MHz, divided from ``clk_core`` outside the block
+       with rising edges aligned
    * - ``core_rst_n``
      - in
-     - active-low reset of the core, synchronous to ``clk_core``
+     - reset of the core, active low, synchronous to ``clk_core``, at least 2
+       ``clk_core`` cycles
    * - ``cfg_rst_n``
      - in
-     - active-low reset of the registers, synchronous to ``clk_cfg``
+     - reset of the registers, active low, synchronous to ``clk_cfg``, at least
+       1 ``clk_cfg`` cycle
 
 Ports of the top
 ----------------
@@ -55,7 +58,7 @@ Ports of the top
      - 64
      - in
      - ``clk_core``
-     - tower word, format below
+     - tower word
    * - ``jet_valid``
      - 1
      - out
@@ -70,52 +73,69 @@ Ports of the top
      - 64
      - out
      - ``clk_core``
-     - jet or trailer word, format below
+     - jet or trailer word
    * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
-     - 
-     - 
+     - 1, 1, 12
+     - in, out, in
      - ``clk_cfg``
      - AXI4-Lite write address
-   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
-     - 
-     - 
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``,
+       ``axi_wstrb[3:0]``
+     - 1, 1, 32, 4
+     - in, out, in, in
      - ``clk_cfg``
      - AXI4-Lite write data
    * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
-     - 
-     - 
+     - 1, 1, 2
+     - out, in, out
      - ``clk_cfg``
      - AXI4-Lite write response
    * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
-     - 
-     - 
+     - 1, 1, 12
+     - in, out, in
      - ``clk_cfg``
      - AXI4-Lite read address
-   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
-     - 
-     - 
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``,
+       ``axi_rresp[1:0]``
+     - 1, 1, 32, 2
+     - out, in, out, out
      - ``clk_cfg``
      - AXI4-Lite read data
    * - ``scan_en``
      - 1
      - in
-     - 
+     -
      - scan shift enable, 0 in function
    * - ``scan_in``, ``scan_out``
      - 20
      - in, out
-     - 
-     - chains 0 to 3 in the top (chain 3 holds the ``clk_cfg`` flops), chain ``4 + 2k + j`` is chain ``j`` of tile ``k``
+     -
+     - chains 0 to 3 in the top (chain 3 holds the ``clk_cfg`` flops), chain
+       ``4 + 2k + j`` is chain ``j`` of tile ``k``
 
-The RTL drives the top's own ``scan_out[3:0]`` low. Scan flops are swapped in
-and stitched by the flow.
+The RTL drives ``scan_out`` low. Scan flops are swapped in and stitched by
+the flow.
+
+Streams
+~~~~~~~
+
+Both tower streams and the jet stream transfer a word on each ``clk_core``
+edge at which valid and ready are both high.
+
+- ``tower_a_ready`` and ``tower_b_ready`` come from flops and do not depend
+  on valid. The sender may raise or drop valid, and change data, in any
+  cycle. The block reads data only in a cycle in which it takes the word.
+- ``jet_valid`` and ``jet_data`` come from flops. Once ``jet_valid`` is high
+  it stays high, and ``jet_data`` stays unchanged, until the word is taken.
+  ``jet_ready`` may change in any cycle.
 
 Tower word
 ~~~~~~~~~~
 
 Each side streams 86 words an event. Octant ``k`` holds stream towers
 ``64k`` to ``64k + 63``, so tower ``t`` of the stream is in word ``t / 6``,
-slot ``t mod 6``. The last word carries towers 510 and 511 in slots 0 and 1.
+slot ``t mod 6``. The last word carries towers 510 and 511 in slots 0 and 1,
+and its slots 2 to 5 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +149,29 @@ slot ``t mod 6``. The last word carries towers 510 and 511 in slots 0 and 1.
    * - 60
      - start flag (word 0)
    * - 10i+9 : 10i
-     - tower in slot ``i`` (0 to 5), 10-bit unsigned, 0.5 GeV a count, 1023 saturated
+     - tower in slot ``i`` (0 to 5), 10-bit unsigned, 0.5 GeV a count, 1023
+       saturated
+
+The tag of word 0 is the tag of the side event. A side event is whole when
+it has a start flag on word 0, a last flag on word 85 and neither flag on
+any other word. The two sides start an event together, once both start words
+are waiting, their tags are equal and the next buffer half is free. Each
+drop below adds one to MALFORMED:
+
+- a last flag before word 85, or none on word 85, on either side drops the
+  event on both sides,
+- a start flag inside the event on either side drops the event on both
+  sides, and that start word begins the next event,
+- when the two waiting start words carry different tags, the older side
+  drops its event and hunts for its next start word, while the other side
+  waits at its start word. Side B is older if ``(tag_A - tag_B) mod 4`` is 1
+  or 2, and side A is older if it is 3.
+
+Words taken while a side hunts for a start flag are discarded and not
+counted. Streams more than one event apart are outside the specification.
+
+An event is accepted when both of its sides are whole. The event number
+counts accepted events from 0 after ``core_rst_n`` and wraps at 16 bits.
 
 Jet word
 ~~~~~~~~
@@ -169,12 +211,12 @@ Jet word
      - 0
    * - 12:0
      - ring sum
-     - 10:0 jet count of the event (both sides)
+     - bits 12:11 zero, bits 10:0 jet count of the event (both sides)
 
-The event number counts accepted events from 0 after ``core_rst_n`` and wraps
-at 16 bits. An event gives its side A jets, then its side B jets, then its
-trailer. Within a side, jets come in list row order, and within one row in
-octant order, lowest first.
+An event gives its side A jets, then its side B jets, then its trailer. Within
+a side, jets come in list row order, and within one row in octant order,
+lowest first. Events leave in the order in which they were accepted. No jet
+and no trailer is ever dropped, whatever ``jet_ready`` does.
 
 Tile ports
 ----------
@@ -236,7 +278,7 @@ output comes straight from a register.
    * - ``list_core``
      - 1
      - in
-     - seed is a core seed and may become a candidate
+     - the seed is a core seed and may become a candidate
    * - ``list_index``
      - 98
      - in
@@ -244,7 +286,7 @@ output comes straight from a register.
    * - ``list_tie``
      - 6
      - in
-     - pass 2: tie direction of compare slots 0 to 5
+     - pass 2, tie direction of compare slots 0 to 5
    * - ``threshold``
      - 13
      - in
@@ -264,7 +306,7 @@ output comes straight from a register.
    * - ``result_flag``
      - 1
      - out
-     - sum includes a saturated tower
+     - the sum includes a saturated tower
    * - ``result_sum``
      - 13
      - out
@@ -272,7 +314,7 @@ output comes straight from a register.
    * - ``result_candidate``
      - 1
      - out
-     - pass 2: the seed is a jet candidate
+     - pass 2, the seed is a jet candidate
    * - ``scan_en``
      - 1
      - in
@@ -280,7 +322,7 @@ output comes straight from a register.
    * - ``scan_in``, ``scan_out``
      - 2
      - in, out
-     - the tile's two chains; the RTL drives ``scan_out`` low
+     - the tile's two chains, ``scan_out`` driven low by the RTL
 
 List path and tile pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,29 +337,33 @@ stage of the list path or of the tile pipeline moves on an edge at which
    * - stage
      - content
    * - L3
-     - list input register at the pins (``list_*``, ``load_*``)
+     - list input register at the pins (``list_*``, ``load_*``,
+       ``threshold``)
    * - L4
-     - gathered operands: pass 1, the 14 towers of the gather list; pass 2,
-       the seed's own sum and the six compare sums from the seed-sum bank
+     - gathered operands. Pass 1 takes the 14 towers of the gather list, pass
+       2 the seed's own sum and the six compare sums from the seed-sum bank.
    * - X1
-     - pass 1, first adder stage; pass 2, compare stage
+     - pass 1, first adder stage. Pass 2, compare stage.
    * - X2
-     - pass 1, seed sum and ring sum, seed sum written to the seed-sum bank
-       at row ``list_seed``; pass 2, candidate decision. X2 drives ``result_*``.
+     - pass 1, seed sum and ring sum, and the seed sum written to the
+       seed-sum bank at row ``list_seed``. Pass 2, candidate decision. X2
+       drives ``result_*``.
 
-So a list word taken into L3 on edge ``e`` appears on ``result_*`` after edge
+A list word taken into L3 on edge ``e`` appears on ``result_*`` after edge
 ``e + 3``, counting only edges at which ``stall`` is low, and stays there
 until the next such edge. A pass-2 gather at L4 reads the seed-sum bank on
 the edge that captures L4, so the sequencer leaves at least two empty list
 cycles between the last pass-1 word and the first pass-2 word of a side.
 
 Pass 1 forms the seed sum of gather slots 0 to 5 and the ring sum of slots
-6 to 13. A sum is exact in 13 bits, empty slots add nothing, and its flag is
-set if any tower it adds is 1023. Pass 2 marks a candidate when
-``list_core`` is set, the seed sum is at least ``threshold``, and for each
-compare slot ``j`` that is not empty the seed sum is greater than the
-neighbour's sum (``list_tie[j]`` set) or greater than or equal to it
-(``list_tie[j]`` clear). Flags take no part in comparisons.
+6 to 13. A sum is exact in 13 bits, an empty slot (127, or any index at or
+above ``ENTRIES``) adds nothing, and the sum's flag is set if any tower it
+adds is 1023. Pass 2 marks a candidate when ``list_core`` is set, the seed
+sum is at least ``threshold``, and for each compare slot ``j`` that is not
+empty the seed sum is greater than the neighbour's sum (``list_tie[j]`` set)
+or greater than or equal to it (``list_tie[j]`` clear). Flags take no part
+in comparisons. The threshold used is the one taken into L3 with the list
+word.
 
 Bank load
 ~~~~~~~~~
@@ -329,15 +375,15 @@ moves out of L3, and from then on runs from a counter in the tile that the
 stall does not hold, one buffer read a cycle. Each read's data is captured
 in the cycle it appears. The last bank write is at most ``WORDS + 3``
 cycles after the start edge, and no pass-1 gather may read the bank before
-it.
+it. A pass-1 word ahead of the load word in the list path gathers before the
+load's first bank write.
 
 Tower buffer
 ~~~~~~~~~~~~
 
 Each tile holds one ``fakeregfile_64x64``. Address ``{half, side, word}``,
 word ``w`` holding entries ``6w`` to ``6w+5`` in bits 59:0. A fill bus write
-sets only the towers that its mask names. At most one fill bus writes a tile
-in a cycle; the top guarantees this.
+sets only the towers that its mask names.
 
 Memories
 --------
@@ -370,7 +416,8 @@ ring-sum row holds tile ``t`` in bits ``14(t mod 4)+13 : 14(t mod 4)`` as
 Registers
 ---------
 
-AXI4-Lite on ``clk_cfg``, 32-bit data. Addresses below 0x400 are registers.
+AXI4-Lite on ``clk_cfg``, 32-bit data. Addresses below 0x400 are registers,
+and address bits 1:0 are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +435,9 @@ AXI4-Lite on ``clk_cfg``, 32-bit data. Addresses below 0x400 are registers.
    * - 0x004
      - STATUS
      - RO
-     - 
-     - bit 0 idle (feeders and sequencer idle, both buffer halves empty), bit 1 core in reset
+     -
+     - bit 0 idle (feeders and sequencer idle, both buffer halves empty), bit
+       1 core in reset
    * - 0x008
      - THRESHOLD
      - RW
@@ -404,12 +452,12 @@ AXI4-Lite on ``clk_cfg``, 32-bit data. Addresses below 0x400 are registers.
      - EVENTS
      - RO
      - 0
-     - events completed (trailer written)
+     - events completed (trailer written to the jet FIFO)
    * - 0x014
      - JETS
      - RO
      - 0
-     - jet words written (trailers not counted)
+     - jet words written to the jet FIFO, trailers not counted
    * - 0x018
      - STALL_CYCLES
      - RO
@@ -428,25 +476,176 @@ AXI4-Lite on ``clk_cfg``, 32-bit data. Addresses below 0x400 are registers.
    * - 0x024
      - INFO
      - RO
-     - 
+     -
      - bits 7:0 ``ENTRIES``
    * - 0x040 + 4r
      - HALO_MAP r
      - RW
      - 0
-     - halo slots ``5r`` to ``5r+4``, slot ``5r+i`` in bits ``6i+5 : 6i``
+     - halo slots ``5r`` to ``5r+4``, slot ``5r+i`` in bits ``6i+5 : 6i``,
+       ``r`` from 0 to ``ceil(HALO / 5) - 1``
 
 Halo slot ``h`` fills bank entry ``64 + h``. Slots ``0`` to ``HALO/2 - 1``
 take core tower ``map[h]`` of octant ``k-1 mod 8``, the others core tower
 ``map[h]`` of octant ``k+1 mod 8``.
 
+Unused bits read as 0. ``axi_wstrb`` selects the bytes that a write changes
+in an RW register and in the staging register. The counters are 32 bits and
+wrap.
+
+An access ends with SLVERR and changes nothing when:
+
+- the address is not in the map above (a read then returns 0),
+- a write goes to a read-only register,
+- a write would leave ROW_COUNT at 0 or above ``ENTRIES``,
+- a list window access is refused, as below.
+
+List window
+~~~~~~~~~~~
+
 Addresses 0x400 to 0xFFF are the list window. Bits 11:10 select list SRAM
 ``bits[11:10] - 1``, bits 9:3 the row and bit 2 the half of the 64-bit word.
-A write of the lower half fills a staging register, and a write of the upper
-half writes ``{upper, staging}`` to the SRAM. A read returns the addressed
-half of the SRAM word. The window reads or writes the SRAM only while run is
-clear and the sequencer is idle, and never while the core is in reset;
-otherwise the access ends with SLVERR and changes nothing.
 
-The counters count on ``clk_core`` and a read returns a snapshot held for a
-whole ``clk_cfg`` cycle.
+- A write of the lower half fills a staging register and does not touch the
+  SRAM, so it always ends with OKAY. There is one staging register for the
+  whole window.
+- A write of the upper half writes ``{upper, staging}`` to the addressed row.
+  It must carry all four strobes, or it ends with SLVERR.
+- A read returns the addressed half of the SRAM word, with one SRAM read for
+  each half.
+
+An upper-half write or a read reaches the SRAM only while run is clear, the
+sequencer is idle and the core is not in reset. Otherwise it ends with SLVERR
+and changes nothing. The list window is the only path to the list SRAMs from
+outside.
+
+Counters
+~~~~~~~~
+
+The counters count on ``clk_core``. A pulse from the core reaches the count
+two ``clk_core`` edges after the cycle it marks. A read returns the counter's
+value at the ``clk_cfg`` edge on which ``axi_rvalid`` rises and holds it until
+the response is taken, so the 32 bits always belong to one edge. Two counters
+read one after the other come from different edges.
+
+When requests meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - list window and sequencer on one list SRAM
+     - The window reaches an SRAM only while the sequencer is idle and run is
+       clear, and the sequencer starts no event while it serves a window
+       access. If a half completes while a window access waits, the order is
+       free. The access either ends before the event's first list read or
+       ends with SLVERR.
+   * - AXI read and write arriving in one cycle, same register
+     - The write is served first. The read returns the new value.
+   * - AXI read and write arriving in one cycle, other addresses
+     - The write is served first. Both complete.
+   * - counter read while the counter counts
+     - The read returns the count at one edge (see Counters). Pulses after
+       that edge show in the next read.
+   * - both fill buses on one tile
+     - Never in one cycle. The feeders hold side B. The tile's behaviour for
+       such a write is undefined, and its buffer write is checked by an
+       assertion.
+   * - fill write and bank load on one buffer half
+     - Never. A half is written only after the sequencer released it, and it
+       is loaded only while it is complete.
+   * - ring-sum write (pass 1) and read (pass 2)
+     - Never in one cycle. Both are issued when a result vector is taken, one
+       vector a cycle.
+   * - trailer and jets of one cycle
+     - The trailer follows every jet of its event.
+
+Settings while events run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event starts in the tiles when the sequencer issues its first pass-1 row,
+and it takes THRESHOLD and ROW_COUNT in that cycle for both of its sides. A
+register changes on the ``clk_cfg`` edge that offers the write's response,
+so an event that starts in or after the first cycle of the response takes the
+new value, and an event that started before keeps the old one.
+
+Each side takes the halo map a few cycles after its start word, as the first
+buffer word of its event is formed. HALO_MAP is written one register at a
+time, so a change while events are taken can give one event a map that
+mixes old and new slots, or sides with different maps. Software changes the
+halo map only while STATUS shows idle with run clear.
+
+A write that sets run lets the feeders take the next start word on each
+side. A write that clears run stops them at the next event boundary, with
+ready low ahead of the start word. Events already buffered are processed,
+and STATUS shows idle once both halves are empty and the sequencer has
+issued the last row. The last event's jet words may still be on their way to
+``jet_data`` then.
+
+Resets at the ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``core_rst_n`` low
+     - ``cfg_rst_n`` low
+   * - tower streams
+     - Ready is low and no word is taken. Events in the buffers and partly
+       taken are lost. After the reset each side hunts for a start flag, and
+       event numbers start again at 0.
+     - No effect.
+   * - jet stream
+     - ``jet_valid`` is low. Words in the FIFO and the skid are lost, and a
+       word on the pins when the reset starts is withdrawn.
+     - No effect.
+   * - AXI channels
+     - Accepted as usual. STATUS bit 1 is set.
+     - Every ready and valid is low. A transaction in progress is abandoned
+       and gets no response.
+   * - list window
+     - A read or upper-half write that arrives or waits while the core is in
+       reset ends with SLVERR and leaves the row unchanged. A write that the
+       sequencer finished before its reset ends with OKAY.
+     - A window write that the sequencer already took completes in the SRAM.
+       The staging register keeps its contents.
+   * - settings
+     - Kept.
+     - Returned to their reset values. An event that started in the tiles
+       keeps its threshold and row count, and a side event in progress keeps
+       its halo map. Later events take the reset values.
+   * - counters
+     - Kept. They go on counting pulses from before the reset.
+     - Cleared.
+
+Both reset pins are registered before they fan out, so the ports follow
+them a few cycles late. Cycles below are of the reset's own clock, counted
+from the first cycle in which the pin is low, or high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - low pin, first cycle of the port's reset state
+     - high pin, first cycle the port may accept
+   * - ``tower_*_ready`` low, ``jet_valid`` low
+     - 4th
+     - 4th
+   * - STATUS bit 1 set
+     - 3rd
+     - 3rd (cleared)
+   * - AXI ready outputs low
+     - 1st
+     - 2nd
+   * - ``axi_bvalid``, ``axi_rvalid`` low
+     - 3rd
+     - with the next response
+
+A word that a stream port takes in the first three cycles of a
+``core_rst_n`` pulse is lost with the rest of the event, and a jet word taken
+then is delivered. An AXI response still offered in the first two cycles of
+a ``cfg_rst_n`` pulse may be taken. The tiles follow the top's units by one
+more cycle at both ends of ``core_rst_n``.

@@ -1,0 +1,165 @@
+Pyramid-FJF design review
+=========================
+
+The plan was reviewed against the requirements before design work began.
+Reviewers worked concrete cases through it and kept only faults that they
+could show with a failing case. A second review of the fixed plan found R12
+to R16. Each fix is a rule of the specification, and each row names the
+testbench run (``+test=NAME``) or the flow or sign-off check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The first event after a core reset ran pass 1 on a tower bank that no
+       earlier phase had loaded. At one event every 506 cycles, side B's pass
+       2 loaded the next side A from a half the feeders had not filled. With
+       a row count of 1, pass 2 was shorter than the 14-read load.
+     - high
+     - The bank load is a sequencer phase of its own. Pass 1 of a side starts
+       only when its load is done and its half is complete, and each half has
+       a complete flag that the sequencer clears once side B is loaded.
+     - ``rowcount``, ``malformed`` (late events), first event of every run
+   * - R2
+     - A stall during the bank load held the tile's buffer address while the
+       buffer read again, so entries 30 to 35 took the towers of 36 to 41. A
+       held vector lost its ring-sum row the same way. The kit's macro models
+       did not show it.
+     - high
+     - Every SRAM's read data is captured in the cycle it appears into a
+       register that the stall does not hold. The bank load runs from a
+       counter that the stall does not hold, and the compactor keeps each
+       held vector's ring-sum row. Our macro models drive X on a port that
+       was not read.
+     - ``dense``, read-capture assertions in the tile, sequencer and output
+   * - R3
+     - After a core reset in mid-event, or one lost link word, the feeders
+       counted from a wrong word. Every later event put towers in the wrong
+       octants while every length still read 86.
+     - high
+     - Tower words carry start, last and a two-bit tag. The feeders hunt for a
+       start flag and drop and count an event of the wrong length or with
+       mismatched tags.
+     - ``reset_core``, ``malformed``, MALFORMED checked
+   * - R4
+     - Counters in the ``clk_cfg`` block saw core events only on every second
+       core edge, so eight jets in eight cycles counted as four.
+     - high
+     - The counters count on ``clk_core``. A read returns a snapshot held for
+       a whole ``clk_cfg`` cycle.
+     - every run checks every counter against the model
+   * - R5
+     - A window write while the sequencer read the same single-port SRAM lost
+       one access. A 32-bit write rewrote all 64 bits. A write between the
+       two sides gave them different lists, and one during a core reset was
+       dropped while AXI answered OKAY.
+     - high
+     - A staging register collects the word and the upper-half write commits
+       it. The window reaches the SRAM only while run is clear and the
+       sequencer is idle, never in core reset, and answers SLVERR otherwise.
+     - ``registers``, ``reset_core``
+   * - R6
+     - With one FIFO entry free and ``jet_ready`` low, the compactor filled
+       the FIFO while the stall stayed low, the next two vectors arrived
+       before the stall acted, and a vector was lost.
+     - high
+     - The stall's next state is judged after this cycle's FIFO write and
+       counts the candidates in both held vectors and in the arriving one.
+     - ``dense``, no-drop assertion in the output
+   * - R7
+     - Octants start in mid-word (``4k mod 6``), so straddling writes needed
+       173 bus writes a side. With both streams in step both buses wanted the
+       same tile, and ingest took 346 to 432 cycles, more than an event.
+     - high
+     - The feeders rotate towers into whole words and collect halo towers
+       into whole words (15 writes a tile and side). Side B passes a
+       one-octant FIFO. Ingest is bounded at 200 cycles.
+     - ``nostall`` (``FIGURE nostall_event_cycles``, limit 360)
+   * - R8
+     - A new halo map taken at the sequencer's event boundary reached the
+       feeders in mid-event, so one tile held halo towers from two maps.
+     - medium
+     - The feeders take the halo map at their own start of event. Threshold
+       and row count are taken when the event starts in the tiles.
+     - ``registers``
+   * - R9
+     - At the smallest outline (264 x 330 um) the top's utilization, with
+       tiles and SRAMs counted as blocks, was 65% rather than 53%. The plan
+       had counted the top's own cells alone.
+     - medium
+     - Top utilization counts cells, SRAMs and tiles over the core less the
+       keep-out. 53% gives about 363 x 291 um, with the extra area in the
+       strips and the south band.
+     - floorplan check in CI (utilization of each level)
+   * - R10
+     - M6 and M8 both run east to west, so no M8 strap crossed a tile's M6
+       supply pin, and V7 lands only on M7.
+     - medium
+     - Vertical M7 straps over every tile and the top's own areas. M5 straps
+       over the top's SRAMs.
+     - sign-off grid and ir at both levels
+   * - R11
+     - The stall-path clock gates see the clock about 80 ps before their
+       flops at SS, outside the 44 ps window in which sign-off keeps
+       registers on port paths.
+     - medium
+     - The stall budget counts the early clock. The tile's sign-off
+       configuration lists the gates as registers clocked apart, with that
+       reason.
+     - sign-off clocks at the tile, flat timing of the stall path
+   * - R12
+     - After a core reset, or a lost start flag on one link, the sides were
+       one event apart. Every pair then carried different tags, and both
+       sides dropped every event without end.
+     - high
+     - Only the side with the older tag (modulo 4) is discarded up to its
+       next start word, and the other side waits at its start word. One or
+       two events are lost.
+     - ``malformed``, ``reset_core``
+   * - R13
+     - With ``jet_ready`` low over several events without candidates, the
+       vectors stayed empty and the stall never rose, so trailers overran the
+       full FIFO.
+     - high
+     - A trailer that is waiting, or due on the next edge, counts as a held
+       word in both stall conditions.
+     - ``empty_backpressure``
+   * - R14
+     - Clearing run stopped only the sequencer's next event. The feeders went
+       on taking events, and idle could be reported while a half still held
+       an event, so a new halo map or list reached part of the work.
+     - medium
+     - Run also gates the feeders at event boundaries. Buffered events are
+       still processed, and idle is reported only when both halves are empty.
+     - ``registers``, ``rowcount``
+   * - R15
+     - Side A, running ahead while side B was held, started the next event
+       in the half whose side B was still missing, and overwrote side A of
+       the waiting event.
+     - high
+     - Each half has a filled flag for each side, set when that side starts
+       writing the half and cleared when the event is released or dropped. A
+       side waits while its own flag is set.
+     - ``skew``
+   * - R16
+     - The top's IR-drop run could count the tiles at a fixed or zero power,
+       so the top's drop read low while the tiles draw most of the current.
+     - medium
+     - The top counts each tile instance at the tile's own measured power on
+       the sustained workload, buffer included. The top's run fails if a tile
+       instance has zero power.
+     - sign-off power and ir at ``pyramid_fjf``
+
+The first review also worked the following and found them sound: bit widths
+(sums in 13 bits, list row 147 of 192 bits, ring row 56 of 64, jet fields 39
+of 64 beside the event number), the list path of four cycles against five,
+ring-sum reads and writes in different cycles, the event count of
+``4 x ENTRIES`` plus about 34, the tile size, pin counts against edge
+lengths, horizontal channel capacity, the stall path at about 570 ps at SS,
+and the port budgets.

@@ -1,0 +1,734 @@
+Pyramid-FJF specification
+=========================
+
+Pyramid-FJF finds jets in the two forward calorimeters for the Level-1 jet
+feature extractor. One block, ``pyramid_fjf``, serves both forward sides and
+receives one event every 18 bunch crossings (506 cycles of ``clk_core``).
+Each side is cut into eight octants. Tile ``k`` (``fjf_tile``, eight hardened
+copies ``u_tile0`` to ``u_tile7``) holds octant ``k`` of both sides, and the
+eight tiles run in lockstep on one list word a cycle that the top broadcasts.
+The target is ASAP7 at 1.125 GHz.
+
+Ports, word formats, the tile pipeline and the register map are fixed in the
+Pyramid-FJF interface note. This specification gives the function, the
+schedule, the budgets and the floorplan behind them. Shared sizes are in
+``rtl/fjf_pkg.sv`` and the size parameter is ``ENTRIES``, the tower-bank
+entries per octant (80 planned, 64 to 96 accepted). We write ``R`` for the
+row count of an event, which is 1 to ``ENTRIES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - planned cells
+     - macros
+   * - top
+     - ``pyramid_fjf``
+     - 1
+     - 14,000
+     - 5 x ``fakeram7_128x64``, 1 x ``fakeregfile_128x64``
+   * - tile
+     - ``fjf_tile``
+     - 8
+     - 26,000
+     - 1 x ``fakeregfile_64x64``
+
+Function
+--------
+
+Feeders
+~~~~~~~
+
+The feeders (``fjf_feeders``, west strip of the top) take the two tower
+streams, ``tower_a_*`` for side A and ``tower_b_*`` for side B. A side of an
+event is 86 words of six towers, with a start flag on word 0, a last flag on
+word 85 and a two-bit event tag on every word. After a core reset, and after
+any dropped event, a side discards words until it sees a start flag.
+
+Both sides start an event together. Each side holds its start word at the
+head of its queue until the other side's start word is there too, the tags
+match and the buffer half is free. A framing error on either side drops the
+event on both sides. The drop rules and how MALFORMED counts them are given
+under "Tower word" in the interface note.
+
+Each tower is written to the buffer of its own tile and, where the halo map
+names it, to the halo entries of the two neighbouring tiles. Octant ``k``
+begins at stream position ``4k mod 6``, so the feeders rotate towers into
+whole buffer words before writing (11 core words a tile and side) and collect
+each tile's halo towers into whole words (4 a tile and side at 80 entries).
+Word 10 holds core entries 60 to 63 and halo entries 64 and 65, and its two
+parts are written separately with their tower masks. That is 15 bus writes a
+tile and side, 120 a side and event.
+
+Two fill buses carry the writes, ``fill_a_*`` for side A and ``fill_b_*`` for
+side B, each shared by the eight tiles with a valid bit for each tile. Side B
+passes through a FIFO of one octant (12 words), so with both streams in step
+the two buses write different tiles. At most one bus writes a given tile in a
+cycle. When both want the same tile, side B waits.
+
+Events go to buffer halves 0, 1, 0, 1 in the order in which they are
+accepted, and the sequencer consumes them in the same order.
+
+The feeders follow four rules that a review of the plan added (the design
+review table lists them as R12 to R15):
+
+- **Skewed streams.** After a core reset, or after a lost start flag on one
+  link, the two sides can be one event apart. On a tag mismatch only the side
+  whose tag is older (modulo 4) is discarded up to its next start word, and
+  the other side waits at its start word. The feeders then lose one or two
+  events and recover. Streams more than one event apart can't be ordered by
+  a two-bit tag and are outside the specification.
+- **Filled flags.** Each buffer half has a filled flag for each side. The flag
+  is set when that side starts writing the half and cleared when the event in
+  the half is released or dropped. A side waits, with its ready low, while its
+  own flag on the half it would write next is set. A stream that runs ahead
+  can't then overwrite an event that still waits for its other side. Since
+  both sides start an event together, the two flags of a half are set and
+  cleared on the same edges, and the RTL keeps them as one flag a half.
+- **Run at event boundaries.** The feeders take a new event only while run is
+  set, and they stop at an event boundary with ready low ahead of the start
+  word. After run is cleared, the events already buffered are processed.
+- **Idle.** The block reports idle (STATUS bit 0) only when no event is partly
+  taken, both buffer halves are empty and the sequencer has nothing in flight.
+  Idle opens the list window and makes a change of the halo map safe.
+
+Each side takes the halo map as the first buffer word of its event is
+formed, a few cycles after its start word, and keeps it for that event.
+Software changes the map only while the block is idle with run clear, so
+both sides of an event always see the same map.
+
+Tower buffer
+~~~~~~~~~~~~
+
+Each tile holds one ``fakeregfile_64x64``, addressed ``{half, side, word}``.
+Word ``w`` holds bank entries ``6w`` to ``6w+5``, so 16 words hold up to 96
+entries. The feeders write one half while the tiles read the other. A half
+is written again only after the sequencer has released it, which happens once
+side B of its event has been loaded into the tower banks.
+
+List sequencer and bank load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer (``fjf_sequencer``, centre of the top) holds the lists in three
+``fakeram7_128x64`` (one 192-bit row a seed) and reads one row a cycle. A row
+holds the gather list (14 tower indices, six for the seed sum and eight for
+the ring sum), the compare list (six seed indices, each with a tie bit) and a
+core flag that keeps halo seeds from becoming candidates. The same lists serve
+every octant and both sides.
+
+Loading a side's towers from the buffer into the tower bank is a phase of its
+own. The sequencer broadcasts one load word, and each tile then reads
+``WORDS`` buffer words (14 at 80 entries) from a local counter that the stall
+does not hold, so all tiles stay in step. Pass 1 of a side starts only when
+its load is done and its buffer half is complete. Pass 2 does not read the
+tower bank, so the next side's load runs under it.
+
+Tile
+~~~~
+
+The tower bank (``ENTRIES`` x 10 bits) and the seed-sum bank (``ENTRIES`` x
+14 bits) are flip-flops. Pass 1 gathers 14 towers, forms the seed sum of
+slots 0 to 5 and the ring sum of slots 6 to 13, writes the seed sum into the
+seed-sum bank at the seed's row and sends the ring sum to the top. Pass 2
+gathers the seed's own sum and up to six neighbour sums and flags a candidate
+when the seed is a core seed, its sum reaches the threshold, and it is
+greater than each neighbour whose tie bit is set and greater than or equal to
+the others. Sums are exact in 13 bits, and a sum that includes a saturated
+tower (1023) carries a flag that takes no part in comparisons.
+
+Result side
+~~~~~~~~~~~
+
+Two ``fakeram7_128x64`` (ring-sum SRAMs, row = seed, tiles 0 to 3 and 4 to 7)
+keep the pass-1 ring sums until the pass-2 decision. The output unit
+(``fjf_output``) writes a row when a pass-1 result vector is taken and reads
+it when a pass-2 vector with a candidate is taken. One vector is taken a
+cycle, so a read and a write never meet.
+
+The compactor takes up to eight candidates a cycle and writes one jet word a
+cycle, lowest octant first, into the jet FIFO (``fakeregfile_128x64``, 128
+words). The FIFO drains to ``jet_*`` through a two-entry output skid at the
+east pins. After the last pass-2 row of side B, a trailer word with the
+event's jet count (both sides) follows the event's jets.
+
+Registers
+~~~~~~~~~
+
+The register block (``fjf_regs``, east strip) is an AXI4-Lite slave on
+``clk_cfg``. It holds run, the seed threshold, the row count, the halo map,
+a window onto the list SRAMs and five counters. The counters count on
+``clk_core``, because ``clk_cfg`` sees only every second core edge. The
+sequencer takes the threshold and row count when an event starts in the
+tiles, and the feeders take the halo map at their own start of event.
+
+Event schedule and throughput
+-----------------------------
+
+The sequencer serves buffer halves in order 0, 1, 0, 1. A slot below is one
+list word launched at L2, or one empty cycle. Without stalls the schedule of
+one event is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - slots
+     - notes
+   * - side A load word
+     - 1
+     - launched in the cycle after the half's complete flag rises, or with the first
+       pass-2 row of the previous event's side B if the half is complete by
+       then
+   * - wait for the load
+     - 17
+     - the first pass-1 row is launched 18 cycles after the load word
+   * - pass 1, side A
+     - ``R``
+     - gather lists, rows 0 to ``R-1``, the event's threshold launched with
+       row 0
+   * - drain
+     - 2
+     - the last seed sum is written at X2 before the first pass-2 gather at L4
+   * - pass 2, side A
+     - ``R``
+     - compare lists, side B's load word launched with row 0
+   * - pass 1, side B
+     - ``R``
+     - starts at once when ``R`` is at least 18, else 18 cycles after the
+       load word
+   * - drain
+     - 2
+     -
+   * - pass 2, side B
+     - ``R``
+     - the last row carries ``meta_last``
+
+The 18 cycles follow from the tile. Counting edges from the launch of the
+load word, the word leaves L3 on the second edge, the last bank write comes
+at most ``WORDS + 3`` (17) edges later, on the 19th, and a row launched 18
+cycles after the load word reaches L4 on the 20th. The sequencer mirrors the
+load in a counter that the stall does not hold. Side B's half is
+released (``half_release``) 19 cycles after side B's load word, once its
+buffer reads are over.
+
+With events back to back and the next half complete in time, every side A
+load is launched under the previous event's pass 2 of side B, and the
+interval between events is ``4R + 4`` cycles, 324 at 80 entries. The bench
+measures this interval between consecutive trailers as
+``nostall_event_cycles``. With ``R`` below 18, side B's load is exposed too,
+and the interval is ``2R + 40`` (42 at one row).
+
+An event that finds the block waiting (the first after a reset, or a late
+one) exposes its side A load. From the first cycle of the half's complete
+flag to the last list word at L2 is then ``4R + 22`` cycles. The trailer
+follows the last row through L3, L4, X1 and X2, the compactor's two
+registers, the FIFO and the output skid, 9 cycles more. One event then takes
+``4R + 31`` cycles from its complete flag to its trailer at the pins, 351 at
+80 entries, within the requirements' estimate of ``4R + 34`` (354) and their
+bound of 360.
+
+A stall costs its own cycles and no more. Time that an event waits for its
+data is not event time.
+
+Ingest
+~~~~~~
+
+Each fill bus writes one buffer word a cycle. A side needs 120 bus writes an
+event at 80 entries, so the bus, not the stream (86 words), sets the rate.
+Side B follows side A by the one-octant FIFO (15 writes), and a clash on one
+tile costs side B a cycle. With both streams in step and a scattered halo map,
+ingest of one event takes about 120 + 15 cycles plus the pipeline and a few
+clash cycles, within the bound of 200 cycles.
+
+The bound matters because a half is released early in the event that uses it
+(under pass 2 of side A), and the next event but one must be in it before
+the sequencer reaches it. With 200 cycles of ingest against a 324-cycle event
+interval, the feeders never set the pace.
+
+Reference workload
+~~~~~~~~~~~~~~~~~~
+
+The sustained workload that measures throughput and gives the activity for
+power is:
+
+- tower ET drawn from an exponential distribution with a mean of 1 GeV (2
+  counts), rounded, and held below 1023,
+- eight jets a side and event, each of 20 to 150 GeV (uniform), placed at a
+  random core seed of a random octant and spread over that seed's gather list
+  (about 35% on the seed tower, 8% on each other seed slot and 3% on each
+  ring slot, each share varied by up to 30%),
+- a seed threshold of 5 GeV (THRESHOLD = 10),
+- the natural halo map (below), all 80 rows, events offered back to back on
+  both streams,
+- ``jet_ready`` low in 10% of cycles at random.
+
+The event time on this workload must stay within 506 cycles.
+
+Test list geometry
+~~~~~~~~~~~~~~~~~~
+
+The tests use one list geometry, built by ``tests/gen_cases.py`` from a
+model of the octant as a ring-and-sector grid:
+
+- The 64 core towers of an octant lie on eight rings of 5, 6, 7, 8, 9, 9, 10
+  and 10 towers (inner ring first), spread over a 45 degree sector. Tower
+  ``t`` is numbered ring by ring.
+- The natural halo map gives each tile the 8 core towers of each neighbour
+  that lie nearest the shared edge. Halo entries are placed one sector to
+  either side.
+- Each seed's gather list is the seed itself, then its nearest entries within
+  1.25 ring units (up to five, seed sum), then the next entries within 2.2
+  units (up to eight, ring sum). Compare slots name the six nearest seeds
+  within 1.6 units, with the tie bit set toward lower seed numbers. About a
+  third of the rows have their used and empty slots shuffled, so that every
+  slot's decode sees both.
+- Seeds 0 to 63 carry the core flag. All 80 rows exist.
+
+For the register and row-count tests, a second set of lists compares each seed
+only with lower seeds, so that any row count gives a closed set of pass-1
+sums.
+
+Pipeline and stall
+------------------
+
+List path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - content
+   * - L0
+     - centre
+     - row address register
+   * - L1
+     - centre
+     - list SRAM read
+   * - L2
+     - centre
+     - broadcast launch register (``list_*``, ``load_*``, ``threshold``)
+   * - L3
+     - tile pins
+     - list input register
+   * - L4
+     - tile
+     - gathered operands (decode and 80-to-1 select)
+
+From the address register to the gathered operands is four edges, against the
+bound of five in the requirements. The spare cycle is kept for a repeater
+stage on the broadcast or for a split of the select. Pass 1 then takes two
+adder stages (X1, X2), and pass 2 a compare stage (X1) and a registered
+decision (X2). The tile's pipeline and its latency are in the interface note.
+
+Stall rule
+~~~~~~~~~~
+
+The stall flop sits in the centre beside the compactor. Its output goes
+straight to the ``stall`` pin of every tile, to the sequencer and to the
+output unit's metadata pipeline. No stage of the list path (L0 to L4) or of
+the tile pipeline (X1, X2) moves on an edge at which ``stall`` is high.
+
+The next state of the stall flop is judged after this cycle's FIFO write. We
+count as held words:
+
+- the candidates left in both of the compactor's vector registers,
+- the candidates of the vector that arrives on the next edge,
+- a trailer that is waiting, or due on the next edge.
+
+Stall is set for the next cycle when the held words are more than one (the
+compactor writes one word a cycle), or more than the FIFO's free entries
+after this cycle's write. The trailer term was added by review case R13. With
+``jet_ready`` low over several events that have no candidates, the vectors
+are empty, and without it the trailers of those events could overrun the
+FIFO.
+
+Skid depths
+~~~~~~~~~~~
+
+An SRAM read can't be recalled, and read data is valid only in the cycle
+after the read. Every SRAM's read data is therefore captured in the cycle it
+appears into a register that the stall does not hold.
+
+- **List skid (sequencer).** The sequencer issues a list read only in a cycle
+  in which ``stall`` is low. A read issued in the last cycle before the stall
+  flop sets returns its data in the first stalled cycle, when L2 can't take
+  it. L0 to L4 are held on the same edge, so that read is the only word in
+  flight, and the skid buffer needs one entry. When the stall falls, L2 takes
+  the skid entry first.
+- **Ring-sum rows (output).** A pass-2 vector that is held in the compactor
+  keeps the ring-sum row read for it beside it, one row for each vector
+  register.
+- **Output skid (east pins).** ``jet_valid`` and ``jet_data`` come from flops.
+  A FIFO read returns its word one cycle later. A read decided in cycle ``c``
+  with ``jet_ready`` of that cycle lands in the skid at the end of ``c + 1``.
+  Sustaining one word a cycle then needs the word on the pins and the word in
+  flight, so two entries.
+
+Stall timing
+~~~~~~~~~~~~
+
+The stall must reach every tile's clock-gate enables in the cycle after the
+flop sets. The pin corner of each tile lies within one channel junction of
+the stall flop. The estimate below was made for about 160 gates a tile
+clocking about 2,250 flops, the farthest some 160 um from the pin corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item at SS
+     - ps
+   * - clock period
+     - 888.9
+   * - setup uncertainty
+     - -27
+   * - early clock at the gates' clock pins
+     - -80
+   * - ICGx1 enable setup (Liberty, 20 to 80 ps slews)
+     - -65
+   * - left for the path
+     - 717
+   * - estimated path (clock to output, buffered wire, fanout to 160 gates)
+     - 570
+   * - 5% OCV on the path
+     - 29
+   * - margin
+     - about 118
+
+The tile as built takes the stall into eight gate enables: two at L3 and one
+for each of the pass-1 and pass-2 halves of L4 and X1, and X2. The tower
+bank and the seed-sum bank are gated by their write enables alone, because
+the bank load runs free of the stall and a repeated seed-sum write stores the
+same value. The stall gates can therefore sit near the pin corner, which
+shortens the path, but each clocks a whole stage, so its subtree is deeper
+and its clock runs further ahead of its flops. Both figures are to be
+measured on the routed tile.
+
+The gates on the stall path sit ahead of their flops in the clock tree, so
+their clock pins see the edge about 80 ps before the flops do. That early
+clock is counted above. It lies outside the window in which sign-off keeps
+registers on port paths (5% of the period, 44 ps), so the tile's sign-off
+configuration lists these gates as registers clocked apart. The path figure
+is an estimate until flat timing of the routed top measures it for each of
+the eight instances at SS and FF.
+
+Floorplan
+---------
+
+Eight square tiles fit a 1.25:1 rectangle best as a 3 x 3 grid with the
+centre slot left to the top.
+
+::
+
+                 north: axi_*, clk_cfg, cfg_rst_n
+    +------+--------+----+--------+----+--------+-----------+
+    | west | tile 0 |    | tile 1 |    | tile 2 | registers |
+    | strip|  (NW)  |    |  (N)   |    |  (NE)  |           |
+    |      +--------+    +--------+    +--------+ jet FIFO  |
+    | feed-| tile 7 |    | centre |    | tile 3 | and output| east: jet_*
+    | ers  |  (W)   |    |        |    |  (E)   |           |
+    |      +--------+    +--------+    +--------+           |
+    |      | tile 6 |    | tile 5 |    | tile 4 |           |
+    |      |  (SW)  |    |  (S)   |    |  (SE)  |           |
+    |      +--------+----+--------+----+--------+ keep-out  |
+    |      |   south band: clock, reset and scan | 40 x 40   |
+    +------+-------------------------------------+-----------+
+    west: tower_*       south: clk_core, core_rst_n, scan_*
+
+Tile size
+~~~~~~~~~
+
+The tile holds 26,000 cells and a ``fakeregfile_64x64`` (8.36 x 28.0 um,
+234 um2). With an average ASAP7 cell of about 0.12 um2 for this mix of
+flops, adders and select logic, the cells take about 3,100 um2 and the tile
+about 3,330 um2. At 52% utilization the tile core is 6,400 um2, a square of
+about 80 um, and a core margin of four rows (1.08 um) each side makes the
+outline about 82 um. The flow sizes the tile from the synthesized area.
+
+Signal pins sit on the south and east edges of the tile's own frame, which
+meet at the pin corner. The tile has about 280 inputs and 26 outputs, about
+one pin every 0.5 um on 160 um of edge (M4 and M5). The buffer is placed
+16 um from both core edges at the pin corner, where the fill buses arrive,
+so that the rows beside it keep their taps.
+
+Top outline
+~~~~~~~~~~~
+
+Top utilization is counted as at any level with blocks: the top's cells, its
+SRAMs and the eight tiles, over the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - um2
+   * - eight tiles, 80 x 80 um
+     - 51,200
+   * - 5 x ``fakeram7_128x64`` (16.72 x 21.6 um) and ``fakeregfile_128x64``
+       (8.36 x 33.6 um)
+     - 2,090
+   * - 14,000 top cells
+     - 1,800
+   * - total
+     - 55,090
+
+At 53% this needs 104,000 um2 of core, plus the 1,600 um2 keep-out, so
+105,600 um2. At 1.25:1 that is about 363 x 291 um. The outline is fixed from
+the measured areas at RTL freeze.
+
+Channels, strips and band
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The channels between tiles are 10 um, the most the requirements allow, so
+  the cluster is 3T + 20 um, about 260 um square.
+- A 10 um channel holds about 640 horizontal tracks (M2, M4 and M6). The
+  busiest segment, west of the centre, carries both fill buses (160 bits), the
+  broadcast to the western tiles and their results, about 270 tracks.
+- The width left over is 363 - 260 = 103 um. The keep-out is 40 um tall and
+  the south band only about 30 um, so the keep-out can't sit under the
+  cluster and must lie whole in the east strip. With a 2 um gap to tile 4,
+  the width of the macro halo that the flow keeps around blocks, the east
+  strip is at least 42 um wide. The west strip takes the rest, about 61 um at
+  most, for the feeders and their side-B FIFO.
+- The height left over, 291 - 260 = 31 um, is the south band for the clock
+  root's entry, the reset flops and the scan pins.
+
+Orientation and centre
+~~~~~~~~~~~~~~~~~~~~~~
+
+The centre slot holds the sequencer, the three list SRAMs, the skid buffer,
+the broadcast launch, the stall flop, the compactor, the two ring-sum SRAMs
+and the clock root. Each tile is mirrored (R0, MX, MY, R180) so that its pin
+corner faces the centre. The stall and the broadcast then reach every pin
+corner within one channel junction.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's budgets come from the top's floorplan. Every tile port but
+``stall`` meets a register at the tile's pins, so the top may take most of
+the cycle. We count about 1 ps/um for buffered wire on M4 to M7 at SS and
+60 ps of clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - path in the top
+     - need
+     - budget given to the top
+   * - ``list_*``, ``load_*``, ``threshold``
+     - launch register in the centre to the pin corner, one channel junction
+       and a fanout of eight (about 100 um)
+     - 160 ps
+     - 533 ps input delay
+   * - ``fill_a_*``, ``fill_b_*``
+     - west strip across up to two tiles and two channels (about 260 um)
+     - 320 ps
+     - 620 ps input delay
+   * - ``stall``
+     - stall flop to nine pin corners and the centre's own stages
+     - up to 300 ps
+     - 300 ps input delay, plus the 80 ps early clock until the tree is built
+   * - ``result_*``
+     - pin corner to the compactor's intake in the centre
+     - 160 ps
+     - 533 ps output delay
+   * - ``core_rst_n``, ``scan_*``
+     - reset flop beside the tile, scan stitching
+     - small
+     - 533 ps
+
+This leaves the tile at least 240 ps from a pin to its input register, and
+the rest of the cycle for the stall from its pin to the farthest gate enable.
+
+Keep-out
+~~~~~~~~
+
+A 40 x 40 um square at the south-east corner of the die is left for the
+chip's process monitor and thermal sensor. It holds no cells (a placement
+blockage) and no wires below M6 (routing blockages on M1 to M5). The tile
+next to it, tile 4 (SE), has its pin corner to the north-west, away from it.
+
+Layers and supply
+~~~~~~~~~~~~~~~~~
+
+- Tiles route on M1 to M6 and bring their supply pins up on M6.
+- The top routes signals on M1 to M7. M8 and M9 carry only the supply mesh.
+- M6 and M8 both run east to west, so an M8 strap alone would cross no tile
+  supply pin. The top therefore lays vertical M7 straps over every tile and
+  over its own areas, about 20 of every 156 M7 tracks, and joins M6 to M7 and
+  M7 to M8. M7 runs north to south, so top signals cross tiles only in that
+  direction, and east-west wires (fill buses, jet words) use the horizontal
+  channels.
+- The top's SRAMs have their supply pins on M4, and M5 straps over them join
+  them to the grid.
+
+IR drop
+~~~~~~~
+
+The static drop is at most 3% of the supply on each rail. A tile's drop
+adds to the top's drop at the tile's supply pins, so the limit is shared out:
+1.0% in the tile and 2.0% in the top (7 mV and 14 mV at 0.7 V). The top's
+mesh carries all eight tiles' current over the longest distances, so it takes
+the larger share. Each SRAM is assumed to draw 2 mW, an estimate in place of
+a power view.
+
+The top's analysis must count each tile instance at its own measured power:
+the tile's power on the sustained workload, its buffer included (review case
+R16). Sign-off applies a hardened block's own run's power by default, and the
+top's configuration must not replace it with a fixed figure. The top's run
+must fail if a tile instance shows zero power.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - uncertainty (setup, hold)
+     - domain
+   * - ``clk_core``
+     - 888.9 ps
+     - 27 ps, 8 ps
+     - feeders, sequencer, tiles, output, counters
+   * - ``clk_cfg``
+     - 1777.8 ps
+     - 53 ps, 8 ps
+     - AXI4-Lite registers
+
+``clk_cfg`` is divided by two from ``clk_core`` outside the block, with
+rising edges aligned at the pins. Crossings between the two are timed as
+synchronous paths, so there are no synchronizers. Setup is checked at SS
+(0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+
+- The clock root sits in the centre and enters from the south band.
+- ``clk_core`` skew is at most 100 ps across both levels, tile flops
+  included.
+- Clock gating is used throughout. The stall gates in the tiles take their
+  clock ahead of their flops, which the stall budget counts.
+- Values that ``clk_cfg`` flops hand to ``clk_core`` (run, threshold, row
+  count, halo map, the window request) change only on ``clk_cfg`` edges, and
+  the core reads them as ordinary synchronous paths. Core values read by
+  ``clk_cfg`` (status, counter snapshots, window done) are timed over one
+  core period.
+
+In ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock. No port
+accepts a transfer while the logic behind it is in reset.
+
+``core_rst_n`` clears the feeders, the sequencer, the tiles, the output unit
+and the FIFO pointers. It keeps the registers, the counters and the contents
+of the list SRAMs and the tower buffers. The pin is registered once in the
+south band. A second stage drives the top's units and, through one flop
+placed beside each tile, the tiles, which register it once more at their
+pins. The tiles therefore leave reset one edge after the top's units, and no
+list word or fill write can reach them that early. Each stage keeps the
+length of the pulse. The control flops of every gated stage sit behind gates
+whose enables are forced open in reset, so they clear whatever the stall
+does.
+
+``core_rst_n`` must be low for at least **2 cycles of** ``clk_core``. One
+cycle clears every flop, and the second keeps the core's in-reset status
+high at one ``clk_cfg`` edge, which comes on every second core edge, so that
+the registers see the reset and drop a pending list window request.
+
+``cfg_rst_n`` returns the registers to their reset values and clears the
+counters. It does not touch an event in progress. The pin holds every AXI
+ready low from the first cycle, and one register stage clears the rest on
+the next ``clk_cfg`` edge. The counters see that registered reset on two
+``clk_core`` edges. ``cfg_rst_n`` must be low for at least **1 cycle of**
+``clk_cfg``.
+
+The effect of each reset on each port is given in the interface note. The
+testbench applies each reset alone in mid-traffic and both together, at these
+minimum lengths, and makes an access in the first cycle after each.
+
+Scan
+----
+
+Scan is full. Each tile has two chains and the top four, 20 chains at the
+block pins (``scan_in[19:0]``, ``scan_out[19:0]``). Chains 0 to 3 are the
+top's, and chain ``4 + 2k + j`` is chain ``j`` of tile ``k``. Top chain 3
+holds the ``clk_cfg`` flops, so no chain mixes clocks.
+
+- ``scan_en`` is the clock gates' test enable, so every gated flop shifts.
+- Shift runs at 100 MHz with both clocks at 10 ns, and scan ports have 4 ns
+  budgets in ``shift`` mode.
+- The RTL drives ``scan_out`` low. The flow swaps flops for the kit's scan
+  flops after the floorplan and stitches each chain by location after a first
+  global placement.
+- ASAP7's scan flop has only an inverted output, so a chain inverts at each
+  flop. The chain order and the polarity at each flop come with the views.
+
+A shift simulation passes a pattern through every chain of the final
+netlists.
+
+Size
+----
+
+To be filled from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - measured cells
+   * - ``fjf_tile``
+     - 26,000
+     - to be measured
+   * - ``pyramid_fjf`` (own cells)
+     - 14,000
+     - to be measured
+
+Verification
+------------
+
+A bit-exact Python model (``model/fjf_model.py``) gives the jet and trailer
+words of each case, and the self-checking testbench compares every word that
+leaves ``jet_data`` with it, in order. The bench also checks every counter
+and AXI response. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+   * - ``workload``
+     - reference workload, 20 events back to back, prints
+       ``FIGURE event_cycles``
+   * - ``nostall``
+     - 80 rows, no backpressure, both streams in step, scattered halo map,
+       prints ``FIGURE nostall_event_cycles``
+   * - ``dense``
+     - dense candidates with random backpressure, FIFO near full
+   * - ``reset_core``, ``reset_cfg``, ``reset_both``
+     - each reset alone in mid-traffic and both together, at minimum length,
+       with an access in the first cycle after
+   * - ``malformed``
+     - short and long events, lost start flag, mismatched tags, skew of one
+       event, a start inside an event, late events
+   * - ``registers``
+     - threshold, row count and halo map changes, window accesses while
+       running
+   * - ``empty_backpressure``
+     - events without candidates while ``jet_ready`` stays low for several
+       event times
+   * - ``skew``
+     - side B held for about 1,100 cycles while side A sends
+   * - ``rowcount``
+     - row counts of 1 and 23 between full events
+
+Both figures are the longest interval between consecutive trailer words at
+``jet_data`` while events are offered back to back. Sign-off holds
+``event_cycles`` to 506 cycles and ``nostall_event_cycles`` to 360.
