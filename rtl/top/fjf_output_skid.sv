@@ -1,0 +1,60 @@
+// Two-entry skid between the jet FIFO read port and the jet stream pins.
+module fjf_output_skid (
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        read,                // FIFO read issued this cycle
+  input  logic [63:0] read_data,
+  output logic        space,
+  output logic        jet_valid,
+  input  logic        jet_ready,
+  output logic [63:0] jet_data
+);
+
+  logic        arrived;                    // read data on the FIFO outputs
+  logic        tail_valid;
+  logic [63:0] tail_data;
+  logic        pop;
+
+  assign pop = jet_valid & jet_ready;
+
+  // A read issued now lands at the end of the next cycle. With the entries
+  // held and the word in flight both counted, it must leave one entry free
+  // even if nothing is taken next cycle. So read data never meets a full
+  // tail, and the tail only fills while the head is held.
+  assign space = !(jet_valid && (tail_valid || arrived)) || jet_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      arrived <= 1'b0;
+      jet_valid <= 1'b0;
+      tail_valid <= 1'b0;
+    end else begin
+      arrived <= read;
+      if (pop) begin
+        jet_valid <= tail_valid | arrived;
+        tail_valid <= 1'b0;
+      end else if (!jet_valid) begin
+        jet_valid <= arrived;
+      end else begin
+        tail_valid <= tail_valid | arrived;
+      end
+    end
+  end
+
+  // The FIFO read data is taken in the cycle it appears, into the head when
+  // the head is or becomes free and into the tail otherwise.
+  always_ff @(posedge clk_core) begin
+    if (pop && tail_valid)
+      jet_data <= tail_data;
+    else if ((pop || !jet_valid) && arrived)
+      jet_data <= read_data;
+    if (arrived && jet_valid && !pop)
+      tail_data <= read_data;
+  end
+
+  // CHECKS
+  read_meets_free_tail : assert property (
+    @(posedge clk_core) disable iff (!core_rst_n)
+    !(arrived && tail_valid));
+
+endmodule
