@@ -332,19 +332,34 @@ straight to the ``stall`` pin of every tile, to the sequencer and to the
 output unit's metadata pipeline. No stage of the list path (L0 to L4) or of
 the tile pipeline (X1, X2) moves on an edge at which ``stall`` is high.
 
-The next state of the stall flop is judged after this cycle's FIFO write. We
-count as held words:
+The next state of the stall flop is judged after this cycle's FIFO write.
+The compactor has two vector registers, the intake and the drain, and each
+holds an item mask: the eight candidates and, as the highest item, the
+trailer of an event. The compactor writes one item a cycle from the drain,
+lowest octant first, and moves the intake into the drain when the drain
+empties. The vector on the tiles' X2 registers lands in the intake on the
+next edge at which ``stall`` is low.
 
-- the candidates left in both of the compactor's vector registers,
-- the candidates of the vector that arrives on the next edge,
-- a trailer that is waiting, or due on the next edge.
+So the intake must be free on the next edge. Stall is set for the next cycle
+when the intake will still hold items after this edge and the drain can't
+empty with one write:
 
-Stall is set for the next cycle when the held words are more than one (the
-compactor writes one word a cycle), or more than the FIFO's free entries
-after this cycle's write. The trailer term was added by review case R13. With
+- the drain will hold two items or more, or
+- the drain will hold one item and the FIFO is full after this cycle's write.
+
+This is the plan's rule (held words more than can be written next cycle, or
+more than the FIFO's free entries) applied to the register that must take
+the arriving vector. Counting the arriving vector as well would stall on two
+single-candidate rows in a row, which the requirements don't ask for: only
+more than one candidate in a cycle, or backpressure, raises the stall. The
+free-entry count ignores this cycle's read, so ``jet_ready`` stays off the
+stall path, at the cost of at most one stall cycle when the FIFO is full.
+
+The trailer counts as an item in both conditions (review case R13). With
 ``jet_ready`` low over several events that have no candidates, the vectors
-are empty, and without it the trailers of those events could overrun the
-FIFO.
+carry only trailers, and without this the trailers of those events could
+overrun the FIFO. Assertions in the compactor check that the intake is never
+overwritten while it holds items and that the FIFO is never written when full.
 
 Skid depths
 ~~~~~~~~~~~
