@@ -1,0 +1,22 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTH_SUMMARY = grep -h 'FLOW-040'
+
+# LAYOUT
+# The checks stage runs under --no-guess, so a constraint that matches
+# nothing stops it as an error.
+LAYOUT = laypnr -no_splash -exit
+LAYOUT_CHECKS = laypnr -no_splash --no-guess -exit
+CHECK_HOOK = tools/hooks/checks.tcl
+
+# EQUIVALENCE
+EQUIVALENCE = tools/eq/run.sh
+
+# SIMULATION
+SIMULATE = poppy
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# SCAN FLUSH
+# The flush bench runs on the layout netlist with timing checks off.
+SCAN_SIMULATE = poppy sim -nospecify --top scan_flush_tb -f
