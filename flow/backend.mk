@@ -1,0 +1,138 @@
+# BACKEND STAGES
+# Scan stitching, clock tree, routing, ECO and the final database follow the
+# placement stages under the same rules: one script and one saved database a
+# stage, rebuilt when a stamped input changes.
+BACKEND_STAGES := 8_stitch 9_cts 10_global_route 11_detail_route 12_eco 13_final
+STAGES += $(BACKEND_STAGES)
+ROUTE_THREADS ?= 8
+PYTHON_EXE ?= python3
+
+# The fakeregfiles and fakerams have no layout and stay empty cells in the
+# GDS, so they are black boxes to the decks.
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_ALLOW_EMPTY := fakeregfile_.* fakeram7_.*
+fjf_tile_MACRO_GDS :=
+pyramid_fjf_MACRO_GDS := $(BUILD)/fjf_tile/final.gds
+
+fjf_tile_MACRO_LIBS_FAST := $(fjf_tile_MACRO_LIBS)
+pyramid_fjf_MACRO_LIBS_FAST := $(patsubst %_ss.lib,%_ff.lib,$(pyramid_fjf_MACRO_LIBS))
+
+define backend_variables
+$(BUILD)/$(1)/%: export MACRO_LIBS_FAST := $($(1)_MACRO_LIBS_FAST)
+$(BUILD)/$(1)/%: export CELL_LIBS_FAST := $(CELL_LIBS_FAST)
+$(BUILD)/$(1)/11_detail_route.odb: export THREADS := $(ROUTE_THREADS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call backend_variables,$(level))))
+
+backend_inputs = flow/corners.tcl $($(1)_MACRO_LIBS_FAST)
+$(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),\
+  $(eval $(call stage_rules,$(level),$(stage),$(call stage_before,$(level),$(stage)) \
+    $(call backend_inputs,$(level))))))
+
+# FINAL VIEWS
+# The final stage writes the DEF and netlist that sign-off reads. The GDS is
+# merged from that DEF and the kit's cell layouts.
+define final_rules
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/13_final.odb
+	@test -f $$@ && touch $$@
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py
+	$$(call run_logged,$(BUILD)/$(1)/logs/merge_gds.log,$(PYTHON_EXE) scripts/merge_gds.py \
+	  --def $(BUILD)/$(1)/final.def --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lefs "$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
+	  --gds "$(CELL_GDS) $($(1)_MACRO_GDS)" --allow-empty "$(GDS_ALLOW_EMPTY)" --out $$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
+
+# TIMING VIEWS
+# Each corner is written in a session of its own, because with both corners
+# loaded the fast view takes the slow clock-to-output.
+define view_rules
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/13_final.odb flow/views.tcl
+	@mkdir -p $(BUILD)/$(1)/abstract
+	$$(call run_logged,$(BUILD)/$(1)/logs/views_ss.log,VIEW_CORNER=slow $$(LAYOUT) flow/views.tcl)
+
+$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl
+	@mkdir -p $(BUILD)/$(1)/abstract
+	$$(call run_logged,$(BUILD)/$(1)/logs/views_ff.log,VIEW_CORNER=fast $$(LAYOUT) flow/views.tcl)
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# TARGETS BY LEVEL
+define backend_targets
+.PHONY: stitch-$(short_$(1)) cts-$(short_$(1)) route-$(short_$(1)) final-$(short_$(1)) views-$(short_$(1))
+stitch-$(short_$(1)): $(BUILD)/$(1)/8_stitch.odb
+cts-$(short_$(1)): $(BUILD)/$(1)/9_cts.odb
+route-$(short_$(1)): $(BUILD)/$(1)/11_detail_route.odb
+final-$(short_$(1)): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+views-$(short_$(1)): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib
+endef
+$(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
+
+# CLOCK CHECK
+# Skew across the registers and slew at every clock-tree pin, at each corner
+# and mode of the routed level. The skew limit is the specification's.
+CLOCK_SKEW_LIMIT := 100
+MODES := func shift
+CORNERS := slow fast
+clock_check = DESIGN=$(1) RESULT_DIR=$(4) MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+  MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" CELL_LIBS_FAST="$(CELL_LIBS_FAST)" \
+  CHECK_STAGE=13_final CHECK_CORNER=$(2) CHECK_SDC=$(3) \
+  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/clock_check.tcl
+
+define clock_check_rules
+.PHONY: clock-check-$(short_$(1))
+clock-check-$(short_$(1)): $(BUILD)/$(1)/13_final.odb flow/clock_check.tcl
+	@$$(foreach mode,$(MODES),$$(foreach corner,$(CORNERS),\
+	  $$(call run_logged,$(BUILD)/$(1)/logs/clock_check_$$(mode)_$$(corner).log,\
+	    $$(call clock_check,$(1),$$(corner),constraints/$(1).$$(mode).sdc,$(BUILD)/$(1))) && \
+	  grep -h '^clock check' $(BUILD)/$(1)/logs/clock_check_$$(mode)_$$(corner).log &&)) true
+endef
+$(foreach level,$(LEVELS),$(eval $(call clock_check_rules,$(level))))
+
+# The check must reject a tile in which one flop takes the clock straight
+# from the port, ahead of the whole tree, and a clock slew over a limit that
+# the SDC sets.
+.PHONY: clock-check-fails
+clock-check-fails: $(BUILD)/fjf_tile/13_final.odb flow/clock_check.tcl
+	@rm -rf $(BUILD)/bad_clock && mkdir -p $(BUILD)/bad_clock
+	@SOURCE=$(BUILD)/fjf_tile/13_final.odb RESULT=$(BUILD)/bad_clock/13_final.odb \
+	  $(LAYOUT) scripts/bypass_clock.tcl > $(BUILD)/bad_clock/bypass.log 2>&1
+	@if $(call clock_check,fjf_tile,slow,constraints/fjf_tile.func.sdc,$(BUILD)/bad_clock) \
+	  > $(BUILD)/bad_clock/skew.log 2>&1; then \
+	  grep '^clock check' $(BUILD)/bad_clock/skew.log; echo "clock check passed a flop outside the tree"; exit 1; fi
+	@grep -h '^CLOCK CHECK FAILED: skew' $(BUILD)/bad_clock/skew.log
+	@cp constraints/fjf_tile.func.sdc $(BUILD)/bad_clock/slew.sdc
+	@echo 'set_max_transition -clock_path 30 [get_clocks clk_core]' >> $(BUILD)/bad_clock/slew.sdc
+	@if $(call clock_check,fjf_tile,slow,$(BUILD)/bad_clock/slew.sdc,$(BUILD)/fjf_tile) \
+	  > $(BUILD)/bad_clock/slew.log 2>&1; then \
+	  grep '^clock check' $(BUILD)/bad_clock/slew.log; echo "clock check passed a slew over the SDC's limit"; exit 1; fi
+	@grep -h '^CLOCK CHECK FAILED: clock slew' $(BUILD)/bad_clock/slew.log
+	@echo "clock check rejects a flop outside the tree and a slew over the limit, as it should"
+
+# SCAN FLUSH
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+fjf_tile_MACRO_MODELS := models/fakeregfile_64x64.sv
+pyramid_fjf_MACRO_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv \
+  models/fakeregfile_64x64.sv $(BUILD)/fjf_tile/final.v
+scan_flush = $(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/$(1)/final.v \
+  --chains $(BUILD)/$(1)/scan_chains.txt --top $(1) --models "$(CELL_MODELS) $($(1)_MACRO_MODELS)" \
+  --simulate "$(SCAN_SIMULATE)"
+
+define scan_flush_rules
+.PHONY: scan-flush-$(short_$(1))
+scan-flush-$(short_$(1)): $(BUILD)/$(1)/final.v scripts/scan_flush.py
+	@$$(call scan_flush,$(1)) --work $(BUILD)/$(1)/scan_flush
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_flush_rules,$(level))))
+
+# The flush must fail on a netlist in which one scan input of a chain is
+# tied low.
+.PHONY: scan-flush-fails
+scan-flush-fails: $(BUILD)/fjf_tile/final.v scripts/scan_flush.py
+	@if $(call scan_flush,fjf_tile) --work $(BUILD)/bad_scan --break-chain > $(BUILD)/bad_scan.log 2>&1; then \
+	  cat $(BUILD)/bad_scan.log; echo "scan flush passed a broken chain"; exit 1; fi
+	@grep -q 'scan_flush: FAIL' $(BUILD)/bad_scan.log
+	@grep -h 'chain 0 cycle' $(BUILD)/bad_scan.log | head -3
+	@echo "scan flush rejects a broken chain, as it should"

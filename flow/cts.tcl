@@ -1,0 +1,33 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corners 8_stitch
+set_routing_layers -signal $routing_layers
+set_dont_use $::env(DONT_USE)
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree's trunks run, instead of
+# the platform's far more resistive default.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_clock_skew -digits 1
+
+# PORT BUDGETS ON THE BUILT TREE
+set clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_corners 9_cts
+
+save_stage 9_cts

@@ -1,0 +1,63 @@
+set clock_tree_built 1
+source flow/common.tcl
+source flow/corners.tcl
+load_corners 11_detail_route
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+lassign [split $routing_layers -] bottom_layer top_layer
+
+# PARASITICS
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners 12_eco_before
+
+# VIOLATIONS LEFT
+set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                    [sta::worst_slack_scene [sta::find_scene fast] min])}]
+if {$setup >= 0 && $hold >= 0} {
+  puts "eco: no violations on the routed tile, nothing to change"
+  save_stage 12_eco
+  exit
+}
+
+# Each net's pins with their cells' masters and places, to find the nets that the repair
+# touches. Only those lose their wires and are routed again.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin 0 -hold_margin 0
+detailed_placement
+check_placement -verbose
+
+set block [ord::get_db_block]
+set rerouted 0
+dict for {name entries} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets are routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+save_stage 12_eco
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners 12_eco

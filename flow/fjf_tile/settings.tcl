@@ -1,0 +1,58 @@
+# FLOORPLAN
+set utilization 0.52
+set core_margin 1.08                    ;# four rows
+set outline_grid 0.54                   ;# two rows and ten sites
+set routing_layers M2-M6
+
+# MACROS
+# The tower buffer sits near the pin corner (south-east in the tile's own
+# frame) with its pins facing the logic. It stands 16 um off both core edges
+# because rows narrower than 14 um beside a macro get no taps.
+set buffer_master fakeregfile_64x64
+set buffer_corner_offset 16.0
+set macro_halo 2.0
+
+# POWER GRID
+set supply_pin_layer M6
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5}
+
+# PINS
+# Pins stay on the two edges that meet at the pin corner.
+set pin_excluded_edges {top:* left:*}
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN CHAINS
+# Chain k runs from scan_in[k] to scan_out[k] on the clock named here. The
+# flops of one clock are shared out evenly among its chains.
+set scan_chain_clocks {clk_core clk_core}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+# The skew bound keeps port registers well inside the 44 ps that sign-off
+# allows around the mean arrival.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+set setup_margin 10
+set hold_margin 15
+
+# GLOBAL ROUTE
+# Clock nets between tree cells stay on M4 and above. Every layer keeps a
+# quarter of its tracks back for the detailed router.
+set clock_routing_layers M4-M6
+set route_layer_adjustments {M2-M6 0.25}
+
+# FINAL
+# Rows take the fill of their cells' flavour, so both flavours are listed.
+set filler_masters {}
+foreach flavour {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+set netlist_removed_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,10 @@
+source flow/common.tcl
+load_stage 5_scan
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal $routing_layers
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_stage 6_global_place
+
+save_stage 6_global_place

@@ -1,0 +1,29 @@
+# ASAP7 VIEWS
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF := $(PLATFORM_DIR)/lef
+
+# Synthesis and repair choose between LVT and RVT by slack and leakage. SLVT
+# is left out, which keeps it far below the 32% cap. RVT also carries the
+# clock gate that the RTL instantiates.
+VT_FLAVOURS := LVT RVT
+vt_libs = $(foreach vt,$(VT_FLAVOURS),\
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+CELL_LIBS_SLOW := $(call vt_libs,SS)
+CELL_LIBS_FAST := $(call vt_libs,FF)
+CELL_LIBS_ss := $(CELL_LIBS_SLOW)
+CELL_LIBS_tt := $(call vt_libs,TT)
+CELL_LIBS_ff := $(CELL_LIBS_FAST)
+TECH_LEF := $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Flops with a Q output have no scan twin, and the x1p and xp sizes crowd
+# the pins, so synthesis and repair leave them alone. Synthesis also leaves
+# out the scan flops, which the layout swaps in.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+SYNTH_DONT_USE := $(DONT_USE) SDF*

@@ -1,0 +1,64 @@
+# FLOORPLAN
+# Utilization counts the top's cells, its SRAMs and the eight tiles over the
+# core less the keep-out.
+set utilization 0.53
+set aspect_ratio 1.25
+set core_margin 1.08
+set outline_grid 2.16
+set channel 9.9                         ;# at most 10 um once the tiles snap to the track grid
+set north_gap 2.16                      ;# between the cluster and the core's north edge
+set east_strip_min 42.0
+set keepout_size 40.0                   ;# process monitor and thermal sensor, south-east corner
+set keepout_routing_layers {M1 M2 M3 M4 M5}
+set routing_layers M2-M7
+
+# MACROS
+# Each tile is mirrored so that its pin corner (south-east in its own frame)
+# faces the centre. Slots count columns and rows from the south-west.
+set tile_master fjf_tile
+set tile_slots {
+  0 {0 2 R0}
+  1 {1 2 R0}
+  2 {2 2 MY}
+  3 {2 1 MY}
+  4 {2 0 R180}
+  5 {1 0 R180}
+  6 {0 0 MX}
+  7 {0 1 MX}
+}
+# List SRAMs stand along the west side of the centre and ring-sum SRAMs
+# along its east side, each with its pin edge towards the logic between.
+set sram_master fakeram7_128x64
+set list_sram_pattern *u_sequencer*
+set fifo_master fakeregfile_128x64
+set centre_inset 2.16
+set fifo_offset 12.0                    ;# from the cluster's east edge
+set macro_halo 2.0
+
+# UNIT REGIONS
+# Only registers keep their unit's name after synthesis, so the registers
+# of each unit are held to its area and their logic follows them. A
+# register takes the first region whose pattern it matches.
+set unit_regions {
+  east   {u_regs.* u_output.u_skid.* u_output.u_fifo_control.*}
+  centre {u_sequencer.* u_output.*}
+  west   {u_feeders.*}
+}
+
+# POWER GRID
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.0}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0}
+set strap_m7 {-width 0.544 -spacing 0.128 -pitch 10.24 -offset 2.0}
+set strap_m8 {-width 1.6 -spacing 1.0 -pitch 30.0 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 1.0 -pitch 30.0 -offset 5.0}
+
+# PINS
+set pin_sides {
+  left   {tower_*}
+  right  {jet_*}
+  top    {axi_* clk_cfg cfg_rst_n}
+  bottom {clk_core core_rst_n scan_*}
+}
+
+# PLACEMENT
+set place_density 0.60

@@ -1,0 +1,48 @@
+include = "signoff/pyramid_fjf.limits.toml"
+design = "designs/pyramid_fjf.json"
+patience = 4
+
+# The tile views come from the routed tile; CI points this at the placed
+# tile's views with -D tile_views=build/fjf_tile/placed_views.
+[vars]
+tile_views = "build/fjf_tile/abstract"
+
+[files]
+synth = "build/pyramid_fjf/synth.v"
+def = "build/pyramid_fjf/final.def"
+gds = "build/pyramid_fjf/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pyramid_fjf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyramid_fjf.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fjf_tile"
+lef = "$tile_views/fjf_tile.lef"
+gds = "build/fjf_tile/final.gds"
+lib = { slow = "$tile_views/fjf_tile_ss.lib", typical = "$tile_views/fjf_tile_tt.lib", fast = "$tile_views/fjf_tile_ff.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
