@@ -69,7 +69,9 @@
   "spec": "doc/plan.rst",
   "model": "model/fjf_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,102 @@
+// Input queue of one tower stream, with ready straight from a flop.
+module fjf_feeder_queue #(
+  parameter int DEPTH = 3
+) (
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        scan_en,
+  input  logic        run,
+
+  // STREAM
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [63:0] in_data,
+
+  // HEAD
+  output logic        head_valid,
+  output logic [63:0] head_data,
+  input  logic        pop
+);
+
+  localparam int PTR_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [PTR_BITS-1:0] LAST_PTR = PTR_BITS'(DEPTH - 1);
+  localparam logic [COUNT_BITS-1:0] ROOM = COUNT_BITS'(DEPTH - 1);
+
+  logic [63:0]           entry [DEPTH];
+  logic [PTR_BITS-1:0]   write_ptr;
+  logic [PTR_BITS-1:0]   read_ptr;
+  logic [COUNT_BITS-1:0] count;
+  logic                  boundary;       // the next word taken should open an event
+  logic                  push;
+  logic                  boundary_next;
+  logic                  room_next;
+  logic [COUNT_BITS-1:0] count_push;
+
+  assign push = in_valid & in_ready;
+  assign head_valid = count != '0;
+
+  always_comb begin
+    head_data = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_ptr == PTR_BITS'(i)) begin
+        head_data = entry[i];
+      end
+    end
+  end
+
+  // STORAGE
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] word;
+
+    fjf_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (push && write_ptr == PTR_BITS'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= in_data;
+    end
+
+    assign entry[i] = word;
+  end
+
+  // POINTERS
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == LAST_PTR) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == LAST_PTR) ? '0 : read_ptr + 1'b1;
+      end
+      count <= pop ? count_push - 1'b1 : count_push;
+    end
+  end
+
+  // READY
+  // The pop comes late in the cycle, so it only selects between values
+  // worked out ahead. A pop always leaves room, because a push was only
+  // allowed with room for it.
+  assign boundary_next = push ? in_data[61] : boundary;
+  assign count_push = count + COUNT_BITS'(push);
+  assign room_next = pop | (count_push <= ROOM);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      boundary <= 1'b1;
+      in_ready <= 1'b0;
+    end else begin
+      boundary <= boundary_next;
+      in_ready <= room_next & (run | ~boundary_next);
+    end
+  end
+
+endmodule
