@@ -1,0 +1,1030 @@
+`timescale 1ns / 1ps
+
+module fjf_tb;
+  import fjf_pkg::*;
+
+  // LIMITS
+  localparam int MAX_WORDS = 4096;
+  localparam int MAX_EXPECTED = 8192;
+  localparam int META_HEADER = 8;
+  localparam int META_SEGMENT = 32;
+  localparam int MAX_SEGMENTS = 8;
+  localparam int HALO_REGISTERS = (HALO + 4) / 5;
+
+  // Minimum reset lengths, in cycles of each reset's own clock
+  localparam int CORE_RESET_CYCLES = 2;
+  localparam int CFG_RESET_CYCLES = 1;
+
+  // The stream ports follow core_rst_n three cycles late, and the AXI response
+  // valids follow cfg_rst_n two clk_cfg cycles late.
+  localparam int CORE_PORT_DELAY = 3;
+  localparam int CFG_RESPONSE_DELAY = 2;
+
+  // Cycles without a new jet word before a run is judged stuck
+  localparam int PROGRESS_CYCLES = 6000;
+
+  // BOUNDARY ACTIONS (as written by tests/gen_cases.py)
+  localparam int KEEP = 0;
+  localparam int DRAIN = 1;
+  localparam int TRIGGER = 2;
+  localparam int IDLE = 3;
+
+  // REGISTERS
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] THRESHOLD = 12'h008;
+  localparam logic [11:0] ROW_COUNT = 12'h00C;
+  localparam logic [11:0] EVENTS = 12'h010;
+  localparam logic [11:0] JETS = 12'h014;
+  localparam logic [11:0] STALL_CYCLES = 12'h018;
+  localparam logic [11:0] BACKPRESSURE_CYCLES = 12'h01C;
+  localparam logic [11:0] MALFORMED = 12'h020;
+  localparam logic [11:0] INFO = 12'h024;
+  localparam logic [11:0] HALO_MAP = 12'h040;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // DUT PORTS
+  logic        clk_core;
+  logic        clk_cfg;
+  logic        core_rst_n;
+  logic        cfg_rst_n;
+  logic        tower_a_valid;
+  logic        tower_a_ready;
+  logic [63:0] tower_a_data;
+  logic        tower_b_valid;
+  logic        tower_b_ready;
+  logic [63:0] tower_b_data;
+  logic        jet_valid;
+  logic        jet_ready;
+  logic [63:0] jet_data;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  pyramid_fjf dut (
+    .clk_core      (clk_core),
+    .clk_cfg       (clk_cfg),
+    .core_rst_n    (core_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .tower_a_valid (tower_a_valid),
+    .tower_a_ready (tower_a_ready),
+    .tower_a_data  (tower_a_data),
+    .tower_b_valid (tower_b_valid),
+    .tower_b_ready (tower_b_ready),
+    .tower_b_data  (tower_b_data),
+    .jet_valid     (jet_valid),
+    .jet_ready     (jet_ready),
+    .jet_data      (jet_data),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // CASE FILES
+  string       test_name;
+  int unsigned seed;
+  logic [31:0] meta [META_HEADER + META_SEGMENT * MAX_SEGMENTS];
+  logic [63:0] list_words [3 * 128];
+  logic [63:0] stream_a [MAX_WORDS];
+  logic [63:0] stream_b [MAX_WORDS];
+  logic [63:0] expected_words [MAX_EXPECTED];
+  int          segments;
+  int          total_expected;
+
+  function automatic int field(int segment, int index);
+    return int'(meta[META_HEADER + META_SEGMENT * segment + index]);
+  endfunction
+
+  // Cumulative sums over segments 0 to segment-1
+  function automatic int words_before(int side, int segment);
+    int total = 0;
+    for (int s = 0; s < segment; s++)
+      total += field(s, 4 + side);
+    return total;
+  endfunction
+
+  function automatic int expected_before(int segment);
+    int total = 0;
+    for (int s = 0; s < segment; s++)
+      total += field(s, 6);
+    return total;
+  endfunction
+
+  // RESULT BOOKKEEPING
+  int  errors = 0;
+  bit  finished = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  // CLOCKS
+  // clk_cfg toggles on every rising edge of clk_core in the same process, so both
+  // clocks rise in one time step. The bench samples the ports 1 ps before each rising
+  // edge and drives them on the falling edge of clk_core, so its view never depends on
+  // the order in which a simulator runs processes woken by the same edge.
+  real  period_ns = 0.8889;
+  int   high_ps;
+  int   low_ps;
+  event sample_core;                   // just before every clk_core rising edge
+  event sample_cfg;                    // just before every clk_cfg rising edge
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = int'(period_ns * 1000.0) / 2;
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    clk_core = 1'b0;
+    clk_cfg = 1'b0;
+    forever begin
+      #((low_ps - 1) * 1ps);
+      -> sample_core;
+      if (!clk_cfg)
+        -> sample_cfg;
+      #1ps;
+      clk_core = 1'b1;
+      clk_cfg = ~clk_cfg;
+      #(high_ps * 1ps);
+      clk_core = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // TOWER STREAM DRIVERS
+  int  next_word [2];                  // index of the word offered next
+  int  word_limit [2];                 // words released to the driver so far
+  int  pause_word [2];
+  int  pause_cycles;
+  int  pause_left [2];
+  bit  pause_done [2];
+  int  gap_percent [2];
+  bit  streams_held;                   // no word offered, for resets
+  bit  taken [2];
+  longint last_start [2];              // cycle of the last start word taken
+  int  restart_word [2];               // first word offered after a core reset
+  logic [CORE_PORT_DELAY:0] core_pin_history = '1;     // core_rst_n high, bit 0 this cycle
+  longint run_start_cycle;
+
+  logic tower_valid [2];
+  logic [63:0] tower_data [2];
+  logic tower_ready [2];
+
+  assign tower_a_valid = tower_valid[0];
+  assign tower_a_data = tower_data[0];
+  assign tower_b_valid = tower_valid[1];
+  assign tower_b_data = tower_data[1];
+  assign tower_ready[0] = tower_a_ready;
+  assign tower_ready[1] = tower_b_ready;
+
+  for (genvar side = 0; side < 2; side++) begin : g_driver
+    always @(sample_core)
+      taken[side] = tower_valid[side] === 1'b1 && tower_ready[side] === 1'b1;
+
+    always @(negedge clk_core) begin
+      automatic int index = next_word[side];
+      automatic bit offer;
+      // A word taken in the first three cycles of a core reset pulse is lost with its
+      // event, which a 2-cycle pulse allows in the first cycle after it, so the event
+      // is offered again from its start word.
+      if (taken[side] && !(&core_pin_history[2:0])) begin
+        index = restart_word[side];
+      end else if (taken[side]) begin
+        if (tower_data[side][60])
+          last_start[side] = cycle;
+        index++;
+      end
+      taken[side] = 1'b0;
+      if (index == pause_word[side] && !pause_done[side]) begin
+        pause_done[side] = 1'b1;
+        pause_left[side] = pause_cycles;
+      end
+      offer = !streams_held && index < word_limit[side] && pause_left[side] == 0;
+
+      // A word once offered stays offered until it is taken.
+      if (offer && tower_valid[side] !== 1'b1 && $urandom_range(99) < gap_percent[side])
+        offer = 1'b0;
+      if (pause_left[side] > 0)
+        pause_left[side]--;
+      next_word[side] = index;
+      tower_valid[side] = offer;
+      tower_data[side] = !offer ? 64'h0 : side == 0 ? stream_a[index] : stream_b[index];
+    end
+  end
+
+  // JET SINK AND CHECKER
+  int  received = 0;                   // words compared so far
+  int  expected_index = 0;             // next expected word
+  int  expected_end = 0;               // words checked exactly up to here
+  int  ready_low_percent = 0;
+  bit  ready_bursts = 0;
+  bit  ready_forced_low = 0;
+  bit  ready_forced_high = 0;
+  int  burst_left = 0;
+  bit  burst_low = 0;
+  int  backpressure_cycles = 0;
+  bit  checking = 0;
+  longint last_trailer_cycle = -1;
+  int  longest_event = 0;
+
+  always @(sample_core) begin
+    if (checking && jet_valid === 1'b1 && jet_ready === 1'b0)
+      backpressure_cycles++;
+    if (checking && jet_valid === 1'b1 && jet_ready === 1'b1) begin
+      if (expected_index >= expected_end) begin
+        fail($sformatf("unexpected jet word %016h after word %0d", jet_data, expected_index));
+      end else if (jet_data !== expected_words[expected_index]) begin
+        fail($sformatf("jet word %0d: got %016h, expected %016h", expected_index, jet_data,
+                       expected_words[expected_index]));
+      end
+      if (jet_data[63] === 1'b1) begin
+        if (last_trailer_cycle >= 0 && int'(cycle - last_trailer_cycle) > longest_event)
+          longest_event = int'(cycle - last_trailer_cycle);
+        last_trailer_cycle = cycle;
+      end
+      expected_index++;
+      received++;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (ready_forced_low)
+      jet_ready = 1'b0;
+    else if (ready_forced_high)
+      jet_ready = 1'b1;
+    else if (ready_bursts) begin
+      if (burst_left == 0) begin
+        burst_low = !burst_low;
+        burst_left = burst_low ? $urandom_range(300, 20) : $urandom_range(120, 10);
+      end
+      burst_left--;
+      jet_ready = !burst_low;
+    end else
+      jet_ready = $urandom_range(99) >= ready_low_percent;
+  end
+
+  // RESET CHECKS
+  logic [CFG_RESPONSE_DELAY:0] cfg_pin_history = '1;
+
+  always @(sample_core) begin
+    core_pin_history = {core_pin_history[CORE_PORT_DELAY-1:0], core_rst_n === 1'b1};
+    if (!core_pin_history[CORE_PORT_DELAY]) begin
+      if (tower_a_ready !== 1'b0 || tower_b_ready !== 1'b0)
+        fail("tower ready not low in core reset");
+      if (jet_valid !== 1'b0)
+        fail("jet_valid not low in core reset");
+    end
+  end
+
+  always @(sample_cfg) begin
+    cfg_pin_history = {cfg_pin_history[CFG_RESPONSE_DELAY-1:0], cfg_rst_n === 1'b1};
+    if (!cfg_pin_history[0] && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+      fail("AXI ready not low in cfg reset");
+    if (!cfg_pin_history[CFG_RESPONSE_DELAY] && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
+      fail("AXI response valid in cfg reset");
+  end
+
+  // AXI MASTER
+  // Reads and writes have a master each, so that both can start in one cycle.
+  bit  axi_busy [2] = '{0, 0};          // write, read
+  time axi_idle_time [2] = '{-1, -1};   // falling edge on which the last access ended
+  int  axi_timeout = 500;               // clk_cfg cycles
+
+  task automatic axi_claim(int read);
+    while (axi_busy[read])
+      @(negedge clk_core);
+    axi_busy[read] = 1;
+    if ($time != axi_idle_time[read])
+      @(negedge clk_core);
+  endtask
+
+  task automatic axi_release(int read);
+    @(negedge clk_core);
+    if (read) begin
+      axi_arvalid = 1'b0;
+      axi_rready = 1'b0;
+    end else begin
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_bready = 1'b0;
+    end
+    axi_idle_time[read] = $time;
+    axi_busy[read] = 0;
+  endtask
+
+  // The access is driven on a falling edge of clk_core, which may be the one that ends a
+  // reset. The response ready rises only once the request is taken, because a response
+  // left over from before a cfg reset may still be offered in its first cycles.
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, output bit aborted);
+    automatic bit address_done = 0;
+    automatic bit data_done = 0;
+    automatic int waited = 0;
+    axi_claim(0);
+    aborted = 0;
+    response = 2'bxx;
+    axi_awvalid = 1'b1;
+    axi_awaddr = address;
+    axi_wvalid = 1'b1;
+    axi_wdata = data;
+    axi_wstrb = strobe;
+    forever begin
+      @(sample_cfg);
+      if (cfg_rst_n !== 1'b1) begin
+        aborted = 1;
+        break;
+      end
+      if (axi_bready && axi_bvalid === 1'b1) begin
+        response = axi_bresp;
+        break;
+      end
+      address_done |= axi_awvalid && axi_awready === 1'b1;
+      data_done |= axi_wvalid && axi_wready === 1'b1;
+      if (++waited > axi_timeout) begin
+        fail($sformatf("AXI write to %03h timed out", address));
+        finish_run();
+      end
+      @(negedge clk_core);
+      axi_awvalid = !address_done;
+      axi_wvalid = !data_done;
+      axi_bready = address_done && data_done;
+    end
+    axi_release(0);
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          output bit aborted);
+    automatic bit address_done = 0;
+    automatic int waited = 0;
+    axi_claim(1);
+    aborted = 0;
+    response = 2'bxx;
+    data = 'x;
+    axi_arvalid = 1'b1;
+    axi_araddr = address;
+    forever begin
+      @(sample_cfg);
+      if (cfg_rst_n !== 1'b1) begin
+        aborted = 1;
+        break;
+      end
+      if (axi_rready && axi_rvalid === 1'b1) begin
+        data = axi_rdata;
+        response = axi_rresp;
+        break;
+      end
+      address_done |= axi_arvalid && axi_arready === 1'b1;
+      if (++waited > axi_timeout) begin
+        fail($sformatf("AXI read of %03h timed out", address));
+        finish_run();
+      end
+      @(negedge clk_core);
+      axi_arvalid = !address_done;
+      axi_rready = address_done;
+    end
+    axi_release(1);
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data,
+                              input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    bit aborted;
+    axi_write(address, data, strobe, response, aborted);
+    if (!aborted && response !== expected)
+      fail($sformatf("write %08h to %03h: response %b, expected %b", data, address, response, expected));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, output logic [31:0] data,
+                             input logic [1:0] expected = OKAY);
+    logic [1:0] response;
+    bit aborted;
+    axi_read(address, data, response, aborted);
+    if (!aborted && response !== expected)
+      fail($sformatf("read of %03h: response %b, expected %b", address, response, expected));
+  endtask
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    read_expect(address, data);
+    if (data !== expected)
+      fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+  endtask
+
+  function automatic logic [11:0] window_address(int sram, int row, int half);
+    return 12'(((sram + 1) << 10) | (row << 3) | (half << 2));
+  endfunction
+
+  // SET-UP
+  task automatic load_lists();
+    for (int sram = 0; sram < 3; sram++) begin
+      for (int row = 0; row < ENTRIES; row++) begin
+        write_expect(window_address(sram, row, 0), list_words[128 * sram + row][31:0]);
+        write_expect(window_address(sram, row, 1), list_words[128 * sram + row][63:32]);
+      end
+    end
+  endtask
+
+  task automatic check_lists(int step);
+    for (int sram = 0; sram < 3; sram++) begin
+      for (int row = sram; row < ENTRIES; row += step) begin
+        read_check(window_address(sram, row, 0), list_words[128 * sram + row][31:0],
+                   $sformatf("list SRAM %0d row %0d low", sram, row));
+        read_check(window_address(sram, row, 1), list_words[128 * sram + row][63:32],
+                   $sformatf("list SRAM %0d row %0d high", sram, row));
+      end
+    end
+  endtask
+
+  task automatic write_config(int segment);
+    write_expect(THRESHOLD, field(segment, 0));
+    write_expect(ROW_COUNT, field(segment, 1));
+    for (int r = 0; r < HALO_REGISTERS; r++)
+      write_expect(HALO_MAP + 12'(4 * r), field(segment, 16 + r));
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_expected(int index);
+    automatic longint since = cycle;
+    automatic int last = expected_index;
+    while (expected_index < index) begin
+      @(negedge clk_core);
+      if (expected_index != last) begin
+        last = expected_index;
+        since = cycle;
+      end
+      if (cycle - since > longint'(PROGRESS_CYCLES) && !ready_forced_low) begin
+        fail($sformatf("no jet word for %0d cycles, waiting for word %0d at word %0d, tower words taken %0d/%0d %0d/%0d",
+                       PROGRESS_CYCLES, index, expected_index, next_word[0], word_limit[0], next_word[1],
+                       word_limit[1]));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 2000; attempt++) begin
+      read_expect(STATUS, status);
+      if (status[0] === 1'b1)
+        return;
+    end
+    fail("STATUS never shows idle");
+  endtask
+
+  task automatic release_segment(int segment);
+    word_limit[0] = words_before(0, segment + 1);
+    word_limit[1] = words_before(1, segment + 1);
+    expected_end = expected_before(segment + 1);
+  endtask
+
+  // COUNTERS
+  typedef struct {
+    logic [31:0] events;
+    logic [31:0] jets;
+    logic [31:0] stall;
+    logic [31:0] backpressure;
+    logic [31:0] malformed;
+  } counters_t;
+
+  task automatic read_counters(output counters_t value);
+    read_expect(EVENTS, value.events);
+    read_expect(JETS, value.jets);
+    read_expect(STALL_CYCLES, value.stall);
+    read_expect(BACKPRESSURE_CYCLES, value.backpressure);
+    read_expect(MALFORMED, value.malformed);
+  endtask
+
+  // Counts since base for segments first to last; stall has only bounds.
+  task automatic check_counters(counters_t base, int first, int last, int backpressure, bit no_stall);
+    counters_t now;
+    automatic int events = field(last, 7) - (first > 0 ? field(first - 1, 7) : 0);
+    automatic int jets = field(last, 8) - (first > 0 ? field(first - 1, 8) : 0);
+    automatic int malformed = field(last, 9) - (first > 0 ? field(first - 1, 9) : 0);
+    wait_core_cycles(8);
+    read_counters(now);
+    if (now.events - base.events !== events)
+      fail($sformatf("EVENTS counted %0d, expected %0d", now.events - base.events, events));
+    if (now.jets - base.jets !== jets)
+      fail($sformatf("JETS counted %0d, expected %0d", now.jets - base.jets, jets));
+    if (now.malformed - base.malformed !== malformed)
+      fail($sformatf("MALFORMED counted %0d, expected %0d", now.malformed - base.malformed, malformed));
+    if (backpressure >= 0 && now.backpressure - base.backpressure !== backpressure)
+      fail($sformatf("BACKPRESSURE_CYCLES counted %0d, seen %0d at the port",
+                     now.backpressure - base.backpressure, backpressure));
+    if (no_stall && now.stall - base.stall !== 0)
+      fail($sformatf("STALL_CYCLES counted %0d in a run without stalls", now.stall - base.stall));
+    if (64'(now.stall - base.stall) > 64'(cycle - run_start_cycle))
+      fail($sformatf("STALL_CYCLES %0d over the %0d cycles run", now.stall - base.stall, cycle - run_start_cycle));
+    $display("counters: events %0d jets %0d stall %0d backpressure %0d malformed %0d",
+             now.events - base.events, now.jets - base.jets, now.stall - base.stall,
+             now.backpressure - base.backpressure, now.malformed - base.malformed);
+  endtask
+
+  // RESETS
+  // A reset is driven on a falling edge of clk_core and counted in rising edges of its own
+  // clock. After a core reset the streams restart at segment restart, released before the
+  // last reset edge so that the first word is offered in the first cycle after the reset.
+  task automatic reset_core(int cycles, int restart);
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    repeat (cycles - 1) @(sample_core);
+    @(sample_core);
+    restart_streams(restart);
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_cfg(int cycles);
+    @(sample_cfg);
+    @(negedge clk_core);
+    cfg_rst_n = 1'b0;
+    repeat (cycles) @(sample_cfg);
+    @(negedge clk_core);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_both(int restart);
+    automatic int cycles = CORE_RESET_CYCLES > 2 * CFG_RESET_CYCLES ? CORE_RESET_CYCLES : 2 * CFG_RESET_CYCLES;
+    @(sample_cfg);
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat ((cycles + 1) / 2) @(sample_cfg);
+    restart_streams(restart);
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+  endtask
+
+  task automatic restart_streams(int segment);
+    next_word[0] = words_before(0, segment);
+    next_word[1] = words_before(1, segment);
+    restart_word = next_word;
+    word_limit[0] = words_before(0, segment + 1);
+    word_limit[1] = words_before(1, segment + 1);
+    streams_held = 0;
+  endtask
+
+  // A jet word taken in the first cycles of a core reset is still delivered, so the
+  // checker moves on only once the jet port is in reset.
+  task automatic restart_checker(int segment);
+    repeat (CORE_PORT_DELAY + 1) @(sample_core);
+    if (jet_valid !== 1'b0)
+      fail("jet_valid high after a core reset");
+    expected_index = expected_before(segment);
+    expected_end = expected_before(segment + 1);
+  endtask
+
+  // BOUNDARIES BETWEEN SEGMENTS
+  task automatic boundary(int segment);
+    automatic int action = field(segment, 2);
+    automatic int trigger = field(segment, 3);
+    logic [31:0] status;
+    case (action)
+      KEEP: ;
+      DRAIN: begin
+        wait_expected(expected_before(segment));
+        write_expect(THRESHOLD, field(segment, 0));
+        write_expect(ROW_COUNT, field(segment, 1));
+      end
+      TRIGGER: begin
+        wait_expected(trigger);
+        write_expect(THRESHOLD, field(segment, 0));
+        write_expect(ROW_COUNT, field(segment, 1));
+      end
+      IDLE: begin
+        // Run is cleared as soon as the last event is taken, which leaves it some
+        // hundreds of cycles in the sequencer: it is still finished, and the window
+        // refuses meanwhile.
+        while (next_word[0] < word_limit[0] || next_word[1] < word_limit[1])
+          @(negedge clk_core);
+        read_expect(STATUS, status);
+        if (status[0] !== 1'b0)
+          fail("STATUS shows idle with an event buffered");
+        write_expect(CTRL, 0);
+        write_expect(window_address(0, 5, 0), list_words[5][31:0]);
+        write_expect(window_address(0, 5, 1), list_words[5][63:32], SLVERR);
+        read_expect(window_address(1, 5, 1), status, SLVERR);
+        wait_expected(expected_before(segment));
+        wait_idle();
+        check_lists(40);
+
+        // Window write while idle, then an upper half without every strobe
+        write_expect(window_address(0, 5, 0), list_words[5][31:0]);
+        write_expect(window_address(0, 5, 1), list_words[5][63:32]);
+        write_expect(window_address(0, 5, 0), 32'h0);
+        write_expect(window_address(0, 5, 1), 32'h0, SLVERR, 4'b0111);
+        read_check(window_address(0, 5, 0), list_words[5][31:0], "list SRAM 0 row 5 low");
+        read_check(window_address(0, 5, 1), list_words[5][63:32], "list SRAM 0 row 5 high");
+
+        // A start word offered while run is clear must wait
+        release_segment(segment);
+        wait_core_cycles(60);
+        if (next_word[0] != words_before(0, segment) || next_word[1] != words_before(1, segment))
+          fail("a start word was taken while run was clear");
+        write_config(segment);
+        write_expect(CTRL, 1);
+      end
+      default: fail($sformatf("unknown boundary action %0d", action));
+    endcase
+    release_segment(segment);
+  endtask
+
+  // RUNS
+  task automatic start_traffic();
+    write_config(0);
+    write_expect(CTRL, 1);
+    run_start_cycle = cycle;
+    $display("traffic from cycle %0d", cycle);
+    release_segment(0);
+  endtask
+
+  task automatic play_segments(int first, int last);
+    for (int segment = first; segment <= last; segment++) begin
+      if (segment > first)
+        boundary(segment);
+    end
+    wait_expected(expected_before(last + 1));
+  endtask
+
+  task automatic figure_event_cycles(string name);
+    // The longest interval between consecutive trailer words at the jet port, events back to back.
+    $display("FIGURE %s %0d", name, longest_event);
+  endtask
+
+  task automatic run_plain(bit no_stall);
+    counters_t base = '{default: 0};
+    start_traffic();
+    play_segments(0, segments - 1);
+    wait_core_cycles(20);
+    check_counters(base, 0, segments - 1, backpressure_cycles, no_stall);
+  endtask
+
+  task automatic run_reset(string kind);
+    counters_t base = '{default: 0};
+    automatic int delay;
+    automatic int backpressure_base;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    start_traffic();
+    delay = $urandom_range(1100, 300);
+    wait_core_cycles(delay);
+    if (expected_index >= expected_before(1) && kind != "cfg")
+      fail("the reset came after the events before it were out");
+
+    if (kind == "cfg") begin
+      // Streams go on; jet_ready is held high around the reset so that the port's
+      // backpressure count and the cleared counter start together. A side takes the
+      // halo map a few cycles after its start word, so the reset falls in mid-event.
+      ready_forced_high = 1;
+      wait_core_cycles(8);
+      while (cycle - last_start[0] < 16 || cycle - last_start[1] < 16 ||
+             stream_a[next_word[0]][60] || stream_b[next_word[1]][60])
+        @(negedge clk_core);
+      fork
+        axi_read(EVENTS, data, response, aborted);
+        begin
+          // The reset falls while the read is in flight
+          @(sample_cfg);
+          reset_cfg(CFG_RESET_CYCLES);
+        end
+      join
+      backpressure_cycles = 0;
+      read_check(THRESHOLD, 10, "THRESHOLD after cfg reset");
+      read_check(CTRL, 0, "CTRL after cfg reset");
+      read_check(ROW_COUNT, ENTRIES, "ROW_COUNT after cfg reset");
+      read_check(HALO_MAP, 0, "HALO_MAP 0 after cfg reset");
+      read_check(MALFORMED, 0, "MALFORMED after cfg reset");
+      write_config(0);
+      write_expect(CTRL, 1);
+      ready_forced_high = 0;
+      wait_expected(expected_before(segments));
+      wait_core_cycles(20);
+      begin
+        counters_t now;
+        read_counters(now);
+        if (now.backpressure !== backpressure_cycles)
+          fail($sformatf("BACKPRESSURE_CYCLES %0d, seen %0d at the port", now.backpressure, backpressure_cycles));
+        if (now.malformed !== 0)
+          fail($sformatf("MALFORMED %0d after a clean run", now.malformed));
+        if (now.events > field(0, 7) || now.jets > field(0, 8))
+          fail($sformatf("counters over the run's totals after cfg reset: events %0d jets %0d",
+                         now.events, now.jets));
+        $display("counters after cfg reset: events %0d jets %0d stall %0d backpressure %0d",
+                 now.events, now.jets, now.stall, now.backpressure);
+      end
+      return;
+    end
+
+    // Core reset, alone or with the cfg reset: the streams stop, and restart at the
+    // next segment in the first cycle after the reset.
+    streams_held = 1;
+    if (kind == "core") begin
+      fork
+        begin
+          reset_core(CORE_RESET_CYCLES, 1);
+          restart_checker(1);
+        end
+        read_expect(window_address(0, 1, 0), data, SLVERR);
+      join
+      read_expect(STATUS, data);
+    end else begin
+      reset_both(1);
+      backpressure_cycles = 0;
+      fork
+        restart_checker(1);
+        begin
+          read_check(CTRL, 0, "CTRL after both resets");
+          read_check(EVENTS, 0, "EVENTS after both resets");
+          read_check(THRESHOLD, 10, "THRESHOLD after both resets");
+          write_config(1);
+          write_expect(CTRL, 1);
+        end
+      join
+    end
+    wait_core_cycles(20);
+    read_counters(base);
+    backpressure_base = backpressure_cycles;
+    wait_expected(expected_before(2));
+    wait_core_cycles(20);
+    check_counters(base, 1, 1, backpressure_cycles - backpressure_base, 0);
+  endtask
+
+  task automatic run_empty_backpressure();
+    fork
+      run_plain(0);
+      begin
+        wait_core_cycles(1200);
+        if (jet_valid !== 1'b1)
+          fail("no jet word waiting after a long time with jet_ready low");
+        ready_forced_low = 0;
+        ready_low_percent = 10;
+      end
+    join
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+
+    // Map and responses
+    write_config(0);
+    read_expect(INFO, data);
+    if (data[7:0] !== 8'(ENTRIES))
+      fail($sformatf("INFO reads %08h", data));
+    read_expect(12'h100, data, SLVERR);
+    if (data !== 0)
+      fail($sformatf("unmapped address reads %08h", data));
+    write_expect(12'h3FC, 32'h1, SLVERR);
+    write_expect(EVENTS, 32'h5, SLVERR);
+    write_expect(STATUS, 32'h1, SLVERR);
+    write_expect(ROW_COUNT, 0, SLVERR);
+    write_expect(ROW_COUNT, ENTRIES + 1, SLVERR);
+    read_check(ROW_COUNT, field(0, 1), "ROW_COUNT after refused writes");
+
+    // Byte strobes
+    write_expect(THRESHOLD, 32'h0000_1234, OKAY, 4'b0010);
+    read_check(THRESHOLD, (field(0, 0) & 32'h00FF) | 32'h1200, "THRESHOLD after an upper-byte write");
+    write_expect(THRESHOLD, field(0, 0));
+    read_check(THRESHOLD, field(0, 0), "THRESHOLD");
+
+    // A read and a write of one register in the same cycle: the read sees the write
+    wait_core_cycles(1);
+    fork
+      write_expect(THRESHOLD, field(0, 0) + 1);
+      read_check(THRESHOLD, field(0, 0) + 1, "THRESHOLD read beside its write");
+    join
+    write_expect(THRESHOLD, field(0, 0));
+    for (int r = 0; r < HALO_REGISTERS; r++)
+      read_check(HALO_MAP + 12'(4 * r), field(0, 16 + r), "HALO_MAP");
+
+    // Window while running: the staging register takes the lower half, and the row is
+    // left alone
+    write_expect(CTRL, 1);
+    write_expect(window_address(2, 3, 0), 32'hFFFF_FFFF);
+    write_expect(window_address(2, 3, 1), 32'hFFFF_FFFF, SLVERR);
+    read_expect(window_address(0, 0, 0), data, SLVERR);
+    write_expect(CTRL, 0);
+  endtask
+
+  task automatic poll_counters(int until_words);
+    logic [31:0] data;
+    logic [31:0] previous = 0;
+    while (expected_index < until_words && !finished) begin
+      read_expect(EVENTS, data);
+      if (data < previous)
+        fail($sformatf("EVENTS went back from %0d to %0d", previous, data));
+      previous = data;
+      wait_core_cycles(97);
+    end
+  endtask
+
+  task automatic run_registers();
+    counters_t base = '{default: 0};
+    logic [31:0] data;
+
+    // Window and status while the core is held in reset
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    wait_core_cycles(4);
+    read_expect(STATUS, data);
+    if (data[1] !== 1'b1)
+      fail($sformatf("STATUS reads %08h in core reset", data));
+    read_expect(window_address(0, 0, 0), data, SLVERR);
+    write_expect(window_address(0, 0, 1), 32'h0, SLVERR);
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    wait_core_cycles(4);
+    read_expect(STATUS, data);
+    if (data[1] !== 1'b0)
+      fail($sformatf("STATUS reads %08h after core reset", data));
+    load_lists();
+    check_lists(7);
+    register_checks();
+
+    start_traffic();
+    fork
+      play_segments(0, segments - 1);
+      poll_counters(expected_before(segments));
+      begin
+        // Window refused while events run
+        wait_expected(10);
+        write_expect(window_address(1, 9, 0), 32'hDEAD_BEEF);
+        write_expect(window_address(1, 9, 1), 32'hDEAD_BEEF, SLVERR);
+        read_expect(window_address(1, 9, 0), data, SLVERR);
+      end
+    join
+    wait_core_cycles(20);
+    check_counters(base, 0, segments - 1, backpressure_cycles, 0);
+  endtask
+
+  // MAIN
+  initial begin
+    logic [31:0] info;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    $readmemh({"tests/cases/", test_name, "/meta.hex"}, meta);
+    $readmemh({"tests/cases/", test_name, "/lists.hex"}, list_words);
+    $readmemh({"tests/cases/", test_name, "/tower_a.hex"}, stream_a);
+    $readmemh({"tests/cases/", test_name, "/tower_b.hex"}, stream_b);
+    $readmemh({"tests/cases/", test_name, "/expected.hex"}, expected_words);
+    segments = int'(meta[0]);
+    total_expected = int'(meta[4]);
+    if ($isunknown(meta[0]) || segments < 1 || segments > MAX_SEGMENTS || int'(meta[1]) != ENTRIES) begin
+      $display("ERROR: no case files for test %s at %0d entries", test_name, ENTRIES);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("test %s seed %0d period %0.4f ns: %0d segments, %0d words expected", test_name, seed,
+             period_ns, segments, total_expected);
+
+    // Idle ports
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    axi_awvalid = 1'b0;
+    axi_awaddr = '0;
+    axi_wvalid = 1'b0;
+    axi_wdata = '0;
+    axi_wstrb = '0;
+    axi_bready = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr = '0;
+    axi_rready = 1'b0;
+    jet_ready = 1'b0;
+    for (int side = 0; side < 2; side++) begin
+      next_word[side] = 0;
+      word_limit[side] = 0;
+      pause_word[side] = int'(field(0, 10 + side));
+      pause_left[side] = 0;
+      pause_done[side] = 0;
+      last_start[side] = 0;
+      gap_percent[side] = 0;
+      tower_valid[side] = 1'b0;
+      tower_data[side] = '0;
+    end
+    pause_cycles = field(0, 12);
+    streams_held = 0;
+
+    // Jet port behaviour of each run
+    case (test_name)
+      "workload", "reset_core", "reset_cfg", "reset_both", "malformed", "skew": ready_low_percent = 10;
+      "dense": ready_bursts = 1;
+      "registers", "rowcount": ready_low_percent = 25;
+      "empty_backpressure": ready_forced_low = 1;
+      default: ready_low_percent = 0;
+    endcase
+    if (test_name == "malformed" || test_name == "registers") begin
+      gap_percent[0] = 5;
+      gap_percent[1] = 5;
+    end
+
+    // Reset, both clocks running
+    repeat (8) @(sample_cfg);
+    @(negedge clk_core);
+    cfg_rst_n = 1'b1;
+    if (test_name != "registers")
+      core_rst_n = 1'b1;
+    wait_core_cycles(4);
+    checking = 1;
+
+    if (test_name != "registers") begin
+      read_expect(INFO, info);
+      if (info[7:0] !== 8'(ENTRIES))
+        fail($sformatf("INFO reads %08h", info));
+      load_lists();
+      check_lists(ENTRIES - 1);
+    end
+    case (test_name)
+      "workload": begin
+        run_plain(0);
+        figure_event_cycles("event_cycles");
+      end
+      "nostall": begin
+        run_plain(1);
+        figure_event_cycles("nostall_event_cycles");
+      end
+      "reset_core": run_reset("core");
+      "reset_cfg": run_reset("cfg");
+      "reset_both": run_reset("both");
+      "registers": run_registers();
+      "empty_backpressure": run_empty_backpressure();
+      "dense", "malformed", "skew", "rowcount": run_plain(0);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (expected_index != total_expected)
+      fail($sformatf("ended at word %0d of %0d", expected_index, total_expected));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (finished)
+      wait (0);
+    finished = 1;
+    wait_core_cycles(4);
+    $display("test %s: %0d words checked, %0d cycles, %0d errors", test_name, received, cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // WATCHDOG
+  localparam longint WATCHDOG_CYCLES = 60000;
+
+  initial begin
+    wait (cycle >= WATCHDOG_CYCLES);
+    fail($sformatf("watchdog: run not finished after %0d cycles, at word %0d of %0d", WATCHDOG_CYCLES,
+                   expected_index, total_expected));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
