@@ -45,16 +45,28 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call final_rules,$(level))))
 
 # TIMING VIEWS
-# Each corner is written in a session of its own, because with both corners
-# loaded the fast view takes the slow clock-to-output.
+# Each corner is written in a session of its own, because with several
+# corners loaded every view takes the slow clock-to-output.
+fjf_tile_MACRO_LIBS_TYPICAL := $(fjf_tile_MACRO_LIBS)
+pyramid_fjf_MACRO_LIBS_TYPICAL := $(patsubst %_ss.lib,%_tt.lib,$(pyramid_fjf_MACRO_LIBS))
+view_libs_ss = $(CELL_LIBS_SLOW) $($(1)_MACRO_LIBS)
+view_libs_tt = $(CELL_LIBS_tt) $($(1)_MACRO_LIBS_TYPICAL)
+view_libs_ff = $(CELL_LIBS_FAST) $($(1)_MACRO_LIBS_FAST)
+write_view = $(call run_logged,$(BUILD)/$(1)/logs/views_$(2).log,\
+  VIEW_CORNER=$(2) VIEW_LIBS="$(call view_libs_$(2),$(1))" $(LAYOUT) flow/views.tcl)
+
 define view_rules
 $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$(1)/13_final.odb flow/views.tcl
 	@mkdir -p $(BUILD)/$(1)/abstract
-	$$(call run_logged,$(BUILD)/$(1)/logs/views_ss.log,VIEW_CORNER=slow $$(LAYOUT) flow/views.tcl)
+	@$$(call write_view,$(1),ss)
+
+$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl
+	@mkdir -p $(BUILD)/$(1)/abstract
+	@$$(call write_view,$(1),tt)
 
 $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl
 	@mkdir -p $(BUILD)/$(1)/abstract
-	$$(call run_logged,$(BUILD)/$(1)/logs/views_ff.log,VIEW_CORNER=fast $$(LAYOUT) flow/views.tcl)
+	@$$(call write_view,$(1),ff)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
@@ -65,7 +77,7 @@ stitch-$(short_$(1)): $(BUILD)/$(1)/8_stitch.odb
 cts-$(short_$(1)): $(BUILD)/$(1)/9_cts.odb
 route-$(short_$(1)): $(BUILD)/$(1)/11_detail_route.odb
 final-$(short_$(1)): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
-views-$(short_$(1)): $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib $(BUILD)/$(1)/abstract/$(1)_ff.lib
+views-$(short_$(1)): $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
 

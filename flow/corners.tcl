@@ -39,3 +39,12 @@ proc report_corners {name} {
   report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
     -digits 1 >> $file
 }
+
+# The port budgets count from the mean register clock arrival, which the SDC
+# takes when it is read. It is read again once the wires are extracted, as
+# sign-off does.
+proc extract_routed {} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  read_constraints
+  set_propagated_clock [all_clocks]
+}

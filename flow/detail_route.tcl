@@ -9,10 +9,11 @@ lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
+# ANTENNAS
 check_antennas -report_file $reports/antenna_detail_route.rpt
 save_stage 11_detail_route
 
 # TIMING
 # Extraction comes after the save, because it drops the router's patches.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed
 report_corners 11_detail_route

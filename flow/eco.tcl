@@ -7,7 +7,7 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
 
 # PARASITICS
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed
 report_corners 12_eco_before
 
 # VIOLATIONS LEFT
@@ -15,13 +15,13 @@ set setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                     [sta::worst_slack_scene [sta::find_scene fast] min])}]
 if {$setup >= 0 && $hold >= 0} {
-  puts "eco: no violations on the routed tile, nothing to change"
+  puts "eco: no violations on the routed $design, nothing to change"
   save_stage 12_eco
   exit
 }
 
-# Each net's pins with their cells' masters and places, to find the nets that the repair
-# touches. Only those lose their wires and are routed again.
+# Each net's pins with their cells' masters and places, to find the nets
+# that the repair touches. Only those lose their wires and are routed again.
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -39,7 +39,7 @@ set pins_before [net_pins]
 
 # REPAIR
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0 -hold_margin 0
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
@@ -59,5 +59,5 @@ detailed_route -output_drc $reports/eco_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 save_stage 12_eco
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed
 report_corners 12_eco

@@ -15,7 +15,7 @@ write_def $results/final.def
 write_verilog -remove_cells $netlist_removed_cells $results/final.v
 
 # PARASITICS AND TIMING
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed
 write_spef $results/final.spef
 report_clock_skew -digits 1
 report_corners 13_final

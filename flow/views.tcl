@@ -6,12 +6,8 @@ source flow/common.tcl
 read_db $results/13_final.odb
 
 # ONE CORNER
-set corner $::env(VIEW_CORNER)
-set libraries [dict get {slow {CELL_LIBS MACRO_LIBS} fast {CELL_LIBS_FAST MACRO_LIBS_FAST}} $corner]
-foreach variable $libraries {
-  foreach lib $::env($variable) {
-    read_liberty $lib
-  }
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
 }
 read_constraints
 set_propagated_clock [all_clocks]
@@ -20,8 +16,8 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 # VIEWS
 set views $results/abstract
 file mkdir $views
-set suffix [dict get {slow ss fast ff} $corner]
-write_timing_model -library_name ${design}_$suffix -cell_name $design $views/${design}_$suffix.lib
-if {$corner eq "slow"} {
+set corner $::env(VIEW_CORNER)
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

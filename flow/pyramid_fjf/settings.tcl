@@ -62,3 +62,32 @@ set pin_sides {
 
 # PLACEMENT
 set place_density 0.60
+
+# SCAN CHAINS
+# Chains 0 to 2 share the clk_core flops. Chain 3 holds the clk_cfg flops
+# alone, so no chain mixes clocks. The tiles' chains pass through their own
+# ports and are not stitched here.
+set scan_chain_clocks {clk_core clk_core clk_core clk_cfg}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_max_slew 50
+set setup_margin 10
+set hold_margin 15
+
+# GLOBAL ROUTE
+set clock_routing_layers M4-M7
+set route_layer_adjustments {M2-M7 0.25}
+
+# FINAL
+set filler_masters {}
+foreach flavour {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
+set netlist_removed_cells {TAPCELL* FILLER* DECAP*}

@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each stage of a run that decided something. Setup figures (WNS,
+TNS) are at SS and hold is the worst of SS and FF, in ps. Before the clock
+tree the clock is ideal. Global-route figures are on estimated wires, later
+ones on extracted wires. Overflow counts the tracks above the router's
+adjusted capacity (no edge was over its full capacity in any run). Area is
+the design area with the tower buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `tile-route-1 <tile-route-1.rst>`_
+     - 8_stitch
+     - -12.3
+     - -20.0
+     - -10.0
+     -
+     -
+     - 2794
+   * - tile-route-1
+     - 9_cts
+     - 38.7
+     - 0
+     - 15.1
+     -
+     -
+     - 2997
+   * - tile-route-1
+     - 10_global_route
+     - 27.5
+     - 0
+     - 15.0
+     - 419
+     -
+     - 3006
+   * - tile-route-1
+     - 13_final
+     - 43.1
+     - 0
+     - 9.0
+     -
+     - 0
+     - 3006
+   * - `tile-route-2 <tile-route-2.rst>`_
+     - 8_stitch
+     - -12.3
+     - -20.0
+     - -1.5
+     -
+     -
+     - 2819
+   * - tile-route-2
+     - 9_cts
+     - 51.3
+     - 0
+     - 15.1
+     -
+     -
+     - 2949
+   * - tile-route-2
+     - 10_global_route
+     - 59.4
+     - 0
+     - 15.0
+     - 324
+     -
+     - 3008
+   * - tile-route-2
+     - 13_final
+     - 58.4
+     - 0
+     - 13.8
+     -
+     - 0
+     - 3008
+   * - `tile-signoff-1 <tile-signoff-1.rst>`_
+     - sign-off
+     - 66.3
+     - 0
+     - 13.6
+     -
+     - 0
+     - 3008
