@@ -20,3 +20,9 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --
 # SCAN FLUSH
 # The flush bench runs on the layout netlist with timing checks off.
 SCAN_SIMULATE = poppy sim -nospecify --top scan_flush_tb -f
+
+# FOUR-STATE CHECK
+# The RTL runs with the clock gate's kit model, the netlists with timing
+# checks off.
+XCHECK_SIMULATE = poppy sim --top xcheck_tb -f
+XCHECK_SIMULATE_NETLIST = poppy sim -nospecify --top xcheck_tb -f
