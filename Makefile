@@ -21,12 +21,15 @@ fjf_tile_MACRO_LEFS := $(KIT_LEF)/fakeregfile_64x64.lef
 fjf_tile_BLACKBOXES :=
 fjf_tile_CLOCKS := clk_core
 
-# The top is built around the placed tile's abstract and timing view.
+# CI builds the top around the placed tile's abstract and timing view.
+# Routed builds of the top set TOP_TILE_VIEWS to the routed tile's views
+# (build/fjf_tile/abstract), which rebuilds the top from synthesis.
+TOP_TILE_VIEWS ?= $(TILE_VIEWS)
 pyramid_fjf_RTL := $(RTL_COMMON) $(RTL_TILE) $(RTL_TOP)
 pyramid_fjf_MACRO_LIBS := $(KIT_LIB)/fakeram7_128x64.lib $(KIT_LIB)/fakeregfile_128x64.lib \
-  $(TILE_VIEWS)/fjf_tile_ss.lib
+  $(TOP_TILE_VIEWS)/fjf_tile_ss.lib
 pyramid_fjf_MACRO_LEFS := $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeregfile_128x64.lef \
-  $(TILE_VIEWS)/fjf_tile.lef
+  $(TOP_TILE_VIEWS)/fjf_tile.lef
 pyramid_fjf_BLACKBOXES := fjf_tile
 pyramid_fjf_CLOCKS := clk_core clk_cfg
 
@@ -181,10 +184,40 @@ bench:
 	$(MAKE) -f $(BENCH_MAKEFILE)
 
 # HAND-OFF VIEWS
+# Each level's final views go to build/handoff/LEVEL. The top is built on
+# the routed tile's views, so its targets run in a make of their own.
+HANDOFF := $(BUILD)/handoff
+ROUTED_MAKE = $(MAKE) --no-print-directory TOP_TILE_VIEWS=$(BUILD)/fjf_tile/abstract
+handoff_gds = $(HANDOFF)/$(1)/$(1).gds
+handoff_lef = $(HANDOFF)/$(1)/$(1).lef
+handoff_lib = $(HANDOFF)/$(1)/$(1)_ss.lib $(HANDOFF)/$(1)/$(1)_ff.lib
+handoff_netlist = $(HANDOFF)/$(1)/$(1).v
+handoff_spef = $(HANDOFF)/$(1)/$(1).spef
+handoff_sdc = $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+
 .PHONY: views gds lef lib netlist spef sdc
 views: gds lef lib netlist spef sdc
 gds lef lib netlist spef sdc:
-	@echo "$@: the hand-off views are built after routing, which the flow does not reach yet"; exit 1
+	@$(ROUTED_MAKE) $(foreach level,$(LEVELS),$(call handoff_$@,$(level)))
+
+copy_view = @mkdir -p $(@D) && cp $< $@
+
+# The SPEF is the final stage's extraction, written beside its DEF.
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def
+	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final.spef $$@
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib
+	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	$$(copy_view)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # CI
 .PHONY: ci signoff-fast
@@ -209,3 +242,4 @@ clean:
 	rm -rf $(BUILD)/fjf_tile $(BUILD)/pyramid_fjf $(BUILD)/bad_floorplan
 
 include flow/backend.mk
+include flow/signoff.mk

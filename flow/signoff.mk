@@ -1,0 +1,125 @@
+# OWN CHECKS
+# Targets that the sign-off command does not measure. Each judges what is
+# built now and fails when its input is missing.
+OWN_CHECKS := $(BUILD)/ownchecks
+
+# SLVT SHARE
+# Standard cells of each level's final netlist (the latest stage's before
+# routing), fill, decap and tap cells aside. The top is counted alone and
+# with every copy of the tile.
+SLVT_SHARE_LIMIT := 32
+slvt_share = $(PYTHON) scripts/slvt_share.py --limit $(SLVT_SHARE_LIMIT)
+
+.PHONY: slvt-share-tile slvt-share-top slvt-share-fails
+slvt-share-tile:
+	@$(slvt_share) --level fjf_tile=$(BUILD)/fjf_tile
+
+slvt-share-top:
+	@$(slvt_share) --level pyramid_fjf=$(BUILD)/pyramid_fjf --block fjf_tile=$(BUILD)/fjf_tile
+
+# The check must reject the tile's netlist with every third cell made SLVT.
+slvt-share-fails:
+	@rm -rf $(OWN_CHECKS)/bad_slvt && mkdir -p $(OWN_CHECKS)/bad_slvt
+	@test -f $(BUILD)/fjf_tile/final.v || { echo "slvt-share-fails: $(BUILD)/fjf_tile/final.v is missing"; exit 1; }
+	@awk '/_ASAP7_75t_[LR] / { count++; if (count % 3 == 0) sub(/_ASAP7_75t_[LR] /, "_ASAP7_75t_SL ") } 1' \
+	  $(BUILD)/fjf_tile/final.v > $(OWN_CHECKS)/bad_slvt/final.v
+	@if $(slvt_share) --level fjf_tile=$(OWN_CHECKS)/bad_slvt/final.v > $(OWN_CHECKS)/bad_slvt/check.log 2>&1; then \
+	  cat $(OWN_CHECKS)/bad_slvt/check.log; echo "SLVT check passed a netlist with a third of its cells in SLVT"; exit 1; fi
+	@grep -h 'own cells' $(OWN_CHECKS)/bad_slvt/check.log
+	@grep -q 'FAIL: SLVT share over' $(OWN_CHECKS)/bad_slvt/check.log
+	@echo "SLVT check rejects a netlist with a third of its cells in SLVT, as it should"
+
+# KEEP-OUT
+# The top's final DEF (the latest stage's before routing) against the box
+# and layers of its layout settings.
+keepout = $(PYTHON) scripts/keepout_check.py --settings flow/pyramid_fjf/settings.tcl \
+  --lefs "$(TECH_LEF) $(CELL_LEFS) $(pyramid_fjf_MACRO_LEFS)" --def
+
+.PHONY: keepout-top keepout-fails
+keepout-top:
+	@$(keepout) $(BUILD)/pyramid_fjf
+
+# The check must reject the top with a cell, a signal wire on M3 and a
+# supply stripe on M2 planted in the keep-out.
+keepout-fails:
+	@rm -rf $(OWN_CHECKS)/bad_keepout && mkdir -p $(OWN_CHECKS)/bad_keepout
+	@$(PYTHON) scripts/plant_keepout_fault.py --def $(BUILD)/pyramid_fjf --settings flow/pyramid_fjf/settings.tcl \
+	  --out $(OWN_CHECKS)/bad_keepout/planted.def
+	@if $(keepout) $(OWN_CHECKS)/bad_keepout/planted.def > $(OWN_CHECKS)/bad_keepout/check.log 2>&1; then \
+	  cat $(OWN_CHECKS)/bad_keepout/check.log; echo "keep-out check passed a layout with faults in the keep-out"; exit 1; fi
+	@grep -h 'inside the keep-out' $(OWN_CHECKS)/bad_keepout/check.log
+	@for kind in cell 'signal wire' 'supply wire'; do \
+	  grep -q -E "keepout: [0-9]+ $$kind inside" $(OWN_CHECKS)/bad_keepout/check.log || \
+	    { echo "keep-out check missed the planted $$kind"; exit 1; }; done
+	@echo "keep-out check rejects a cell, a wire and a supply stripe in the keep-out, as it should"
+
+# FOUR-STATE SIMULATION
+# Both resets at their minimum lengths from an unknown start, then idle
+# ports. The top's netlists run with the routed tile's netlist.
+SEQUENTIAL_MODEL := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_*.v)
+XCHECK_MACRO_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
+xcheck = $(PYTHON) scripts/xcheck.py --work $(OWN_CHECKS)/$(1) \
+  --files "$(2) $(XCHECK_MACRO_MODELS) tb/xcheck_tb.sv" --cell-models "$(3)" --simulate "$(4)"
+
+.PHONY: xcheck-rtl xcheck-synth xcheck-final xcheck-fails
+xcheck-rtl:
+	@$(call xcheck,xcheck_rtl,$(pyramid_fjf_RTL),$(SEQUENTIAL_MODEL),$(XCHECK_SIMULATE))
+
+xcheck-synth:
+	@$(call xcheck,xcheck_synth,$(BUILD)/pyramid_fjf/synth.v $(BUILD)/fjf_tile/final.v,$(CELL_MODELS),$(XCHECK_SIMULATE_NETLIST))
+
+xcheck-final:
+	@$(call xcheck,xcheck_final,$(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v,$(CELL_MODELS),$(XCHECK_SIMULATE_NETLIST))
+
+# The check must reject the RTL with jet_valid left out of the reset.
+xcheck-fails:
+	@rm -rf $(OWN_CHECKS)/bad_xcheck && mkdir -p $(OWN_CHECKS)/bad_xcheck
+	@sed '/if (!core_rst_n)/,/end else/{/jet_valid <= 1.b0;/d}' rtl/top/fjf_output_skid.sv \
+	  > $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv
+	@if cmp -s rtl/top/fjf_output_skid.sv $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv; then \
+	  echo "xcheck-fails: the reset of jet_valid was not found"; exit 1; fi
+	@if $(call xcheck,bad_xcheck/work,$(filter-out rtl/top/fjf_output_skid.sv,$(pyramid_fjf_RTL)) \
+	  $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv,$(SEQUENTIAL_MODEL),$(XCHECK_SIMULATE)) \
+	  > $(OWN_CHECKS)/bad_xcheck/check.log 2>&1; then \
+	  cat $(OWN_CHECKS)/bad_xcheck/check.log; echo "four-state check passed an unreset jet_valid"; exit 1; fi
+	@grep -m 3 '^cycle' $(OWN_CHECKS)/bad_xcheck/check.log
+	@grep -q 'unknown:.* jet_valid' $(OWN_CHECKS)/bad_xcheck/check.log
+	@echo "four-state check rejects an unreset jet_valid, as it should"
+
+# SIGN-OFF RUNS
+define signoff_run_rules
+.PHONY: signoff-run-$(short_$(1))
+signoff-run-$(short_$(1)):
+	@mkdir -p $(BUILD)/signoff/logs
+	@signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/logs/run_$(1).log 2>&1; \
+	  tail -n 12 $(BUILD)/signoff/logs/run_$(1).log
+	@tail -n 1 $(BUILD)/signoff/logs/run_$(1).log | grep -q '^SIGNOFF PASS'
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_run_rules,$(level))))
+
+# MAKE SIGNOFF
+# Every level is rebuilt from an empty build folder, the tile first and the
+# top on the routed tile's views, then judged by the sign-off command and
+# the own checks. Each step runs even after one has failed, and the run
+# fails at the end if any did. Only SIGNOFF PASS counts as passed.
+FLAT_TIMING_TARGET ?= flat-timing-top
+SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signoff-run-tile \
+  build-top:final-top,views-top signoff-top:signoff-run-top \
+  clock-check-tile:clock-check-tile clock-check-top:clock-check-top \
+  scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
+  slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
+  xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
+  flat-timing:$(FLAT_TIMING_TARGET)
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/signoff/logs
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; targets=$${step#*:}; log=$(BUILD)/signoff/logs/$$name.log; \
+	  echo "sign-off step $$name: make $${targets//,/ }"; \
+	  if $(ROUTED_MAKE) $${targets//,/ } > $$log 2>&1; then echo "  passed"; \
+	  else failed="$$failed $$name"; tail -n 8 $$log | sed 's/^/  /'; echo "  FAILED, see $$log"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and every own check passed"
