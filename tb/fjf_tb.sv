@@ -293,7 +293,7 @@ module fjf_tb;
     else if (ready_bursts) begin
       if (burst_left == 0) begin
         burst_low = !burst_low;
-        burst_left = burst_low ? $urandom_range(300, 20) : $urandom_range(120, 10);
+        burst_left = burst_low ? $urandom_range(800, 500) : $urandom_range(250, 60);
       end
       burst_left--;
       jet_ready = !burst_low;
@@ -677,6 +677,10 @@ module fjf_tb;
     write_expect(CTRL, 1);
     run_start_cycle = cycle;
     $display("traffic from cycle %0d", cycle);
+
+    // The first low burst of jet_ready starts with the first jets, to fill the FIFO.
+    burst_low = 1'b0;
+    burst_left = 450;
     release_segment(0);
   endtask
 
@@ -720,8 +724,9 @@ module fjf_tb;
       // halo map a few cycles after its start word, so the reset falls in mid-event.
       ready_forced_high = 1;
       wait_core_cycles(8);
-      while (cycle - last_start[0] < 16 || cycle - last_start[1] < 16 ||
-             stream_a[next_word[0]][60] || stream_b[next_word[1]][60])
+      while (next_word[0] < word_limit[0] && next_word[1] < word_limit[1] &&
+             (cycle - last_start[0] < 16 || cycle - last_start[1] < 16 ||
+              stream_a[next_word[0]][60] || stream_b[next_word[1]][60]))
         @(negedge clk_core);
       fork
         axi_read(EVENTS, data, response, aborted);
@@ -945,6 +950,7 @@ module fjf_tb;
       pause_left[side] = 0;
       pause_done[side] = 0;
       last_start[side] = 0;
+      restart_word[side] = 0;
       gap_percent[side] = 0;
       tower_valid[side] = 1'b0;
       tower_data[side] = '0;

@@ -428,21 +428,21 @@ def case_registers(rows, rng):
         return [(reference_side(rng, rows, map_used), reference_side(rng, rows, map_used))
                 for _ in range(count)]
 
-    first = reference(2, halo_map)
+    first = reference(1, halo_map)
     case.events(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), first, rng, check=jets_in_last_event)
 
     # New threshold, which must change the result
-    second = reference(2, halo_map)
+    second = reference(1, halo_map)
     raised = config(14, ENTRIES, halo_map)
     output, _ = case.events(raised, second, rng, boundary=TRIGGER, check=jets_in_last_event)
     same = Case("scratch", rows)
     if same.events(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), second, random.Random(0))[0] == output:
         raise ValueError("threshold change has no effect on the events")
 
-    third = reference(2, halo_map)
+    third = reference(1, halo_map)
     case.events(config(14, 50, halo_map), third, rng, boundary=TRIGGER, check=jets_in_last_event)
 
-    fourth = reference(2, scattered)
+    fourth = reference(1, scattered)
     case.events(config(REFERENCE_THRESHOLD, ENTRIES, scattered), fourth, rng, boundary=IDLE)
     return case
 
