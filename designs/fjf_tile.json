@@ -38,6 +38,7 @@
       "rtl/top/fjf_feeder_side.sv",
       "rtl/top/fjf_feeders.sv",
       "rtl/top/fjf_fifo_control.sv",
+      "rtl/top/fjf_fill_repeater.sv",
       "rtl/top/fjf_output.sv",
       "rtl/top/fjf_output_skid.sv",
       "rtl/top/fjf_regs.sv",

@@ -253,7 +253,7 @@ module fjf_tile
 
   // ASSERTIONS
   one_fill_bus : assert property (
-    @(posedge clk_core) disable iff (!reset_n) !(fill_a_valid_q && fill_b_valid_q)
+    @(posedge clk_core) reset_n |-> !(fill_a_valid_q && fill_b_valid_q)
   );
 
   l3_holds_on_stall : assert property (

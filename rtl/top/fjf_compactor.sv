@@ -5,13 +5,13 @@ module fjf_compactor
   input  logic                              clk_core,
   input  logic                              core_rst_n,
 
-  // X2 STAGE
-  input  logic                              x2_valid,
-  input  logic                              x2_pass,
-  input  logic [INDEX_BITS-1:0]             x2_seed,
-  input  logic                              x2_side,
-  input  logic [15:0]                       x2_event,
-  input  logic                              x2_last,
+  // X3 STAGE
+  input  logic                              x3_valid,
+  input  logic                              x3_pass,
+  input  logic [INDEX_BITS-1:0]             x3_seed,
+  input  logic                              x3_side,
+  input  logic [15:0]                       x3_event,
+  input  logic                              x3_last,
   input  logic [OCTANTS-1:0]                result_candidate,
   input  logic [OCTANTS*(SUM_BITS+1)-1:0]   result_ring,        // {flag, sum} a tile, pass 2 seed sums
 
@@ -99,15 +99,15 @@ module fjf_compactor
   logic             intake_load;
   logic             move;
 
-  assign arrive = x2_valid & x2_pass & !stall;
-  assign arrive_items = arrive ? {x2_last, result_candidate} : '0;
+  assign arrive = x3_valid & x3_pass & !stall;
+  assign arrive_items = arrive ? {x3_last, result_candidate} : '0;
   assign intake_load = |arrive_items;
   assign ring_read = arrive & |result_candidate;
 
   // STALL RULE
   // Judged after this cycle's FIFO write, on the items that the two registers
   // will hold next cycle. The intake must be free at the end of the next
-  // cycle, because the X2 vector of that cycle may land in it. It is free
+  // cycle, because the X3 vector of that cycle may land in it. It is free
   // unless it holds items while the drain register still has more than one,
   // or has one with no FIFO entry left after this cycle's write.
   // The terms come from the item counts rather than the masks to keep this
@@ -170,9 +170,9 @@ module fjf_compactor
   // intake_ring otherwise.
   always_ff @(posedge clk_core) begin
     if (intake_load) begin
-      intake_seed <= x2_seed;
-      intake_side <= x2_side;
-      intake_event <= x2_event;
+      intake_seed <= x3_seed;
+      intake_side <= x3_side;
+      intake_event <= x3_event;
       intake_sums <= result_ring;
     end
     if (ring_pending && !move)
@@ -188,8 +188,8 @@ module fjf_compactor
 
   // CHECKS
   counts_match_items : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
-    intake_count == count_items(intake_items) && drain_count == count_items(drain_items));
+    @(posedge clk_core)
+    core_rst_n |-> intake_count == count_items(intake_items) && drain_count == count_items(drain_items));
 
   intake_not_overwritten : assert property (
     @(posedge clk_core) disable iff (!core_rst_n)

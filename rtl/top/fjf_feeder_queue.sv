@@ -26,6 +26,7 @@ module fjf_feeder_queue #(
   logic [63:0]           entry [DEPTH];
   logic [PTR_BITS-1:0]   write_ptr;
   logic [PTR_BITS-1:0]   read_ptr;
+  logic [PTR_BITS-1:0]   flag_ptr;       // copy of read_ptr for the flag bits
   logic [COUNT_BITS-1:0] count;
   logic                  boundary;       // the next word taken should open an event
   logic                  push;
@@ -36,11 +37,16 @@ module fjf_feeder_queue #(
   assign push = in_valid & in_ready;
   assign head_valid = count != '0;
 
+  // The flags of the head word steer the event control, so they are selected
+  // by a pointer of their own, away from the fanout of the 60 data bits.
   always_comb begin
     head_data = entry[0];
     for (int i = 1; i < DEPTH; i++) begin
       if (read_ptr == PTR_BITS'(i)) begin
-        head_data = entry[i];
+        head_data[59:0] = entry[i][59:0];
+      end
+      if (flag_ptr == PTR_BITS'(i)) begin
+        head_data[63:60] = entry[i][63:60];
       end
     end
   end
@@ -69,6 +75,7 @@ module fjf_feeder_queue #(
     if (!core_rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
+      flag_ptr <= '0;
       count <= '0;
     end else begin
       if (push) begin
@@ -76,6 +83,7 @@ module fjf_feeder_queue #(
       end
       if (pop) begin
         read_ptr <= (read_ptr == LAST_PTR) ? '0 : read_ptr + 1'b1;
+        flag_ptr <= (flag_ptr == LAST_PTR) ? '0 : flag_ptr + 1'b1;
       end
       count <= pop ? count_push - 1'b1 : count_push;
     end

@@ -56,6 +56,7 @@ module fjf_feeder_side
   localparam int HALO_WRITES = LOW_WORDS + HIGH_WORDS;
   localparam int HALO_INDEX_BITS = (HALO_WRITES > 1) ? $clog2(HALO_WRITES) : 1;
   localparam logic [HALO_INDEX_BITS-1:0] LAST_HALO_WRITE = HALO_INDEX_BITS'(HALO_WRITES - 1);
+  localparam logic [HALO_INDEX_BITS-1:0] LAST_LOW_WRITE = HALO_INDEX_BITS'(LOW_WORDS - 1);
 
   // Buffer words that a stream word completes, by stream position. A shift
   // code c takes towers 2c+2 upwards of the window {word, previous word}.
@@ -130,14 +131,19 @@ module fjf_feeder_side
   logic [9:0]  collected [HALO];
 
   logic                       halo_active;
+  logic                       halo_select;     // copy of halo_active for the wide data select
+  logic                       halo_start;
+  logic                       halo_advance;
+  logic                       halo_active_next;
+  logic [2:0]                 halo_tile_next;
   logic [HALO_INDEX_BITS-1:0] halo_index;
   logic [2:0]                 halo_octant;
+  logic [2:0]                 halo_tile;
   logic                       halo_half;
   logic                       halo_end;
   logic [59:0]                halo_data [HALO_WRITES];
   logic [5:0]                 halo_mask [HALO_WRITES];
   logic [3:0]                 halo_word [HALO_WRITES];
-  logic                       halo_low [HALO_WRITES];
 
   logic        s1_clk;
   logic        s2_clk;
@@ -328,8 +334,26 @@ module fjf_feeder_side
     assign collected[h] = held;
   end
 
+  assign halo_start = consume && s2_word == LAST_CORE_WORD;
+  assign halo_advance = halo_active & take;
+
+  always_comb begin
+    halo_active_next = halo_active;
+    halo_tile_next = halo_tile;
+    if (halo_start) begin
+      halo_active_next = 1'b1;
+      halo_tile_next = s2_tile + 3'd1;
+    end else if (halo_advance) begin
+      halo_active_next = halo_index != LAST_HALO_WRITE;
+      if (halo_index == LAST_LOW_WRITE) begin
+        halo_tile_next = halo_octant - 3'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
-    if (consume && s2_word == LAST_CORE_WORD) begin
+    halo_tile <= halo_tile_next;
+    if (halo_start) begin
       halo_octant <= s2_tile;
       halo_half <= s2_half;
     end
@@ -338,16 +362,17 @@ module fjf_feeder_side
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       halo_active <= 1'b0;
+      halo_select <= 1'b0;
       halo_index <= '0;
       halo_end <= 1'b0;
     end else begin
-      if (consume && s2_word == LAST_CORE_WORD) begin
-        halo_active <= 1'b1;
+      halo_active <= halo_active_next;
+      halo_select <= halo_active_next;
+      if (halo_start) begin
         halo_index <= '0;
         halo_end <= s2_end & ~(abort & (s2_half == event_half));
       end else begin
-        if (halo_active & take) begin
-          halo_active <= halo_index != LAST_HALO_WRITE;
+        if (halo_advance) begin
           halo_index <= halo_index + 1'b1;
         end
         if (abort & (halo_half == event_half)) begin
@@ -357,15 +382,14 @@ module fjf_feeder_side
     end
   end
 
-  // Halo write j covers buffer word halo_word[j]. Low writes go to tile k+1,
-  // high writes to tile k-1.
+  // Halo write j covers buffer word halo_word[j]. The low writes come first
+  // and go to tile k+1, the high writes to tile k-1.
   for (genvar j = 0; j < HALO_WRITES; j++) begin : g_halo_write
     localparam int WORD = (j < LOW_WORDS) ? LOW_FIRST_WORD + j : HIGH_FIRST_WORD + j - LOW_WORDS;
     localparam int FIRST_SLOT = (j < LOW_WORDS) ? 0 : HALO_LOW;
     localparam int END_SLOT = (j < LOW_WORDS) ? HALO_LOW : HALO;
 
     assign halo_word[j] = 4'(WORD);
-    assign halo_low[j] = j < LOW_WORDS;
 
     for (genvar slot = 0; slot < 6; slot++) begin : g_slot
       localparam int H = 6 * WORD + slot - CORE;
@@ -380,20 +404,25 @@ module fjf_feeder_side
   end
 
   // FILL BUS
-  // Halo writes go ahead of the core words, which wait in S2.
+  // Halo writes go ahead of the core words, which wait in S2. The tile of
+  // the next request is kept in a register of its own and the wide select
+  // uses a copy of halo_active, so that the bus arbitration, which every
+  // stage of side B waits for, starts from flops.
   assign request = halo_active | s2_valid;
   assign take = request & grant;
 
+  always_ff @(posedge clk_core) begin
+    request_tile <= halo_active_next ? halo_tile_next : (s1_emit ? s1_plan.octant : s2_tile);
+  end
+
   always_comb begin
-    if (halo_active) begin
-      request_tile = halo_low[halo_index] ? halo_octant + 3'd1 : halo_octant - 3'd1;
+    if (halo_select) begin
       request_half = halo_half;
       request_word = halo_word[halo_index];
       request_mask = halo_mask[halo_index];
       request_data = halo_data[halo_index];
       request_end = halo_end & (halo_index == LAST_HALO_WRITE);
     end else begin
-      request_tile = s2_tile;
       request_half = s2_half;
       request_word = s2_word;
       request_mask = (s2_word == LAST_CORE_WORD) ? LAST_CORE_MASK : 6'b111111;

@@ -74,8 +74,6 @@ module fjf_feeders
   logic       pair;
   logic       drop_start_a;
   logic       drop_start_b;
-  logic       waiting_a;                   // start word held at the head since the last cycle
-  logic       waiting_b;
   logic       event_drop;
   logic       commit;
 
@@ -193,26 +191,14 @@ module fjf_feeders
   // Both sides start an event together, once both start words are at their
   // heads with equal tags. With unequal tags the side whose tag is behind
   // (modulo 4) drops its event and the other waits. Tags two apart say
-  // nothing about order, so the side that reached its start word first is
-  // taken as behind, because the other side spent that time discarding the
-  // events whose start flags it lost. If both came in the same cycle, B drops.
+  // nothing about order, and side B drops then.
   assign start_ready = at_start_a & at_start_b & run & ~finished_a & ~finished_b;
   assign tag_lead = start_tag_a - start_tag_b;
   assign pair = start_ready & (tag_lead == 2'd0) & ~filled[half] & can_start_a & can_start_b;
-  assign drop_start_a = start_ready & ((tag_lead == 2'd3) | ((tag_lead == 2'd2) & waiting_a & ~waiting_b));
-  assign drop_start_b = start_ready & ((tag_lead == 2'd1) | ((tag_lead == 2'd2) & ~(waiting_a & ~waiting_b)));
+  assign drop_start_a = start_ready & (tag_lead == 2'd3);
+  assign drop_start_b = start_ready & ((tag_lead == 2'd1) | (tag_lead == 2'd2));
   assign event_drop = event_error_a | event_error_b;
   assign commit = finished_a & finished_b;
-
-  always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      waiting_a <= 1'b0;
-      waiting_b <= 1'b0;
-    end else begin
-      waiting_a <= at_start_a & ~pair & ~drop_start_a;
-      waiting_b <= at_start_b & ~pair & ~drop_start_b;
-    end
-  end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin

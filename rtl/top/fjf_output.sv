@@ -39,8 +39,9 @@ module fjf_output
   localparam int HALF = OCTANTS / 2;                    // tiles a ring-sum SRAM
 
   // METADATA PIPELINE
-  // Stages 0 to 3 are L3, L4, X1 and X2. They move on exactly the edges on
-  // which the tile pipeline moves, so stage 3 describes the tiles' result_*.
+  // Stages 0 to 4 are L3, L4, X1, X2 and X3. They move on exactly the edges
+  // on which the tile pipeline moves, so stage 3 describes the tiles' result_*
+  // and stage 4 the result register below.
   typedef struct packed {
     logic                  pass;
     logic [INDEX_BITS-1:0] seed;
@@ -49,51 +50,59 @@ module fjf_output
     logic                  last;
   } meta_t;
 
-  logic [3:0] stage_valid;
-  meta_t      stage [4];
+  logic [4:0] stage_valid;
+  meta_t      stage [5];
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n)
       stage_valid <= '0;
     else if (!stall)
-      stage_valid <= {stage_valid[2:0], list_valid};
+      stage_valid <= {stage_valid[3:0], list_valid};
   end
 
   always_ff @(posedge clk_core) begin
     if (!stall) begin
       stage[0] <= '{list_pass, list_seed, meta_side, meta_event, meta_last};
-      for (int index = 1; index < 4; index++)
+      for (int index = 1; index < 5; index++)
         stage[index] <= stage[index - 1];
+    end
+  end
+
+  // X3 RESULT REGISTER
+  // The tiles' results are registered in the centre before the compactor and
+  // the ring-sum SRAMs see them. The stall holds this stage like the tiles'.
+  logic [OCTANTS*RING_BITS-1:0] x3_sums;
+  logic [OCTANTS-1:0]           x3_candidate;
+
+  always_ff @(posedge clk_core) begin
+    if (!stall) begin
+      for (int tile = 0; tile < OCTANTS; tile++)
+        x3_sums[tile*RING_BITS +: RING_BITS] <= {result_flag[tile], result_sum[tile*SUM_BITS +: SUM_BITS]};
+      x3_candidate <= result_candidate;
     end
   end
 
   // RING-SUM DELAY
   // Pass-1 vectors write their row and pass-2 vectors with a candidate read
-  // it, both on the edge that takes the vector from X2, so the two never meet.
+  // it, both on the edge that takes the vector from X3, so the two never meet.
   logic                        take;
   logic                        ring_write;
   logic                        ring_read;
-  logic [OCTANTS*RING_BITS-1:0] ring_in;
   /* verilator lint_off UNUSEDSIGNAL */              // bits 63:56 of a ring row are zero
   logic [63:0]                 ring0_rdata;
   logic [63:0]                 ring1_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [OCTANTS*RING_BITS-1:0] ring_out;
 
-  assign take = stage_valid[3] & !stall;
-  assign ring_write = take & !stage[3].pass;
-
-  always_comb begin
-    for (int tile = 0; tile < OCTANTS; tile++)
-      ring_in[tile*RING_BITS +: RING_BITS] = {result_flag[tile], result_sum[tile*SUM_BITS +: SUM_BITS]};
-  end
+  assign take = stage_valid[4] & !stall;
+  assign ring_write = take & !stage[4].pass;
 
   fjf_sram_128x64 u_ring0 (
     .clk   (clk_core),
     .read  (ring_read),
     .write (ring_write),
-    .addr  (stage[3].seed),
-    .wdata ({{64 - HALF*RING_BITS{1'b0}}, ring_in[HALF*RING_BITS-1:0]}),
+    .addr  (stage[4].seed),
+    .wdata ({{64 - HALF*RING_BITS{1'b0}}, x3_sums[HALF*RING_BITS-1:0]}),
     .rdata (ring0_rdata)
   );
 
@@ -101,8 +110,8 @@ module fjf_output
     .clk   (clk_core),
     .read  (ring_read),
     .write (ring_write),
-    .addr  (stage[3].seed),
-    .wdata ({{64 - HALF*RING_BITS{1'b0}}, ring_in[OCTANTS*RING_BITS-1:HALF*RING_BITS]}),
+    .addr  (stage[4].seed),
+    .wdata ({{64 - HALF*RING_BITS{1'b0}}, x3_sums[OCTANTS*RING_BITS-1:HALF*RING_BITS]}),
     .rdata (ring1_rdata)
   );
 
@@ -117,14 +126,14 @@ module fjf_output
   fjf_compactor u_compactor (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
-    .x2_valid         (stage_valid[3]),
-    .x2_pass          (stage[3].pass),
-    .x2_seed          (stage[3].seed),
-    .x2_side          (stage[3].side),
-    .x2_event         (stage[3].event_number),
-    .x2_last          (stage[3].last),
-    .result_candidate (result_candidate),
-    .result_ring      (ring_in),
+    .x3_valid         (stage_valid[4]),
+    .x3_pass          (stage[4].pass),
+    .x3_seed          (stage[4].seed),
+    .x3_side          (stage[4].side),
+    .x3_event         (stage[4].event_number),
+    .x3_last          (stage[4].last),
+    .result_candidate (x3_candidate),
+    .result_ring      (x3_sums),
     .ring_read        (ring_read),
     .ring_data        (ring_out),
     .fifo_full        (fifo_full),
@@ -186,18 +195,19 @@ module fjf_output
   // CHECKS
   metadata_holds_on_stall : assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
-    stall |=> $stable({stage_valid, stage[0], stage[1], stage[2], stage[3]}));
+    stall |=> $stable({stage_valid, stage[0], stage[1], stage[2], stage[3], stage[4],
+                       x3_sums, x3_candidate}));
 
   ring_read_write_apart : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
-    !(ring_read && ring_write));
+    @(posedge clk_core)
+    core_rst_n |-> !(ring_read && ring_write));
 
   // Every tile must present the word that the metadata pipeline holds at X2.
   results_line_up : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
-    stage_valid[3] ? (result_valid == {OCTANTS{1'b1}}
-                      && result_pass == {OCTANTS{stage[3].pass}}
-                      && result_seed == {OCTANTS{stage[3].seed}})
-                   : (result_valid == '0 && result_candidate == '0));
+    @(posedge clk_core)
+    core_rst_n |-> (stage_valid[3] ? (result_valid == {OCTANTS{1'b1}}
+                                      && result_pass == {OCTANTS{stage[3].pass}}
+                                      && result_seed == {OCTANTS{stage[3].seed}})
+                                   : (result_valid == '0 && result_candidate == '0)));
 
 endmodule

@@ -54,7 +54,7 @@ module fjf_output_skid (
 
   // CHECKS
   read_meets_free_tail : assert property (
-    @(posedge clk_core) disable iff (!core_rst_n)
-    !(arrived && tail_valid));
+    @(posedge clk_core)
+    core_rst_n |-> !(arrived && tail_valid));
 
 endmodule

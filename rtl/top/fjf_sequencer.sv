@@ -516,14 +516,14 @@ module fjf_sequencer
   l1_to_l2: assert property (@(posedge clk_core) disable iff (!core_rst_n)
     advance && l1_valid |=> list_valid && list_seed == $past(l1_row));
 
-  window_apart: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    !(list_read && window_access));
+  window_apart: assert property (@(posedge clk_core)
+    core_rst_n |-> !(list_read && window_access));
 
   one_load_at_a_time: assert property (@(posedge clk_core) disable iff (!core_rst_n)
     load_start |-> !bank_loaded && load_wait == '0);
 
-  one_load_word: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    !(load_a && load_b));
+  one_load_word: assert property (@(posedge clk_core)
+    core_rst_n |-> !(load_a && load_b));
 
   loaded_side_matches: assert property (@(posedge clk_core) disable iff (!core_rst_n)
     issue && phase == WAIT |-> bank_side == side && (side ? bank_half == event_half : 1'b1));
