@@ -6,7 +6,7 @@ the tile ``fjf_tile``. Here are the ports of both levels, the formats that
 cross them, the tile pipeline and the register map, with the outcome wherever
 two requests can meet. Times are in cycles of ``clk_core`` unless a line
 says otherwise. ``ENTRIES`` is the number of tower-bank entries per octant
-(80 in this build), ``HALO = ENTRIES - 64`` and ``WORDS = ceil(ENTRIES / 6)``.
+(96 in this build), ``HALO = ENTRIES - 64`` and ``WORDS = ceil(ENTRIES / 6)``.
 
 Clocks and resets
 -----------------

@@ -2,7 +2,7 @@
 package fjf_pkg;
 
   // SIZES
-  localparam int ENTRIES = 80;                       // tower-bank entries per octant
+  localparam int ENTRIES = 96;                       // tower-bank entries per octant
   localparam int CORE = 64;                          // own towers per octant
   localparam int HALO = ENTRIES - CORE;
   localparam int WORDS = (ENTRIES + 5) / 6;          // buffer words per side

@@ -22,6 +22,7 @@ RING_RADIUS = 2.2
 COMPARE_RADIUS = 1.6
 
 REFERENCE_THRESHOLD = 10                  # 5 GeV in 0.5 GeV counts
+NOSTALL_ROWS = 80                         # the no-stall figure is stated at 80 entries
 META_HEADER = 8
 META_SEGMENT = 32
 HALO_REGISTERS = 8
@@ -310,7 +311,7 @@ def case_workload(rows, rng):
 def case_nostall(rows, rng):
     case = Case("nostall", rows)
     halo_map = scattered_halo_map(rng)
-    setup = config(REFERENCE_THRESHOLD, ENTRIES, halo_map)
+    setup = config(REFERENCE_THRESHOLD, NOSTALL_ROWS, halo_map)
     sides = []
     while len(sides) < 4:
         pair = []
@@ -495,7 +496,7 @@ def build(directory):
     lower = lower_lists(rows, rng)
     cases = [
         case_workload(rows, random.Random(1)),
-        case_nostall(rows, random.Random(2)),
+        case_nostall(lower, random.Random(2)),
         case_dense(rows, random.Random(3)),
         case_reset("reset_core", rows, random.Random(4)),
         case_reset("reset_cfg", rows, random.Random(5), threshold_pair=(10, 12)),
