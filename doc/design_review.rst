@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began.
 Reviewers worked concrete cases through it and kept only faults that they
 could show with a failing case. A second review of the fixed plan found R12
 to R16. Each fix is a rule of the specification, and each row names the
-testbench run (``+test=NAME``) or the flow or sign-off check that covers it.
+testbench run (``+test=NAME``), the sign-off check or our own check (its
+make target) that covers it. The cases were worked at the planned 80
+entries, and the fixes hold unchanged at the 96 entries that we build.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,7 @@ testbench run (``+test=NAME``) or the flow or sign-off check that covers it.
      - Tower words carry start, last and a two-bit tag. The feeders hunt for a
        start flag and drop and count an event of the wrong length or with
        mismatched tags.
-     - ``reset_core``, ``malformed``, MALFORMED checked
+     - ``reset_core``, ``reset_both``, ``malformed``, MALFORMED checked
    * - R4
      - Counters in the ``clk_cfg`` block saw core events only on every second
        core edge, so eight jets in eight cycles counted as four.
@@ -78,9 +80,11 @@ testbench run (``+test=NAME``) or the flow or sign-off check that covers it.
        same tile, and ingest took 346 to 432 cycles, more than an event.
      - high
      - The feeders rotate towers into whole words and collect halo towers
-       into whole words (15 writes a tile and side). Side B passes a
-       one-octant FIFO. Ingest is bounded at 200 cycles.
-     - ``nostall`` (``FIGURE nostall_event_cycles``, limit 360)
+       into whole words (15 writes a tile and side at 80 entries, 18 at 96).
+       Side B waits while side A writes the same tile, which leaves it about
+       one octant behind, and its link carries the lag. Ingest is bounded
+       at 200 cycles.
+     - ``nostall`` (``FIGURE nostall_event_cycles``, 324 against 360)
    * - R8
      - A new halo map taken at the sequencer's event boundary reached the
        feeders in mid-event, so one tile held halo towers from two maps.
@@ -96,7 +100,8 @@ testbench run (``+test=NAME``) or the flow or sign-off check that covers it.
      - Top utilization counts cells, SRAMs and tiles over the core less the
        keep-out. 53% gives about 363 x 291 um, with the extra area in the
        strips and the south band.
-     - floorplan check in CI (utilization of each level)
+     - ``check-floorplan``, ``check-floorplan-top`` (utilization of each
+       level, in CI)
    * - R10
      - M6 and M8 both run east to west, so no M8 strap crossed a tile's M6
        supply pin, and V7 lands only on M7.
@@ -112,7 +117,8 @@ testbench run (``+test=NAME``) or the flow or sign-off check that covers it.
      - The stall budget counts the early clock. The tile's sign-off
        configuration lists the gates as registers clocked apart, with that
        reason.
-     - sign-off clocks at the tile, flat timing of the stall path
+     - sign-off clocks at the tile, ``clock-check-tile``,
+       ``flat-timing-top``
    * - R12
      - After a core reset, or a lost start flag on one link, the sides were
        one event apart. Every pair then carried different tags, and both
@@ -152,9 +158,35 @@ testbench run (``+test=NAME``) or the flow or sign-off check that covers it.
        so the top's drop read low while the tiles draw most of the current.
      - medium
      - The top counts each tile instance at the tile's own measured power on
-       the sustained workload, buffer included. The top's run fails if a tile
-       instance has zero power.
-     - sign-off power and ir at ``pyramid_fjf``
+       the sustained workload, buffer included. The sign-off command applies
+       a hardened block's own run's power by default, and the top's
+       configuration sets no figure that would replace it.
+     - sign-off power and ir at ``pyramid_fjf``, not yet run
+
+Status
+------
+
+Every bench run named above passes at 96 entries against the model
+(``signoff run --only bench`` at commit ``134099f``), so R1 to R8 and R12
+to R15 are closed by test. The assertions behind them (read before
+capture, FIFO never written when full, intake never overwritten, one fill
+bus a tile) held in those runs.
+
+The layout rows are closed only as far as the flow has come:
+
+- R9. The floorplan check runs in CI on both placed levels.
+- R10. Sign-off's grid and ir checks passed on the routed tile of the
+  80-entry build (0.64% on VDD against 1.0%). The top's routed sign-off is
+  still to come.
+- R11. The tile's sign-off clocks check and ``clock-check-tile`` passed on
+  that tile (19.2 ps of register skew at SS). Flat timing of the stall path
+  awaits the routed top.
+- R16. The top's configuration leaves the tile's power to the sign-off
+  command's default, which is the tile's own run. The top's IR run is still
+  to be made.
+
+Worked and found sound
+----------------------
 
 The first review also worked the following and found them sound: bit widths
 (sums in 13 bits, list row 147 of 192 bits, ring row 56 of 64, jet fields 39

@@ -4,9 +4,10 @@ Pyramid-FJF integration notes
 Pyramid-FJF is delivered as one hard macro, ``pyramid_fjf``, in ASAP7. It
 covers both forward sides for the chip's Level-1 jet feature extractor and
 takes one event every 506 cycles of ``clk_core``. Inside it, eight copies of
-the hardened tile ``fjf_tile`` surround a centre that the top keeps. These
-notes give what the chip needs to place, connect and time the block. Points
-that are still open are marked **open**.
+the hardened tile ``fjf_tile`` surround a centre that the top keeps. This
+build has 96 tower-bank entries per octant, which software can read in the
+INFO register. These notes give what the chip needs to place, connect and
+time the block. Points that are still open are marked **open**.
 
 Outline and layers
 ------------------
@@ -111,6 +112,11 @@ The requirements give no budget for either ready signal, so each takes the
 other stream's budget in the same direction. Every port but ``scan_en`` is
 registered at the block's edge, in the strip or band next to its pins.
 
+``scan_en`` must be held at 0 through every functional capture, because
+sign-off times the ``func`` mode with it at 0. The chip may change it only
+between scan loads with the clock stopped, since the layout flow gives its
+paths two cycles.
+
 Clocks
 ------
 
@@ -162,7 +168,9 @@ Resets
 Both are active low and synchronous to their own clock, and either may be
 applied alone. Each pin is registered inside the block before it fans out,
 so the ports enter and leave their reset state a few cycles after the pin.
-The interface note gives those cycles.
+The interface note gives those cycles, among them the first cycle after a
+2-cycle ``core_rst_n``, in which a tower port can still take a word and
+lose it.
 The list SRAMs keep their contents through both resets, so software need not
 reload the lists after a reset. The effect of each reset on each port is in
 the interface note.
@@ -179,7 +187,10 @@ width and the chip's feed points).
   chip's own drop to the block's M9 pins comes on top of that.
 - The block's power on the reference workload is to be measured on the final
   netlists (**open**). Figures that rest on the SRAMs' assumed power are
-  estimates.
+  estimates. The routed tile of the 80-entry build drew 10.3 mW at TT on
+  the workload, with 0.64% static drop on VDD, both counting its buffer at
+  the assumed 2 mW. The top's IR run, with every tile copy at its own
+  measured power, is still to be made (**open**).
 
 Scan
 ----
@@ -238,8 +249,8 @@ Open points
   pin placement.
 - Insertion delay of ``clk_core`` and ``clk_cfg`` at the block's pins, and
   the skew between them, from the final layout.
-- Power on the reference workload and the supply strap plan that the chip's
-  grid must meet.
+- Power on the reference workload, the top's IR drop with the tiles at their
+  own power, and the supply strap plan that the chip's grid must meet.
 - Scan chain lengths and order.
 - Whether the chip needs M6 or M7 over the keep-out for the sensor's own
   wiring.

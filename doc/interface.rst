@@ -353,7 +353,10 @@ A list word taken into L3 on edge ``e`` appears on ``result_*`` after edge
 ``e + 3``, counting only edges at which ``stall`` is low, and stays there
 until the next such edge. A pass-2 gather at L4 reads the seed-sum bank on
 the edge that captures L4, so the sequencer leaves at least two empty list
-cycles between the last pass-1 word and the first pass-2 word of a side.
+cycles between the last pass-1 word and the first pass-2 word of a side. In
+the top the eight results are registered once more in the centre (X3) on
+the same edges, and the compactor and the ring-sum SRAMs take them from
+there.
 
 Pass 1 forms the seed sum of gather slots 0 to 5 and the ring sum of slots
 6 to 13. A sum is exact in 13 bits, an empty slot (127, or any index at or
@@ -483,7 +486,7 @@ and address bits 1:0 are ignored.
      - RW
      - 0
      - halo slots ``5r`` to ``5r+4``, slot ``5r+i`` in bits ``6i+5 : 6i``,
-       ``r`` from 0 to ``ceil(HALO / 5) - 1``
+       ``r`` from 0 to ``ceil(HALO / 5) - 1`` (0 to 6 in this build)
 
 Halo slot ``h`` fills bank entry ``64 + h``. Slots ``0`` to ``HALO/2 - 1``
 take core tower ``map[h]`` of octant ``k-1 mod 8``, the others core tower
@@ -646,6 +649,13 @@ from the first cycle in which the pin is low, or high again.
 
 A word that a stream port takes in the first three cycles of a
 ``core_rst_n`` pulse is lost with the rest of the event, and a jet word taken
-then is delivered. An AXI response still offered in the first two cycles of
-a ``cfg_rst_n`` pulse may be taken. The tiles follow the top's units by one
-more cycle at both ends of ``core_rst_n``.
+then is delivered. With the 2-cycle minimum pulse the first cycle after the
+pulse is the third of these. A tower port whose ready was high before the
+reset still shows ready then and takes the word offered, and that word is
+lost. To have that event processed, the sender offers it again from its
+start word. Otherwise the side discards the rest of it while it hunts for
+the next start flag.
+
+An AXI response still offered in the first two cycles of a ``cfg_rst_n``
+pulse may be taken. The tiles follow the top's units by one more cycle at
+both ends of ``core_rst_n``.

@@ -13,8 +13,11 @@ Ports, word formats, the tile pipeline and the register map are fixed in the
 Pyramid-FJF interface note. This specification gives the function, the
 schedule, the budgets and the floorplan behind them. Shared sizes are in
 ``rtl/fjf_pkg.sv`` and the size parameter is ``ENTRIES``, the tower-bank
-entries per octant (80 planned, 64 to 96 accepted). We write ``R`` for the
-row count of an event, which is 1 to ``ENTRIES``.
+entries per octant. The requirements planned 80 and accept 64 to 96. We
+build 96, because the first synthesis gave a tile well below the planned
+cell count and 96 comes nearest to it (see Size). Then ``HALO`` is 32, 16
+from each neighbour, and ``WORDS`` is 16. We write ``R`` for the row count
+of an event, which is 1 to ``ENTRIES``.
 
 .. list-table::
    :header-rows: 1
@@ -57,16 +60,25 @@ Each tower is written to the buffer of its own tile and, where the halo map
 names it, to the halo entries of the two neighbouring tiles. Octant ``k``
 begins at stream position ``4k mod 6``, so the feeders rotate towers into
 whole buffer words before writing (11 core words a tile and side) and collect
-each tile's halo towers into whole words (4 a tile and side at 80 entries).
-Word 10 holds core entries 60 to 63 and halo entries 64 and 65, and its two
-parts are written separately with their tower masks. That is 15 bus writes a
-tile and side, 120 a side and event.
+each tile's halo towers into whole words (words 10 to 15). Word 10 holds core
+entries 60 to 63 and halo entries 64 and 65. Word 13 holds halo entries 78
+and 79 from one neighbour and 80 to 83 from the other. Each part of these two
+words is written on its own with its tower mask, so a tile takes 7 halo
+writes a side. That is 18 bus writes a tile and side, 144 a side and event.
 
 Two fill buses carry the writes, ``fill_a_*`` for side A and ``fill_b_*`` for
-side B, each shared by the eight tiles with a valid bit for each tile. Side B
-passes through a FIFO of one octant (12 words), so with both streams in step
-the two buses write different tiles. At most one bus writes a given tile in a
-cycle. When both want the same tile, side B waits.
+side B, each shared by the eight tiles with a valid bit for each tile. At
+most one bus writes a given tile in a cycle. Side A always has its bus, and
+side B waits while side A writes the same tile. With both streams in step
+this leaves side B about one octant (18 writes) behind, and from then on
+the two buses write different tiles. Side B's link carries the lag, with
+its ready low.
+
+A register stage in the centre (``fjf_fill_repeater``) retimes both buses on
+their way to the far tiles. It delays the buffer writes by one cycle but not
+the half's complete flag. The last write of a half still reaches the buffer
+two edges before the first buffer read of the bank load that follows, and
+the stall can only delay that load.
 
 Events go to buffer halves 0, 1, 0, 1 in the order in which they are
 accepted, and the sequencer consumes them in the same order.
@@ -103,10 +115,11 @@ Tower buffer
 ~~~~~~~~~~~~
 
 Each tile holds one ``fakeregfile_64x64``, addressed ``{half, side, word}``.
-Word ``w`` holds bank entries ``6w`` to ``6w+5``, so 16 words hold up to 96
-entries. The feeders write one half while the tiles read the other. A half
-is written again only after the sequencer has released it, which happens once
-side B of its event has been loaded into the tower banks.
+Word ``w`` holds bank entries ``6w`` to ``6w+5``, so at 96 entries a side
+fills all 16 words of its quarter. The feeders write one half while the
+tiles read the other. A half is written again only after the sequencer has
+released it, which happens once side B of its event has been loaded into the
+tower banks.
 
 List sequencer and bank load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,7 +133,7 @@ every octant and both sides.
 
 Loading a side's towers from the buffer into the tower bank is a phase of its
 own. The sequencer broadcasts one load word, and each tile then reads
-``WORDS`` buffer words (14 at 80 entries) from a local counter that the stall
+``WORDS`` buffer words (16) from a local counter that the stall
 does not hold, so all tiles stay in step. Pass 1 of a side starts only when
 its load is done and its buffer half is complete. Pass 2 does not read the
 tower bank, so the next side's load runs under it.
@@ -143,7 +156,8 @@ Result side
 
 Two ``fakeram7_128x64`` (ring-sum SRAMs, row = seed, tiles 0 to 3 and 4 to 7)
 keep the pass-1 ring sums until the pass-2 decision. The output unit
-(``fjf_output``) writes a row when a pass-1 result vector is taken and reads
+(``fjf_output``) registers the eight tiles' results once more in the centre
+(stage X3). It writes a row when a pass-1 vector is taken from X3 and reads
 it when a pass-2 vector with a candidate is taken. One vector is taken a
 cycle, so a read and a write never meet.
 
@@ -178,12 +192,12 @@ one event is:
      - notes
    * - side A load word
      - 1
-     - launched in the cycle after the half's complete flag rises, or with the first
-       pass-2 row of the previous event's side B if the half is complete by
-       then
+     - launched in the cycle after the half's complete flag rises, or with
+       the first pass-2 row of the previous event's side B if the half is
+       complete by then
    * - wait for the load
-     - 17
-     - the first pass-1 row is launched 18 cycles after the load word
+     - 19
+     - the first pass-1 row is launched 20 cycles after the load word
    * - pass 1, side A
      - ``R``
      - gather lists, rows 0 to ``R-1``, the event's threshold launched with
@@ -196,7 +210,7 @@ one event is:
      - compare lists, side B's load word launched with row 0
    * - pass 1, side B
      - ``R``
-     - starts at once when ``R`` is at least 18, else 18 cycles after the
+     - starts at once when ``R`` is at least 20, else 20 cycles after the
        load word
    * - drain
      - 2
@@ -205,29 +219,30 @@ one event is:
      - ``R``
      - the last row carries ``meta_last``
 
-The 18 cycles follow from the tile. Counting edges from the launch of the
+The 20 cycles follow from the tile. Counting edges from the launch of the
 load word, the word leaves L3 on the second edge, the last bank write comes
-at most ``WORDS + 3`` (17) edges later, on the 19th, and a row launched 18
-cycles after the load word reaches L4 on the 20th. The sequencer mirrors the
-load in a counter that the stall does not hold. Side B's half is
-released (``half_release``) 19 cycles after side B's load word, once its
-buffer reads are over.
+at most ``WORDS + 3`` (19) edges later, on the 21st, and a row launched 20
+cycles after the load word reaches L4 on the 22nd. The sequencer mirrors the
+load in a counter that the stall does not hold. Side B's half is released
+(``half_release``) 21 cycles after side B's load word, once its buffer reads
+are over. Each of these figures grows by one for every buffer word that
+``ENTRIES`` adds.
 
 With events back to back and the next half complete in time, every side A
 load is launched under the previous event's pass 2 of side B, and the
-interval between events is ``4R + 4`` cycles, 324 at 80 entries. The bench
-measures this interval between consecutive trailers as
-``nostall_event_cycles``. With ``R`` below 18, side B's load is exposed too,
-and the interval is ``2R + 40`` (42 at one row).
+interval between events is ``4R + 4`` cycles, 324 at 80 rows and 388 at 96.
+The bench measures this interval between consecutive trailers as
+``nostall_event_cycles``. With ``R`` below 20, side B's load is exposed too,
+and the interval is ``2R + 44`` (46 at one row).
 
 An event that finds the block waiting (the first after a reset, or a late
 one) exposes its side A load. From the first cycle of the half's complete
-flag to the last list word at L2 is then ``4R + 22`` cycles. The trailer
-follows the last row through L3, L4, X1 and X2, the compactor's two
-registers, the FIFO and the output skid, 9 cycles more. One event then takes
-``4R + 31`` cycles from its complete flag to its trailer at the pins, 351 at
-80 entries, within the requirements' estimate of ``4R + 34`` (354) and their
-bound of 360.
+flag to the last list word at L2 is then ``4R + 24`` cycles. The trailer
+follows the last row through L3, L4, X1, X2 and X3, the compactor's two
+registers, the FIFO and the output skid, 10 cycles more. One event then takes
+``4R + 34`` cycles from its complete flag to its trailer at the pins, 354 at
+80 rows and 418 at 96. That is the requirements' estimate of four cycles an
+entry plus 34, and it stays within their bound of 360 at 80 rows.
 
 A stall costs its own cycles and no more. Time that an event waits for its
 data is not event time.
@@ -235,17 +250,17 @@ data is not event time.
 Ingest
 ~~~~~~
 
-Each fill bus writes one buffer word a cycle. A side needs 120 bus writes an
-event at 80 entries, so the bus, not the stream (86 words), sets the rate.
-Side B follows side A by the one-octant FIFO (15 writes), and a clash on one
-tile costs side B a cycle. With both streams in step and a scattered halo map,
-ingest of one event takes about 120 + 15 cycles plus the pipeline and a few
-clash cycles, within the bound of 200 cycles.
+Each fill bus writes one buffer word a cycle. A side needs 144 bus writes an
+event, so the bus, not the stream (86 words), sets the rate. Side B follows
+side A by about one octant (18 writes), and a clash on one tile costs side B
+a cycle. With both streams in step and a scattered halo map, ingest of one
+event takes about 144 + 18 cycles plus the pipeline, the fill repeater and a
+few clash cycles, within the bound of 200 cycles.
 
 The bound matters because a half is released early in the event that uses it
 (under pass 2 of side A), and the next event but one must be in it before
-the sequencer reaches it. With 200 cycles of ingest against a 324-cycle event
-interval, the feeders never set the pace.
+the sequencer reaches it. With 200 cycles of ingest against event intervals
+of 324 cycles at 80 rows and 388 at 96, the feeders don't set the pace.
 
 Reference workload
 ~~~~~~~~~~~~~~~~~~
@@ -260,7 +275,7 @@ power is:
   (about 35% on the seed tower, 8% on each other seed slot and 3% on each
   ring slot, each share varied by up to 30%),
 - a seed threshold of 5 GeV (THRESHOLD = 10),
-- the natural halo map (below), all 80 rows, events offered back to back on
+- the natural halo map (below), all 96 rows, events offered back to back on
   both streams,
 - ``jet_ready`` low in 10% of cycles at random.
 
@@ -275,20 +290,23 @@ model of the octant as a ring-and-sector grid:
 - The 64 core towers of an octant lie on eight rings of 5, 6, 7, 8, 9, 9, 10
   and 10 towers (inner ring first), spread over a 45 degree sector. Tower
   ``t`` is numbered ring by ring.
-- The natural halo map gives each tile the 8 core towers of each neighbour
+- The natural halo map gives each tile the 16 core towers of each neighbour
   that lie nearest the shared edge. Halo entries are placed one sector to
   either side.
 - Each seed's gather list is the seed itself, then its nearest entries within
   1.25 ring units (up to five, seed sum), then the next entries within 2.2
   units (up to eight, ring sum). Compare slots name the six nearest seeds
-  within 1.6 units, with the tie bit set toward lower seed numbers. About a
-  third of the rows have their used and empty slots shuffled, so that every
-  slot's decode sees both.
-- Seeds 0 to 63 carry the core flag. All 80 rows exist.
+  within 1.6 units, with the tie bit set toward lower seed numbers.
+- To reach every slot's decode with both used and empty indices, one gather
+  slot is masked empty in 25% of the rows and one compare slot in 15%, and
+  30% of the rows have their used and empty slots shuffled. About one empty
+  gather slot in ten is written as an index from 96 to 126 rather than 127.
+  Every gather slot from 1 to 13 is empty in at least one row.
+- Seeds 0 to 63 carry the core flag. All 96 rows exist.
 
-For the register and row-count tests, a second set of lists compares each seed
-only with lower seeds, so that any row count gives a closed set of pass-1
-sums.
+The ``registers``, ``rowcount`` and ``nostall`` runs use a second set of lists
+that compares each seed only with lower seeds, so that any row count gives a
+closed set of pass-1 sums.
 
 Pipeline and stall
 ------------------
@@ -316,29 +334,33 @@ List path
      - list input register
    * - L4
      - tile
-     - gathered operands (decode and 80-to-1 select)
+     - gathered operands (decode and 96-to-1 select)
 
 From the address register to the gathered operands is four edges, against the
 bound of five in the requirements. The spare cycle is kept for a repeater
 stage on the broadcast or for a split of the select. Pass 1 then takes two
 adder stages (X1, X2), and pass 2 a compare stage (X1) and a registered
-decision (X2). The tile's pipeline and its latency are in the interface note.
+decision (X2). The output unit registers the eight results in the centre
+(X3) before the compactor and the ring-sum SRAMs see them, so that the long
+wires from the tiles end on a register. The tile's pipeline and its latency
+are in the interface note.
 
 Stall rule
 ~~~~~~~~~~
 
 The stall flop sits in the centre beside the compactor. Its output goes
 straight to the ``stall`` pin of every tile, to the sequencer and to the
-output unit's metadata pipeline. No stage of the list path (L0 to L4) or of
-the tile pipeline (X1, X2) moves on an edge at which ``stall`` is high.
+output unit's metadata pipeline. No stage of the list path (L0 to L4), of
+the tile pipeline (X1, X2) or the centre's result register (X3) moves on an
+edge at which ``stall`` is high.
 
 The next state of the stall flop is judged after this cycle's FIFO write.
 The compactor has two vector registers, the intake and the drain, and each
 holds an item mask: the eight candidates and, as the highest item, the
 trailer of an event. The compactor writes one item a cycle from the drain,
 lowest octant first, and moves the intake into the drain when the drain
-empties. The vector on the tiles' X2 registers lands in the intake on the
-next edge at which ``stall`` is low.
+empties. The vector in the X3 register lands in the intake on the next
+edge at which ``stall`` is low.
 
 So the intake must be free on the next edge. Stall is set for the next cycle
 when the intake will still hold items after this edge and the drain can't
@@ -461,7 +483,8 @@ The tile holds 26,000 cells and a ``fakeregfile_64x64`` (8.36 x 28.0 um,
 flops, adders and select logic, the cells take about 3,100 um2 and the tile
 about 3,330 um2. At 52% utilization the tile core is 6,400 um2, a square of
 about 80 um, and a core margin of four rows (1.08 um) each side makes the
-outline about 82 um. The flow sizes the tile from the synthesized area.
+outline about 82 um. The built tile has fewer cells than planned (see Size),
+and the flow sizes the tile from the synthesized area at 52%.
 
 Signal pins sit on the south and east edges of the tile's own frame, which
 meet at the pin corner. The tile has about 280 inputs and 26 outputs, about
@@ -541,15 +564,15 @@ the cycle. We count about 1 ps/um for buffered wire on M4 to M7 at SS and
      - 160 ps
      - 533 ps input delay
    * - ``fill_a_*``, ``fill_b_*``
-     - west strip across up to two tiles and two channels (about 260 um)
-     - 320 ps
-     - 620 ps input delay
+     - fill repeater in the centre to the pin corner, one channel junction
+     - 160 ps
+     - 620 ps input delay, set before the repeater was added
    * - ``stall``
      - stall flop to nine pin corners and the centre's own stages
      - up to 300 ps
      - 300 ps input delay, plus the 80 ps early clock until the tree is built
    * - ``result_*``
-     - pin corner to the compactor's intake in the centre
+     - pin corner to the X3 register in the centre
      - 160 ps
      - 533 ps output delay
    * - ``core_rst_n``, ``scan_*``
@@ -594,9 +617,10 @@ a power view.
 
 The top's analysis must count each tile instance at its own measured power:
 the tile's power on the sustained workload, its buffer included (review case
-R16). Sign-off applies a hardened block's own run's power by default, and the
-top's configuration must not replace it with a fixed figure. The top's run
-must fail if a tile instance shows zero power.
+R16). The sign-off command applies a hardened block's power from that
+block's own run by default, and the top's configuration sets no figure for
+``fjf_tile``, so that default holds. The top's IR run is still to be made,
+and its instance report must then show every tile copy at the tile's power.
 
 Clocking
 --------
@@ -677,6 +701,13 @@ top's, and chain ``4 + 2k + j`` is chain ``j`` of tile ``k``. Top chain 3
 holds the ``clk_cfg`` flops, so no chain mixes clocks.
 
 - ``scan_en`` is the clock gates' test enable, so every gated flop shifts.
+- In the ``func`` mode sign-off holds ``scan_en`` at 0 by case analysis,
+  because the part keeps it low through every functional capture. The layout
+  flow leaves it live, so that repair also sees the shift paths, and gives
+  its paths two cycles for setup. This is safe because ``scan_en`` changes
+  only between scan loads, with the clock stopped for many cycles before the
+  next capture edge. The ``func`` constraints of both levels carry this
+  reason.
 - Shift runs at 100 MHz with both clocks at 10 ns, and scan ports have 4 ns
   budgets in ``shift`` mode.
 - The RTL drives ``scan_out`` low. The flow swaps flops for the kit's scan
@@ -691,20 +722,39 @@ netlists.
 Size
 ----
 
-To be filled from the first synthesis.
+We synthesized the tile first at the planned 80 entries. It gave 14,618
+cells, far below the planned 26,000. The cells that grow with ``ENTRIES`` are
+the tower bank, the seed-sum bank and the select of each gather slot, so we
+set ``ENTRIES`` to 96, the top of the accepted range and the nearest to the
+plan. Placement of the 96-entry tile (``make place-tile``) left +54 ps of
+setup slack at SS, so the wider select still fits its cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - planned cells
-     - measured cells
+     - at 80 entries
+     - at 96 entries
+     - run
    * - ``fjf_tile``
      - 26,000
-     - to be measured
-   * - ``pyramid_fjf`` (own cells)
+     - 14,618
+     - 18,006
+     - ``make synth-tile`` (96 entries at commit ``134099f``)
+   * - ``pyramid_fjf``, with the 8 tile and 6 SRAM instances
+     -
+     - 11,307
+     - 14,877
+     - ``make synth-top``
+   * - ``pyramid_fjf``, own cells
      - 14,000
-     - to be measured
+     - 11,293
+     - 14,863
+     -
+
+The routed tile and its first whole sign-off in the run records are of the
+80-entry build.
 
 Verification
 ------------
@@ -720,11 +770,12 @@ and AXI response. Its runs are:
    * - run
      - content
    * - ``workload``
-     - reference workload, 20 events back to back, prints
+     - reference workload, 8 events back to back, prints
        ``FIGURE event_cycles``
    * - ``nostall``
-     - 80 rows, no backpressure, both streams in step, scattered halo map,
-       prints ``FIGURE nostall_event_cycles``
+     - 80 rows of the lower-seed lists, at most one candidate a row, no
+       backpressure, both streams in step, scattered halo map, prints
+       ``FIGURE nostall_event_cycles``
    * - ``dense``
      - dense candidates with random backpressure, FIFO near full
    * - ``reset_core``, ``reset_cfg``, ``reset_both``
@@ -742,8 +793,72 @@ and AXI response. Its runs are:
    * - ``skew``
      - side B held for about 1,100 cycles while side A sends
    * - ``rowcount``
-     - row counts of 1 and 23 between full events
+     - row counts of 1, 23 and 96
 
 Both figures are the longest interval between consecutive trailer words at
-``jet_data`` while events are offered back to back. Sign-off holds
-``event_cycles`` to 506 cycles and ``nostall_event_cycles`` to 360.
+``jet_data`` while events are offered back to back. The ``nostall`` run keeps
+80 rows in the 96-entry build, because the requirements state its bound at
+80 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - at 96 entries
+   * - ``event_cycles``
+     - 506
+     - 399
+   * - ``nostall_event_cycles``
+     - 360
+     - 324
+
+Both come from ``signoff run --only bench`` at commit ``134099f``, in which
+every bench run passes.
+
+Own checks
+~~~~~~~~~~
+
+The sign-off command checks the bench on RTL and netlists, coverage and
+mutants, equivalence, timing, the layout, power, IR drop, DRC and LVS. Our
+own scripts cover what it does not measure. Each one fails when its input is
+missing, and each has a target that plants a fault and must see it rejected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make targets
+     - planted fault
+   * - clock skew and the slew at every clock-tree pin, each mode and corner
+     - ``clock-check-tile``, ``clock-check-top``
+     - ``clock-check-fails``: a flop clocked from the port, a slew above a
+       limit set in the SDC
+   * - scan flush through every chain of the routed netlist
+     - ``scan-flush-tile``, ``scan-flush-top``
+     - ``scan-flush-fails``: a scan input tied low
+   * - SLVT share at most 32% of cells, the top alone and with its tiles
+     - ``slvt-share-tile``, ``slvt-share-top``
+     - ``slvt-share-fails``: every third cell made SLVT
+   * - keep-out free of cells and of wires below M6
+     - ``keepout-top``
+     - ``keepout-fails``: a cell, a signal wire and a supply wire in it
+   * - four-state simulation, no control output unknown after both resets
+       at minimum length (RTL, synthesized and routed netlists)
+     - ``xcheck-rtl``, ``xcheck-synth``, ``xcheck-final``
+     - ``xcheck-fails``: ``jet_valid`` left out of the reset
+   * - flat timing of the top with every tile copy and its parasitics: stall
+       and broadcast paths at SS and FF, ``clk_core`` skew over the hierarchy
+     - ``flat-timing-top``
+     - ``flat-timing-fails``: tile 3 clocked from the port
+   * - floorplan: utilization, keep-outs, pin sides, macro orientation,
+       chains and routing layers (in CI)
+     - ``check-floorplan``, ``check-floorplan-top``
+     - ``check-floorplan-fails``: a pin moved to the wrong edge
+
+``make signoff`` rebuilds both levels from an empty build folder, the tile
+first and the top on the routed tile's views, runs the sign-off command on
+each level and then every check above. It runs on after a failed step and
+fails at the end if any step failed. The design is signed off only when
+every level gives SIGNOFF PASS and every check passes. Items still open
+stand in ``signoff/pending`` with their figures.
