@@ -91,3 +91,35 @@ the design area with the tower buffer.
      -
      - 0
      - 3008
+   * - `place-96 <place-96.rst>`_ (tile, 80 entries)
+     - 7_detail_place
+     - 59
+     - 0
+     -
+     -
+     -
+     - 2794
+   * - place-96 (tile, 96 entries)
+     - 7_detail_place
+     - 54
+     - 0
+     -
+     -
+     -
+     - 3267
+   * - place-96 (top, 80 entries)
+     - 7_detail_place
+     - -79
+     - -1440
+     -
+     -
+     -
+     -
+   * - place-96 (top, 96 entries)
+     - 7_detail_place
+     - -347
+     - -31254
+     -
+     -
+     -
+     - 53662
