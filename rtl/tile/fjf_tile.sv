@@ -252,15 +252,36 @@ module fjf_tile
   assign scan_out = '0;
 
   // ASSERTIONS
+  // Checks start after a reset of two edges from the pin. The first three
+  // samples of reset_n are not counted, because they are the power-up values
+  // of the three reset flops between the pin and the tile's logic and can
+  // fake a reset that the top never saw. The flag is sampled in each
+  // antecedent, since disable iff reads current values and would judge the
+  // arming edge itself.
+  /* verilator lint_off PROCASSINIT */             // power-up values for the checks alone
+  logic [2:0] power_up_samples = 3'b111;
+  logic       reset_edge = 1'b0;
+  logic       checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    power_up_samples <= {power_up_samples[1:0], 1'b0};
+    reset_edge <= !reset_n && !power_up_samples[2];
+    if (reset_edge && !reset_n)
+      checks_armed <= 1'b1;
+  end
+
   one_fill_bus : assert property (
-    @(posedge clk_core) reset_n |-> !(fill_a_valid_q && fill_b_valid_q)
+    @(posedge clk_core)
+    checks_armed && reset_n |-> !(fill_a_valid_q && fill_b_valid_q)
   );
 
   l3_holds_on_stall : assert property (
-    @(posedge clk_core) (stall && reset_n) |=> $stable({l3_valid, l3_pass, l3_seed, l3_core,
-                                                        l3_index, l3_tie, l3_threshold,
-                                                        l3_load_valid, l3_load_half,
-                                                        l3_load_side})
+    @(posedge clk_core)
+    checks_armed && stall && reset_n |=> $stable({l3_valid, l3_pass, l3_seed, l3_core,
+                                                  l3_index, l3_tie, l3_threshold,
+                                                  l3_load_valid, l3_load_half,
+                                                  l3_load_side})
   );
 
 endmodule

@@ -61,12 +61,31 @@ module fjf_tile_bank_load
   end
 
   // ASSERTIONS
+  // Checks start after a reset of two edges from the pin. The first three
+  // samples of reset_n are not counted, because they are the power-up values
+  // of the three reset flops between the pin and the tile's logic and can
+  // fake a reset that the top never saw. The flag is sampled in each
+  // antecedent, since disable iff reads current values and would judge the
+  // arming edge itself.
+  /* verilator lint_off PROCASSINIT */             // power-up values for the checks alone
+  logic [2:0] power_up_samples = 3'b111;
+  logic       reset_edge = 1'b0;
+  logic       checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    power_up_samples <= {power_up_samples[1:0], 1'b0};
+    reset_edge <= !reset_n && !power_up_samples[2];
+    if (reset_edge && !reset_n)
+      checks_armed <= 1'b1;
+  end
+
   capture_follows_read : assert property (
-    @(posedge clk) disable iff (!reset_n) (|word_write) |-> $past(buffer_read)
+    @(posedge clk) disable iff (!reset_n) checks_armed && (|word_write) |-> $past(buffer_read)
   );
 
   no_overlapping_load : assert property (
-    @(posedge clk) disable iff (!reset_n) start |-> !reading
+    @(posedge clk) disable iff (!reset_n) checks_armed && start |-> !reading
   );
 
 endmodule

@@ -212,15 +212,35 @@ module fjf_tile_pipeline
   assign seed_value = {x1_seed_flag, seed_sum};
 
   // ASSERTIONS
+  // Checks start after a reset of two edges from the pin. The first three
+  // samples of reset_n are not counted, because they are the power-up values
+  // of the three reset flops between the pin and the tile's logic and can
+  // fake a reset that the top never saw. The flag is sampled in each
+  // antecedent, since disable iff reads current values and would judge the
+  // arming edge itself.
+  /* verilator lint_off PROCASSINIT */             // power-up values for the checks alone
+  logic [2:0] power_up_samples = 3'b111;
+  logic       reset_edge = 1'b0;
+  logic       checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    power_up_samples <= {power_up_samples[1:0], 1'b0};
+    reset_edge <= !reset_n && !power_up_samples[2];
+    if (reset_edge && !reset_n)
+      checks_armed <= 1'b1;
+  end
+
   stages_hold_on_stall : assert property (
-    @(posedge clk) (stall && reset_n) |=> $stable({l4_valid, l4_pass, l4_seed, l4_towers, l4_own,
-                                                   l4_neighbours, l4_empty, l4_core, l4_tie,
-                                                   l4_threshold, x1_valid, x1_pass, x1_seed,
-                                                   x1_seed_low, x1_seed_high, x1_seed_flag,
-                                                   x1_ring_low, x1_ring_high, x1_ring_flag,
-                                                   x1_own, x1_beaten, x1_above_threshold, x1_core,
-                                                   result_valid, result_pass, result_seed,
-                                                   result_flag, result_sum, result_candidate})
+    @(posedge clk)
+    checks_armed && stall && reset_n |=> $stable({l4_valid, l4_pass, l4_seed, l4_towers, l4_own,
+                                                  l4_neighbours, l4_empty, l4_core, l4_tie,
+                                                  l4_threshold, x1_valid, x1_pass, x1_seed,
+                                                  x1_seed_low, x1_seed_high, x1_seed_flag,
+                                                  x1_ring_low, x1_ring_high, x1_ring_flag,
+                                                  x1_own, x1_beaten, x1_above_threshold, x1_core,
+                                                  result_valid, result_pass, result_seed,
+                                                  result_flag, result_sum, result_candidate})
   );
 
 endmodule

@@ -37,8 +37,26 @@ module fjf_fifo_control (
   end
 
   // CHECKS
+  // Checks start after a reset of two edges from the pin. The first two
+  // samples of core_rst_n are not counted, because they are the power-up
+  // values of the two reset flops in front of this unit and can fake a reset
+  // that the tiles never saw. The flag is sampled in each antecedent, since
+  // disable iff reads current values and would judge the arming edge itself.
+  /* verilator lint_off PROCASSINIT */             // power-up values for the checks alone
+  logic [1:0] power_up_samples = 2'b11;
+  logic       reset_edge = 1'b0;
+  logic       checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    power_up_samples <= {power_up_samples[0], 1'b0};
+    reset_edge <= !core_rst_n && !power_up_samples[1];
+    if (reset_edge && !core_rst_n)
+      checks_armed <= 1'b1;
+  end
+
   no_write_when_full : assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
-    write |-> !full);
+    checks_armed && write |-> !full);
 
 endmodule

@@ -193,21 +193,39 @@ module fjf_output
   assign count_backpressure = jet_valid & !jet_ready;
 
   // CHECKS
+  // Checks start after a reset of two edges from the pin. The first two
+  // samples of core_rst_n are not counted, because they are the power-up
+  // values of the two reset flops in front of this unit and can fake a reset
+  // that the tiles never saw. The flag is sampled in each antecedent, since
+  // disable iff reads current values and would judge the arming edge itself.
+  /* verilator lint_off PROCASSINIT */             // power-up values for the checks alone
+  logic [1:0] power_up_samples = 2'b11;
+  logic       reset_edge = 1'b0;
+  logic       checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    power_up_samples <= {power_up_samples[0], 1'b0};
+    reset_edge <= !core_rst_n && !power_up_samples[1];
+    if (reset_edge && !core_rst_n)
+      checks_armed <= 1'b1;
+  end
+
   metadata_holds_on_stall : assert property (
     @(posedge clk_core) disable iff (!core_rst_n)
-    stall |=> $stable({stage_valid, stage[0], stage[1], stage[2], stage[3], stage[4],
-                       x3_sums, x3_candidate}));
+    checks_armed && stall |=> $stable({stage_valid, stage[0], stage[1], stage[2], stage[3], stage[4],
+                                       x3_sums, x3_candidate}));
 
   ring_read_write_apart : assert property (
     @(posedge clk_core)
-    core_rst_n |-> !(ring_read && ring_write));
+    checks_armed && core_rst_n |-> !(ring_read && ring_write));
 
   // Every tile must present the word that the metadata pipeline holds at X2.
   results_line_up : assert property (
     @(posedge clk_core)
-    core_rst_n |-> (stage_valid[3] ? (result_valid == {OCTANTS{1'b1}}
-                                      && result_pass == {OCTANTS{stage[3].pass}}
-                                      && result_seed == {OCTANTS{stage[3].seed}})
-                                   : (result_valid == '0 && result_candidate == '0)));
+    checks_armed && core_rst_n |-> (stage_valid[3] ? (result_valid == {OCTANTS{1'b1}}
+                                                      && result_pass == {OCTANTS{stage[3].pass}}
+                                                      && result_seed == {OCTANTS{stage[3].seed}})
+                                                   : (result_valid == '0 && result_candidate == '0)));
 
 endmodule

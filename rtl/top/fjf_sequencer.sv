@@ -495,40 +495,58 @@ module fjf_sequencer
   );
 
   // ASSERTIONS
+  // Checks start after a reset of two edges from the pin. The first two
+  // samples of core_rst_n are not counted, because they are the power-up
+  // values of the two reset flops in front of this unit and can fake a reset
+  // that the tiles never saw. The flag is sampled in each antecedent, since
+  // disable iff reads current values and would judge the arming edge itself.
+  /* verilator lint_off PROCASSINIT */             // power-up values for the checks alone
+  logic [1:0] power_up_samples = 2'b11;
+  logic       reset_edge = 1'b0;
+  logic       checks_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    power_up_samples <= {power_up_samples[0], 1'b0};
+    reset_edge <= !core_rst_n && !power_up_samples[1];
+    if (reset_edge && !core_rst_n)
+      checks_armed <= 1'b1;
+  end
+
   held_on_stall: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    stall |=> $stable({phase, pass, side, next_row, gap_second, l0_valid, l0_row, l1_valid, l1_row,
-                       list_valid, list_pass, list_seed, list_index, list_tie, list_core,
-                       load_valid, load_half, load_side, threshold, meta_side, meta_event,
-                       meta_last, l3_load}));
+    checks_armed && stall |=> $stable({phase, pass, side, next_row, gap_second, l0_valid, l0_row, l1_valid, l1_row,
+                                       list_valid, list_pass, list_seed, list_index, list_tie, list_core,
+                                       load_valid, load_half, load_side, threshold, meta_side, meta_event,
+                                       meta_last, l3_load}));
 
   read_before_capture: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    l1_valid && !skid_full |-> $past(sram_read == 3'b111));
+    checks_armed && l1_valid && !skid_full |-> $past(sram_read == 3'b111));
 
   read_before_skid: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    read_done && stall |-> $past(sram_read == 3'b111));
+    checks_armed && read_done && stall |-> $past(sram_read == 3'b111));
 
   read_before_window_capture: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    window_state == WINDOW_CAPTURE |-> $past(sram_read[window_select]));
+    checks_armed && window_state == WINDOW_CAPTURE |-> $past(sram_read[window_select]));
 
   l0_to_l1: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    advance && l0_valid |=> l1_valid && l1_row == $past(l0_row));
+    checks_armed && advance && l0_valid |=> l1_valid && l1_row == $past(l0_row));
 
   l1_to_l2: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    advance && l1_valid |=> list_valid && list_seed == $past(l1_row));
+    checks_armed && advance && l1_valid |=> list_valid && list_seed == $past(l1_row));
 
   window_apart: assert property (@(posedge clk_core)
-    core_rst_n |-> !(list_read && window_access));
+    checks_armed && core_rst_n |-> !(list_read && window_access));
 
   one_load_at_a_time: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    load_start |-> !bank_loaded && load_wait == '0);
+    checks_armed && load_start |-> !bank_loaded && load_wait == '0);
 
   one_load_word: assert property (@(posedge clk_core)
-    core_rst_n |-> !(load_a && load_b));
+    checks_armed && core_rst_n |-> !(load_a && load_b));
 
   loaded_side_matches: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    issue && phase == WAIT |-> bank_side == side && (side ? bank_half == event_half : 1'b1));
+    checks_armed && issue && phase == WAIT |-> bank_side == side && (side ? bank_half == event_half : 1'b1));
 
   row_count_in_range: assert property (@(posedge clk_core) disable iff (!core_rst_n)
-    event_start |-> row_count_config >= 7'd1 && row_count_config <= 7'(ENTRIES));
+    checks_armed && event_start |-> row_count_config >= 7'd1 && row_count_config <= 7'(ENTRIES));
 
 endmodule
