@@ -25,25 +25,30 @@ module fjf_feeder_queue #(
 
   logic [63:0]           entry [DEPTH];
   logic [PTR_BITS-1:0]   write_ptr;
-  logic [PTR_BITS-1:0]   read_ptr;
-  logic [PTR_BITS-1:0]   flag_ptr;       // copy of read_ptr for the flag bits
+  logic [PTR_BITS-1:0]   tower_ptr [6];  // read pointer, one copy for each tower of the word
+  logic [PTR_BITS-1:0]   flag_ptr;       // read pointer for the flag bits
   logic [COUNT_BITS-1:0] count;
   logic                  boundary;       // the next word taken should open an event
   logic                  push;
   logic                  boundary_next;
   logic                  room_next;
-  logic [COUNT_BITS-1:0] count_push;
+  logic [COUNT_BITS-1:0] count_up;
+  logic [COUNT_BITS-1:0] count_down;
 
   assign push = in_valid & in_ready;
   assign head_valid = count != '0;
 
   // The flags of the head word steer the event control, so they are selected
-  // by a pointer of their own, away from the fanout of the 60 data bits.
+  // by a pointer of their own, away from the fanout of the 60 data bits. Each
+  // tower has a copy of the pointer as well, so that no pointer flop drives
+  // more than ten selects.
   always_comb begin
     head_data = entry[0];
     for (int i = 1; i < DEPTH; i++) begin
-      if (read_ptr == PTR_BITS'(i)) begin
-        head_data[59:0] = entry[i][59:0];
+      for (int tower = 0; tower < 6; tower++) begin
+        if (tower_ptr[tower] == PTR_BITS'(i)) begin
+          head_data[10*tower +: 10] = entry[i][10*tower +: 10];
+        end
       end
       if (flag_ptr == PTR_BITS'(i)) begin
         head_data[63:60] = entry[i][63:60];
@@ -74,7 +79,7 @@ module fjf_feeder_queue #(
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       write_ptr <= '0;
-      read_ptr <= '0;
+      tower_ptr <= '{default: '0};
       flag_ptr <= '0;
       count <= '0;
     end else begin
@@ -82,20 +87,27 @@ module fjf_feeder_queue #(
         write_ptr <= (write_ptr == LAST_PTR) ? '0 : write_ptr + 1'b1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == LAST_PTR) ? '0 : read_ptr + 1'b1;
+        for (int tower = 0; tower < 6; tower++) begin
+          tower_ptr[tower] <= (tower_ptr[tower] == LAST_PTR) ? '0 : tower_ptr[tower] + 1'b1;
+        end
         flag_ptr <= (flag_ptr == LAST_PTR) ? '0 : flag_ptr + 1'b1;
       end
-      count <= pop ? count_push - 1'b1 : count_push;
+      if (push) begin
+        count <= pop ? count : count_up;
+      end else begin
+        count <= pop ? count_down : count;
+      end
     end
   end
 
   // READY
-  // The pop comes late in the cycle, so it only selects between values
-  // worked out ahead. A pop always leaves room, because a push was only
-  // allowed with room for it.
+  // The pop and the stream's valid come late in the cycle, so they only
+  // select between values worked out ahead. A pop always leaves room,
+  // because a push was only allowed with room for it.
+  assign count_up = count + 1'b1;
+  assign count_down = count - 1'b1;
   assign boundary_next = push ? in_data[61] : boundary;
-  assign count_push = count + COUNT_BITS'(push);
-  assign room_next = pop | (count_push <= ROOM);
+  assign room_next = pop | (push ? count_up <= ROOM : count <= ROOM);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin

@@ -27,9 +27,9 @@ module fjf_feeder_side
   output logic                 event_error,
   output logic                 event_finish,     // word 85 taken with its last flag
 
-  // HALO MAP OF THE EVENT
+  // HALO MAP, TAKEN WITH THE PAIRING
   input  logic [4*HALO-1:0]    map_word,
-  input  logic [3*HALO-1:0]    map_slot,
+  input  logic [6*HALO-1:0]    map_select,
 
   // FILL BUS
   output logic                 request,
@@ -57,6 +57,8 @@ module fjf_feeder_side
   localparam int HALO_INDEX_BITS = (HALO_WRITES > 1) ? $clog2(HALO_WRITES) : 1;
   localparam logic [HALO_INDEX_BITS-1:0] LAST_HALO_WRITE = HALO_INDEX_BITS'(HALO_WRITES - 1);
   localparam logic [HALO_INDEX_BITS-1:0] LAST_LOW_WRITE = HALO_INDEX_BITS'(LOW_WORDS - 1);
+  localparam int GROUP_SIZE = 8;
+  localparam int GROUPS = (HALO + GROUP_SIZE - 1) / GROUP_SIZE;
 
   // Buffer words that a stream word completes, by stream position. A shift
   // code c takes towers 2c+2 upwards of the window {word, previous word}.
@@ -125,11 +127,15 @@ module fjf_feeder_side
   logic        s2_half;
   logic [2:0]  s2_tile;
   logic [3:0]  s2_word;
+  logic        s2_last;         // s2_word is the octant's last core word
   logic [59:0] s2_data;
   logic        consume;
 
   logic [9:0]  collected [HALO];
+  logic        map_clk;
+  logic        consumed;        // the word in the collector copies left S2
 
+  logic                       halo_wait;       // last core word on its way to the collectors
   logic                       halo_active;
   logic                       halo_select;     // copy of halo_active for the wide data select
   logic                       halo_start;
@@ -265,8 +271,8 @@ module fjf_feeder_side
   end
 
   // BUFFER WORD STAGE (S2)
-  assign s2_ready = ~s2_valid | (~halo_active & take);
-  assign consume = s2_valid & ~halo_active & take;
+  assign s2_ready = ~s2_valid | (~halo_active & ~halo_wait & take);
+  assign consume = s2_valid & ~halo_active & ~halo_wait & take;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -298,51 +304,96 @@ module fjf_feeder_side
     s2_data <= rotated;
     s2_tile <= s1_plan.octant;
     s2_word <= emit_word;
+    s2_last <= emit_word == LAST_CORE_WORD;
     s2_half <= s1_half;
   end
 
   // HALO COLLECTION
   // The towers of octant k fill the low halo slots of tile k+1 and the high
-  // slots of tile k-1. Those writes go out as soon as octant k is complete,
-  // and the next octant waits in S2 meanwhile, so the collector itself is
-  // read for them.
-  for (genvar h = 0; h < HALO; h++) begin : g_collect
-    logic       collect_clk;
-    logic [9:0] tower;
-    logic [9:0] held;
+  // slots of tile k-1. Those writes go out as soon as octant k is in the
+  // collectors, and the next octant waits in S2 meanwhile, so the collector
+  // itself is read for them.
+  fjf_clock_gate u_gate_map (
+    .clk         (clk_core),
+    .enable      (pair),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
 
-    fjf_clock_gate u_gate (
-      .clk         (clk_core),
-      .enable      (consume && s2_word == map_word[4*h +: 4]),
-      .test_enable (scan_en),
-      .gated_clk   (collect_clk)
-    );
-
-    always_comb begin
-      tower = s2_data[9:0];
-      for (int slot = 1; slot < 6; slot++) begin
-        if (map_slot[3*h +: 3] == 3'(slot)) begin
-          tower = s2_data[10*slot +: 10];
-        end
-      end
+  // Each group of collectors reads a copy of S2 of its own, one cycle after
+  // the bus took the word, so that no S2 flop drives all the collectors of
+  // the side. The copies follow S2 whenever it holds a word, which keeps the
+  // bus grant off their enables.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      consumed <= 1'b0;
+    end else begin
+      consumed <= consume;
     end
-
-    always_ff @(posedge collect_clk) begin
-      held <= tower;
-    end
-
-    assign collected[h] = held;
   end
 
-  assign halo_start = consume && s2_word == LAST_CORE_WORD;
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic        copy_clk;
+    logic [3:0]  copy_word;
+    logic [59:0] copy_data;
+
+    fjf_clock_gate u_gate_copy (
+      .clk         (clk_core),
+      .enable      (s2_valid),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy_word <= s2_word;
+      copy_data <= s2_data;
+    end
+
+    for (genvar h = GROUP_SIZE * g; h < GROUP_SIZE * g + GROUP_SIZE && h < HALO; h++) begin : g_collect
+      logic       collect_clk;
+      logic [3:0] word;
+      logic [5:0] select;
+      logic [9:0] tower;
+      logic [9:0] held;
+
+      always_ff @(posedge map_clk) begin
+        word <= map_word[4*h +: 4];
+        select <= map_select[6*h +: 6];
+      end
+
+      fjf_clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      (consumed && copy_word == word),
+        .test_enable (scan_en),
+        .gated_clk   (collect_clk)
+      );
+
+      always_comb begin
+        tower = '0;
+        for (int slot = 0; slot < 6; slot++) begin
+          tower = tower | (copy_data[10*slot +: 10] & {10{select[slot]}});
+        end
+      end
+
+      always_ff @(posedge collect_clk) begin
+        held <= tower;
+      end
+
+      assign collected[h] = held;
+    end
+  end
+
+  // The halo writes start once the last core word is in the collectors, so
+  // the side leaves its bus idle for one cycle in between.
+  assign halo_start = consume & s2_last;
   assign halo_advance = halo_active & take;
 
   always_comb begin
     halo_active_next = halo_active;
     halo_tile_next = halo_tile;
-    if (halo_start) begin
+    if (halo_wait) begin
       halo_active_next = 1'b1;
-      halo_tile_next = s2_tile + 3'd1;
+      halo_tile_next = halo_octant + 3'd1;
     end else if (halo_advance) begin
       halo_active_next = halo_index != LAST_HALO_WRITE;
       if (halo_index == LAST_LOW_WRITE) begin
@@ -361,11 +412,13 @@ module fjf_feeder_side
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
+      halo_wait <= 1'b0;
       halo_active <= 1'b0;
       halo_select <= 1'b0;
       halo_index <= '0;
       halo_end <= 1'b0;
     end else begin
+      halo_wait <= halo_start;
       halo_active <= halo_active_next;
       halo_select <= halo_active_next;
       if (halo_start) begin
@@ -408,7 +461,7 @@ module fjf_feeder_side
   // the next request is kept in a register of its own and the wide select
   // uses a copy of halo_active, so that the bus arbitration, which every
   // stage of side B waits for, starts from flops.
-  assign request = halo_active | s2_valid;
+  assign request = halo_active | (s2_valid & ~halo_wait);
   assign take = request & grant;
 
   always_ff @(posedge clk_core) begin
@@ -425,7 +478,7 @@ module fjf_feeder_side
     end else begin
       request_half = s2_half;
       request_word = s2_word;
-      request_mask = (s2_word == LAST_CORE_WORD) ? LAST_CORE_MASK : 6'b111111;
+      request_mask = s2_last ? LAST_CORE_MASK : 6'b111111;
       request_data = s2_data;
       request_end = 1'b0;
     end

@@ -41,11 +41,8 @@ module fjf_feeders
 
   localparam int DEPTH = 2;
 
-  logic [4*HALO-1:0] map_word_next;
-  logic [3*HALO-1:0] map_slot_next;
-  logic [4*HALO-1:0] map_word;             // core word and slot of each halo slot
-  logic [3*HALO-1:0] map_slot;
-  logic              map_clk;
+  logic [4*HALO-1:0] map_word;             // core word of each halo slot
+  logic [6*HALO-1:0] map_select;           // one-hot tower of that word
 
   logic       at_start_a;
   logic       at_start_b;
@@ -89,27 +86,16 @@ module fjf_feeders
   logic [15:0] event_count;
 
   // HALO MAP
-  // The map is taken when an event starts on both sides. Pairing waits until
-  // neither side still holds a word of the last event ahead of its halo sort.
+  // Each side registers its own copy of the decoded map when an event pairs.
+  // Pairing waits until neither side still holds a word of the last event
+  // ahead of its halo collectors.
   always_comb begin
     logic [5:0] tower;
     for (int h = 0; h < HALO; h++) begin
       tower = halo_map[6*h +: 6];
-      map_word_next[4*h +: 4] = 4'(tower / 6'd6);
-      map_slot_next[3*h +: 3] = 3'(tower % 6'd6);
+      map_word[4*h +: 4] = 4'(tower / 6'd6);
+      map_select[6*h +: 6] = 6'(1) << (tower % 6'd6);
     end
-  end
-
-  fjf_clock_gate u_gate_map (
-    .clk         (clk_core),
-    .enable      (pair),
-    .test_enable (scan_en),
-    .gated_clk   (map_clk)
-  );
-
-  always_ff @(posedge map_clk) begin
-    map_word <= map_word_next;
-    map_slot <= map_slot_next;
   end
 
   // SIDES
@@ -135,7 +121,7 @@ module fjf_feeders
     .event_error    (event_error_a),
     .event_finish   (event_finish_a),
     .map_word       (map_word),
-    .map_slot       (map_slot),
+    .map_select     (map_select),
     .request        (request_a),
     .request_tile   (request_tile_a),
     .grant          (1'b1),
@@ -169,7 +155,7 @@ module fjf_feeders
     .event_error    (event_error_b),
     .event_finish   (event_finish_b),
     .map_word       (map_word),
-    .map_slot       (map_slot),
+    .map_select     (map_select),
     .request        (request_b),
     .request_tile   (request_tile_b),
     .grant          (grant_b),
@@ -216,11 +202,11 @@ module fjf_feeders
     end
   end
 
+  // The event number is taken when both sides have finished, which comes
+  // before the half completes and keeps run off this path. The sequencer
+  // reads a half's number only once the half is complete, so it has no reset.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
-      half_event0 <= '0;
-      half_event1 <= '0;
-    end else if (pair) begin
+    if (commit) begin
       if (half) begin
         half_event1 <= event_count;
       end else begin
