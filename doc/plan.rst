@@ -255,7 +255,10 @@ event, so the bus, not the stream (86 words), sets the rate. Side B follows
 side A by about one octant (18 writes), and a clash on one tile costs side B
 a cycle. With both streams in step and a scattered halo map, ingest of one
 event takes about 144 + 18 cycles plus the pipeline, the fill repeater and a
-few clash cycles, within the bound of 200 cycles.
+few clash cycles. The halo collectors take each word one edge after the bus,
+so a side leaves its bus idle for one cycle after each octant's last core
+word before its halo writes (8 cycles a side and event). A unit simulation of
+the feeders measured 175 cycles, within the bound of 200.
 
 The bound matters because a half is released early in the event that uses it
 (under pass 2 of side A), and the next event but one must be in it before
