@@ -126,6 +126,7 @@ module fjf_tb;
   logic [63:0] expected_words [MAX_EXPECTED];
   int          segments;
   int          total_expected;
+  int          list_rows;                // rows loaded: the largest row count of the case
 
   function automatic int field(int segment, int index);
     return int'(meta[META_HEADER + META_SEGMENT * segment + index]);
@@ -149,6 +150,7 @@ module fjf_tb;
   // RESULT BOOKKEEPING
   int  errors = 0;
   bit  finished = 0;
+  bit  played = 0;                     // every segment of a plain run is out
   longint cycle = 0;
 
   function automatic void fail(string message);
@@ -192,10 +194,8 @@ module fjf_tb;
   // TOWER STREAM DRIVERS
   int  next_word [2];                  // index of the word offered next
   int  word_limit [2];                 // words released to the driver so far
-  int  pause_word [2];
-  int  pause_cycles;
   int  pause_left [2];
-  bit  pause_done [2];
+  bit  pause_done [MAX_SEGMENTS][2];
   int  gap_percent [2];
   bit  streams_held;                   // no word offered, for resets
   bit  taken [2];
@@ -233,9 +233,11 @@ module fjf_tb;
         index++;
       end
       taken[side] = 1'b0;
-      if (index == pause_word[side] && !pause_done[side]) begin
-        pause_done[side] = 1'b1;
-        pause_left[side] = pause_cycles;
+      for (int segment = 0; segment < segments; segment++) begin
+        if (index == field(segment, 10 + side) && !pause_done[segment][side]) begin
+          pause_done[segment][side] = 1'b1;
+          pause_left[side] = field(segment, 12 + side);
+        end
       end
       offer = !streams_held && index < word_limit[side] && pause_left[side] == 0;
 
@@ -453,18 +455,66 @@ module fjf_tb;
   endfunction
 
   // SET-UP
+  // Write number item of the list image: SRAM by SRAM, row by row, lower half first
+  function automatic logic [11:0] list_address(int item);
+    return window_address(item / (2 * list_rows), (item / 2) % list_rows, item % 2);
+  endfunction
+
+  function automatic logic [31:0] list_half(int item);
+    automatic logic [63:0] word = list_words[128 * (item / (2 * list_rows)) + (item / 2) % list_rows];
+    return item % 2 ? word[63:32] : word[31:0];
+  endfunction
+
+  // The lists go in as one stream of writes: the next write is offered as soon as the
+  // last one is taken, and bready stays high, so a write costs the slave's own latency.
   task automatic load_lists();
-    for (int sram = 0; sram < 3; sram++) begin
-      for (int row = 0; row < ENTRIES; row++) begin
-        write_expect(window_address(sram, row, 0), list_words[128 * sram + row][31:0]);
-        write_expect(window_address(sram, row, 1), list_words[128 * sram + row][63:32]);
+    automatic int total = 3 * list_rows * 2;
+    automatic int issued = 0;
+    automatic int answered = 0;
+    automatic int waited = 0;
+    automatic bit address_done = 0;
+    automatic bit data_done = 0;
+
+    axi_claim(0);
+    axi_awvalid = 1'b1;
+    axi_awaddr = list_address(0);
+    axi_wvalid = 1'b1;
+    axi_wdata = list_half(0);
+    axi_wstrb = 4'hF;
+    axi_bready = 1'b1;
+    while (answered < total) begin
+      @(sample_cfg);
+      if (axi_bvalid === 1'b1) begin
+        if (axi_bresp !== OKAY)
+          fail($sformatf("list write %0d to %03h: response %b", answered, list_address(answered), axi_bresp));
+        answered++;
+        waited = 0;
       end
+      address_done |= axi_awvalid && axi_awready === 1'b1;
+      data_done |= axi_wvalid && axi_wready === 1'b1;
+      if (++waited > axi_timeout) begin
+        fail($sformatf("list write %0d timed out", answered));
+        finish_run();
+      end
+      @(negedge clk_core);
+      if (address_done && data_done) begin
+        issued++;
+        address_done = 0;
+        data_done = 0;
+        if (issued < total) begin
+          axi_awaddr = list_address(issued);
+          axi_wdata = list_half(issued);
+        end
+      end
+      axi_awvalid = issued < total && !address_done;
+      axi_wvalid = issued < total && !data_done;
     end
+    axi_release(0);
   endtask
 
   task automatic check_lists(int step);
     for (int sram = 0; sram < 3; sram++) begin
-      for (int row = sram; row < ENTRIES; row += step) begin
+      for (int row = sram; row < list_rows; row += step) begin
         read_check(window_address(sram, row, 0), list_words[128 * sram + row][31:0],
                    $sformatf("list SRAM %0d row %0d low", sram, row));
         read_check(window_address(sram, row, 1), list_words[128 * sram + row][63:32],
@@ -697,10 +747,32 @@ module fjf_tb;
     $display("FIGURE %s %0d", name, longest_event);
   endtask
 
+  // A side held inside an event leaves part of that event in the feeders, so STATUS
+  // must not show idle however long the hold lasts.
+  task automatic watch_held_events();
+    logic [31:0] status;
+    while (!played) begin
+      @(negedge clk_core);
+      for (int side = 0; side < 2; side++) begin
+        if (pause_left[side] > 24 && !(side == 0 ? stream_a[next_word[0]][60] : stream_b[next_word[1]][60])) begin
+          read_expect(STATUS, status);
+          if (status[0] !== 1'b0)
+            fail($sformatf("STATUS shows idle while side %s holds part of an event", side == 0 ? "A" : "B"));
+        end
+      end
+    end
+  endtask
+
   task automatic run_plain(bit no_stall);
     counters_t base = '{default: 0};
     start_traffic();
-    play_segments(0, segments - 1);
+    fork
+      begin
+        play_segments(0, segments - 1);
+        played = 1;
+      end
+      watch_held_events();
+    join
     wait_core_cycles(20);
     check_counters(base, 0, segments - 1, backpressure_cycles, no_stall);
   endtask
@@ -828,11 +900,34 @@ module fjf_tb;
     write_expect(ROW_COUNT, ENTRIES + 1, SLVERR);
     read_check(ROW_COUNT, field(0, 1), "ROW_COUNT after refused writes");
 
-    // Byte strobes
+    // Byte strobes, over ones and over zeros
     write_expect(THRESHOLD, 32'h0000_1234, OKAY, 4'b0010);
     read_check(THRESHOLD, (field(0, 0) & 32'h00FF) | 32'h1200, "THRESHOLD after an upper-byte write");
+    write_expect(THRESHOLD, 32'h0000_1FFF);
+    write_expect(THRESHOLD, 32'hFFFF_0000, OKAY, 4'b1101);
+    read_check(THRESHOLD, 32'h0000_1F00, "THRESHOLD after writes around its ones");
+    write_expect(THRESHOLD, 32'h0000_1FFF);
+    write_expect(THRESHOLD, 32'h0000_0000, OKAY, 4'b0001);
+    read_check(THRESHOLD, 32'h0000_1F00, "THRESHOLD after a lower-byte write over ones");
+    write_expect(HALO_MAP, 32'h3FFF_FFFF);
+    write_expect(HALO_MAP, 32'h0000_0000, OKAY, 4'b1010);
+    read_check(HALO_MAP, 32'h00FF_00FF, "HALO_MAP 0 after writes over ones");
+    write_expect(HALO_MAP, field(0, 16));
     write_expect(THRESHOLD, field(0, 0));
     read_check(THRESHOLD, field(0, 0), "THRESHOLD");
+
+    // The staging register merges strobed bytes into what it holds
+    write_expect(window_address(0, 3, 0), 32'hFFFF_FFFF);
+    write_expect(window_address(0, 3, 0), 32'h1234_5678, OKAY, 4'b0101);
+    write_expect(window_address(0, 3, 1), 32'h0000_0000);
+    read_check(window_address(0, 3, 0), 32'hFF34_FF78, "list SRAM 0 row 3 low after a strobed staging write");
+    write_expect(window_address(0, 3, 0), 32'h0000_0000);
+    write_expect(window_address(0, 3, 0), 32'hA5A5_A5A5, OKAY, 4'b1010);
+    write_expect(window_address(0, 3, 1), 32'hFFFF_FFFF);
+    read_check(window_address(0, 3, 0), 32'hA500_A500, "list SRAM 0 row 3 low after a strobed staging write");
+    read_check(window_address(0, 3, 1), 32'hFFFF_FFFF, "list SRAM 0 row 3 high");
+    write_expect(window_address(0, 3, 0), list_words[3][31:0]);
+    write_expect(window_address(0, 3, 1), list_words[3][63:32]);
 
     // A read and a write of one register in the same cycle: the read sees the write
     wait_core_cycles(1);
@@ -920,6 +1015,10 @@ module fjf_tb;
     $readmemh({"tests/cases/", test_name, "/expected.hex"}, expected_words);
     segments = int'(meta[0]);
     total_expected = int'(meta[4]);
+    list_rows = 1;
+    for (int segment = 0; segment < segments && segment < MAX_SEGMENTS; segment++)
+      if (field(segment, 1) > list_rows)
+        list_rows = field(segment, 1);
     if ($isunknown(meta[0]) || segments < 1 || segments > MAX_SEGMENTS || int'(meta[1]) != ENTRIES) begin
       $display("ERROR: no case files for test %s at %0d entries", test_name, ENTRIES);
       $display("BENCH FAIL");
@@ -946,16 +1045,15 @@ module fjf_tb;
     for (int side = 0; side < 2; side++) begin
       next_word[side] = 0;
       word_limit[side] = 0;
-      pause_word[side] = int'(field(0, 10 + side));
       pause_left[side] = 0;
-      pause_done[side] = 0;
+      for (int segment = 0; segment < MAX_SEGMENTS; segment++)
+        pause_done[segment][side] = 0;
       last_start[side] = 0;
       restart_word[side] = 0;
       gap_percent[side] = 0;
       tower_valid[side] = 1'b0;
       tower_data[side] = '0;
     end
-    pause_cycles = field(0, 12);
     streams_held = 0;
 
     // Jet port behaviour of each run
@@ -985,7 +1083,7 @@ module fjf_tb;
       if (info[7:0] !== 8'(ENTRIES))
         fail($sformatf("INFO reads %08h", info));
       load_lists();
-      check_lists(ENTRIES - 1);
+      check_lists(list_rows - 1);
     end
     case (test_name)
       "workload": begin

@@ -22,6 +22,13 @@ RING_RADIUS = 2.2
 COMPARE_RADIUS = 1.6
 
 REFERENCE_THRESHOLD = 10                  # 5 GeV in 0.5 GeV counts
+
+# Sweep lists: the seed slots of a row are six consecutive entries, so towers set by
+# the entry modulo 6 give every row the same seed sum. Two entries that differ in one
+# index bit never share a residue, so a wrong select always changes a sum.
+SWEEP_GATHER = [0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5, 6, -6, 7]
+SWEEP_COMPARE = [1, -1, 2, -2, 3, -3]
+RESIDUE_TOWERS = (0x011, 0x022, 0x044, 0x088, 0x101, 0x202)   # seed sum 0x402, bit 8 clear
 NOSTALL_ROWS = 80                         # the no-stall figure is stated at 80 entries
 META_HEADER = 8
 META_SEGMENT = 32
@@ -122,13 +129,29 @@ def lower_lists(rows, rng):
     lowered = []
     for seed, row in enumerate(rows):
         compare = [other if other < seed else fm.EMPTY for other in row.compare]
-        tie = [rng.randint(0, 1) if other != fm.EMPTY else 0 for other in compare]
+        # Empty slots carry a set tie bit, which the compare must ignore.
+        tie = [rng.randint(0, 1) if other != fm.EMPTY else 1 for other in compare]
         lowered.append(fm.ListRow(list(row.gather), compare, tie, row.core))
     return lowered
 
 
+def sweep_lists():
+    """Cyclic windows in which every gather and compare slot names each bank entry in exactly one row."""
+    rows = []
+    for seed in range(ENTRIES):
+        gather = [(seed + offset) % ENTRIES for offset in SWEEP_GATHER]
+        compare = [(seed + offset) % ENTRIES for offset in SWEEP_COMPARE]
+        rows.append(fm.ListRow(gather, compare, [0] * fm.COMPARE, True))
+    return rows
+
+
 def scattered_halo_map(rng):
     return rng.sample(range(fm.CORE), HALO)
+
+
+def residue_halo_map():
+    """Halo slot h takes a core tower with the residue of entry 64 + h modulo 6."""
+    return [(fm.CORE + slot) % 6 + 6 * ((5 * slot) % 10) for slot in range(HALO)]
 
 
 # EVENTS
@@ -160,6 +183,21 @@ def add_jet(towers, rng, rows, halo_map, octant, seed, counts):
         towers[tower] = min(1022, towers[tower] + int(counts * share / total + 0.5))
 
 
+def seed_at_sum(towers, rows, halo_map, octant, seed, total):
+    """Gives a seed the sum total from one tower of its own, and its compare seeds nothing."""
+    row = rows[seed]
+    shared = set()
+    for other in row.compare:
+        if not fm.is_empty(other, ENTRIES):
+            shared |= set(rows[other].gather[:fm.SEED_SLOTS])
+    for entry in shared | set(row.gather[:fm.SEED_SLOTS]):
+        if not fm.is_empty(entry, ENTRIES):
+            towers[stream_tower(octant, entry, halo_map)] = 0
+    own = [entry for entry in row.gather[:fm.SEED_SLOTS]
+           if not fm.is_empty(entry, ENTRIES) and entry not in shared]
+    towers[stream_tower(octant, own[0], halo_map)] = total
+
+
 def reference_side(rng, rows, halo_map, noise_mean=2.0):
     towers = noise_towers(rng, noise_mean)
     for _ in range(8):
@@ -184,6 +222,11 @@ def dense_side(rng):
         else:
             towers.append(0)
     return towers
+
+
+def residue_side():
+    """Towers set by their bank entry modulo 6, so that every seed of the sweep lists ties."""
+    return [RESIDUE_TOWERS[(tower % fm.CORE) % 6] for tower in range(fm.STREAM_TOWERS)]
 
 
 def single_peak_side(rng, rows, seeds_by_octant):
@@ -237,9 +280,10 @@ class Case:
             if word >> 63 and index + 1 < len(output):
                 last_first = start + index + 1
         pause_word = [0xFFFFFFFF, 0xFFFFFFFF]
-        pause_cycles = 0
-        for side, word, pause_cycles in pauses:
+        pause_cycles = [0, 0]
+        for side, word, cycles in pauses:
             pause_word[side] = len((self.words_a, self.words_b)[side]) + word
+            pause_cycles[side] = cycles
         self.segments.append(dict(
             config=config, boundary=boundary, trigger=trigger,
             words_a=len(words_a), words_b=len(words_b), expected=len(output),
@@ -271,7 +315,7 @@ class Case:
             values = [config.threshold, config.row_count, segment["boundary"], segment["trigger"],
                       segment["words_a"], segment["words_b"], segment["expected"],
                       segment["events"], segment["jets"], segment["malformed"],
-                      segment["pause_a"], segment["pause_b"], segment["pause_cycles"], 0, 0, 0]
+                      segment["pause_a"], segment["pause_b"], *segment["pause_cycles"], 0, 0]
             values += halo + [0] * (HALO_REGISTERS - len(halo))
             values += [0] * (META_SEGMENT - len(values))
             meta += values
@@ -397,9 +441,11 @@ def case_malformed(rows, rng):
     both(word_b=lost)
     both()
 
-    # Side A skips an event, so side B's older event is dropped
-    words[1].extend(good())
-    case.tag = (case.tag + 1) % 4
+    # Side A skips two events: side B drops the first with its tag two behind and the
+    # second with its tag one behind
+    for _ in range(2):
+        words[1].extend(good())
+        case.tag = (case.tag + 1) % 4
     both()
 
     # Side B one tag ahead at a start word that otherwise matches
@@ -432,16 +478,24 @@ def case_registers(rows, rng):
     first = reference(1, halo_map)
     case.events(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), first, rng, check=jets_in_last_event)
 
-    # New threshold, which must change the result
+    # New threshold, which must change the result. The event ends on a core seed whose
+    # sum of 13 lies between this threshold and the next, so the next event's threshold
+    # must not reach it, although that event starts as this one's last row is issued.
     second = reference(1, halo_map)
-    raised = config(14, ENTRIES, halo_map)
+    add_jet(second[0][0], rng, rows, halo_map, rng.randrange(fm.OCTANTS), 0, 120.0)
+    last_octant = rng.randrange(fm.OCTANTS)
+    seed_at_sum(second[0][1], rows, halo_map, last_octant, fm.CORE - 1, 13)
+    raised = config(14, fm.CORE, halo_map)
     output, _ = case.events(raised, second, rng, boundary=TRIGGER, check=jets_in_last_event)
     same = Case("scratch", rows)
-    if same.events(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), second, random.Random(0))[0] == output:
+    if same.events(config(REFERENCE_THRESHOLD, fm.CORE, halo_map), second, random.Random(0))[0] == output:
         raise ValueError("threshold change has no effect on the events")
+    lowered = fm.run_side(second[0][1], 1, 0, rows, config(12, fm.CORE, halo_map), ENTRIES)
+    if fm.CORE - 1 not in lowered.candidates[last_octant]:
+        raise ValueError("the last seed is no jet at the next event's threshold")
 
     third = reference(1, halo_map)
-    case.events(config(14, 50, halo_map), third, rng, boundary=TRIGGER, check=jets_in_last_event)
+    case.events(config(12, 50, halo_map), third, rng, boundary=TRIGGER, check=jets_in_last_event)
 
     fourth = reference(1, scattered)
     case.events(config(REFERENCE_THRESHOLD, ENTRIES, scattered), fourth, rng, boundary=IDLE)
@@ -459,13 +513,20 @@ def case_empty_backpressure(rows, rng):
     return case
 
 
-def case_skew(rows, rng):
+def case_skew(rng):
+    """Side B of the first event ties every seed; side A waits in the second event, side B in the third."""
+    rows = sweep_lists()
     case = Case("skew", rows)
-    halo_map = natural_halo_map()
-    sides = [(reference_side(rng, rows, halo_map), reference_side(rng, rows, halo_map))
-             for _ in range(3)]
-    case.events(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), sides, rng,
-                pauses=[(1, fm.STREAM_WORDS + 30, 1100)])
+    halo_map = residue_halo_map()
+    setup = config(REFERENCE_THRESHOLD, ENTRIES, halo_map)
+    first = [(quiet_side(rng), residue_side()),
+             (reference_side(rng, rows, halo_map), reference_side(rng, rows, halo_map))]
+    output, _ = case.events(setup, first, rng, pauses=[(0, fm.STREAM_WORDS + 30, 500)])
+    tied = [word for word in output if word >> 63 == 0 and (word >> 39) & 0xFFFF == 0 and (word >> 38) & 1]
+    if len(tied) != ENTRIES * fm.OCTANTS:
+        raise ValueError("the tied side must give a jet at every seed")
+    last = [(reference_side(rng, rows, halo_map), reference_side(rng, rows, halo_map))]
+    case.events(setup, last, rng, pauses=[(1, 30, 1300)])
     return case
 
 
@@ -482,8 +543,10 @@ def case_rowcount(rows, rng):
             sides.append((towers_a, towers_b))
         return sides
 
-    case.events(config(REFERENCE_THRESHOLD, 1, halo_map), with_first_seed(2), rng, boundary=IDLE,
-                check=jets_in_last_event)
+    # Threshold 0 against seed sums of 0: every compare slot of row 0 is empty with its tie bit
+    # set, so each octant's row 0 is a jet only if the empty slots are ignored.
+    zero_first = [([0] * fm.STREAM_TOWERS, reference_side(rng, rows, halo_map))] + with_first_seed(1)
+    case.events(config(0, 1, halo_map), zero_first, rng, boundary=IDLE, check=jets_in_last_event)
     case.events(config(REFERENCE_THRESHOLD, 23, halo_map), with_first_seed(2), rng, boundary=TRIGGER,
                 check=jets_in_last_event)
     case.events(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), with_first_seed(1), rng, boundary=DRAIN)
@@ -504,7 +567,7 @@ def build(directory):
         case_malformed(rows, random.Random(7)),
         case_registers(lower, random.Random(8)),
         case_empty_backpressure(rows, random.Random(9)),
-        case_skew(rows, random.Random(10)),
+        case_skew(random.Random(10)),
         case_rowcount(lower, random.Random(11)),
     ]
     for case in cases:
