@@ -20,7 +20,9 @@ pyramid_fjf_MACRO_LIBS_FAST := $(patsubst %_ss.lib,%_ff.lib,$(pyramid_fjf_MACRO_
 define backend_variables
 $(BUILD)/$(1)/%: export MACRO_LIBS_FAST := $($(1)_MACRO_LIBS_FAST)
 $(BUILD)/$(1)/%: export CELL_LIBS_FAST := $(CELL_LIBS_FAST)
-$(BUILD)/$(1)/11_detail_route.odb: export THREADS := $(ROUTE_THREADS)
+# Private, so that the stages that detailed routing pulls in, down to the
+# tile below a top, keep the thread count in their stamps.
+$(BUILD)/$(1)/11_detail_route.sum $(BUILD)/$(1)/11_detail_route.odb: private export THREADS := $(ROUTE_THREADS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_variables,$(level))))
 
@@ -36,7 +38,7 @@ define final_rules
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/13_final.odb
 	@test -f $$@ && touch $$@
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $($(1)_MACRO_GDS)
 	$$(call run_logged,$(BUILD)/$(1)/logs/merge_gds.log,$(PYTHON_EXE) scripts/merge_gds.py \
 	  --def $(BUILD)/$(1)/final.def --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lefs "$(TECH_LEF) $(CELL_LEFS) $($(1)_MACRO_LEFS)" \
@@ -60,11 +62,11 @@ $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_ss.lib &: $(BUILD)/$
 	@mkdir -p $(BUILD)/$(1)/abstract
 	@$$(call write_view,$(1),ss)
 
-$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl
+$(BUILD)/$(1)/abstract/$(1)_tt.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl $($(1)_MACRO_LIBS_TYPICAL)
 	@mkdir -p $(BUILD)/$(1)/abstract
 	@$$(call write_view,$(1),tt)
 
-$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl
+$(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl $($(1)_MACRO_LIBS_FAST)
 	@mkdir -p $(BUILD)/$(1)/abstract
 	@$$(call write_view,$(1),ff)
 endef
@@ -128,9 +130,17 @@ CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*
 fjf_tile_MACRO_MODELS := models/fakeregfile_64x64.sv
 pyramid_fjf_MACRO_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv \
   models/fakeregfile_64x64.sv $(BUILD)/fjf_tile/final.v
+# Both clocks of the top run in shift mode, in phase, so each of its chains
+# shifts on its own clock.
+fjf_tile_SCAN_CLOCKS := clk_core
+pyramid_fjf_SCAN_CLOCKS := clk_core clk_cfg
+# The tiles' chains reach the top's ports through each copy, tile k on chains
+# 4 + 2k and 5 + 2k, so the top's flush shifts through all 20.
+TILE_FIRST_CHAINS := 0=4 1=6 2=8 3=10 4=12 5=14 6=16 7=18
+pyramid_fjf_SCAN_BLOCKS := $(foreach copy,$(TILE_FIRST_CHAINS),--block u_tile$(copy)=$(BUILD)/fjf_tile/scan_chains.txt)
 scan_flush = $(PYTHON) scripts/scan_flush.py --netlist $(BUILD)/$(1)/final.v \
   --chains $(BUILD)/$(1)/scan_chains.txt --top $(1) --models "$(CELL_MODELS) $($(1)_MACRO_MODELS)" \
-  --simulate "$(SCAN_SIMULATE)"
+  $(foreach clock,$($(1)_SCAN_CLOCKS),--clock $(clock)) $($(1)_SCAN_BLOCKS) --simulate "$(SCAN_SIMULATE)"
 
 define scan_flush_rules
 .PHONY: scan-flush-$(short_$(1))
@@ -148,3 +158,40 @@ scan-flush-fails: $(BUILD)/fjf_tile/final.v scripts/scan_flush.py
 	@grep -q 'scan_flush: FAIL' $(BUILD)/bad_scan.log
 	@grep -h 'chain 0 cycle' $(BUILD)/bad_scan.log | head -3
 	@echo "scan flush rejects a broken chain, as it should"
+
+# FLAT TIMING
+# The top with every copy of the routed tile, its netlist and parasitics,
+# in one session a corner. The stall and broadcast paths of each copy must
+# meet setup and hold, and clk_core's skew over all flops of the hierarchy
+# must stay within the specification's limit.
+FLAT_DIR := $(BUILD)/pyramid_fjf/flat
+FLAT_LEFS := $(filter-out %/fjf_tile.lef,$(pyramid_fjf_MACRO_LEFS)) $(fjf_tile_MACRO_LEFS)
+FLAT_MACRO_LIBS := $(filter-out %/fjf_tile_ss.lib,$(pyramid_fjf_MACRO_LIBS)) $(fjf_tile_MACRO_LIBS)
+flat_timing = FLAT_CORNER=$(1) FLAT_DIR=$(3) FLAT_LEFS="$(FLAT_LEFS)" \
+  FLAT_LIBS="$(CELL_LIBS_$(1)) $(FLAT_MACRO_LIBS)" SDC=constraints/pyramid_fjf.func.sdc \
+  TOP_NETLIST=$(2)/final.v TOP_SPEF=$(BUILD)/pyramid_fjf/final.spef \
+  TILE_NETLIST=$(BUILD)/fjf_tile/final.v TILE_SPEF=$(BUILD)/fjf_tile/final.spef \
+  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/flat_timing.tcl
+CELL_LIBS_slow := $(CELL_LIBS_SLOW)
+CELL_LIBS_fast := $(CELL_LIBS_FAST)
+
+.PHONY: flat-timing-top flat-timing-fails
+flat-timing-top: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing.tcl
+	@mkdir -p $(FLAT_DIR)
+	@$(foreach corner,$(CORNERS),\
+	  $(call run_logged,$(FLAT_DIR)/flat_$(corner).log,$(call flat_timing,$(corner),$(BUILD)/pyramid_fjf,$(FLAT_DIR))) && \
+	  grep -h 'clk_core skew\|every stall' $(FLAT_DIR)/flat_$(corner).log &&) true
+
+# The check must reject a top whose tile 3 takes clk_core straight from the
+# port, ahead of its delay buffers and the whole tree.
+flat-timing-fails: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing.tcl
+	@rm -rf $(BUILD)/bad_flat && mkdir -p $(BUILD)/bad_flat
+	@sed '/^ *fjf_tile u_tile3 /,/;/s/\.clk_core([^)]*)/.clk_core(clk_core)/' $(BUILD)/pyramid_fjf/final.v \
+	  > $(BUILD)/bad_flat/final.v
+	@if cmp -s $(BUILD)/pyramid_fjf/final.v $(BUILD)/bad_flat/final.v; then \
+	  echo "flat-timing-fails: the clock pin of u_tile3 was not found"; exit 1; fi
+	@if $(call flat_timing,slow,$(BUILD)/bad_flat,$(BUILD)/bad_flat) > $(BUILD)/bad_flat/flat.log 2>&1; then \
+	  grep 'clk_core skew' $(BUILD)/bad_flat/flat.log; echo "flat timing passed a tile clocked from the port"; exit 1; fi
+	@grep -h 'clk_core skew\|^FLAT TIMING FAILED' $(BUILD)/bad_flat/flat.log
+	@grep -q '^FLAT TIMING FAILED: .*skew' $(BUILD)/bad_flat/flat.log
+	@echo "flat timing rejects a tile clocked from the port, as it should"

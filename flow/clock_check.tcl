@@ -68,9 +68,18 @@ if {![llength $sinks]} {
 }
 
 # SKEW
+# A level may name blocks whose own registers lie behind their clock pins
+# (skew_excluded_masters). Their pins are left out here, and flat timing
+# judges the skew through them.
+set skew_sinks {}
+foreach pin $sinks {
+  set master [[[$block findInst [string range $pin 0 [string last / $pin]-1]] getMaster] getName]
+  if {[info exists skew_excluded_masters] && $master in $skew_excluded_masters} continue
+  lappend skew_sinks $pin
+}
 set earliest ""
 set latest ""
-foreach pin $sinks {
+foreach pin $skew_sinks {
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF"} {
     puts "CLOCK CHECK FAILED: $pin has no clock arrival"
@@ -96,7 +105,7 @@ foreach pin [lsort -unique $tree_pins] {
 
 set mode [file rootname [file tail $sdc]]
 puts [format "clock check %s %s: %d registers, skew %.1f ps from %s to %s (limit %s ps)" \
-  $mode $corner [llength $sinks] $skew [lindex $earliest 1] [lindex $latest 1] $skew_limit]
+  $mode $corner [llength $skew_sinks] $skew [lindex $earliest 1] [lindex $latest 1] $skew_limit]
 puts [format "clock check %s %s: %d clock pins, worst slew %.1f ps at %s (limit %s)" \
   $mode $corner [llength [lsort -unique $tree_pins]] {*}$worst_slew \
   [expr {$slew_limit eq "" ? "none" : "$slew_limit ps"}]]

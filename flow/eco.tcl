@@ -11,10 +11,14 @@ extract_routed
 report_corners 12_eco_before
 
 # VIOLATIONS LEFT
+# A level may ask for some hold slack in hand after routing
+# (eco_hold_floor, in ps), since sign-off's own extraction reads hold a few
+# ps lower than the flow.
+set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor * 1e-12 : 0}]
 set setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                     [sta::worst_slack_scene [sta::find_scene fast] min])}]
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= $hold_floor} {
   puts "eco: no violations on the routed $design, nothing to change"
   save_stage 12_eco
   exit

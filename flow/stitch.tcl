@@ -29,17 +29,39 @@ proc clock_port {net} {
 
 # ORDER BY LOCATION
 # Flops are taken row by row, left to right on even rows and right to left on
-# odd ones, so neighbours in a chain are neighbours on the die.
+# odd ones, so neighbours in a chain are neighbours on the die. A level with
+# blocks across its rows names the regions whose east edges cut the die into
+# stripes (scan_stripe_regions). The chain then runs up the first stripe and
+# down the next, so that no link crosses a block.
+set stripe_edges {}
+if {[info exists scan_stripe_regions]} {
+  foreach name $scan_stripe_regions {
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      error "scan stripe region $name is not in the floorplan"
+    }
+    lappend stripe_edges [[lindex [$region getBoundaries] 0] xMax]
+  }
+}
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
+  set stripe 0
+  foreach edge $stripe_edges {
+    if {$x >= $edge} {
+      incr stripe
+    }
+  }
   set row [expr {$y / $row_height}]
+  if {$stripe % 2} {
+    set row [expr {-$row}]
+  }
   if {$row % 2} {
     set x [expr {-$x}]
   }
-  dict lappend flops $clock [list $row $x $inst]
+  dict lappend flops $clock [list $row $x $inst $stripe]
 }
 foreach clock [dict keys $flops] {
   if {$clock ni $scan_chain_clocks} {
@@ -55,7 +77,7 @@ foreach clock [lsort -unique $scan_chain_clocks] {
   if {![dict exists $flops $clock]} {
     error "chains [join $chains ,] are on clock $clock, which clocks no scan flop"
   }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]]
+  set ordered [lsort -integer -index 3 [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]]]
   set total [llength $ordered]
   set count [llength $chains]
 
@@ -87,6 +109,21 @@ foreach clock [lsort -unique $scan_chain_clocks] {
         $output connect $previous
       }
       puts $chain_report "  [$flop getName]"
+    }
+
+    # A level may gate each chain's end with scan_en (scan_out_gate), so that
+    # scan_out stays low in functional mode, where the last flop of a chain
+    # may hold no reset value.
+    if {[info exists scan_out_gate]} {
+      set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+      set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+      [$gate findITerm Y] connect $gated
+      set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+      $gate setLocation [$pin_box xMin] [$pin_box yMin]
+      $gate setPlacementStatus PLACED
+      set previous $gated
     }
 
     # The RTL drives scan_out low through a port buffer. The buffer now takes

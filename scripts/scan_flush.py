@@ -24,7 +24,7 @@ module scan_flush_tb;
 {connections}
   );
 
-  always #5 {clock} = ~{clock};
+{clock_toggles}
 
   initial begin
     {scan_enable} = 1'b1;
@@ -125,13 +125,28 @@ def main():
     parser.add_argument("--models", required=True, help="cell and macro models")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command; the file list is appended")
-    parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--clock", action="append",
+                        help="clock that shifts; repeat for each clock domain, the first paces the bench")
     parser.add_argument("--break-chain", action="store_true", help="tie one scan input of chain 0 low")
+    parser.add_argument("--block", action="append", default=[], metavar="INSTANCE=FIRST=CHAINS",
+                        help="a block instance whose chains, listed in CHAINS, run from port chain FIRST on")
     args = parser.parse_args()
 
+    clocks = args.clock or ["clk_core"]
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     chains, members = read_chains(args.chains)
+    for block in args.block:
+        instance, first, path = block.split("=", 2)
+        block_chains, block_members = read_chains(path)
+        for chain, length in block_chains.items():
+            port = int(first) + chain
+            if port in chains:
+                sys.exit(f"scan_flush: chain {port} of {instance} is already taken")
+            chains[port] = length
+            members[port] = [f"{instance}/{member}" for member in block_members[chain]]
+    if sorted(chains) != list(range(len(chains))):
+        sys.exit("scan_flush: the chains with the blocks' are not chains 0 to N-1")
     text, ports = read_ports(args.netlist, args.top)
     if args.break_chain:
         text = break_chain(text, members)
@@ -152,7 +167,8 @@ def main():
         declarations="\n".join(declarations),
         connections=",\n".join(connections),
         top=args.top,
-        clock=args.clock,
+        clock=clocks[0],
+        clock_toggles="\n".join(f"  always #5 {clock} = ~{clock};" for clock in clocks),
         scan_enable="scan_en",
         scan_in="scan_in",
         scan_out="scan_out",

@@ -29,6 +29,7 @@ set place_density 0.62
 # flops of one clock are shared out evenly among its chains.
 set scan_chain_clocks {clk_core clk_core}
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R       ;# scan_out low while scan_en is low
 
 # CLOCK TREE
 # The skew bound keeps port registers well inside the 44 ps that sign-off

@@ -81,7 +81,7 @@ set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMa
 lassign $core_box core_x1 core_y1 core_x2 core_y2
 set cluster_side [expr {3 * $tile_side + 2 * $channel}]
 set region_boxes [dict create \
-  west [list $core_x1 $core_y1 [expr {$cluster_x - $channel / 2}] $core_y2] \
+  west [list $core_x1 $core_y1 [expr {$cluster_x - $west_region_margin}] $core_y2] \
   east [list [expr {$cluster_x + $cluster_side + $channel / 2}] $keepout_size $core_x2 $core_y2] \
   centre [list $centre_x $centre_y [expr {$centre_x + $tile_side}] [expr {$centre_y + $tile_side}]]]
 set groups {}

@@ -38,12 +38,18 @@ set macro_halo 2.0
 # UNIT REGIONS
 # Only registers keep their unit's name after synthesis, so the registers
 # of each unit are held to its area and their logic follows them. A
-# register takes the first region whose pattern it matches.
+# register takes the first region whose pattern it matches. The halo map is
+# read by the feeders alone, so its registers stand with them, and only the
+# AXI write data and the read-back cross the die.
 set unit_regions {
+  west   {u_feeders.* u_regs.halo_map*}
   east   {u_regs.* u_output.u_skid.* u_output.u_fifo_control.*}
-  centre {u_sequencer.* u_output.*}
-  west   {u_feeders.*}
+  centre {u_sequencer.* u_output.* u_fill_repeater.*}
 }
+# The feeders' registers crowd the west region's east edge, and their
+# rotation logic spills beyond it. The margin keeps that logic in the strip
+# and out of the mouths of the channels.
+set west_region_margin 16.0
 
 # POWER GRID
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.0}
@@ -68,7 +74,9 @@ set place_density 0.60
 # alone, so no chain mixes clocks. The tiles' chains pass through their own
 # ports and are not stitched here.
 set scan_chain_clocks {clk_core clk_core clk_core clk_cfg}
+set scan_stripe_regions {west centre}
 set scan_out_buffer BUFx2_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R       ;# scan_out low while scan_en is low
 
 # CLOCK TREE
 set clock_wire_layer M5
@@ -76,12 +84,26 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 50
+set skew_excluded_masters $tile_master  ;# tiles' registers are judged by flat timing
+set sram_clock_pin_names {clk wclk rclk}
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_balance_tolerance 20          ;# about half a BUFx4 with its wire at SS
+set clock_balance_steps 20
 set setup_margin 10
 set hold_margin 15
 
 # GLOBAL ROUTE
 set clock_routing_layers M4-M7
-set route_layer_adjustments {M2-M7 0.25}
+# Horizontal top wires can only use the 10 um channels between tiles. At a
+# quarter held back, their mouths overflowed by 2,800 tracks, and at 0.15
+# by 22.
+set route_layer_adjustments {M2-M7 0.15}
+
+# ECO
+# Sign-off read hold 3.4 ps below the flow's 15.0 on an earlier layout, so
+# the ECO stage repairs hold that routing left under 10 ps.
+set eco_hold_floor 10
 
 # FINAL
 set filler_masters {}

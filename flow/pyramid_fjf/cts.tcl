@@ -1,0 +1,215 @@
+source flow/common.tcl
+source flow/corners.tcl
+load_corners 8_stitch
+set_routing_layers -signal $routing_layers
+set_dont_use $::env(DONT_USE)
+set block [ord::get_db_block]
+
+# OUTPUT PORT BUFFERS
+# Some AXI outputs (axi_arready, axi_bvalid, axi_rvalid) also feed logic
+# inside, so every output gets a buffer of its own before the tree is built.
+buffer_ports -outputs
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master] && ![[$inst getMaster] isBlock]}
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    set name [get_full_name $register]
+    if {[is_register [[ord::get_db_block] findInst $name]]} {
+      lappend pins $name/CLK
+    }
+  }
+  return $pins
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on the tiles' early branch. Their
+# clock pins come off the clock net here and go onto the register tree
+# once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [list $sram_master $fifo_master]} continue
+  foreach pin $sram_clock_pin_names {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "[llength $sram_clock_pins] SRAM clock pins taken off the clock nets"
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the trunks run. The tiles' flops
+# are balanced through the clock tree path delays of their timing view.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin takes a buffer of its own, beside the pin, on the net
+# that feeds the leaf nearest to it below its old clock net. A 25 fF macro
+# pin straight on a leaf made that leaf's flops 40 ps late.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm root_name
+  set sram [$iterm getInst]
+  lassign [$sram getLocation] pin_x pin_y
+  set nets [list [$block findNet $root_name]]
+  set best ""
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set leaf 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      set inst [$load getInst]
+      if {[is_register $inst]} {
+        set leaf 1
+      } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    if {!$leaf} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set leaf_buffer [$driver getInst]
+      lassign [$leaf_buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance [[$leaf_buffer findITerm A] getNet] $leaf_buffer]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of the tree below $root_name for [$sram getName]"
+  }
+  lassign $best distance parent leaf_buffer
+  set name [string map {. _} "clkbuf_[$sram getName]_[[$iterm getMTerm] getName]"]
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  set pin_box [$iterm getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName]/[[$iterm getMTerm] getName] on [$parent getName] beside [$leaf_buffer getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TILES AGAINST THE TOP'S REGISTERS
+# The tile's registers lie between the minimum and maximum clock tree path
+# of its timing view behind its clock pin. Delay buffers ahead of each tile
+# put the middle of that range on the mean of the top's registers. A buffer
+# is only added while the gap left is over half the delay of one.
+proc tile_insertion {lib slew} {
+  set text [read [open $lib]]
+  set start [string first {pin("clk_core")} $text]
+  set pin_text [string range $text $start [string first {pin(} $text [expr {$start + 1}]]]
+  set slews {0 5 10 20 40 80 160}
+  set total 0.0
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set arc [string range $pin_text [string first "timing_type : $type" $pin_text] end]
+    regexp {values\("([^"]*)"} $arc -> values
+    set values [split $values ,]
+    set value [lindex $values [llength $slews]]
+    for {set index 0} {$index < [llength $slews] - 1} {incr index} {
+      set low [lindex $slews $index]
+      set high [lindex $slews $index+1]
+      if {$slew <= $high} {
+        set fraction [expr {($slew - $low) / double($high - $low)}]
+        set value [expr {[lindex $values $index] + $fraction * ([lindex $values $index+1] - [lindex $values $index])}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  expr {$total / 2}
+}
+
+set tile_lib [lsearch -inline [concat $::env(MACRO_LIBS)] *${tile_master}_ss.lib]
+set core_pins [register_clock_pins clk_core]
+set core_arrival [mean_arrival $core_pins]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set pin [get_pins [$inst getName]/clk_core]
+  set step 0
+  while {1} {
+    set insertion [tile_insertion $tile_lib [get_property $pin slew_max]]
+    set tile_arrival [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    set gap [expr {$core_arrival - $tile_arrival}]
+    if {$step > 0} {
+      set delay_step [expr {$last_gap - $gap}]
+    }
+    if {$gap <= $clock_balance_tolerance || $step >= $clock_balance_steps} break
+    if {[info exists delay_step] && $gap < $delay_step / 2} break
+    insert_buffer -load_pins [list [$inst getName]/clk_core] -buffer_cell $clock_delay_buffer \
+      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+    estimate_parasitics -placement
+    set last_gap $gap
+    incr step
+  }
+  puts [format "%s: %d delay buffers, registers at %.1f ps (%.1f ps behind the pin), top's registers at %.1f ps" \
+    [$inst getName] $step $tile_arrival $insertion $core_arrival]
+}
+
+# CLK_CFG AGAINST CLK_CORE
+# The two clocks are timed as synchronous, so the smaller clk_cfg tree is
+# delayed at its root until its registers' mean arrival meets clk_core's.
+set cfg_pins [register_clock_pins clk_cfg]
+set cfg_arrival [mean_arrival $cfg_pins]
+set cfg_port_net [[$block findBTerm clk_cfg] getNet]
+set root_driver [[lindex [$cfg_port_net getITerms] 0] getInst]
+set root_location [lmap value [$root_driver getLocation] { ord::dbu_to_microns $value }]
+set step 0
+while {$core_arrival - $cfg_arrival > $clock_balance_tolerance && $step < $clock_balance_steps} {
+  if {[info exists delay_step] && $core_arrival - $cfg_arrival < $delay_step / 2} break
+  insert_buffer -net [$cfg_port_net getName] -buffer_cell $clock_delay_buffer \
+    -location $root_location -buffer_name clk_cfg_delay -net_name clk_cfg_delay
+  estimate_parasitics -placement
+  set last_arrival $cfg_arrival
+  set cfg_arrival [mean_arrival $cfg_pins]
+  set delay_step [expr {$cfg_arrival - $last_arrival}]
+  incr step
+}
+puts [format "clk_cfg: %d delay buffers, registers at %.1f ps, clk_core's at %.1f ps" \
+  $step $cfg_arrival $core_arrival]
+detailed_placement
+report_clock_skew -digits 1
+
+# PORT BUDGETS ON THE BUILT TREE
+set clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_corners 9_cts
+
+save_stage 9_cts
