@@ -222,8 +222,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # CI
 .PHONY: ci signoff-fast
 signoff-fast:
-	signoff run signoff/fjf_tile.toml --only lock,design,bench --out $(BUILD)/signoff/fjf_tile.fast
-	signoff run signoff/pyramid_fjf.toml --only lock,design,bench --out $(BUILD)/signoff/pyramid_fjf.fast
+	signoff run signoff/fjf_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/fjf_tile.fast
+	signoff run signoff/pyramid_fjf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pyramid_fjf.fast
 
 ci: signoff-fast
 	$(MAKE) checks-tile
