@@ -18,6 +18,9 @@ report_corners 10_global_route_before_repair
 # REPAIR
 # Repairs run on the global routes. Each round of moved cells is legalized and
 # only the nets that it touched are routed again.
+if {[info exists ::env(ROUTE_REPAIR_HOOK)]} {
+  source $::env(ROUTE_REPAIR_HOOK)
+}
 repair_design
 global_route -start_incremental
 detailed_placement

@@ -66,7 +66,9 @@ def main():
     if missing:
         sys.exit(f"merge_gds: no layout for {', '.join(sorted(missing))}")
 
+    # No timestamps, so that the same layout always gives the same bytes.
     save = kdb.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"merge_gds: wrote {args.out} ({sum(1 for _ in top.each_child_cell())} cells under {args.top})")

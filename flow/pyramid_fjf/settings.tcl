@@ -99,6 +99,10 @@ set clock_routing_layers M4-M7
 # quarter held back, their mouths overflowed by 2,800 tracks, and at 0.15
 # by 22.
 set route_layer_adjustments {M2-M7 0.15}
+# Among the tiles the router's repair also buffers for crosstalk, to edges of
+# about 72 ps that no slew limit asks for. That was 14,700 buffers in half of
+# the top's nets, so those cures stay off.
+set route_crosstalk_repair 0
 
 # ECO
 # Sign-off read hold 3.4 ps below the flow's 15.0 on an earlier layout, so
