@@ -8,6 +8,7 @@ SYNTH_SUMMARY = grep -h 'FLOW-040'
 LAYOUT = laypnr -no_splash -exit
 LAYOUT_CHECKS = laypnr -no_splash --no-guess -exit
 CHECK_HOOK = tools/hooks/checks.tcl
+export ROUTE_REPAIR_HOOK := tools/hooks/route_repair.tcl
 
 # EQUIVALENCE
 EQUIVALENCE = tools/eq/run.sh
