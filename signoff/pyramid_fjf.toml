@@ -2,6 +2,10 @@ include = "signoff/pyramid_fjf.limits.toml"
 design = "designs/pyramid_fjf.json"
 patience = 4
 
+# clk_cfg is divided from clk_core outside the block, with rising edges
+# aligned at the pins, so paths between them are timed as synchronous.
+related_clocks = [["clk_core", "clk_cfg"]]
+
 # The tile views come from the routed tile; CI points this at the placed
 # tile's views with -D tile_views=build/fjf_tile/placed_views.
 [vars]
@@ -46,3 +50,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers and the list window are word addressed, so address bits 1:0 are ignored"
