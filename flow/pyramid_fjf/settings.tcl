@@ -55,8 +55,12 @@ set west_region_margin 16.0
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.0}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0}
 set strap_m7 {-width 0.544 -spacing 0.128 -pitch 10.24 -offset 2.0}
-set strap_m8 {-width 1.6 -spacing 1.0 -pitch 30.0 -offset 5.0}
-set strap_m9 {-width 1.6 -spacing 1.0 -pitch 30.0 -offset 5.0}
+# The top carries the eight tiles' 83 mW as well as its own. At a 30 um
+# pitch the M8 and M9 mesh left 2.5% of drop on VDD and 2.9% on VSS at the
+# centre's SRAMs, over the top's 2.0% share. No signal routes above M7, so
+# the mesh takes a 10 um pitch.
+set strap_m8 {-width 1.6 -spacing 1.0 -pitch 10.0 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 1.0 -pitch 10.0 -offset 5.0}
 
 # PINS
 set pin_sides {
