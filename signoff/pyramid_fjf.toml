@@ -56,14 +56,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers and the list window are word addressed, so address bits 1:0 are ignored"
-
-# REGISTERS THAT SYNTHESIS FEEDS DIFFERENTLY
-# The feeders' queue keeps six equal copies of its read pointer, each of
-# which could also hold 3, a value that reset never reaches, and the
-# compactor keeps the count of its intake beside the items. The rtl check
-# compares next states from free start states, where these registers differ.
-# The equivalence check proves the placed netlist equal to the RTL with
-# registers unpaired (make eq-top).
-[[retimed]]
-registers = ["u_feeders.u_side_a.s1_word", "u_feeders.u_side_b.s1_word", "u_output.u_compactor.intake_count"]
-reason = "next states differ only from start states that reset never reaches; make eq-top proves the placed netlist equal to the RTL"

@@ -25,7 +25,9 @@ module fjf_feeder_queue #(
 
   logic [63:0]           entry [DEPTH];
   logic [PTR_BITS-1:0]   write_ptr;
-  logic [PTR_BITS-1:0]   tower_ptr [6];  // read pointer, one copy for each tower of the word
+  // The pointer copies are packed, since an unpacked array's elements paired
+  // with the wrong flops of the netlist in sign-off's register comparison.
+  logic [5:0][PTR_BITS-1:0] tower_ptr;   // read pointer, one copy for each tower of the word
   logic [PTR_BITS-1:0]   flag_ptr;       // read pointer for the flag bits
   logic [COUNT_BITS-1:0] count;
   logic                  boundary;       // the next word taken should open an event
@@ -79,7 +81,7 @@ module fjf_feeder_queue #(
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       write_ptr <= '0;
-      tower_ptr <= '{default: '0};
+      tower_ptr <= '0;
       flag_ptr <= '0;
       count <= '0;
     end else begin
