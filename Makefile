@@ -41,14 +41,14 @@ stage_script = $(firstword $(wildcard flow/$(1)/$(call stage_name,$(2)).tcl) flo
 stage_before = $(BUILD)/$(1)/$(word $(call stage_number,$(2)),synth.v $(addsuffix .odb,$(STAGES)))
 
 define level_variables
-$(BUILD)/$(1)/% doc/images/$(1).png: export DESIGN := $(1)
-$(BUILD)/$(1)/% doc/images/$(1).png: export RESULT_DIR := $(BUILD)/$(1)
-$(BUILD)/$(1)/% doc/images/$(1).png: export SDC := constraints/$(1).func.sdc
-$(BUILD)/$(1)/% doc/images/$(1).png: export MACRO_LIBS := $($(1)_MACRO_LIBS)
-$(BUILD)/$(1)/% doc/images/$(1).png: export MACRO_LEFS := $($(1)_MACRO_LEFS)
-$(BUILD)/$(1)/% doc/images/$(1).png: export BLACKBOXES := $($(1)_BLACKBOXES)
-$(BUILD)/$(1)/% doc/images/$(1).png: export RTL_FILES := $($(1)_RTL)
-$(BUILD)/$(1)/% doc/images/$(1).png: export CLOCKS := $($(1)_CLOCKS)
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export DESIGN := $(1)
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export RESULT_DIR := $(BUILD)/$(1)
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export SDC := constraints/$(1).func.sdc
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export MACRO_LIBS := $($(1)_MACRO_LIBS)
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export MACRO_LEFS := $($(1)_MACRO_LEFS)
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export BLACKBOXES := $($(1)_BLACKBOXES)
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export RTL_FILES := $($(1)_RTL)
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export CLOCKS := $($(1)_CLOCKS)
 endef
 export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE SYNTH_DONT_USE
 export CELL_LIBS := $(CELL_LIBS_SLOW)
@@ -174,7 +174,17 @@ doc/images/%.png: $(BUILD)/%/7_detail_place.odb flow/picture.tcl
 	@mkdir -p doc/images
 	@echo "picture: $@"
 	@$(call run_logged,$(BUILD)/$*/logs/picture.log,QT_QPA_PLATFORM=offscreen \
-	  PICTURE=$@ openroad -no_splash -exit flow/picture.tcl)
+	  PICTURE=$@ PICTURE_DEF=7_detail_place.def openroad -no_splash -exit flow/picture.tcl)
+
+# The routed pictures need the routed tile's views at the top.
+.PHONY: pictures-routed
+pictures-routed:
+	@$(ROUTED_MAKE) doc/images/fjf_tile_routed.png doc/images/pyramid_fjf_routed.png
+doc/images/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
+	@mkdir -p doc/images
+	@echo "picture: $@"
+	@$(call run_logged,$(BUILD)/$*/logs/picture_routed.log,QT_QPA_PLATFORM=offscreen \
+	  PICTURE=$@ PICTURE_DEF=final.def openroad -no_splash -exit flow/picture.tcl)
 
 # BENCH
 BENCH_MAKEFILE ?= tb/bench.mk

@@ -161,29 +161,33 @@ entries, and the fixes hold unchanged at the 96 entries that we build.
        the sustained workload, buffer included. The sign-off command applies
        a hardened block's own run's power by default, and the top's
        configuration sets no figure that would replace it.
-     - sign-off power and ir at ``pyramid_fjf``, not yet run
+     - sign-off power and ir at ``pyramid_fjf``
 
 Status
 ------
 
-Every bench run named above passes at 96 entries against the model
-(``signoff run --only bench`` at commit ``134099f``), so R1 to R8 and R12
-to R15 are closed by test. The assertions behind them (read before
-capture, FIFO never written when full, intake never overwritten, one fill
-bus a tile) held in those runs.
+Every bench run named above passes at 96 entries against the model, on the
+RTL and on both netlists of each level from random start states (the
+sign-off command's bench and gatesim checks at commit ``09f0538``), so R1 to
+R8 and R12 to R15 are closed by test. The assertions behind them (read
+before capture, FIFO never written when full, intake never overwritten, one
+fill bus a tile) held in those runs.
 
-The layout rows are closed only as far as the flow has come:
+The layout rows were closed on the routed layouts of that commit (run
+records route-96 and top-signoff-1):
 
-- R9. The floorplan check runs in CI on both placed levels.
-- R10. Sign-off's grid and ir checks passed on the routed tile of the
-  80-entry build (0.64% on VDD against 1.0%). The top's routed sign-off is
-  still to come.
-- R11. The tile's sign-off clocks check and ``clock-check-tile`` passed on
-  that tile (19.2 ps of register skew at SS). Flat timing of the stall path
-  awaits the routed top.
-- R16. The top's configuration leaves the tile's power to the sign-off
-  command's default, which is the tile's own run. The top's IR run is still
-  to be made.
+- R9. The floorplan check runs in CI on both placed levels. The outline
+  computed at 53% from the measured areas is 358.56 x 287.28 um.
+- R10. Sign-off's grid and ir checks pass at both levels: 0.64% of drop on
+  VDD in the tile (limit 1.0%) and 1.17% on VDD and 1.62% on VSS in the top
+  (limit 2.0%), after the top's M8 and M9 mesh went from a 30 um to a 10 um
+  pitch.
+- R11. The tile's sign-off clocks check and ``clock-check-tile`` pass.
+  ``flat-timing-top`` times the stall path through every tile copy to its
+  clock gates with the tile's own clock tree: the worst stall setup is
+  +133.6 ps at SS and the worst stall hold +123.7 ps at FF.
+- R16. The top's power check counts each tile copy at the 10.36 mW of the
+  tile's own run, and its ir check uses that load (1.17% and 1.62%).
 
 Worked and found sound
 ----------------------

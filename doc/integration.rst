@@ -18,12 +18,12 @@ Outline and layers
    * - item
      - value
    * - outline
-     - about 363 x 291 um (1.25:1), fixed from the measured areas at RTL
-       freeze (**open**)
+     - 358.56 x 287.28 um (1.25:1), computed from the measured areas at
+       53% utilization at RTL freeze
    * - signal routing
      - M1 to M7
    * - supply
-     - M8 and M9 mesh, with M7 straps under it
+     - M8 and M9 mesh (1.6 um straps, 10 um pitch), with M7 straps under it
    * - keep-out
      - 40 x 40 um at the south-east corner of the outline
    * - macros inside
@@ -54,8 +54,8 @@ Pins
      - ``clk_core``, ``core_rst_n``, ``scan_en``, ``scan_in[19:0]``,
        ``scan_out[19:0]`` (43 pins)
 
-Pin layers and the order along each edge come with the LEF (**open**
-until the top's pin placement is final).
+Pin layers and the order along each edge come with the LEF of the routed
+top (``make lef``).
 
 Port budgets
 ------------
@@ -140,9 +140,12 @@ Clocks
 The block times every path between the two clocks as synchronous, and it
 has no synchronizers. The chip must therefore deliver ``clk_cfg`` with its
 rising edges aligned to ``clk_core`` at the pins, within the hold uncertainty.
-The block's own ``clk_core`` skew is at most 100 ps across both levels, and
-its insertion delay to the registers is to be measured on the final layout
-(**open**). Setup holds at SS (0.63 V, 100 C), hold at SS and FF.
+The block's own ``clk_core`` skew is at most 100 ps across both levels. On
+the routed block it is 81.9 ps at SS and 46.9 ps at FF over every flop of
+the top and the eight tiles (flat timing). The mean insertion delay from the
+pins to the top's registers is 348 ps for ``clk_core`` and 352 ps for
+``clk_cfg`` at SS (264 and 259 ps at TT, 217 and 205 ps at FF). Setup holds
+at SS (0.63 V, 100 C), hold at SS and FF.
 
 In ``shift`` mode both clocks run at 10 ns with ``scan_en`` at 1.
 
@@ -179,18 +182,20 @@ Supply
 ------
 
 The block has one supply pair, VDD and VSS. Its M8 and M9 mesh covers the
-whole outline, and the chip connects to it on M9 (**open**: strap pitch,
-width and the chip's feed points).
+whole outline with 1.6 um straps at a 10 um pitch, and every M9 strap is a
+supply pin (35 a net). The chip connects to it on M9.
 
 - The static drop inside the block is at most 3% of the supply on each rail,
   1.0% in the tiles and 2.0% in the top, with 2 mW assumed for each SRAM. The
   chip's own drop to the block's M9 pins comes on top of that.
-- The block's power on the reference workload is to be measured on the final
-  netlists (**open**). Figures that rest on the SRAMs' assumed power are
-  estimates. The routed tile of the 80-entry build drew 10.3 mW at TT on
-  the workload, with 0.64% static drop on VDD, both counting its buffer at
-  the assumed 2 mW. The top's IR run, with every tile copy at its own
-  measured power, is still to be made (**open**).
+- On the reference workload at TT the block draws 124.4 mW, of which each
+  tile draws 10.36 mW with its buffer. These figures count each SRAM at the
+  assumed 2 mW and are estimates.
+- The static drop in the tile is 0.64% on VDD and 0.63% on VSS, and in the
+  top, with every tile copy at its own measured power, 1.17% on VDD and
+  1.62% on VSS. The top's figure takes every M9 strap as an ideal source
+  along its whole length. Feed points spaced wider than the straps add to
+  it.
 
 Scan
 ----
@@ -213,11 +218,13 @@ The block has 20 chains, which shift at 100 MHz.
      - tile ``k``, chain ``j``
      - ``clk_core``
 
-Chains are stitched by location after placement, so their order and length
-are known only from the final layout (**open**). ASAP7's scan flop has only
+Chains are stitched by location after placement. On the routed layout the
+top's chains hold 1486, 1486, 1486 and 355 flops and each tile's 1482 and
+1483. ASAP7's scan flop has only
 an inverted output, and a chain inverts at each flop. The chain order, with
-the polarity at each flop, is delivered beside the netlist. ``scan_out`` is
-driven low in function mode.
+the polarity at each flop, is delivered beside the netlist. Each chain
+ends on an AND gate with ``scan_en``, so ``scan_out`` is low whenever
+``scan_en`` is 0.
 
 Views delivered
 ---------------
@@ -245,12 +252,6 @@ Views delivered
 Open points
 -----------
 
-- Outline, pin order and pin layers, fixed at RTL freeze and after the top's
-  pin placement.
-- Insertion delay of ``clk_core`` and ``clk_cfg`` at the block's pins, and
-  the skew between them, from the final layout.
-- Power on the reference workload, the top's IR drop with the tiles at their
-  own power, and the supply strap plan that the chip's grid must meet.
-- Scan chain lengths and order.
+- The supply feed points that the chip's grid gives the block's M9 straps.
 - Whether the chip needs M6 or M7 over the keep-out for the sensor's own
   wiring.

@@ -517,8 +517,15 @@ SRAMs and the eight tiles, over the core less the keep-out.
      - 55,090
 
 At 53% this needs 104,000 um2 of core, plus the 1,600 um2 keep-out, so
-105,600 um2. At 1.25:1 that is about 363 x 291 um. The outline is fixed from
-the measured areas at RTL freeze.
+105,600 um2. At 1.25:1 that is about 363 x 291 um.
+
+The floorplan stage computes the outline from the measured areas in the same
+way: the routed tile's outline (77.22 um square, 47,700 um2 for eight), the
+SRAMs (2,090 um2) and the top's synthesized cells, at 53% over the core less
+the keep-out, snapped to 2.16 um. At RTL freeze this gives an outline of
+358.56 x 287.28 um with core margins of 1.08 um, strips of 52.5 um each
+and a south band of 31.5 um. The placed top with scan takes 54,120 um2
+(53% of the core), and the routed top 54,330 um2.
 
 Channels, strips and band
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,8 +629,14 @@ The top's analysis must count each tile instance at its own measured power:
 the tile's power on the sustained workload, its buffer included (review case
 R16). The sign-off command applies a hardened block's power from that
 block's own run by default, and the top's configuration sets no figure for
-``fjf_tile``, so that default holds. The top's IR run is still to be made,
-and its instance report must then show every tile copy at the tile's power.
+``fjf_tile``, so that default holds. The top's power check reports that
+each tile copy counts with the 10.36 mW of the tile's own run.
+
+The top's M8 and M9 mesh has 1.6 um straps at a 10 um pitch. At a 30 um
+pitch the top read 2.5% of drop on VDD and 2.9% on VSS, worst in the centre
+slot, whose SRAMs and logic draw about twice the current per area of a
+tile. No signal of the top routes above M7, so the denser mesh costs no
+tracks.
 
 Clocking
 --------
@@ -756,8 +769,19 @@ setup slack at SS, so the wider select still fits its cycle.
      - 14,863
      -
 
-The routed tile and its first whole sign-off in the run records are of the
-80-entry build.
+The first routed tile and its first whole sign-off in the run records are
+of the 80-entry build. Both levels were routed again at 96 entries (run
+record route-96).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``09f0538``. Its last change packed the feeder
+queue's pointer copies after the top's first whole sign-off, whose rtl
+check paired the elements of the unpacked array with the wrong flops. Both
+levels were routed and run through the whole sign-off on it. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit message.
 
 Verification
 ------------
@@ -794,7 +818,8 @@ and AXI response. Its runs are:
      - events without candidates while ``jet_ready`` stays low for several
        event times
    * - ``skew``
-     - side B held for about 1,100 cycles while side A sends
+     - sweep lists and an event in which every seed ties, side A held for
+       500 cycles in one event and side B for 1,300 cycles in the next
    * - ``rowcount``
      - row counts of 1, 23 and 96
 

@@ -123,3 +123,67 @@ the design area with the tower buffer.
      -
      -
      - 53662
+   * - `route-96 <route-96.rst>`_ (tile)
+     - 13_final
+     - 51.5
+     - 0
+     - 13.0
+     - 113
+     - 0
+     - 3513
+   * - route-96 (top, first build)
+     - 13_final
+     - 9.5
+     - 0
+     - 15.0
+     - 280
+     - 0
+     - 55362
+   * - route-96 (top, crosstalk cures off)
+     - 13_final
+     - 35.7
+     - 0
+     - 15.0
+     - 280
+     - 0
+     - 54283
+   * - `top-signoff-1 <top-signoff-1.rst>`_ (first run)
+     - sign-off
+     - 42.2
+     - 0
+     - 12.8
+     -
+     - 0
+     - 54283
+   * - top-signoff-1 (second run, 10 um mesh)
+     - 13_final
+     - 54.0
+     - 0
+     - 15.3
+     -
+     - 0
+     -
+   * - top-signoff-1 (second run, 10 um mesh)
+     - sign-off
+     - 68.6
+     - 0
+     - 13.4
+     -
+     - 0
+     -
+   * - top-signoff-1 (third run, RTL freeze)
+     - 13_final
+     - 13.4
+     - 0
+     - 10.6
+     - 2
+     - 0
+     - 54329
+   * - top-signoff-1 (third run, RTL freeze)
+     - sign-off
+     - 18.5
+     - 0
+     - 10.9
+     -
+     - 0
+     - 54329
