@@ -126,7 +126,9 @@ entries, and the fixes hold unchanged at the 96 entries that we build.
      - high
      - Only the side with the older tag (modulo 4) is discarded up to its
        next start word, and the other side waits at its start word. One or
-       two events are lost.
+       two events are lost. The tag has two bits, so sides that drift four
+       events apart carry equal tags and pair the wrong events. No run
+       covers that case.
      - ``malformed``, ``reset_core``
    * - R13
      - With ``jet_ready`` low over several events without candidates, the

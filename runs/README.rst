@@ -187,3 +187,19 @@ the design area with the tower buffer.
      -
      - 0
      - 54329
+   * - `make-signoff-1 <make-signoff-1.rst>`_ (tile)
+     - sign-off
+     - 60.0
+     - 0
+     - 12.4
+     - 113
+     - 0
+     - 3513
+   * - make-signoff-1 (top)
+     - sign-off
+     - 18.5
+     - 0
+     - 10.9
+     - 2
+     - 0
+     - 54329
