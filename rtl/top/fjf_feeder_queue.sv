@@ -4,6 +4,7 @@ module fjf_feeder_queue #(
 ) (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        port_rst_n,        // first reset stage, one edge ahead of core_rst_n
   input  logic        scan_en,
   input  logic        run,
 
@@ -111,12 +112,21 @@ module fjf_feeder_queue #(
   assign boundary_next = push ? in_data[61] : boundary;
   assign room_next = pop | (push ? count_up <= ROOM : count <= ROOM);
 
+  // Ready clears one edge ahead of the queue, so it is low at every edge at
+  // which the queue is reset, and it rises only after the queue's last reset
+  // edge.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       boundary <= 1'b1;
-      in_ready <= 1'b0;
     end else begin
       boundary <= boundary_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || !port_rst_n) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= room_next & (run | ~boundary_next);
     end
   end

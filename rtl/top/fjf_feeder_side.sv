@@ -7,6 +7,7 @@ module fjf_feeder_side
 ) (
   input  logic                 clk_core,
   input  logic                 core_rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 run,
 
@@ -167,6 +168,7 @@ module fjf_feeder_side
   ) u_queue (
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
+    .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .run        (run),
     .in_valid   (tower_valid),

@@ -4,6 +4,7 @@ module fjf_feeders
 (
   input  logic                 clk_core,
   input  logic                 core_rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
 
   // TOWER STREAMS
@@ -105,6 +106,7 @@ module fjf_feeders
   ) u_side_a (
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .run            (run),
     .tower_valid    (tower_a_valid),
@@ -139,6 +141,7 @@ module fjf_feeders
   ) u_side_b (
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .run            (run),
     .tower_valid    (tower_b_valid),

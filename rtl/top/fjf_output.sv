@@ -4,6 +4,7 @@ module fjf_output
 (
   input  logic                           clk_core,
   input  logic                           core_rst_n,
+  input  logic                           port_rst_n,
 
   // TILE RESULTS
   input  logic [OCTANTS-1:0]             result_valid,
@@ -180,6 +181,7 @@ module fjf_output
   fjf_output_skid u_skid (
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
+    .port_rst_n (port_rst_n),
     .read       (fifo_read),
     .read_data  (fifo_read_data),
     .space      (skid_space),

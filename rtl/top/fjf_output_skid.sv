@@ -2,6 +2,7 @@
 module fjf_output_skid (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        port_rst_n,          // first reset stage, one edge ahead of core_rst_n
   input  logic        read,                // FIFO read issued this cycle
   input  logic [63:0] read_data,
   output logic        space,
@@ -26,18 +27,27 @@ module fjf_output_skid (
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       arrived <= 1'b0;
-      jet_valid <= 1'b0;
       tail_valid <= 1'b0;
     end else begin
       arrived <= read;
       if (pop) begin
-        jet_valid <= tail_valid | arrived;
         tail_valid <= 1'b0;
-      end else if (!jet_valid) begin
-        jet_valid <= arrived;
-      end else begin
+      end else if (jet_valid) begin
         tail_valid <= tail_valid | arrived;
       end
+    end
+  end
+
+  // Valid clears one edge ahead of the skid, so that no word is taken at an
+  // edge at which the skid is reset. The word it withdraws is lost with the
+  // rest.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || !port_rst_n) begin
+      jet_valid <= 1'b0;
+    end else if (pop) begin
+      jet_valid <= tail_valid | arrived;
+    end else if (!jet_valid) begin
+      jet_valid <= arrived;
     end
   end
 

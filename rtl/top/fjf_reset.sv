@@ -6,6 +6,7 @@ module fjf_reset
   input  logic               core_rst_n,
   input  logic               clk_cfg,
   input  logic               cfg_rst_n,
+  output logic               port_reset_n,     // stream handshakes, one edge ahead of the core units
   output logic               core_reset_n,     // feeders, sequencer, output
   output logic [OCTANTS-1:0] tile_reset_n,
   output logic               core_in_reset,
@@ -24,7 +25,7 @@ module fjf_reset
   // and the counters see the copy on two clk_core edges.
 
   // CORE
-  // All nine outputs follow the pin by two edges. The per-tile flops are kept
+  // The core and tile outputs follow the pin by two edges. The per-tile flops are kept
   // apart so that each can be placed beside its tile.
   logic core_reset_stage_n;
 
@@ -35,6 +36,11 @@ module fjf_reset
   end
 
   assign core_in_reset = !core_reset_n;
+
+  // The stream ports' ready and valid flops clear from the first stage, one
+  // edge before the units behind them, so that no word is handed over at an
+  // edge at which those units are reset.
+  assign port_reset_n = core_reset_stage_n;
 
   // REGISTERS
   always_ff @(posedge clk_cfg)

@@ -49,6 +49,7 @@ module pyramid_fjf
 );
 
   // RESET DISTRIBUTION
+  logic               port_reset_n;
   logic               core_reset_n;
   logic [OCTANTS-1:0] tile_reset_n;
   logic               core_in_reset;
@@ -59,6 +60,7 @@ module pyramid_fjf
     .core_rst_n    (core_rst_n),
     .clk_cfg       (clk_cfg),
     .cfg_rst_n     (cfg_rst_n),
+    .port_reset_n  (port_reset_n),
     .core_reset_n  (core_reset_n),
     .tile_reset_n  (tile_reset_n),
     .core_in_reset (core_in_reset),
@@ -90,6 +92,7 @@ module pyramid_fjf
   fjf_feeders u_feeders (
     .clk_core      (clk_core),
     .core_rst_n    (core_reset_n),
+    .port_rst_n    (port_reset_n),
     .scan_en       (scan_en),
     .tower_a_valid (tower_a_valid),
     .tower_a_ready (tower_a_ready),
@@ -487,6 +490,7 @@ module pyramid_fjf
   fjf_output u_output (
     .clk_core           (clk_core),
     .core_rst_n         (core_reset_n),
+    .port_rst_n         (port_reset_n),
     .result_valid       (result_valid),
     .result_pass        (result_pass),
     .result_seed        (result_seed),
