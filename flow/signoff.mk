@@ -74,7 +74,7 @@ xcheck-final:
 # The check must reject the RTL with jet_valid left out of the reset.
 xcheck-fails:
 	@rm -rf $(OWN_CHECKS)/bad_xcheck && mkdir -p $(OWN_CHECKS)/bad_xcheck
-	@sed '/if (!core_rst_n)/,/end else/{/jet_valid <= 1.b0;/d}' rtl/top/fjf_output_skid.sv \
+	@sed '/if (!core_rst_n || !port_rst_n)/,/end else/{/jet_valid <= 1.b0;/d}' rtl/top/fjf_output_skid.sv \
 	  > $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv
 	@if cmp -s rtl/top/fjf_output_skid.sv $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv; then \
 	  echo "xcheck-fails: the reset of jet_valid was not found"; exit 1; fi

@@ -12,6 +12,7 @@ UTILIZATION_TOLERANCE = 0.01
 TILE_UTILIZATION = 0.52
 TOP_UTILIZATION = 0.53
 TOP_ASPECT = 1.25
+OUTLINE = {"fjf_tile": (77.22, 77.22), "pyramid_fjf": (358.56, 287.28)}   # fixed at RTL freeze
 CHANNEL_MAX = 10.0
 KEEPOUT = 40.0
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4", "M5"]
@@ -202,6 +203,13 @@ def main():
     print(f"     placed utilization with taps and repair {placed_area / core_area:.3f}")
 
     # OUTLINE
+    frozen_width, frozen_height = OUTLINE[level]
+    check(abs(die_width - frozen_width) < 0.005 and abs(die_height - frozen_height) < 0.005,
+          f"outline {die_width:.2f} x {die_height:.2f} um against the frozen {frozen_width} x {frozen_height}")
+    set_width = float(settings.get("die_width", "nan"))
+    set_height = float(settings.get("die_height", "nan"))
+    check(set_width == frozen_width and set_height == frozen_height,
+          f"settings give the frozen outline ({settings.get('die_width')} x {settings.get('die_height')})")
     if level == "fjf_tile":
         check(abs(die_width - die_height) < 0.01, f"tile is square ({die_width:.2f} x {die_height:.2f} um)")
     else:

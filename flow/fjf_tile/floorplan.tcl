@@ -11,20 +11,18 @@ link_design $design
 read_constraints
 
 # OUTLINE
-# The tile is square and sized from the synthesized cell and macro area.
 set block [ord::get_db_block]
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_side [expr {sqrt($area / $utilization)}]
-set die_side [expr {ceil(($core_side + 2 * $core_margin) / $outline_grid) * $outline_grid}]
-set core_top [expr {$die_side - $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_side $die_side] \
-  -core_area [list $core_margin $core_margin $core_top $core_top]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-puts "tile outline: $die_side um square for [format %.0f $area] um2 of cells and macros"
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+puts [format "tile outline: %.2f x %.2f um, %.0f um2 of cells and macros, starting utilization %.3f" \
+  $die_width $die_height $area [expr {$area / $core_area}]]
 
 save_stage 1_floorplan

@@ -1,7 +1,9 @@
 # FLOORPLAN
-set utilization 0.52
+# The outline was fixed at RTL freeze (plan, Size), so that later RTL changes
+# move neither the tile's abstract nor the cluster.
+set die_width 77.22
+set die_height 77.22
 set core_margin 1.08                    ;# four rows
-set outline_grid 0.54                   ;# two rows and ten sites
 set routing_layers M2-M6
 
 # MACROS

@@ -11,8 +11,8 @@ link_design $design
 read_constraints
 
 # OUTLINE
-# The core is sized from the measured areas of cells, SRAMs and tiles, plus
-# the keep-out, at 1.25:1.
+# Utilization counts the top's cells, its SRAMs and the eight tiles over the
+# core less the keep-out.
 set block [ord::get_db_block]
 set area 0.0
 foreach inst [$block getInsts] {
@@ -22,14 +22,12 @@ foreach inst [$block getInsts] {
     set tile_side [ord::dbu_to_microns [$master getWidth]]
   }
 }
-set core_area [expr {$area / $utilization + $keepout_size * $keepout_size}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / $outline_grid) * $outline_grid}]
-set die_height [expr {ceil(($core_width / $aspect_ratio + 2 * $core_margin) / $outline_grid) * $outline_grid}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $keepout_size * $keepout_size}]
+puts [format "top starting utilization %.3f for %.0f um2 of cells, SRAMs and tiles" [expr {$area / $core_area}] $area]
 
 # CLUSTER
 # The 3 x 3 tile cluster sits below the north edge. The strips share the

@@ -1,10 +1,9 @@
 # FLOORPLAN
-# Utilization counts the top's cells, its SRAMs and the eight tiles over the
-# core less the keep-out.
-set utilization 0.53
-set aspect_ratio 1.25
+# The outline was fixed at RTL freeze (plan, Size), so that later RTL changes
+# do not move the die or the cluster.
+set die_width 358.56
+set die_height 287.28
 set core_margin 1.08
-set outline_grid 2.16
 set channel 9.9                         ;# at most 10 um once the tiles snap to the track grid
 set north_gap 2.16                      ;# between the cluster and the core's north edge
 set east_strip_min 42.0
