@@ -124,6 +124,12 @@ clock-check-fails: $(BUILD)/fjf_tile/13_final.odb flow/clock_check.tcl
 	@grep -h '^CLOCK CHECK FAILED: clock slew' $(BUILD)/bad_clock/slew.log
 	@echo "clock check rejects a flop outside the tree and a slew over the limit, as it should"
 
+# The sign-off command's faults check runs this in a copy of the project,
+# where it clocks one flop of the routed tile from the port in place.
+.PHONY: plant-clock-bypass
+plant-clock-bypass: $(BUILD)/fjf_tile/13_final.odb
+	@SOURCE=$(BUILD)/fjf_tile/13_final.odb RESULT=$(BUILD)/fjf_tile/13_final.odb $(LAYOUT) scripts/bypass_clock.tcl
+
 # SCAN FLUSH
 CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
   $(PLATFORM_DIR)/verilog/stdcell/empty.v
@@ -186,10 +192,7 @@ flat-timing-top: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v flow/fla
 # port, ahead of its delay buffers and the whole tree.
 flat-timing-fails: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing.tcl
 	@rm -rf $(BUILD)/bad_flat && mkdir -p $(BUILD)/bad_flat
-	@sed '/^ *fjf_tile u_tile3 /,/;/s/\.clk_core([^)]*)/.clk_core(clk_core)/' $(BUILD)/pyramid_fjf/final.v \
-	  > $(BUILD)/bad_flat/final.v
-	@if cmp -s $(BUILD)/pyramid_fjf/final.v $(BUILD)/bad_flat/final.v; then \
-	  echo "flat-timing-fails: the clock pin of u_tile3 was not found"; exit 1; fi
+	@$(PYTHON) scripts/plant_fault.py tile3-clock-from-port $(BUILD)/pyramid_fjf/final.v $(BUILD)/bad_flat/final.v
 	@if $(call flat_timing,slow,$(BUILD)/bad_flat,$(BUILD)/bad_flat) > $(BUILD)/bad_flat/flat.log 2>&1; then \
 	  grep 'clk_core skew' $(BUILD)/bad_flat/flat.log; echo "flat timing passed a tile clocked from the port"; exit 1; fi
 	@grep -h 'clk_core skew\|^FLAT TIMING FAILED' $(BUILD)/bad_flat/flat.log

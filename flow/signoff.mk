@@ -21,8 +21,7 @@ slvt-share-top:
 slvt-share-fails:
 	@rm -rf $(OWN_CHECKS)/bad_slvt && mkdir -p $(OWN_CHECKS)/bad_slvt
 	@test -f $(BUILD)/fjf_tile/final.v || { echo "slvt-share-fails: $(BUILD)/fjf_tile/final.v is missing"; exit 1; }
-	@awk '/_ASAP7_75t_[LR] / { count++; if (count % 3 == 0) sub(/_ASAP7_75t_[LR] /, "_ASAP7_75t_SL ") } 1' \
-	  $(BUILD)/fjf_tile/final.v > $(OWN_CHECKS)/bad_slvt/final.v
+	@$(PYTHON) scripts/plant_fault.py third-of-cells-slvt $(BUILD)/fjf_tile/final.v $(OWN_CHECKS)/bad_slvt/final.v
 	@if $(slvt_share) --level fjf_tile=$(OWN_CHECKS)/bad_slvt/final.v > $(OWN_CHECKS)/bad_slvt/check.log 2>&1; then \
 	  cat $(OWN_CHECKS)/bad_slvt/check.log; echo "SLVT check passed a netlist with a third of its cells in SLVT"; exit 1; fi
 	@grep -h 'own cells' $(OWN_CHECKS)/bad_slvt/check.log
@@ -74,10 +73,8 @@ xcheck-final:
 # The check must reject the RTL with jet_valid left out of the reset.
 xcheck-fails:
 	@rm -rf $(OWN_CHECKS)/bad_xcheck && mkdir -p $(OWN_CHECKS)/bad_xcheck
-	@sed '/if (!core_rst_n || !port_rst_n)/,/end else/{/jet_valid <= 1.b0;/d}' rtl/top/fjf_output_skid.sv \
-	  > $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv
-	@if cmp -s rtl/top/fjf_output_skid.sv $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv; then \
-	  echo "xcheck-fails: the reset of jet_valid was not found"; exit 1; fi
+	@$(PYTHON) scripts/plant_fault.py jet-valid-unreset rtl/top/fjf_output_skid.sv \
+	  $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv
 	@if $(call xcheck,bad_xcheck/work,$(filter-out rtl/top/fjf_output_skid.sv,$(pyramid_fjf_RTL)) \
 	  $(OWN_CHECKS)/bad_xcheck/fjf_output_skid.sv,$(SEQUENTIAL_MODEL),$(XCHECK_SIMULATE)) \
 	  > $(OWN_CHECKS)/bad_xcheck/check.log 2>&1; then \

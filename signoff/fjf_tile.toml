@@ -76,3 +76,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# FAULTS
+# The own checks of the tile, each on the built tile of a copy of the project
+# with one fault planted. make's -o keeps the copy from rebuilding the layout
+# that the fault was planted in.
+[[fault]]
+name = "pin_on_west_edge"
+build = "python3 scripts/misplace_pin.py build/fjf_tile/7_detail_place.def build/fjf_tile/7_detail_place.def scan_en"
+command = "make -o build/fjf_tile/7_detail_place.odb check-floorplan"
+needs = ["build/fjf_tile/1_floorplan.def", "build/fjf_tile/7_detail_place.def"]
+says = "pin scan_en is on the left edge"
+
+[[fault]]
+name = "flop_clocked_from_port"
+build = "make -o build/fjf_tile/13_final.odb plant-clock-bypass"
+command = "make -o build/fjf_tile/13_final.odb clock-check-tile"
+needs = ["build/fjf_tile/13_final.odb"]
+says = "CLOCK CHECK FAILED: skew"
+
+[[fault]]
+name = "scan_input_tied_low"
+build = "python3 scripts/plant_fault.py scan-input-low build/fjf_tile/final.v build/fjf_tile/final.v"
+command = "make -o build/fjf_tile/final.v scan-flush-tile"
+needs = ["build/fjf_tile/final.v", "build/fjf_tile/scan_chains.txt"]
+says = "scan_flush: FAIL"
+
+[[fault]]
+name = "third_of_cells_slvt"
+build = "python3 scripts/plant_fault.py third-of-cells-slvt build/fjf_tile/final.v build/fjf_tile/final.v"
+command = "make slvt-share-tile"
+needs = ["build/fjf_tile/final.v"]
+says = "FAIL: SLVT share over"

@@ -56,3 +56,27 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers and the list window are word addressed, so address bits 1:0 are ignored"
+
+# FAULTS
+# The own checks of the top, each on the built top of a copy of the project
+# with one fault planted. make's -o keeps the copy from rebuilding the layout
+# that the fault was planted in.
+[[fault]]
+name = "tile_clocked_from_port"
+build = "python3 scripts/plant_fault.py tile3-clock-from-port build/pyramid_fjf/final.v build/pyramid_fjf/final.v"
+command = "make -o build/pyramid_fjf/final.v -o build/fjf_tile/final.v flat-timing-top"
+needs = ["build/pyramid_fjf/final.v", "build/pyramid_fjf/final.spef", "build/fjf_tile/final.v", "build/fjf_tile/final.spef"]
+says = "FLAT TIMING FAILED"
+
+[[fault]]
+name = "cell_and_wires_in_keepout"
+build = "python3 scripts/plant_keepout_fault.py --def build/pyramid_fjf --settings flow/pyramid_fjf/settings.tcl --out build/pyramid_fjf/final.def"
+command = "make keepout-top"
+needs = ["build/pyramid_fjf/final.def"]
+says = "inside the keep-out"
+
+[[fault]]
+name = "jet_valid_unreset"
+build = "python3 scripts/plant_fault.py jet-valid-unreset rtl/top/fjf_output_skid.sv rtl/top/fjf_output_skid.sv"
+command = "make xcheck-rtl"
+says = "unknown: jet_valid"

@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Count a level's standard cells at each layout stage, by where they came from."""
+import argparse
+import collections
+import pathlib
+import re
+import sys
+
+FILLS_AND_TAPS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+MACROS = re.compile(r"^(fakeram|fakeregfile|fjf_tile$)")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+
+# ORIGINS
+# Cells that synthesis wrote keep their names. The layout stages name what
+# they add by a prefix of their own.
+# they add by a prefix of their own. Every other new cell was added or
+# cloned by repair, tie cells and port buffers included.
+ADDED = [
+    ("clock tree", re.compile(r"^(clkbuf|clkinv|clkload|.*_clock_delay$|clk_cfg_delay$)")),
+    ("hold repair", re.compile(r"^hold")),
+    ("scan", re.compile(r"^scan_out")),
+    ("other repair", re.compile(r"")),
+]
+
+
+def components(path):
+    text = path.read_text()
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"cell_count: no COMPONENTS in {path}")
+    cells = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)", section.group(1), re.M):
+        cells[match.group(1).replace("\\", "")] = match.group(2)
+    return cells
+
+
+def synthesized_names(path):
+    names = set()
+    for match in re.finditer(r"^\s*(\w+)\s+(\\?\S+)\s*\(", path.read_text(), re.M):
+        names.add(match.group(2).replace("\\", ""))
+    return names
+
+
+def count(cells, synthesized):
+    counts = collections.Counter()
+    for name, master in cells.items():
+        if FILLS_AND_TAPS.match(master) or MACROS.match(master):
+            continue
+        if not STANDARD_CELL.search(master):
+            sys.exit(f"cell_count: {name} is a {master}, which is neither a kit cell nor a known macro")
+        counts["standard cells"] += 1
+        if name in synthesized:
+            counts["from synthesis"] += 1
+            continue
+        origin = next(origin for origin, pattern in ADDED if pattern.match(name))
+        counts[origin] += 1
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("results", type=pathlib.Path, help="the level's build folder")
+    parser.add_argument("--stages", nargs="+", default=["7_detail_place", "final"])
+    args = parser.parse_args()
+
+    synth = args.results / "synth.v"
+    if not synth.is_file():
+        sys.exit(f"cell_count: {synth} is missing")
+    synthesized = synthesized_names(synth)
+    columns = ["standard cells", "from synthesis"] + [origin for origin, _ in ADDED]
+    print("stage," + ",".join(columns))
+    for stage in args.stages:
+        path = args.results / f"{stage}.def"
+        if not path.is_file():
+            sys.exit(f"cell_count: {path} is missing")
+        counts = count(components(path), synthesized)
+        print(stage + "," + ",".join(str(counts[c]) for c in columns))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Write a copy of a netlist or RTL file with one fault planted, as a bad input for an own check."""
+import argparse
+import pathlib
+import re
+import sys
+
+
+# FAULTS
+def scan_input_low(text):
+    return re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", text, count=1)
+
+
+def third_of_cells_slvt(text):
+    count = 0
+
+    def swap(match):
+        nonlocal count
+        count += 1
+        return "_ASAP7_75t_SL " if count % 3 == 0 else match.group(0)
+
+    text = re.sub(r"_ASAP7_75t_[LR] ", swap, text)
+    return text, count // 3
+
+
+def tile3_clock_from_port(text):
+    instance = re.search(r"^\s*fjf_tile u_tile3 .*?;", text, re.S | re.M)
+    if not instance:
+        return text, 0
+    pins, count = re.subn(r"\.clk_core\([^)]*\)", ".clk_core(clk_core)", instance.group(0))
+    return text[:instance.start()] + pins + text[instance.end():], count
+
+
+def jet_valid_unreset(text):
+    block = re.search(r"if \(!core_rst_n \|\| !port_rst_n\) begin\n(.*?)end else", text, re.S)
+    if not block:
+        return text, 0
+    body, count = re.subn(r"^\s*jet_valid <= 1'b0;\n", "", block.group(1), flags=re.M)
+    return text[:block.start(1)] + body + text[block.end(1):], count
+
+
+FAULTS = {
+    "scan-input-low": scan_input_low,
+    "third-of-cells-slvt": third_of_cells_slvt,
+    "tile3-clock-from-port": tile3_clock_from_port,
+    "jet-valid-unreset": jet_valid_unreset,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("source", type=pathlib.Path)
+    parser.add_argument("target", type=pathlib.Path)
+    args = parser.parse_args()
+
+    text, count = FAULTS[args.fault](args.source.read_text())
+    if count == 0:
+        sys.exit(f"plant_fault: {args.fault} found nothing to change in {args.source}")
+    args.target.write_text(text)
+    print(f"plant_fault: {args.fault}, {count} change(s), written to {args.target}")
+
+
+if __name__ == "__main__":
+    main()
