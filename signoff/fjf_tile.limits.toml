@@ -24,3 +24,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0                       # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                # 77.22 x 77.22 um, 52% utilization from the areas measured at RTL freeze
+max = 5963

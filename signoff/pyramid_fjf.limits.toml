@@ -81,3 +81,8 @@ max = 506
 [[goal]]
 figure = "bench_nostall_event_cycles"  # 80 entries, no stall
 max = 360
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                # 358.56 x 287.28 um, 53% utilization from the areas measured at RTL freeze
+max = 103008
