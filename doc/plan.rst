@@ -486,8 +486,15 @@ The tile holds 26,000 cells and a ``fakeregfile_64x64`` (8.36 x 28.0 um,
 flops, adders and select logic, the cells take about 3,100 um2 and the tile
 about 3,330 um2. At 52% utilization the tile core is 6,400 um2, a square of
 about 80 um, and a core margin of four rows (1.08 um) each side makes the
-outline about 82 um. The built tile has fewer cells than planned (see Size),
-and the flow sizes the tile from the synthesized area at 52%.
+outline about 82 um. The built tile has fewer cells than planned (see Size).
+
+The outline was derived from the synthesized area at RTL freeze and is now
+fixed in the tile's layout settings. The 96-entry tile's cells and buffer
+took 2,918 um2, which at 52% needs a core of 5,612 um2, a square of 74.9 um.
+Four rows of margin each side and a snap to 0.54 um (two rows and ten
+sites) give 77.22 x 77.22 um, 5,963 um2. The tile starts at 51.8% on that
+core. The floorplan check holds the built tile to this outline, so a later
+RTL change moves neither the tile's abstract nor the cluster.
 
 Signal pins sit on the south and east edges of the tile's own frame, which
 meet at the pin corner. The tile has about 280 inputs and 26 outputs, about
@@ -519,13 +526,14 @@ SRAMs and the eight tiles, over the core less the keep-out.
 At 53% this needs 104,000 um2 of core, plus the 1,600 um2 keep-out, so
 105,600 um2. At 1.25:1 that is about 363 x 291 um.
 
-The floorplan stage computes the outline from the measured areas in the same
+At RTL freeze the outline was computed from the measured areas in the same
 way: the routed tile's outline (77.22 um square, 47,700 um2 for eight), the
 SRAMs (2,090 um2) and the top's synthesized cells, at 53% over the core less
-the keep-out, snapped to 2.16 um. At RTL freeze this gives an outline of
-358.56 x 287.28 um with core margins of 1.08 um, strips of 52.5 um each
-and a south band of 31.5 um. The placed top with scan takes 54,120 um2
-(53% of the core), and the routed top 54,330 um2.
+the keep-out, at 1.25:1 and snapped to 2.16 um. This gave 358.56 x
+287.28 um (103,007 um2) with core margins of 1.08 um, strips of 52.5 um
+each and a south band of 31.5 um. The outline is now fixed in the top's
+layout settings and held by the floorplan check, so that an RTL change
+does not move the die or the cluster.
 
 Channels, strips and band
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -782,6 +790,14 @@ check paired the elements of the unpacked array with the wrong flops. Both
 levels were routed and run through the whole sign-off on it. A later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit message.
+
+One change followed the freeze, at commit ``cfe2c89``. The tower streams'
+ready and the jet stream's valid now clear from the first reset stage, one
+edge ahead of the feeder queues and the output skid, because a tower port
+took a word at the queue's first reset edge and lost it (review row R17).
+It touches two flops' resets in the top and nothing in the tile. The
+outlines were fixed at their freeze sizes before it (see Tile size and Top
+outline), so the die, the tile's abstract and the cluster did not move.
 
 Verification
 ------------
