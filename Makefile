@@ -194,15 +194,21 @@ bench:
 	$(MAKE) -f $(BENCH_MAKEFILE)
 
 # HAND-OFF VIEWS
-# Each level's final views go to build/handoff/LEVEL. The top is built on
-# the routed tile's views, so its targets run in a make of their own.
+# Each level's views go to build/handoff/LEVEL: the merged GDS, the LEF
+# abstract, Liberty at SS, TT and FF, the final netlist with its scan chain
+# order, parasitics and the SDC of each mode. The tile's are the views that
+# the top was built on. The top is built on the routed tile's views, so its
+# targets run in a make of their own.
 HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss tt ff
+TOP_VIEWS := $(BUILD)/pyramid_fjf/abstract
 ROUTED_MAKE = $(MAKE) --no-print-directory TOP_TILE_VIEWS=$(BUILD)/fjf_tile/abstract
 handoff_gds = $(HANDOFF)/$(1)/$(1).gds
 handoff_lef = $(HANDOFF)/$(1)/$(1).lef
-handoff_lib = $(HANDOFF)/$(1)/$(1)_ss.lib $(HANDOFF)/$(1)/$(1)_ff.lib
-handoff_netlist = $(HANDOFF)/$(1)/$(1).v
-handoff_spef = $(HANDOFF)/$(1)/$(1).spef
+handoff_lib = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+handoff_netlist = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).scan_chains.txt
+handoff_spef = $(if $(filter pyramid_fjf,$(1)),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef),\
+  $(HANDOFF)/$(1)/$(1).spef)
 handoff_sdc = $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
 
 .PHONY: views gds lef lib netlist spef sdc
@@ -212,14 +218,13 @@ gds lef lib netlist spef sdc:
 
 copy_view = @mkdir -p $(@D) && cp $< $@
 
-# The SPEF is the final stage's extraction, written beside its DEF.
 define handoff_rules
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
 	$$(copy_view)
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
 	$$(copy_view)
-$(HANDOFF)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def
-	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/final.spef $$@
+$(HANDOFF)/$(1)/$(1).scan_chains.txt: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/scan_chains.txt $$@
 $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef
 	$$(copy_view)
 $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib
@@ -228,6 +233,13 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	$$(copy_view)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# The tile's SPEF is the final stage's extraction, written beside its DEF.
+# The top's come from the session of each corner's timing view.
+$(HANDOFF)/fjf_tile/fjf_tile.spef: $(BUILD)/fjf_tile/final.def
+	@mkdir -p $(@D) && cp $(BUILD)/fjf_tile/final.spef $@
+$(HANDOFF)/pyramid_fjf/pyramid_fjf_%.spef: $(TOP_VIEWS)/pyramid_fjf_%.spef
+	$(copy_view)
 
 # CI
 .PHONY: ci signoff-fast
@@ -249,7 +261,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/fjf_tile $(BUILD)/pyramid_fjf $(BUILD)/bad_floorplan
+	rm -rf $(BUILD)/fjf_tile $(BUILD)/pyramid_fjf $(BUILD)/bad_floorplan $(HANDOFF)
 
 include flow/backend.mk
 include flow/signoff.mk

@@ -70,7 +70,36 @@ $(BUILD)/$(1)/abstract/$(1)_ff.lib: $(BUILD)/$(1)/13_final.odb flow/views.tcl $(
 	@mkdir -p $(BUILD)/$(1)/abstract
 	@$$(call write_view,$(1),ff)
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(eval $(call view_rules,fjf_tile))
+
+# TOP VIEWS
+# The top's views go to the chip, so they are written from the func SDC
+# without set_driving_cell, whose cell the model would count into every arc.
+# Each corner's session also writes that corner's parasitics. The abstract
+# is opened over the keep-out only once the layout is seen to be clear there.
+view_macro_libs_ss = $($(1)_MACRO_LIBS)
+view_macro_libs_tt = $($(1)_MACRO_LIBS_TYPICAL)
+view_macro_libs_ff = $($(1)_MACRO_LIBS_FAST)
+
+$(TOP_VIEWS)/view.func.sdc: constraints/pyramid_fjf.func.sdc
+	@mkdir -p $(@D)
+	@sed '/^ *set_driving_cell /d' $< > $@
+	@if grep -n set_driving_cell $@; then rm $@; echo "set_driving_cell is left in the views' SDC"; exit 1; fi
+
+define top_view_rules
+$(TOP_VIEWS)/pyramid_fjf_$(1).lib $(TOP_VIEWS)/pyramid_fjf_$(1).spef $(if $(filter ss,$(1)),$(TOP_VIEWS)/pyramid_fjf.closed.lef) &: \
+  $(BUILD)/pyramid_fjf/13_final.odb flow/handoff_views.tcl $(TOP_VIEWS)/view.func.sdc $(call view_macro_libs_$(1),pyramid_fjf)
+	@echo "layout: pyramid_fjf views $(1)"
+	@$$(call run_logged,$(BUILD)/pyramid_fjf/logs/views_$(1).log,VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
+	  SDC=$(TOP_VIEWS)/view.func.sdc VIEW_LIBS="$(call view_libs_$(1),pyramid_fjf)" $(LAYOUT) flow/handoff_views.tcl)
+	@grep -h '^clock insertion' $(BUILD)/pyramid_fjf/logs/views_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(corner))))
+
+$(TOP_VIEWS)/pyramid_fjf.lef: $(TOP_VIEWS)/pyramid_fjf.closed.lef $(BUILD)/pyramid_fjf/final.def \
+  scripts/open_keepout.py scripts/keepout_check.py flow/pyramid_fjf/settings.tcl
+	@$(keepout) $(BUILD)/pyramid_fjf
+	@$(PYTHON) scripts/open_keepout.py --lef $< --tech $(TECH_LEF) --settings flow/pyramid_fjf/settings.tcl --out $@
 
 # TARGETS BY LEVEL
 define backend_targets
@@ -82,6 +111,7 @@ final-$(short_$(1)): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
 views-$(short_$(1)): $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
+views-top: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pyramid_fjf_$(corner).spef)
 
 # CLOCK CHECK
 # Skew across the registers and slew at every clock-tree pin, at each corner
