@@ -241,6 +241,91 @@ $(HANDOFF)/fjf_tile/fjf_tile.spef: $(BUILD)/fjf_tile/final.def
 $(HANDOFF)/pyramid_fjf/pyramid_fjf_%.spef: $(TOP_VIEWS)/pyramid_fjf_%.spef
 	$(copy_view)
 
+# READING THE VIEWS BACK
+# The top's views are read once as the chip would: the abstract and the
+# Liberty in a fresh session with the kit's LEFs, the abstract placed in an
+# empty die with cells and wires in its keep-out, and the Liberty timed
+# against the specification's port budgets at SS and FF. Each read fails on a
+# bad finding or a missing view.
+READ_DIR := $(BUILD)/readback
+KEEPOUT_SIZE = $(shell sed -n 's/^set keepout_size *\([0-9.]*\).*/\1/p' flow/pyramid_fjf/settings.tcl)
+KEEPOUT_LAYERS := M1 M2 M3 M4 M5
+SENSOR_CELL := BUFx2_ASAP7_75t_R
+SENSOR_ROUTING_LAYERS := M2-M5
+READ_CORNERS := ss ff
+BUDGETS_SDC := constraints/pyramid_fjf.budgets.sdc
+top_handoff = $(HANDOFF)/pyramid_fjf/pyramid_fjf
+read_abstract = BLOCK=pyramid_fjf BLOCK_LEF=$(1) BLOCK_LIBS="$(2)" KEEPOUT_SIZE=$(KEEPOUT_SIZE) \
+  KEEPOUT_LAYERS="$(KEEPOUT_LAYERS)" SUPPLY_LAYER=M9 $(LAYOUT) flow/read_abstract.tcl
+read_placement = BLOCK=pyramid_fjf BLOCK_LEF=$(1) READ_DIR=$(2) TECH_LEF=$(READ_DIR)/overlap_tech.lef \
+  KEEPOUT_SIZE=$(KEEPOUT_SIZE) SENSOR_CELL=$(SENSOR_CELL) ROUTING_LAYERS=$(SENSOR_ROUTING_LAYERS) \
+  $(LAYOUT) flow/read_placement.tcl
+read_timing = BLOCK=pyramid_fjf READ_CORNER=$(1) BLOCK_LEF=$(top_handoff).lef BLOCK_LIB=$(2) \
+  CELL_LIBS="$(CELL_LIBS_$(1))" SDC=$(3) READ_DIR=$(4) $(LAYOUT) flow/read_timing.tcl
+
+# The reads take the routed top, so they run in a make on the routed tile's
+# views.
+.PHONY: read-views read-views-abstract read-views-place read-views-timing read-views-fails
+ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
+read-views read-views-abstract read-views-place read-views-timing read-views-fails:
+	@$(ROUTED_MAKE) $@
+else
+read-views: read-views-abstract read-views-place read-views-timing
+
+read-views-abstract: $(top_handoff).lef $(foreach corner,$(VIEW_CORNERS),$(top_handoff)_$(corner).lib)
+	@mkdir -p $(READ_DIR)
+	@$(call run_logged,$(READ_DIR)/abstract.log,$(call read_abstract,$<,$(filter %.lib,$^)))
+	@grep -h '^read abstract' $(READ_DIR)/abstract.log
+
+# The kit ships its technology LEF with the OVERLAP layer commented out. The
+# placement read declares it in a copy, so that the placer takes the block's
+# footprint with the keep-out cut out.
+$(READ_DIR)/overlap_tech.lef: $(TECH_LEF)
+	@mkdir -p $(@D)
+	@sed 's/^#\(LAYER OVERLAP\|  TYPE OVERLAP ;\|END OVERLAP\)$$/\1/' $< > $@
+	@grep -q '^  TYPE OVERLAP ;' $@ || { rm $@; echo "no OVERLAP layer to declare in $<"; exit 1; }
+
+read-views-place: $(top_handoff).lef $(READ_DIR)/overlap_tech.lef
+	@$(call run_logged,$(READ_DIR)/placement.log,$(call read_placement,$<,$(READ_DIR)/placement))
+	@grep -h '^read placement' $(READ_DIR)/placement.log
+
+read-views-timing: $(top_handoff).lef $(foreach corner,$(READ_CORNERS),$(top_handoff)_$(corner).lib) $(BUDGETS_SDC)
+	@mkdir -p $(READ_DIR)
+	@$(foreach corner,$(READ_CORNERS),$(call run_logged,$(READ_DIR)/timing_$(corner).log,\
+	  $(call read_timing,$(corner),$(top_handoff)_$(corner).lib,$(BUDGETS_SDC),$(READ_DIR)/timing)) && \
+	  grep -h '^read timing' $(READ_DIR)/timing_$(corner).log &&) true
+
+# Each read must reject a bad view: the abstract with an M3 obstruction
+# planted in the keep-out and without its VSS pin, the abstract that still
+# closes the keep-out in placement, and a Liberty view whose jet_ready setup
+# is 400 ps longer in timing.
+BAD_VIEWS := $(READ_DIR)/bad
+
+read-views-fails: $(top_handoff).lef $(top_handoff)_ss.lib $(TOP_VIEWS)/pyramid_fjf.closed.lef \
+  $(READ_DIR)/overlap_tech.lef scripts/plant_view_fault.py
+	@rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
+	@$(PYTHON) scripts/plant_view_fault.py obstruction --lef $(top_handoff).lef --layer M3 \
+	  --keepout $(KEEPOUT_SIZE) --out $(BAD_VIEWS)/obstruction.lef
+	@if $(call read_abstract,$(BAD_VIEWS)/obstruction.lef,$(top_handoff)_ss.lib) > $(BAD_VIEWS)/obstruction.log 2>&1; then \
+	  cat $(BAD_VIEWS)/obstruction.log; echo "abstract read passed an obstruction in the keep-out"; exit 1; fi
+	@grep -h '^READ ABSTRACT FAILED: obstruction on M3 in the keep-out' $(BAD_VIEWS)/obstruction.log
+	@$(PYTHON) scripts/plant_view_fault.py supply --lef $(top_handoff).lef --net VSS --out $(BAD_VIEWS)/supply.lef
+	@if $(call read_abstract,$(BAD_VIEWS)/supply.lef,$(top_handoff)_ss.lib) > $(BAD_VIEWS)/supply.log 2>&1; then \
+	  cat $(BAD_VIEWS)/supply.log; echo "abstract read passed an abstract without VSS"; exit 1; fi
+	@grep -h '^READ ABSTRACT FAILED: no GROUND pin VSS' $(BAD_VIEWS)/supply.log
+	@if $(call read_placement,$(TOP_VIEWS)/pyramid_fjf.closed.lef,$(BAD_VIEWS)/placement) \
+	  > $(BAD_VIEWS)/placement.log 2>&1; then \
+	  cat $(BAD_VIEWS)/placement.log; echo "placement read passed an abstract that closes the keep-out"; exit 1; fi
+	@grep -h '^READ PLACEMENT FAILED' $(BAD_VIEWS)/placement.log
+	@$(PYTHON) scripts/plant_view_fault.py setup --lib $(top_handoff)_ss.lib --pin jet_ready --add 400 \
+	  --out $(BAD_VIEWS)/setup_ss.lib
+	@if $(call read_timing,ss,$(BAD_VIEWS)/setup_ss.lib,$(BUDGETS_SDC),$(BAD_VIEWS)/timing) \
+	  > $(BAD_VIEWS)/timing.log 2>&1; then \
+	  cat $(BAD_VIEWS)/timing.log; echo "timing read passed a negative slack"; exit 1; fi
+	@grep -h '^READ TIMING FAILED: jet ready in setup' $(BAD_VIEWS)/timing.log
+	@echo "the reads reject a keep-out obstruction, a missing supply pin, a closed keep-out and a negative slack, as they should"
+endif
+
 # CI
 .PHONY: ci signoff-fast
 signoff-fast:
@@ -261,7 +346,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/fjf_tile $(BUILD)/pyramid_fjf $(BUILD)/bad_floorplan $(HANDOFF)
+	rm -rf $(BUILD)/fjf_tile $(BUILD)/pyramid_fjf $(BUILD)/bad_floorplan $(HANDOFF) $(READ_DIR)
 
 include flow/backend.mk
 include flow/signoff.mk

@@ -109,7 +109,7 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
   xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
-  flat-timing:$(FLAT_TIMING_TARGET)
+  flat-timing:$(FLAT_TIMING_TARGET) read-views:views,read-views
 
 .PHONY: signoff
 signoff:
