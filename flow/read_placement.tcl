@@ -84,8 +84,8 @@ set_io_pin_constraint -pin_names {sensor_in sensor_out} -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5
 
 # PLACEMENT CHECK
-if {[catch {check_placement -verbose -report_file_name $work/placement.rpt} message]} {
-  lappend failures "the placement is illegal: $message"
+if {[catch {check_placement -verbose -report_file_name $work/placement.rpt}]} {
+  lappend failures "the placement is illegal, see $work/placement.rpt"
 }
 proc within {box area} {
   lassign $area x1 y1 x2 y2
@@ -104,8 +104,8 @@ foreach cell $stand_ins {
 set_routing_layers -signal $::env(ROUTING_LAYERS)
 lassign [split $::env(ROUTING_LAYERS) -] bottom_layer top_layer
 set violations 0
-if {[catch {global_route} message]} {
-  lappend failures "global routing failed: $message"
+if {[catch {global_route}]} {
+  lappend failures "global routing failed"
 } else {
   detailed_route -output_drc $work/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   set report [open $work/route_drc.rpt]
