@@ -203,3 +203,11 @@ the design area with the tower buffer.
      - 2
      - 0
      - 54329
+   * - `views-1 <views-1.rst>`_ (top's Liberty against the port budgets)
+     - read-back
+     - 27.5
+     - 0
+     - 28.3
+     -
+     - 0
+     -
