@@ -3,11 +3,15 @@ Pyramid-FJF integration notes
 
 Pyramid-FJF is delivered as one hard macro, ``pyramid_fjf``, in ASAP7. It
 covers both forward sides for the chip's Level-1 jet feature extractor and
-takes one event every 506 cycles of ``clk_core``. Inside it, eight copies of
-the hardened tile ``fjf_tile`` surround a centre that the top keeps. This
-build has 96 tower-bank entries per octant, which software can read in the
-INFO register. These notes give what the chip needs to place, connect and
-time the block. Points that are still open are marked **open**.
+takes one event every 506 cycles of ``clk_core`` (1.125 GHz). Inside it,
+eight copies of the hardened tile ``fjf_tile`` surround a centre that the
+top keeps. This build has 96 tower-bank entries per octant, which software
+can read in the INFO register. The ports, word formats and registers are
+specified in the Pyramid-FJF interface note.
+
+Figures named with a run come from the records in ``runs/``. The views that
+views-1 read back were written from the layouts that make-signoff-1 signed
+off.
 
 Outline and layers
 ------------------
@@ -18,104 +22,134 @@ Outline and layers
    * - item
      - value
    * - outline
-     - 358.56 x 287.28 um (1.25:1), computed from the measured areas at
-       53% utilization at RTL freeze
-   * - signal routing
+     - 358.56 x 287.28 um (1.25:1), origin at the south-west corner
+   * - signal routing inside
      - M1 to M7
    * - supply
-     - M8 and M9 mesh (1.6 um straps, 10 um pitch), with M7 straps under it
+     - M8 and M9 mesh, 1.6 um straps at a 10 um pitch, with M7 straps under
+       it. The M9 straps are the supply pins
    * - keep-out
-     - 40 x 40 um at the south-east corner of the outline
+     - 40 x 40 um at the south-east corner (x 318.56 to 358.56, y 0 to 40)
    * - macros inside
      - 8 x ``fjf_tile``, 5 x ``fakeram7_128x64``, 1 x ``fakeregfile_128x64``,
        and one ``fakeregfile_64x64`` in each tile
 
-The keep-out is left for the chip's process monitor and thermal sensor. The
-block places no cells there and routes nothing below M6 there, so the chip
-may place its own cells and route on M1 to M5 inside it. The block's M6 and
-M7 signal wires and its M7 to M9 supply may cross it. The LEF abstract shows
-the keep-out free of obstructions below M6.
+The abstract closes M6 to M9 over the whole outline, and M1 to M5 and the
+implant layers everywhere but in the keep-out, so the chip routes over the
+block only on M1 to M5 in the keep-out.
 
 Pins
 ----
+
+Signal pins are 0.024 x 0.084 um shapes on the outline, M4 on the west and
+east edges and M5 on the north and south edges (views-1).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
-   * - west
-     - ``tower_a_*``, ``tower_b_*`` (132 pins)
-   * - east
-     - ``jet_*`` (66 pins)
-   * - north
-     - ``axi_*``, ``clk_cfg``, ``cfg_rst_n`` (108 pins)
-   * - south
-     - ``clk_core``, ``core_rst_n``, ``scan_en``, ``scan_in[19:0]``,
-       ``scan_out[19:0]`` (43 pins)
-
-Pin layers and the order along each edge come with the LEF of the routed
-top (``make lef``).
-
-Port budgets
-------------
-
-Budgets are set in the ``func`` mode against the mean clock arrival at the
-block's port registers. Each input is driven in our constraints by a
-``BUFx4_ASAP7_75t_L`` and each output drives 5 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
+     - place along the edge (um)
      - clock
      - input delay
      - output delay
-   * - ``tower_*_valid``, ``tower_*_data``
+   * - west
+     - M4
+     - ``tower_b_valid``, ``tower_b_ready``, ``tower_b_data[63:0]``
+     - y 111.1 to 125.8
      - ``clk_core``
      - 444 ps
-     -
-   * - ``tower_*_ready``
-     - ``clk_core``
-     -
-     - 356 ps
-   * - ``jet_valid``, ``jet_data``
-     - ``clk_core``
-     -
-     - 356 ps
-   * - ``jet_ready``
+     - 356 ps (ready)
+   * - west
+     - M4
+     - ``tower_a_valid``, ``tower_a_ready``, ``tower_a_data[63:0]``
+     - y 127.2 to 193.8
      - ``clk_core``
      - 444 ps
-     -
-   * - ``axi_*``
+     - 356 ps (ready)
+   * - east
+     - M4
+     - ``jet_valid``, ``jet_ready``, ``jet_data[63:0]``
+     - y 134.6 to 156.0
+     - ``clk_core``
+     - 444 ps (ready)
+     - 356 ps
+   * - north
+     - M5
+     - ``axi_*`` (106 pins)
+     - x 1.0 to 312.1
      - ``clk_cfg``
      - 800 ps
      - 800 ps
-   * - ``core_rst_n``
+   * - north
+     - M5
+     - ``cfg_rst_n``
+     - x 284.1
+     - ``clk_cfg``
+     - 444 ps
+     -
+   * - north
+     - M5
+     - ``clk_cfg``
+     - x 161.7
+     -
+     -
+     -
+   * - south
+     - M5
+     - ``clk_core``
+     - x 190.0
+     -
+     -
+     -
+   * - south
+     - M5
+     - ``core_rst_n``
+     - x 220.4
      - ``clk_core``
      - 444 ps
      -
-   * - ``cfg_rst_n``
-     - ``clk_cfg``
-     - 800 ps
+   * - south
+     - M5
+     - ``scan_en``
+     - x 44.1
+     - held at 0 in function
      -
-   * - ``scan_en``, ``scan_in``, ``scan_out`` (function)
+     -
+   * - south
+     - M5
+     - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - x 1.0 to 318.4
      - ``clk_core``, chain 3 on ``clk_cfg``
      - 444 ps
      - 356 ps
-   * - ``scan_en``, ``scan_in``, ``scan_out`` (shift)
-     - both, 10 ns
-     - 4 ns
-     - 4 ns
 
-The requirements give no budget for either ready signal, so each takes the
-other stream's budget in the same direction. Every port but ``scan_en`` is
-registered at the block's edge, in the strip or band next to its pins.
+Every delay is the chip's share of the cycle, counted from the mean clock
+arrival at the block's registers (see Clocks), with 0 ps as the hold
+bound. In the ``shift`` mode every port has 4 ns each way at 10 ns. The
+requirements give no budget for either ready signal, so each takes the
+other stream's budget in the same direction.
 
-``scan_en`` must be held at 0 through every functional capture, because
-sign-off times the ``func`` mode with it at 0. The chip may change it only
-between scan loads with the clock stopped, since the layout flow gives its
-paths two cycles.
+The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives each input and that
+each output drives 5 fF. The SS Liberty view gives the input pins 4.1 to
+8.5 fF on the streams, up to 12.1 fF on ``axi_wdata`` and 12.9 fF on
+``clk_cfg``, and the outputs a limit of 92 fF.
+
+Every input meets a register in the strip or band beside its pins, and
+every output leaves one, with two exceptions that the Liberty view carries
+as combinational arcs. ``cfg_rst_n`` pulls ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low directly (about
+150 ps at SS with the budgets' driver and load), and each ``scan_out``
+passes an AND gate with ``scan_en``.
+Address bits 1:0 of both AXI channels are not read, because the register
+map is word addressed.
+
+Timing the SS and FF Liberty views with these budgets, with the chip's
+registers clocked at the middle of the block's clock tree path, met every
+port (views-1). The smallest slacks were 27.5 ps of setup at SS on
+``jet_ready`` and 28.3 ps of hold at FF on ``axi_araddr[2]``. The block's
+own sign-off reads 18.5 ps on the same ``jet_ready`` path (make-signoff-1).
 
 Clocks
 ------
@@ -124,30 +158,43 @@ Clocks
    :header-rows: 1
 
    * - clock
+     - pin
      - period
      - uncertainty (setup, hold)
-     - relation
+     - mean insertion delay SS, TT, FF
+     - clock tree path in the Liberty view, SS
    * - ``clk_core``
+     - south, x 190.0, M5
      - 888.9 ps
      - 27 ps, 8 ps
-     - master
+     - 325.7, 248.2, 204.8 ps
+     - 289.3 to 388.2 ps
    * - ``clk_cfg``
+     - north, x 161.7, M5
      - 1777.8 ps
      - 53 ps, 8 ps
-     - ``clk_core`` divided by two outside the block, rising edges aligned at
-       the pins
+     - 317.5, 236.9, 190.5 ps
+     - 308.0 to 326.0 ps
 
-The block times every path between the two clocks as synchronous, and it
-has no synchronizers. The chip must therefore deliver ``clk_cfg`` with its
-rising edges aligned to ``clk_core`` at the pins, within the hold uncertainty.
-The block's own ``clk_core`` skew is at most 100 ps across both levels. On
-the routed block it is 81.9 ps at SS and 46.9 ps at FF over every flop of
-the top and the eight tiles (flat timing). The mean insertion delay from the
-pins to the top's registers is 348 ps for ``clk_core`` and 352 ps for
-``clk_cfg`` at SS (264 and 259 ps at TT, 217 and 205 ps at FF). Setup holds
-at SS (0.63 V, 100 C), hold at SS and FF.
+``clk_cfg`` is ``clk_core`` divided by two outside the block, and its rising
+edges must reach the pins aligned with those of ``clk_core``. The block
+times every path between the two clocks as synchronous and has no
+synchronizers, so any offset between the pins comes out of those paths'
+margins. The chip should keep it within the 8 ps hold uncertainty.
 
-In ``shift`` mode both clocks run at 10 ns with ``scan_en`` at 1.
+The insertion delay is the mean clock arrival at the registers, from the
+pin, measured in the sessions that wrote the timing views (views-1). The
+port budgets count from it, so the chip's registers at the other end of
+each port should see their clock that much after the block's pin. The
+Liberty views also carry the clock tree path of each clock pin, from its
+earliest to its latest register. Its middle lies at most 13.1 ps above the
+mean (``clk_core`` at SS). Inside the block, ``clk_core`` skew over all 28,178 flops of the top
+and tiles is 81.9 ps at SS and 46.9 ps at FF, against the specification's
+100 ps (make-signoff-1).
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
+Liberty views carry those derates and the 10% derate of the SRAMs'
+typical-only views, so the chip adds none for the block.
 
 Resets
 ------
@@ -159,48 +206,34 @@ Resets
      - clock
      - minimum length
      - clears
+     - keeps
    * - ``core_rst_n``
      - ``clk_core``
      - 2 cycles
-     - feeders, sequencer, tiles, output unit, jet FIFO
+     - feeders, sequencer, tiles, output unit, jet FIFO pointers
+     - registers, counters, list SRAMs, tower buffers
    * - ``cfg_rst_n``
      - ``clk_cfg``
      - 1 cycle
-     - registers and counters
+     - registers (to their reset values) and counters
+     - an event in progress
 
 Both are active low and synchronous to their own clock, and either may be
-applied alone. Each pin is registered inside the block before it fans out,
-so the ports enter and leave their reset state a few cycles after the pin.
-The interface note gives those cycles, among them the first cycle after a
-2-cycle ``core_rst_n``, in which a tower port can still take a word and
-lose it.
-The list SRAMs keep their contents through both resets, so software need not
-reload the lists after a reset. The effect of each reset on each port is in
-the interface note.
-
-Supply
-------
-
-The block has one supply pair, VDD and VSS. Its M8 and M9 mesh covers the
-whole outline with 1.6 um straps at a 10 um pitch, and every M9 strap is a
-supply pin (35 a net). The chip connects to it on M9.
-
-- The static drop inside the block is at most 3% of the supply on each rail,
-  1.0% in the tiles and 2.0% in the top, with 2 mW assumed for each SRAM. The
-  chip's own drop to the block's M9 pins comes on top of that.
-- On the reference workload at TT the block draws 124.4 mW, of which each
-  tile draws 10.36 mW with its buffer. These figures count each SRAM at the
-  assumed 2 mW and are estimates.
-- The static drop in the tile is 0.64% on VDD and 0.63% on VSS, and in the
-  top, with every tile copy at its own measured power, 1.17% on VDD and
-  1.62% on VSS. The top's figure takes every M9 strap as an ideal source
-  along its whole length. Feed points spaced wider than the straps add to
-  it.
+applied alone or both together. No port accepts a transfer while the logic
+behind it is in reset. Each pin is registered inside the block before it
+fans out, so the ports enter and leave their reset state a few cycles after
+the pin. ``tower_a_ready``, ``tower_b_ready`` and ``jet_valid`` clear one
+``clk_core`` edge ahead of the units behind them and come back only after
+those units have left reset. The cycle of each port's change, counted from
+the pin, is given in "Resets at the ports" of the interface note, which
+also gives what happens to a transfer on the way. The list SRAMs keep their
+contents through both resets, so software need not load the lists again.
 
 Scan
 ----
 
-The block has 20 chains, which shift at 100 MHz.
+The block has 20 chains, all inside it, which shift at 100 MHz with both
+clocks at 10 ns and in phase.
 
 .. list-table::
    :header-rows: 1
@@ -208,50 +241,162 @@ The block has 20 chains, which shift at 100 MHz.
    * - chains
      - where
      - clock
-   * - 0 to 2
+     - flops each
+   * - 0, 1, 2
      - top
      - ``clk_core``
+     - 1486
    * - 3
      - top
      - ``clk_cfg``
-   * - ``4 + 2k + j``
-     - tile ``k``, chain ``j``
+     - 355
+   * - ``4 + 2k``
+     - tile ``k``, its chain 0
      - ``clk_core``
+     - 1482
+   * - ``5 + 2k``
+     - tile ``k``, its chain 1
+     - ``clk_core``
+     - 1483
 
-Chains are stitched by location after placement. On the routed layout the
-top's chains hold 1486, 1486, 1486 and 355 flops and each tile's 1482 and
-1483. ASAP7's scan flop has only
-an inverted output, and a chain inverts at each flop. The chain order, with
-the polarity at each flop, is delivered beside the netlist. Each chain
-ends on an AND gate with ``scan_en``, so ``scan_out`` is low whenever
-``scan_en`` is 0.
+- ``scan_en`` at 1 shifts. It is also the clock gates' test enable, so
+  every gated flop shifts.
+- ``scan_en`` must stay at 0 through every functional capture, and may
+  change only between scan loads with the clocks stopped. Sign-off times
+  the function with it held at 0, and the layout gave its own paths two
+  cycles.
+- Each ``scan_out`` is ANDed with ``scan_en`` at the end of its chain, so it
+  is low throughout function.
+- ASAP7's scan flop has only an inverted output, so the data inverts at
+  every flop. The order of each chain, from ``scan_in`` on, is in
+  ``pyramid_fjf.scan_chains.txt`` and, for each tile copy,
+  ``fjf_tile.scan_chains.txt``.
 
-Views delivered
----------------
+A shift simulation passed a pattern through all 20 chains of the routed
+netlists (make-signoff-1).
 
-``make`` builds the hand-off views from the best routed run:
+Supply and power
+----------------
+
+The block has one supply pair, VDD and VSS. Its pins are the M9 straps,
+35 of VDD and 36 of VSS, 1.6 um wide, running north to south over the whole
+outline at a 10 um pitch (views-1). The chip connects to them from above.
+
+The static drop is at most 3% of the supply on each rail, shared out as
+1.0% in the tile and 2.0% in the top, because the two add up.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - figure
+     - limit
+     - measured
+     - run
+   * - static drop in the tile, VDD and VSS
+     - 1.0%
+     - 0.64%, 0.63%
+     - make-signoff-1
+   * - static drop in the top, VDD and VSS
+     - 2.0%
+     - 1.17%, 1.62%
+     - make-signoff-1
+   * - power of one tile copy, reference workload, TT
+     - none
+     - 10.36 mW
+     - make-signoff-1
+   * - power of the block, reference workload, TT
+     - none
+     - 124.41 mW
+     - make-signoff-1
+
+The top's figure counts every tile copy at the tile's own 10.36 mW, and
+feeds each net over its M9 straps, every strap held at the supply along its
+whole length. The chip's own drop down to those straps comes on top, and
+feed points spaced wider than the straps raise the block's share as well.
+
+Keep-out
+--------
+
+The 40 x 40 um square at the south-east corner is left for the chip's
+process monitor and thermal sensor. The block places no cells there and has
+no wire, via or pin shape below M6 there, as the keep-out check on the
+routed top confirms. Its rows stop at the keep-out, so no rail of the block
+enters it. Above it the block has its M6 and M7 supply straps and the M8
+and M9 mesh with their vias, but no signal wire (views-1), and the abstract
+closes M6 to M9 there.
+
+- The chip may place cells in the keep-out and route on M1 to M5 there.
+  Nothing can reach it from above, so its supply and signals come in
+  sideways on M1 to M5 across the block's south or east edge.
+- The abstract gives the block's footprint with the keep-out cut out, on an
+  OVERLAP layer. A placer takes it only where the technology LEF declares
+  that layer. The kit's technology LEF ships the declaration commented out,
+  and with it as it is the footprint is dropped with a warning and the
+  whole rectangle blocks placement.
+- With the OVERLAP layer declared, two cells placed by hand in the keep-out
+  passed the placement check and their three nets routed on M2 to M5
+  without violations (views-1). The detailed placer moved such cells out
+  of the outline all the same, so the chip's cells there are placed by
+  hand and fixed.
+
+Views delivered
+---------------
+
+``make views`` writes them from the routed databases into
+``build/handoff/pyramid_fjf`` and, for the tile, ``build/handoff/fjf_tile``.
+``make read-views`` reads the top's back as the chip would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - content
-   * - GDS
-     - merged layout of the top and the eight tiles
-   * - LEF
-     - abstract of ``pyramid_fjf``, pins, obstructions and the keep-out
-   * - Liberty
-     - timing views at SS and FF, each written in a session of its own corner
-   * - netlist
-     - routed Verilog netlist of the top and of the tile
-   * - SPEF
-     - extracted parasitics of each level
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+   * - ``pyramid_fjf.gds``
+     - merged layout of the top and the eight tiles (SRAMs as empty cells)
+   * - ``pyramid_fjf.lef``
+     - abstract, self-contained: pins, M9 supply pins, obstructions and the
+       footprint without the keep-out
+   * - ``pyramid_fjf_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views of the ``func`` mode, each written in a session of its
+       own corner
+   * - ``pyramid_fjf.v``, ``pyramid_fjf.scan_chains.txt``
+     - routed netlist and the order of the top's chains
+   * - ``pyramid_fjf_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the top's nets at each corner
+   * - ``pyramid_fjf.func.sdc``, ``pyramid_fjf.shift.sdc``
+     - the block's constraints of each mode, which source the sign-off
+       command's helper for the port budgets
+   * - ``fjf_tile.*``
+     - the same views of the tile, as the top was built on them, with one
+       SPEF
 
-Open points
------------
+The Liberty area (34,018.7 um2) is that of the cells and macros inside. The
+outline is the LEF's.
 
-- The supply feed points that the chip's grid gives the block's M9 straps.
+Estimates
+---------
+
+- The SRAMs have typical views only. Paths through them are derated by 10%
+  at every corner.
+- Power and IR drop count each SRAM at an assumed 2 mW.
+- The kit has one set of extraction rules, so the three SPEF files are
+  equal.
+- The DRC deck of the sign-off runs on a random sample of windows: 36 of
+  the tile's 64 and 209 of the top's 1,044 in make-signoff-1.
+
+Open items and known limitations
+--------------------------------
+
+- Review row R12: the event tag has two bits, so sides that drift four
+  events apart carry equal tags and pair the wrong events. No run covers
+  the case, and its outcome is not yet specified.
+- The views of views-1 come from the layouts of the RTL freeze. The current
+  RTL clears the stream handshakes earlier in reset, and the views are to
+  be written again once both levels are routed on it.
+- The feed points that the chip's grid gives the block's M9 straps, and the
+  drop that they add.
 - Whether the chip needs M6 or M7 over the keep-out for the sensor's own
-  wiring.
+  wiring. The block has supply straps on both there today, and no signal
+  wire.
+- The chip's technology LEF must declare the OVERLAP layer for its cells to
+  go into the keep-out.

@@ -883,6 +883,12 @@ missing, and each has a target that plants a fault and must see it rejected.
        chains and routing layers (in CI)
      - ``check-floorplan``, ``check-floorplan-top``
      - ``check-floorplan-fails``: a pin moved to the wrong edge
+   * - hand-off views of the top read back as the chip would: abstract and
+       Liberty, placement with cells and wires in the keep-out, timing of
+       the Liberty against the port budgets at SS and FF
+     - ``read-views-abstract``, ``read-views-place``, ``read-views-timing``
+     - ``read-views-fails``: an obstruction in the keep-out, no VSS pin, the
+       keep-out closed, a setup 400 ps longer
 
 ``make signoff`` rebuilds both levels from an empty build folder, the tile
 first and the top on the routed tile's views, runs the sign-off command on
