@@ -114,8 +114,8 @@ east edges and M5 on the north and south edges (views-1).
      - M5
      - ``scan_en``
      - x 44.1
-     - held at 0 in function
-     -
+     - ``clk_core``
+     - 444 ps over two cycles
      -
    * - south
      - M5
@@ -127,23 +127,25 @@ east edges and M5 on the north and south edges (views-1).
 
 Every delay is the chip's share of the cycle, counted from the mean clock
 arrival at the block's registers (see Clocks), with 0 ps as the hold
-bound. In the ``shift`` mode every port has 4 ns each way at 10 ns. The
-requirements give no budget for either ready signal, so each takes the
-other stream's budget in the same direction.
+bound. In the ``shift`` mode every port has 4 ns each way at 10 ns. No
+budget is given for either ready signal, so each takes the other stream's
+budget in the same direction.
 
 The budgets assume that a ``BUFx4_ASAP7_75t_L`` drives each input and that
 each output drives 5 fF. The SS Liberty view gives the input pins 4.1 to
 8.5 fF on the streams, up to 12.1 fF on ``axi_wdata`` and 12.9 fF on
 ``clk_cfg``, and the outputs a limit of 92 fF.
 
-Every input meets a register in the strip or band beside its pins, and
-every output leaves one, with two exceptions that the Liberty view carries
-as combinational arcs. ``cfg_rst_n`` pulls ``axi_awready``, ``axi_wready``,
-``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low directly (about
-150 ps at SS with the budgets' driver and load), and each ``scan_out``
-passes an AND gate with ``scan_en``.
-Address bits 1:0 of both AXI channels are not read, because the register
-map is word addressed.
+Every output comes from a register, with two exceptions that the Liberty
+views carry as combinational arcs. ``cfg_rst_n`` pulls ``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` low
+directly (about 150 ps at SS with the budgets' driver and load), and each
+``scan_out`` passes an AND gate with ``scan_en``. The handshake inputs and
+the resets pass logic before their first register (``jet_ready``, for
+example, drives the jet FIFO's read enable). The AXI pins are spread along
+the north edge, while the register block sits in the east strip. Address
+bits 1:0 of both AXI channels are not read, because the register map is
+word addressed.
 
 Timing the SS and FF Liberty views with these budgets, with the chip's
 registers clocked at the middle of the block's clock tree path, met every
@@ -188,9 +190,9 @@ port budgets count from it, so the chip's registers at the other end of
 each port should see their clock that much after the block's pin. The
 Liberty views also carry the clock tree path of each clock pin, from its
 earliest to its latest register. Its middle lies at most 13.1 ps above the
-mean (``clk_core`` at SS). Inside the block, ``clk_core`` skew over all 28,178 flops of the top
-and tiles is 81.9 ps at SS and 46.9 ps at FF, against the specification's
-100 ps (make-signoff-1).
+mean (``clk_core`` at SS). Inside the block, ``clk_core`` skew over all
+28,178 flops of the top and the tiles is 81.9 ps at SS and 46.9 ps at FF,
+against the specification's 100 ps (make-signoff-1).
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
 Liberty views carry those derates and the 10% derate of the SRAMs'
@@ -259,8 +261,8 @@ clocks at 10 ns and in phase.
      - ``clk_core``
      - 1483
 
-- ``scan_en`` at 1 shifts. It is also the clock gates' test enable, so
-  every gated flop shifts.
+- The chains shift while ``scan_en`` is 1. It is also the clock gates'
+  test enable, so every gated flop shifts.
 - ``scan_en`` must stay at 0 through every functional capture, and may
   change only between scan loads with the clocks stopped. Sign-off times
   the function with it held at 0, and the layout gave its own paths two
@@ -309,7 +311,7 @@ The static drop is at most 3% of the supply on each rail, shared out as
      - 124.41 mW
      - make-signoff-1
 
-The top's figure counts every tile copy at the tile's own 10.36 mW, and
+The top's drop counts every tile copy at the tile's own 10.36 mW, and it
 feeds each net over its M9 straps, every strap held at the supply along its
 whole length. The chip's own drop down to those straps comes on top, and
 feed points spaced wider than the straps raise the block's share as well.
