@@ -366,8 +366,9 @@ Views delivered
    * - ``pyramid_fjf_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the top's nets at each corner
    * - ``pyramid_fjf.func.sdc``, ``pyramid_fjf.shift.sdc``
-     - the block's constraints of each mode, which source the sign-off
-       command's helper for the port budgets
+     - the block's constraints of each mode. They source the sign-off
+       command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the port
+       budgets against the mean register clock arrival
    * - ``fjf_tile.*``
      - the same views of the tile, as the top was built on them, with one
        SPEF
