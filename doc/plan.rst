@@ -781,6 +781,57 @@ The first routed tile and its first whole sign-off in the run records are
 of the 80-entry build. Both levels were routed again at 96 entries (run
 record route-96).
 
+The table below counts standard cells without fill, tap and decap cells,
+from ``make cell-count`` on the layouts of run record closure-1. The
+placed count is after the placement stage's design-rule repair, the
+routed count after the clock tree, hold and timing repair and the ECO
+stage. A few synthesized cells are removed by repair, so the columns do
+not add up exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesis
+     - placed
+     - routed
+     - added by the clock tree
+     - added by hold repair
+     - added by other repair and scan
+   * - ``fjf_tile``
+     - 18,005
+     - 18,955
+     - 20,539
+     - 109
+     - 1,406
+     - 1,166
+   * - ``pyramid_fjf``, own cells
+     - 15,830
+     - 28,009
+     - 29,764
+     - 542
+     - 4,910
+     - 8,530
+   * - whole block, eight tiles and the top
+     - 159,870
+     - 179,649
+     - 194,076
+     - 1,414
+     - 16,158
+     - 17,858
+
+The top's placement stage adds 12,180 buffers for slew and capacitance on
+the nets that cross the die (the fill buses, the list broadcast and the
+AXI paths), and timing repair after the clock tree takes some 3,700 of
+them out again.
+
+The plan's 222,000 placed cells came from a tile of 26,000 and a top of
+14,000. With ``ENTRIES`` at 96, the top of the accepted range, and every
+unit at full function, the tile synthesizes to about 18,000 cells, and no
+logic is added to reach a size. The planned size is therefore corrected to
+about 18,000 cells a tile and 16,000 in the top at synthesis, 160,000 for
+the block, and about 194,000 once routed.
+
 RTL freeze
 ----------
 

@@ -83,6 +83,13 @@ xcheck-fails:
 	@grep -q 'unknown:.* jet_valid' $(OWN_CHECKS)/bad_xcheck/check.log
 	@echo "four-state check rejects an unreset jet_valid, as it should"
 
+# CELL COUNTS
+# Standard cells of the placed and the final layout of each level, fill, tap
+# and decap cells aside, split by where they came from.
+.PHONY: cell-count
+cell-count:
+	@$(foreach level,$(LEVELS),echo "$(level)" && $(PYTHON) scripts/cell_count.py $(BUILD)/$(level) &&) true
+
 # SIGN-OFF RUNS
 define signoff_run_rules
 .PHONY: signoff-run-$(short_$(1))
