@@ -806,23 +806,23 @@ not add up exactly.
      - 1,406
      - 1,166
    * - ``pyramid_fjf``, own cells
-     - 15,830
-     - 28,009
+     - 15,856
+     - 27,004
      - 29,764
      - 542
      - 4,910
-     - 8,530
+     - 8,483
    * - whole block, eight tiles and the top
-     - 159,870
-     - 179,649
+     - 159,896
+     - 178,644
      - 194,076
      - 1,414
      - 16,158
-     - 17,858
+     - 17,811
 
-The top's placement stage adds 12,180 buffers for slew and capacitance on
+The top's placement stage adds 11,149 buffers for slew and capacitance on
 the nets that cross the die (the fill buses, the list broadcast and the
-AXI paths), and timing repair after the clock tree takes some 3,700 of
+AXI paths), and timing repair after the clock tree takes some 2,700 of
 them out again.
 
 The plan's 222,000 placed cells came from a tile of 26,000 and a top of
