@@ -15,10 +15,9 @@ module fjf_tb;
   localparam int CORE_RESET_CYCLES = 2;
   localparam int CFG_RESET_CYCLES = 1;
 
-  // The stream ports follow core_rst_n three cycles late, and the AXI response
-  // valids follow cfg_rst_n two clk_cfg cycles late.
-  localparam int CORE_PORT_DELAY = 3;
-  localparam int CFG_RESPONSE_DELAY = 2;
+  // Tower ready and jet_valid are low from the second clk_core edge after the first
+  // low sample of core_rst_n.
+  localparam int CORE_PORT_DELAY = 2;
 
   // Cycles without a new jet word before a run is judged stuck
   localparam int PROGRESS_CYCLES = 6000;
@@ -200,8 +199,6 @@ module fjf_tb;
   bit  streams_held;                   // no word offered, for resets
   bit  taken [2];
   longint last_start [2];              // cycle of the last start word taken
-  int  restart_word [2];               // first word offered after a core reset
-  logic [CORE_PORT_DELAY:0] core_pin_history = '1;     // core_rst_n high, bit 0 this cycle
   longint run_start_cycle;
 
   logic tower_valid [2];
@@ -222,12 +219,7 @@ module fjf_tb;
     always @(negedge clk_core) begin
       automatic int index = next_word[side];
       automatic bit offer;
-      // A word taken in the first three cycles of a core reset pulse is lost with its
-      // event, which a 2-cycle pulse allows in the first cycle after it, so the event
-      // is offered again from its start word.
-      if (taken[side] && !(&core_pin_history[2:0])) begin
-        index = restart_word[side];
-      end else if (taken[side]) begin
+      if (taken[side]) begin
         if (tower_data[side][60])
           last_start[side] = cycle;
         index++;
@@ -303,25 +295,45 @@ module fjf_tb;
       jet_ready = $urandom_range(99) >= ready_low_percent;
   end
 
-  // RESET CHECKS
-  logic [CFG_RESPONSE_DELAY:0] cfg_pin_history = '1;
+  // PORTS IN RESET
+  // The feeder queues and the output skid take core_rst_n two edges after the pin. Tower
+  // ready and jet_valid clear one edge earlier and rise three edges after the pin is high
+  // again at the earliest, so no word passes at an edge at which those units are reset.
+  // The AXI channels take cfg_rst_n from the pin, and the settings and counters take it
+  // one clk_cfg edge later, at which no response may be offered either.
+  logic [CORE_PORT_DELAY+1:0] core_pin_low = '0;     // bit k: core_rst_n low k edges back
+  logic                       cfg_pin_low = 1'b0;    // cfg_rst_n low at the last clk_cfg edge
 
   always @(sample_core) begin
-    core_pin_history = {core_pin_history[CORE_PORT_DELAY-1:0], core_rst_n === 1'b1};
-    if (!core_pin_history[CORE_PORT_DELAY]) begin
-      if (tower_a_ready !== 1'b0 || tower_b_ready !== 1'b0)
-        fail("tower ready not low in core reset");
+    core_pin_low = {core_pin_low[CORE_PORT_DELAY:0], core_rst_n !== 1'b1};
+    if (core_pin_low[CORE_PORT_DELAY] || core_pin_low[CORE_PORT_DELAY+1]) begin
+      if (tower_a_ready !== 1'b0)
+        fail("tower_a_ready high at an edge at which the side A queue is in reset");
+      if (tower_b_ready !== 1'b0)
+        fail("tower_b_ready high at an edge at which the side B queue is in reset");
       if (jet_valid !== 1'b0)
-        fail("jet_valid not low in core reset");
+        fail("jet_valid high at an edge at which the output skid is in reset");
     end
   end
 
   always @(sample_cfg) begin
-    cfg_pin_history = {cfg_pin_history[CFG_RESPONSE_DELAY-1:0], cfg_rst_n === 1'b1};
-    if (!cfg_pin_history[0] && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
-      fail("AXI ready not low in cfg reset");
-    if (!cfg_pin_history[CFG_RESPONSE_DELAY] && (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0))
-      fail("AXI response valid in cfg reset");
+    if (cfg_rst_n !== 1'b1) begin
+      if (axi_awready !== 1'b0)
+        fail("axi_awready high with cfg_rst_n low");
+      if (axi_wready !== 1'b0)
+        fail("axi_wready high with cfg_rst_n low");
+      if (axi_bvalid !== 1'b0)
+        fail("axi_bvalid high with cfg_rst_n low");
+      if (axi_arready !== 1'b0)
+        fail("axi_arready high with cfg_rst_n low");
+      if (axi_rvalid !== 1'b0)
+        fail("axi_rvalid high with cfg_rst_n low");
+    end
+    if (cfg_pin_low && axi_bvalid !== 1'b0)
+      fail("axi_bvalid high at the clk_cfg edge at which the registers are reset");
+    if (cfg_pin_low && axi_rvalid !== 1'b0)
+      fail("axi_rvalid high at the clk_cfg edge at which the registers are reset");
+    cfg_pin_low = cfg_rst_n !== 1'b1;
   end
 
   // AXI MASTER
@@ -650,7 +662,6 @@ module fjf_tb;
   task automatic restart_streams(int segment);
     next_word[0] = words_before(0, segment);
     next_word[1] = words_before(1, segment);
-    restart_word = next_word;
     word_limit[0] = words_before(0, segment + 1);
     word_limit[1] = words_before(1, segment + 1);
     streams_held = 0;
@@ -1049,7 +1060,6 @@ module fjf_tb;
       for (int segment = 0; segment < MAX_SEGMENTS; segment++)
         pause_done[segment][side] = 0;
       last_start[side] = 0;
-      restart_word[side] = 0;
       gap_percent[side] = 0;
       tower_valid[side] = 1'b0;
       tower_data[side] = '0;
