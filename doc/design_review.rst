@@ -4,10 +4,12 @@ Pyramid-FJF design review
 The plan was reviewed against the requirements before design work began.
 Reviewers worked concrete cases through it and kept only faults that they
 could show with a failing case. A second review of the fixed plan found R12
-to R16. Each fix is a rule of the specification, and each row names the
-testbench run (``+test=NAME``), the sign-off check or our own check (its
-make target) that covers it. The cases were worked at the planned 80
-entries, and the fixes hold unchanged at the 96 entries that we build.
+to R16. R17 is a fault of the RTL's stream ports, which the testbench worked
+around until the ports were fixed. Each fix is a rule of the specification,
+and each row names the testbench run (``+test=NAME``), the sign-off check or
+our own check (its make target) that covers it. The cases were worked at the
+planned 80 entries, and the fixes hold unchanged at the 96 entries that we
+build.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +166,19 @@ entries, and the fixes hold unchanged at the 96 entries that we build.
        a hardened block's own run's power by default, and the top's
        configuration sets no figure that would replace it.
      - sign-off power and ir at ``pyramid_fjf``
+   * - R17
+     - Tower ready stayed high into the first edge at which the feeder
+       queue was reset, two edges after ``core_rst_n`` was first sampled low.
+       A word taken on that edge, which a 2-cycle pulse allows in the first
+       cycle after it, went into a queue that was being cleared and was
+       lost. ``jet_valid`` could likewise hand over a word on the edge that
+       reset the output skid.
+     - high
+     - Tower ready and ``jet_valid`` clear from the first reset stage, one
+       edge ahead of the queues and the skid, and rise only after their last
+       reset edge.
+     - the port checks against the reset pins, which every run carries, and
+       ``reset_core``, ``reset_both``, ``reset_sweep``
 
 Status
 ------

@@ -598,21 +598,25 @@ Resets at the ports
      - ``cfg_rst_n`` low
    * - tower streams
      - Ready is low and no word is taken. Events in the buffers and partly
-       taken are lost. After the reset each side hunts for a start flag, and
-       event numbers start again at 0.
+       taken are lost, with any word taken in the first two cycles of the
+       pulse. After the reset each side hunts for a start flag, and event
+       numbers start again at 0.
      - No effect.
    * - jet stream
-     - ``jet_valid`` is low. Words in the FIFO and the skid are lost, and a
-       word on the pins when the reset starts is withdrawn.
+     - ``jet_valid`` is low. A word taken in the first two cycles of the
+       pulse is delivered. Words in the FIFO and the skid are lost, and a word
+       on the pins that is not taken by the end of the 2nd cycle is
+       withdrawn.
      - No effect.
    * - AXI channels
      - Accepted as usual. STATUS bit 1 is set.
      - Every ready and valid is low. A transaction in progress is abandoned
        and gets no response.
    * - list window
-     - A read or upper-half write that arrives or waits while the core is in
-       reset ends with SLVERR and leaves the row unchanged. A write that the
-       sequencer finished before its reset ends with OKAY.
+     - A read or upper-half write that the registers start while STATUS
+       shows the core in reset ends with SLVERR and leaves the row
+       unchanged. A write that the sequencer finished before its reset ends
+       with OKAY.
      - A window write that the sequencer already took completes in the SRAM.
        The staging register keeps its contents.
    * - settings
@@ -624,38 +628,103 @@ Resets at the ports
      - Kept. They go on counting pulses from before the reset.
      - Cleared.
 
-Both reset pins are registered before they fan out, so the ports follow
-them a few cycles late. Cycles below are of the reset's own clock, counted
-from the first cycle in which the pin is low, or high again.
+The ports of the core follow ``core_rst_n`` through the first of its two
+register stages, and the units behind them through the second, so each port
+is quiet one edge before its unit is reset and stays quiet until that unit
+has left reset. The AXI channels take ``cfg_rst_n`` straight from the pin.
+The settings and counters take it through one ``clk_cfg`` register. Cycles
+below are of the reset's own clock, counted from the first cycle in which the
+pin is low, or high again.
 
 .. list-table::
    :header-rows: 1
 
    * - port
      - low pin, first cycle of the port's reset state
-     - high pin, first cycle the port may accept
-   * - ``tower_*_ready`` low, ``jet_valid`` low
+     - high pin, first cycle the port may transfer
+   * - ``tower_a_ready``, ``tower_b_ready`` low
+     - 3rd
      - 4th
-     - 4th
+   * - ``jet_valid`` low
+     - 3rd
+     - 4th, with a word of an event taken after the reset
    * - STATUS bit 1 set
      - 3rd
      - 3rd (cleared)
-   * - AXI ready outputs low
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready`` low
      - 1st
-     - 2nd
+     - 1st
    * - ``axi_bvalid``, ``axi_rvalid`` low
-     - 3rd
-     - with the next response
+     - 1st
+     - with the response to an access taken after the reset
 
-A word that a stream port takes in the first three cycles of a
-``core_rst_n`` pulse is lost with the rest of the event, and a jet word taken
-then is delivered. With the 2-cycle minimum pulse the first cycle after the
-pulse is the third of these. A tower port whose ready was high before the
-reset still shows ready then and takes the word offered, and that word is
-lost. To have that event processed, the sender offers it again from its
-start word. Otherwise the side discards the rest of it while it hunts for
-the next start flag.
+The feeder queues and the output skid are reset on the edges that end the 3rd
+cycle of the pulse to the 2nd cycle after it, and no tower or jet word passes
+on those edges. With the 2-cycle minimum pulse the first cycle after the
+pulse is the 3rd cycle from its start. A tower word offered then waits, with
+ready low, and is taken from the 4th cycle after the pulse on. A word taken
+on a tower port in the first two cycles of the pulse belongs to the event
+that the reset drops. The side discards the rest of that event while it hunts
+for the next start flag.
 
-An AXI response still offered in the first two cycles of a ``cfg_rst_n``
-pulse may be taken. The tiles follow the top's units by one more cycle at
-both ends of ``core_rst_n``.
+The settings are reset on the ``clk_cfg`` edge that ends the first cycle
+after a ``cfg_rst_n`` pulse, and no response is offered on that edge. An
+access offered in the first cycle after the pulse is taken on that edge and
+answered as usual. The tiles follow the top's units by one more cycle at both
+ends of ``core_rst_n``.
+
+Resets during a transfer between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A setting crosses from ``clk_cfg`` to ``clk_core`` when the registers start
+the write, one ``clk_cfg`` edge after they have taken both its address and its
+data, and the core reads it on its own edges from then on. The core takes run
+and the halo map as the two sides of an event pair, and threshold and row
+count as the event starts in the tiles. A write whose address and data were
+both taken has started if ``cfg_rst_n`` is still high at the next ``clk_cfg``
+edge. Its response is lost if the pin falls before the response is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - ``core_rst_n``
+     - ``cfg_rst_n``, alone or with ``core_rst_n``
+   * - run, halo map
+     - The write ends with OKAY and the register keeps the value. The
+       feeders take the next start word on each side once ready is high
+       again, and pair them with the map and run that the registers hold
+       then.
+     - A pairing needs run set, and run and the map return to their reset
+       values on the same edge. An event that paired before that edge keeps
+       the map it took and is processed, unless ``core_rst_n`` drops it. No
+       further event pairs until run is written again.
+   * - threshold, row count
+     - The write ends with OKAY and the register keeps the value. The event
+       in the tiles is lost, and the next event takes the register's value.
+     - An event that starts in the tiles before the registers are reset runs
+       with the values they held as it started, the old ones or the written
+       ones. An event that starts later takes the reset values (10 and
+       ``ENTRIES``), or the value of a write started after the reset.
+   * - list window, upper half
+     - A write that the registers start while STATUS shows the core in reset
+       ends with SLVERR and leaves the row unchanged. Any other write ends
+       with OKAY and the row written, or, if the reset reaches the sequencer
+       before it writes, with SLVERR and the row unchanged.
+     - The row takes ``{upper, staging}`` exactly when the write has started.
+       The staging register keeps a lower half whose write has started.
+   * - counter read
+     - The read is answered as under "Counters". Pulses marked before the
+       reset still reach the count.
+     - A read not answered before the pulse gets no response. The counters
+       start again from 0 with the pulses of the cycles that begin at or
+       after the first ``clk_cfg`` edge at which the pin is high.
+   * - STATUS read
+     - Bit 1 reads 1 when the ``clk_cfg`` edge on which ``axi_rvalid`` rises
+       ends the 3rd cycle of the pulse or any later cycle up to the 2nd after
+       it.
+     - A read not answered before the pulse gets no response. The status
+       bits are the core's and do not change.
+
+With both resets together the core loses its events as under ``core_rst_n``,
+and the registers and the window follow the ``cfg_rst_n`` column.
