@@ -64,7 +64,8 @@
       "+test=registers +seed=8",
       "+test=empty_backpressure +seed=9",
       "+test=skew +seed=10",
-      "+test=rowcount +seed=11"
+      "+test=rowcount +seed=11",
+      "+test=reset_sweep +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

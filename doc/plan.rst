@@ -687,10 +687,12 @@ of the list SRAMs and the tower buffers. The pin is registered once in the
 south band. A second stage drives the top's units and, through one flop
 placed beside each tile, the tiles, which register it once more at their
 pins. The tiles therefore leave reset one edge after the top's units, and no
-list word or fill write can reach them that early. Each stage keeps the
-length of the pulse. The control flops of every gated stage sit behind gates
-whose enables are forced open in reset, so they clear whatever the stall
-does.
+list word or fill write can reach them that early. The stream ports' ready
+and valid flops take the first stage, so they are low one edge before the
+feeder queues and the output skid are reset and rise only after the last edge
+that resets them. Each stage keeps the length of the pulse. The control flops
+of every gated stage sit behind gates whose enables are forced open in reset,
+so they clear whatever the stall does.
 
 ``core_rst_n`` must be low for at least **2 cycles of** ``clk_core``. One
 cycle clears every flop, and the second keeps the core's in-reset status
@@ -699,14 +701,15 @@ the registers see the reset and drop a pending list window request.
 
 ``cfg_rst_n`` returns the registers to their reset values and clears the
 counters. It does not touch an event in progress. The pin holds every AXI
-ready low from the first cycle, and one register stage clears the rest on
-the next ``clk_cfg`` edge. The counters see that registered reset on two
-``clk_core`` edges. ``cfg_rst_n`` must be low for at least **1 cycle of**
-``clk_cfg``.
+ready and valid low from the first cycle and clears the channels, and one
+register stage clears the settings on the next ``clk_cfg`` edge. The counters
+see that registered reset on two ``clk_core`` edges. ``cfg_rst_n`` must be
+low for at least **1 cycle of** ``clk_cfg``.
 
 The effect of each reset on each port is given in the interface note. The
 testbench applies each reset alone in mid-traffic and both together, at these
-minimum lengths, and makes an access in the first cycle after each.
+minimum lengths, and makes an access in the first cycle after each. It also
+applies them in each cycle of every transfer between the two clocks.
 
 Scan
 ----
@@ -822,6 +825,9 @@ and AXI response. Its runs are:
        500 cycles in one event and side B for 1,300 cycles in the next
    * - ``rowcount``
      - row counts of 1, 23 and 96
+   * - ``reset_sweep``
+     - each reset alone and both together in every cycle of a setting, list
+       window, counter or STATUS transfer between the clocks
 
 Both figures are the longest interval between consecutive trailer words at
 ``jet_data`` while events are offered back to back. The ``nostall`` run keeps

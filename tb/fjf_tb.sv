@@ -8,7 +8,7 @@ module fjf_tb;
   localparam int MAX_EXPECTED = 8192;
   localparam int META_HEADER = 8;
   localparam int META_SEGMENT = 32;
-  localparam int MAX_SEGMENTS = 8;
+  localparam int MAX_SEGMENTS = 16;
   localparam int HALO_REGISTERS = (HALO + 4) / 5;
 
   // Minimum reset lengths, in cycles of each reset's own clock
@@ -199,6 +199,7 @@ module fjf_tb;
   bit  streams_held;                   // no word offered, for resets
   bit  taken [2];
   longint last_start [2];              // cycle of the last start word taken
+  int  restart_request [2] = '{-1, -1};  // word offered next whatever was taken, for restarts
   longint run_start_cycle;
 
   logic tower_valid [2];
@@ -219,7 +220,10 @@ module fjf_tb;
     always @(negedge clk_core) begin
       automatic int index = next_word[side];
       automatic bit offer;
-      if (taken[side]) begin
+      if (restart_request[side] >= 0) begin
+        index = restart_request[side];
+        restart_request[side] = -1;
+      end else if (taken[side]) begin
         if (tower_data[side][60])
           last_start[side] = cycle;
         index++;
@@ -1010,6 +1014,500 @@ module fjf_tb;
     check_counters(base, 0, segments - 1, backpressure_cycles, 0);
   endtask
 
+  // RESET SWEEP
+  // Each trial applies one reset at its minimum length in one clk_core cycle of a transfer
+  // between the clocks, from two cycles before the access starts to after the core has
+  // taken the value, and checks the outcome at the ports and registers.
+  localparam int CORE_ALONE = 0;
+  localparam int CFG_ALONE = 1;
+  localparam int BOTH_RESETS = 2;
+  localparam int SWEEP_LEAD = 2;                 // cycles from the first offset to the access
+  localparam int SWEEP_HALO_OFFSETS = 17;
+  localparam int SWEEP_SETTING_OFFSETS = 19;
+  localparam int SWEEP_WINDOW_OFFSETS = 20;
+  localparam int SWEEP_READ_OFFSETS = 12;
+  localparam int SWEEP_EVENT_CYCLES = 2000;      // longest wait for a trailer
+  localparam int SWEEP_ROW = 120;                // list row that no event reads
+
+  // The threshold write is offered this many cycles after the event's first tower word,
+  // which puts the event's start in the tiles a few cycles after the row count write.
+  localparam int SWEEP_SETTING_DELAY = 178;
+
+  // Segments of the case: an event under each set of settings that a trial may give it
+  localparam int HALO_EVENT = 0;                 // written halo map, register 0 only
+  localparam int OLD_MAP = 1;
+  localparam int SETTING_EVENT = 2;              // threshold-major, 3 x 3 pairs
+  localparam int QUIET_EVENT = 11;
+
+  localparam logic [12:0] SWEEP_THRESHOLDS [3] = '{13'd12, 13'd20, 13'd10};   // before, written, reset value
+  localparam logic [6:0]  SWEEP_ROW_COUNTS [3] = '{7'd8, 7'd14, 7'(ENTRIES)};
+
+  string       kind_names [3] = '{"core_rst_n", "cfg_rst_n", "both resets"};
+  int          sweep_number = 0;                 // event number of the next accepted event
+  logic [63:0] sweep_words [$];                  // words taken at the jet port in a trial
+  bit          sweep_capture = 0;
+  longint      core_low_first;                   // edges of the trial's pulse, -1 for none
+  longint      core_low_last;
+  longint      cfg_low_edge;
+  longint      counter_base_edge = 0;            // marks up to this edge were cleared
+  int          backpressure_upto [longint];      // jet_valid high and jet_ready low, cumulative
+  int          backpressure_marks = 0;
+  longint      aw_taken_edge;
+  longint      w_taken_edge;
+  longint      rvalid_rise_edge;
+  bit          rvalid_before = 0;
+  logic [63:0] window_row_word;                  // SWEEP_ROW of list SRAM 0
+  logic [31:0] staging_word;
+
+  // Edges are numbered by the value of cycle after them.
+  always @(sample_core) begin
+    if (sweep_capture && jet_valid === 1'b1 && jet_ready === 1'b1) begin
+      sweep_words.push_back(jet_data);
+      received++;
+    end
+    if (jet_valid === 1'b1 && jet_ready === 1'b0)
+      backpressure_marks++;
+    backpressure_upto[cycle + 1] = backpressure_marks;
+  end
+
+  always @(sample_cfg) begin
+    if (axi_awvalid && axi_awready === 1'b1)
+      aw_taken_edge = cycle + 1;
+    if (axi_wvalid && axi_wready === 1'b1)
+      w_taken_edge = cycle + 1;
+    if (axi_rvalid === 1'b1 && !rvalid_before)
+      rvalid_rise_edge = cycle - 1;                  // the clk_cfg edge before this one
+    rvalid_before = axi_rvalid === 1'b1;
+  end
+
+  function automatic logic [63:0] numbered(logic [63:0] word, int number);
+    word[54:39] = 16'(number);
+    return word;
+  endfunction
+
+  function automatic bit sweep_matches(int segment, int number);
+    automatic int first = expected_before(segment);
+    if (sweep_words.size() != field(segment, 6))
+      return 0;
+    foreach (sweep_words[i])
+      if (sweep_words[i] !== numbered(expected_words[first + i], number))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit core_low_at(longint edge_number);
+    return core_low_first >= 0 && edge_number >= core_low_first && edge_number <= core_low_last;
+  endfunction
+
+  // A write reaches its register or the window on the clk_cfg edge after both of its
+  // channels were taken, if cfg_rst_n is still high there.
+  function automatic bit write_started(longint taken_edge);
+    return taken_edge >= 0 && taken_edge + 2 != cfg_low_edge;
+  endfunction
+
+  task automatic offer_event(int segment);
+    for (int side = 0; side < 2; side++) begin
+      next_word[side] = words_before(side, segment);
+      word_limit[side] = words_before(side, segment + 1);
+    end
+    streams_held = 0;
+  endtask
+
+  task automatic wait_trailer(string name);
+    automatic int waited = 0;
+    while (sweep_words.size() == 0 || sweep_words[$][63] !== 1'b1) begin
+      @(negedge clk_core);
+      if (++waited > SWEEP_EVENT_CYCLES) begin
+        fail($sformatf("%s: no trailer after %0d cycles, %0d words", name, waited, sweep_words.size()));
+        return;
+      end
+    end
+  endtask
+
+  // The pulse starts on the falling edge on which the task is called. A core reset
+  // offers the event from its start word again in the first cycle after the pulse.
+  task automatic sweep_pulse(int kind, int restart_segment, bit release_jets);
+    automatic int core_left = kind != CFG_ALONE ? CORE_RESET_CYCLES : 0;
+    automatic int cfg_left = kind != CORE_ALONE ? CFG_RESET_CYCLES : 0;
+    automatic bit restarted = restart_segment < 0 || kind == CFG_ALONE;
+    if (core_left > 0) begin
+      core_rst_n = 1'b0;
+      sweep_number = 0;
+    end
+    if (cfg_left > 0)
+      cfg_rst_n = 1'b0;
+    while (core_left > 0 || cfg_left > 0) begin
+      @(sample_core);
+      if (core_left > 0) begin
+        if (core_low_first < 0)
+          core_low_first = cycle + 1;
+        core_low_last = cycle + 1;
+        core_left--;
+      end
+      // The counters are cleared on the two clk_core edges after this one, and a mark
+      // reaches the count one edge after its cycle, so marks up to the second are lost.
+      if (cfg_left > 0 && !clk_cfg) begin
+        cfg_low_edge = cycle + 1;
+        counter_base_edge = cycle + 3;
+        cfg_left--;
+      end
+      if (core_left == 0 && !restarted) begin
+        restart_request[0] = words_before(0, restart_segment);
+        restart_request[1] = words_before(1, restart_segment);
+        restarted = 1;
+      end
+      if (core_left == 0 && cfg_left == 0) begin
+        if (release_jets) begin
+          ready_forced_low = 0;
+          ready_forced_high = 1;
+        end
+      end
+      @(negedge clk_core);
+      if (core_left == 0)
+        core_rst_n = 1'b1;
+      if (cfg_left == 0)
+        cfg_rst_n = 1'b1;
+    end
+  endtask
+
+  // An access made in the first cycle after the pulse must be taken and answered.
+  task automatic read_first_cycle(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    axi_idle_time[1] = $time;
+    axi_read(address, data, response, aborted);
+    if (aborted || response !== OKAY || data !== expected)
+      fail($sformatf("%s: read of %03h in the first cycle after the reset: %s %b %08h, expected %08h", name,
+                     address, aborted ? "aborted" : "response", response, data, expected));
+  endtask
+
+  task automatic sweep_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response,
+                             output bit aborted, output longint taken_edge);
+    while (cfg_rst_n !== 1'b1)
+      @(negedge clk_core);
+    aw_taken_edge = -1;
+    w_taken_edge = -1;
+    axi_write(address, data, 4'hF, response, aborted);
+    taken_edge = aw_taken_edge < 0 || w_taken_edge < 0 ? -1 : aw_taken_edge > w_taken_edge ? aw_taken_edge : w_taken_edge;
+  endtask
+
+  task automatic clear_pulse();
+    core_low_first = -1;
+    core_low_last = -1;
+    cfg_low_edge = -1;
+  endtask
+
+  // A write that ends with SLVERR, or no response in a core reset, is a fault here.
+  function automatic void check_responses(string name, int kind, bit aborted [2], logic [1:0] response [2]);
+    for (int access = 0; access < 2; access++) begin
+      if (!aborted[access] && response[access] !== OKAY)
+        fail($sformatf("%s: write %0d answered %b", name, access, response[access]));
+      if (kind == CORE_ALONE && aborted[access])
+        fail($sformatf("%s: write %0d got no response", name, access));
+    end
+  endfunction
+
+  task automatic write_settings(int threshold_index, int row_count_index, int map_segment, bit run);
+    write_expect(THRESHOLD, SWEEP_THRESHOLDS[threshold_index]);
+    write_expect(ROW_COUNT, SWEEP_ROW_COUNTS[row_count_index]);
+    for (int r = 0; r < HALO_REGISTERS; r++)
+      write_expect(HALO_MAP + 12'(4 * r), field(map_segment, 16 + r));
+    write_expect(CTRL, 32'(run));
+  endtask
+
+  task automatic wait_core_idle();
+    wait_core_cycles(8);
+    wait_idle();
+  endtask
+
+  // Halo map and run: the start words wait while run is clear, register 0 of the halo
+  // map is written and then run is set, and the feeders take the map as the event pairs.
+  task automatic halo_trial(int kind, int offset);
+    automatic string name = $sformatf("halo map trial, %s at offset %0d", kind_names[kind], offset - SWEEP_LEAD);
+    logic [1:0] response [2];
+    bit aborted [2] = '{0, 1};
+    longint taken_edge;
+    write_expect(HALO_MAP, field(OLD_MAP, 16));
+    write_expect(CTRL, 0);
+    sweep_words.delete();
+    offer_event(HALO_EVENT);
+    clear_pulse();
+    @(negedge clk_core);
+    fork
+      begin
+        wait_core_cycles(offset);
+        sweep_pulse(kind, HALO_EVENT, 0);
+        read_first_cycle(ROW_COUNT, kind == CORE_ALONE ? SWEEP_ROW_COUNTS[0] : ENTRIES, name);
+      end
+      begin
+        wait_core_cycles(SWEEP_LEAD);
+        sweep_write(HALO_MAP, field(HALO_EVENT, 16), response[0], aborted[0], taken_edge);
+
+        // Run is set only on a map that no register reset has cleared since it was written.
+        if (!aborted[0] && cfg_low_edge < 0 && cfg_rst_n === 1'b1)
+          sweep_write(CTRL, 1, response[1], aborted[1], taken_edge);
+      end
+    join
+    check_responses(name, kind, aborted, response);
+
+    // After a register reset every setting is written again, run last.
+    if (kind != CORE_ALONE)
+      write_settings(0, 0, HALO_EVENT, 1);
+    wait_trailer(name);
+    if (!sweep_matches(HALO_EVENT, sweep_number))
+      fail($sformatf("%s: %0d words do not give the event under the written map", name, sweep_words.size()));
+    sweep_number++;
+    if (next_word[0] != word_limit[0] || next_word[1] != word_limit[1])
+      fail($sformatf("%s: tower words left over", name));
+    streams_held = 1;
+  endtask
+
+  // Threshold and row count: both are written just before the event starts in the tiles.
+  task automatic setting_trial(int kind, int offset);
+    automatic string name = $sformatf("setting trial, %s at offset %0d", kind_names[kind], offset - SWEEP_LEAD);
+    logic [1:0] response [2];
+    bit aborted [2] = '{0, 1};
+    longint taken_edge [2] = '{-1, -1};
+    bit held [2][3];
+    logic [31:0] data;
+    automatic bit found = 0;
+    write_expect(THRESHOLD, SWEEP_THRESHOLDS[0]);
+    write_expect(ROW_COUNT, SWEEP_ROW_COUNTS[0]);
+    sweep_words.delete();
+    offer_event(SETTING_EVENT);
+    clear_pulse();
+    wait_core_cycles(SWEEP_SETTING_DELAY - SWEEP_LEAD);
+    fork
+      begin
+        wait_core_cycles(offset);
+        sweep_pulse(kind, -1, 0);
+        read_first_cycle(CTRL, kind == CORE_ALONE, name);
+      end
+      begin
+        wait_core_cycles(SWEEP_LEAD);
+        sweep_write(THRESHOLD, SWEEP_THRESHOLDS[1], response[0], aborted[0], taken_edge[0]);
+        if (!aborted[0])
+          sweep_write(ROW_COUNT, SWEEP_ROW_COUNTS[1], response[1], aborted[1], taken_edge[1]);
+      end
+    join
+    check_responses(name, kind, aborted, response);
+
+    // A register holds the written value from its write on, and its reset value after a
+    // register reset unless the write was taken after it.
+    for (int setting = 0; setting < 2; setting++) begin
+      automatic bit written = !aborted[setting] || write_started(taken_edge[setting]);
+      automatic bit after_reset = cfg_low_edge >= 0 && taken_edge[setting] > cfg_low_edge;
+      held[setting] = '{1, written, kind != CORE_ALONE};
+      read_expect(setting == 0 ? THRESHOLD : ROW_COUNT, data);
+      if (data !== (kind == CORE_ALONE || after_reset ? (setting == 0 ? SWEEP_THRESHOLDS[1] : SWEEP_ROW_COUNTS[1])
+                                                      : (setting == 0 ? SWEEP_THRESHOLDS[2] : SWEEP_ROW_COUNTS[2])))
+        fail($sformatf("%s: %s reads %0d", name, setting == 0 ? "THRESHOLD" : "ROW_COUNT", data));
+    end
+
+    // The event is lost in a core reset. Otherwise it runs with the threshold and row
+    // count that the registers held as it started.
+    if (kind == CFG_ALONE) begin
+      wait_trailer(name);
+      for (int threshold = 0; threshold < 3; threshold++)
+        for (int row_count = 0; row_count < 3; row_count++)
+          if (held[0][threshold] && held[1][row_count] && sweep_matches(SETTING_EVENT + 3 * threshold + row_count,
+                                                                        sweep_number))
+            found = 1;
+      if (!found)
+        fail($sformatf("%s: %0d words match no pair of settings that the registers held", name,
+                       sweep_words.size()));
+      sweep_number++;
+    end else begin
+      wait_core_idle();
+      if (sweep_words.size() != 0)
+        fail($sformatf("%s: %0d words of an event lost in the reset", name, sweep_words.size()));
+    end
+    streams_held = 1;
+    if (kind != CORE_ALONE)
+      write_settings(0, 0, HALO_EVENT, 1);
+  endtask
+
+  // List window: a lower-half write fills the staging register and an upper-half write
+  // commits the word to the SRAM. The bench can't see the sequencer's access, so it
+  // checks the word that the row holds afterwards against the response.
+  task automatic window_trial(int kind, int offset);
+    automatic string name = $sformatf("window trial, %s at offset %0d", kind_names[kind], offset - SWEEP_LEAD);
+    automatic logic [31:0] lower = 32'hA000_0000 | (kind << 8) | offset;
+    automatic logic [31:0] upper = 32'hB000_0000 | (kind << 8) | offset;
+    logic [1:0] response [2];
+    bit aborted [2];
+    longint taken_edge [2];
+    logic [63:0] row;
+    logic [63:0] written;
+    automatic bit in_reset;
+    automatic bit reached;
+    clear_pulse();
+    fork
+      begin
+        wait_core_cycles(offset);
+        sweep_pulse(kind, -1, 0);
+        read_first_cycle(INFO, ENTRIES, name);
+      end
+      begin
+        wait_core_cycles(SWEEP_LEAD);
+        sweep_write(window_address(0, SWEEP_ROW, 0), lower, response[0], aborted[0], taken_edge[0]);
+        sweep_write(window_address(0, SWEEP_ROW, 1), upper, response[1], aborted[1], taken_edge[1]);
+      end
+    join
+    wait_core_cycles(8);
+    read_expect(window_address(0, SWEEP_ROW, 0), row[31:0]);
+    read_expect(window_address(0, SWEEP_ROW, 1), row[63:32]);
+
+    // The staging register keeps a lower half that was taken before a register reset.
+    if (!aborted[0] || write_started(taken_edge[0]))
+      staging_word = lower;
+    written = {upper, staging_word};
+
+    // The registers start the upper half one clk_cfg edge after they take it, and refuse
+    // it there if the core shows in reset, which it does if the pin was low two edges
+    // before, on the edge that took it.
+    in_reset = taken_edge[1] >= 0 && core_low_at(taken_edge[1]);
+    reached = !aborted[1] ? response[1] === OKAY : write_started(taken_edge[1]);
+    if (!aborted[1] && response[1] === OKAY && row !== written)
+      fail($sformatf("%s: OKAY, but the row holds %016h, written %016h", name, row, written));
+    if (!aborted[1] && response[1] !== OKAY && row !== window_row_word)
+      fail($sformatf("%s: response %b, but the row changed from %016h to %016h", name, response[1],
+                     window_row_word, row));
+    if (!aborted[1] && in_reset && response[1] === OKAY)
+      fail($sformatf("%s: an upper half that arrived in core reset was written", name));
+    if (aborted[1] && row !== (reached ? written : window_row_word))
+      fail($sformatf("%s: no response, the row holds %016h, expected %016h", name, row,
+                     reached ? written : window_row_word));
+    if (kind == CORE_ALONE && aborted[1])
+      fail($sformatf("%s: the upper half got no response", name));
+    if (!aborted[0] && response[0] !== OKAY)
+      fail($sformatf("%s: the lower half answered %b", name, response[0]));
+    if (kind == CORE_ALONE && aborted[0])
+      fail($sformatf("%s: the lower half got no response", name));
+    window_row_word = row;
+  endtask
+
+  // BACKPRESSURE_CYCLES counts while a trailer waits with jet_ready low. A read returns
+  // the marks up to two edges before the clk_cfg edge on which axi_rvalid rises.
+  task automatic counter_trial(int kind, int offset);
+    automatic string name = $sformatf("counter trial, %s at offset %0d", kind_names[kind], offset - SWEEP_LEAD);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    automatic int waited = 0;
+    sweep_words.delete();
+    ready_forced_high = 0;
+    ready_forced_low = 1;
+    offer_event(QUIET_EVENT);
+    while (jet_valid !== 1'b1 && waited < SWEEP_EVENT_CYCLES) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (jet_valid !== 1'b1)
+      fail($sformatf("%s: the trailer never reached the jet port", name));
+    wait_core_cycles(4);
+    clear_pulse();
+    fork
+      begin
+        wait_core_cycles(offset);
+        sweep_pulse(kind, -1, 1);
+      end
+      begin
+        wait_core_cycles(SWEEP_LEAD);
+        while (cfg_rst_n !== 1'b1)
+          @(negedge clk_core);
+        rvalid_rise_edge = -1;
+        axi_read(BACKPRESSURE_CYCLES, data, response, aborted);
+        if (!aborted && data !== 32'(backpressure_upto[rvalid_rise_edge - 2] - backpressure_upto[counter_base_edge]))
+          fail($sformatf("%s: BACKPRESSURE_CYCLES reads %0d, %0d marked", name, data,
+                         backpressure_upto[rvalid_rise_edge - 2] - backpressure_upto[counter_base_edge]));
+        if (kind == CORE_ALONE && aborted)
+          fail($sformatf("%s: the read got no response", name));
+      end
+    join
+
+    // The trailer waits through a register reset and is taken in the first cycle after it.
+    // A core reset withdraws it.
+    wait_core_cycles(4);
+    if (kind == CFG_ALONE) begin
+      if (!sweep_matches(QUIET_EVENT, sweep_number))
+        fail($sformatf("%s: the waiting trailer was not delivered", name));
+      sweep_number++;
+    end else begin
+      if (sweep_words.size() != 0)
+        fail($sformatf("%s: %0d words taken after a core reset", name, sweep_words.size()));
+    end
+    streams_held = 1;
+    ready_forced_high = 0;
+    rvalid_rise_edge = -1;
+    read_expect(BACKPRESSURE_CYCLES, data);
+    if (data !== 32'(backpressure_upto[rvalid_rise_edge - 2] - backpressure_upto[counter_base_edge]))
+      fail($sformatf("%s: BACKPRESSURE_CYCLES reads %0d after the reset, %0d marked", name, data,
+                     backpressure_upto[rvalid_rise_edge - 2] - backpressure_upto[counter_base_edge]));
+    if (kind != CORE_ALONE)
+      write_settings(0, 0, HALO_EVENT, 1);
+  endtask
+
+  // STATUS shows the core in reset from the third cycle of the pulse to the second cycle
+  // after it, and idle throughout with no event in the core.
+  task automatic status_trial(int kind, int offset);
+    automatic string name = $sformatf("status trial, %s at offset %0d", kind_names[kind], offset - SWEEP_LEAD);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    clear_pulse();
+    fork
+      begin
+        wait_core_cycles(offset);
+        sweep_pulse(kind, -1, 0);
+      end
+      begin
+        wait_core_cycles(SWEEP_LEAD);
+        while (cfg_rst_n !== 1'b1)
+          @(negedge clk_core);
+        rvalid_rise_edge = -1;
+        axi_read(STATUS, data, response, aborted);
+        if (!aborted && data !== {30'd0, core_low_at(rvalid_rise_edge - 2), 1'b1})
+          fail($sformatf("%s: STATUS reads %08h, read at edge %0d, core_rst_n low at edges %0d to %0d", name,
+                         data, rvalid_rise_edge, core_low_first, core_low_last));
+        if (kind == CORE_ALONE && aborted)
+          fail($sformatf("%s: the read got no response", name));
+      end
+    join
+    wait_core_cycles(4);
+    if (kind != CORE_ALONE)
+      write_settings(0, 0, HALO_EVENT, 0);
+  endtask
+
+  task automatic run_reset_sweep();
+    checking = 0;
+    backpressure_upto[0] = 0;
+    write_settings(0, 0, OLD_MAP, 0);
+    write_expect(window_address(0, SWEEP_ROW, 0), 32'h0);
+    write_expect(window_address(0, SWEEP_ROW, 1), 32'h0);
+    window_row_word = '0;
+    staging_word = '0;
+    sweep_capture = 1;
+    for (int kind = CORE_ALONE; kind <= BOTH_RESETS; kind++) begin
+      for (int offset = 0; offset < SWEEP_HALO_OFFSETS; offset++)
+        halo_trial(kind, offset);
+      for (int offset = 0; offset < SWEEP_SETTING_OFFSETS; offset++)
+        setting_trial(kind, offset);
+      for (int offset = 0; offset < SWEEP_READ_OFFSETS; offset++)
+        counter_trial(kind, offset);
+      write_expect(CTRL, 0);
+      wait_core_idle();
+      for (int offset = 0; offset < SWEEP_READ_OFFSETS; offset++)
+        status_trial(kind, offset);
+      for (int offset = 0; offset < SWEEP_WINDOW_OFFSETS; offset++)
+        window_trial(kind, offset);
+      if (kind != CORE_ALONE)
+        write_settings(0, 0, OLD_MAP, 0);
+      $display("%s: swept, %0d errors so far", kind_names[kind], errors);
+    end
+  endtask
+
   // MAIN
   initial begin
     logic [31:0] info;
@@ -1079,12 +1577,22 @@ module fjf_tb;
       gap_percent[1] = 5;
     end
 
-    // Reset, both clocks running
-    repeat (8) @(sample_cfg);
-    @(negedge clk_core);
-    cfg_rst_n = 1'b1;
-    if (test_name != "registers")
+    // Reset, both clocks running. The sweep starts from both resets at their minimum
+    // lengths, so that a netlist run begins from its random power-up state.
+    if (test_name == "reset_sweep") begin
+      watchdog_limit = SWEEP_WATCHDOG_CYCLES;
+      @(sample_cfg);
+      @(negedge clk_core);
+      cfg_rst_n = 1'b1;
+      @(negedge clk_core);
       core_rst_n = 1'b1;
+    end else begin
+      repeat (8) @(sample_cfg);
+      @(negedge clk_core);
+      cfg_rst_n = 1'b1;
+      if (test_name != "registers")
+        core_rst_n = 1'b1;
+    end
     wait_core_cycles(4);
     checking = 1;
 
@@ -1108,11 +1616,12 @@ module fjf_tb;
       "reset_cfg": run_reset("cfg");
       "reset_both": run_reset("both");
       "registers": run_registers();
+      "reset_sweep": run_reset_sweep();
       "empty_backpressure": run_empty_backpressure();
       "dense", "malformed", "skew", "rowcount": run_plain(0);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (expected_index != total_expected)
+    if (test_name != "reset_sweep" && expected_index != total_expected)
       fail($sformatf("ended at word %0d of %0d", expected_index, total_expected));
     finish_run();
   end
@@ -1132,10 +1641,12 @@ module fjf_tb;
 
   // WATCHDOG
   localparam longint WATCHDOG_CYCLES = 60000;
+  localparam longint SWEEP_WATCHDOG_CYCLES = 120000;
+  longint watchdog_limit = WATCHDOG_CYCLES;
 
   initial begin
-    wait (cycle >= WATCHDOG_CYCLES);
-    fail($sformatf("watchdog: run not finished after %0d cycles, at word %0d of %0d", WATCHDOG_CYCLES,
+    wait (cycle >= watchdog_limit);
+    fail($sformatf("watchdog: run not finished after %0d cycles, at word %0d of %0d", cycle,
                    expected_index, total_expected));
     $display("BENCH FAIL");
     $finish;

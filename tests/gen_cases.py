@@ -553,6 +553,68 @@ def case_rowcount(rows, rng):
     return case
 
 
+# Reset sweep: settings before the write of a trial, written by it, and after a register reset
+SWEEP_HALO_SETTINGS = (12, 8)              # threshold and row count of the halo-map event
+SWEEP_THRESHOLDS = (12, 20, 10)
+SWEEP_ROW_COUNTS = (8, 14, ENTRIES)
+SWEEP_HALO_SLOTS = (20, 21, 28, 29, 37)    # register 0 of the written map
+
+
+def sweep_alternative(case, towers, tag, setup, rng, words):
+    """One segment of the sweep: an event under one set of settings, numbered 0."""
+    output = fm.run_event(*towers, 0, case.rows, setup, ENTRIES)[0]
+    stream = [case.side_words(side, tag, rng) for side in towers] if words else [[], []]
+    case.segments.append(dict(
+        config=setup, boundary=KEEP, trigger=0, words_a=len(stream[0]), words_b=len(stream[1]),
+        expected=len(output), events=0, jets=0, malformed=0, pause_a=0xFFFFFFFF, pause_b=0xFFFFFFFF,
+        pause_cycles=[0, 0], last_event_first_jet=0))
+    case.words_a.extend(stream[0])
+    case.words_b.extend(stream[1])
+    case.expected.extend(output)
+    return output
+
+
+def case_reset_sweep(rows, rng):
+    """Three events and every outcome that the sweep may see for them.
+
+    Segment 0 is the halo-map event under the written map and segment 1 under the map
+    before it. Segments 2 to 10 are the event that starts while threshold and row count
+    are written, under each pair of values that the registers hold in a trial. Segment 11
+    is an event without jets, whose trailer waits at the jet port.
+    """
+    case = Case("reset_sweep", rows)
+    old_map = natural_halo_map()
+    new_map = list(SWEEP_HALO_SLOTS) + old_map[len(SWEEP_HALO_SLOTS):]
+    threshold, row_count = SWEEP_HALO_SETTINGS
+
+    # Rows 0 to 7 gather halo slots 0 to 4, so the written map must change the jets
+    while True:
+        towers = (reference_side(rng, rows, old_map, 1.0), reference_side(rng, rows, old_map, 1.0))
+        first = [fm.run_event(*towers, 0, rows, config(threshold, row_count, halo_map), ENTRIES)[0]
+                 for halo_map in (new_map, old_map)]
+        if first[0] != first[1] and len(first[0]) > 1 and len(first[1]) > 1:
+            break
+    for index, halo_map in enumerate((new_map, old_map)):
+        sweep_alternative(case, towers, 0, config(threshold, row_count, halo_map), rng, index == 0)
+
+    # Every pair of threshold and row count must give its own jets
+    while True:
+        towers = (reference_side(rng, rows, new_map, 1.0), reference_side(rng, rows, new_map, 1.0))
+        outputs = [fm.run_event(*towers, 0, rows, config(value, count, new_map), ENTRIES)[0]
+                   for value in SWEEP_THRESHOLDS for count in SWEEP_ROW_COUNTS]
+        if len({tuple(output) for output in outputs}) == len(outputs):
+            break
+    for index, (value, count) in enumerate((value, count) for value in SWEEP_THRESHOLDS
+                                           for count in SWEEP_ROW_COUNTS):
+        sweep_alternative(case, towers, 1, config(value, count, new_map), rng, index == 0)
+
+    quiet = ([0] * fm.STREAM_TOWERS, [0] * fm.STREAM_TOWERS)
+    output = sweep_alternative(case, quiet, 2, config(SWEEP_THRESHOLDS[2], row_count, [0] * HALO), rng, True)
+    if len(output) != 1:
+        raise ValueError("the quiet event must give its trailer alone")
+    return case
+
+
 def build(directory):
     rng = random.Random(20260101)
     rows = main_lists(rng)
@@ -569,6 +631,7 @@ def build(directory):
         case_empty_backpressure(rows, random.Random(9)),
         case_skew(random.Random(10)),
         case_rowcount(lower, random.Random(11)),
+        case_reset_sweep(lower, random.Random(12)),
     ]
     for case in cases:
         case.write(directory / case.name)
