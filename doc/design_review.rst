@@ -128,10 +128,13 @@ build.
      - high
      - Only the side with the older tag (modulo 4) is discarded up to its
        next start word, and the other side waits at its start word. One or
-       two events are lost. The tag has two bits, so sides that drift four
-       events apart carry equal tags and pair the wrong events. No run
-       covers that case.
-     - ``malformed``, ``reset_core``
+       two events are lost. The tag has two bits, so that holds only while
+       side A is at most two events ahead or side B one. Any larger drift
+       leaves the sides paired four events apart, and the wrong jets carry
+       no sign of it at the ports (interface note, "Tower word"). That case
+       stays open.
+     - ``malformed`` (side A loses four start flags, and the events that
+       follow pair four apart as the model gives), ``reset_core``
    * - R13
      - With ``jet_ready`` low over several events without candidates, the
        vectors stayed empty and the stall never rose, so trailers overran the
@@ -188,7 +191,10 @@ RTL and on both netlists of each level from random start states (the
 sign-off command's bench and gatesim checks at commit ``09f0538``), so R1 to
 R8 and R12 to R15 are closed by test. The assertions behind them (read
 before capture, FIFO never written when full, intake never overwritten, one
-fill bus a tile) held in those runs.
+fill bus a tile) held in those runs. R12 is closed only for the drifts that
+come back in step. A drift of four events, which the ``malformed`` run now
+makes, pairs the wrong events without any sign at the ports, and it stands
+in ``signoff/pending``. R17 is covered by the port checks of every run.
 
 The layout rows were closed on the routed layouts of that commit (run
 records route-96 and top-signoff-1):

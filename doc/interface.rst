@@ -168,7 +168,45 @@ drop below adds one to MALFORMED:
   or 2, and side A is older if it is 3.
 
 Words taken while a side hunts for a start flag are discarded and not
-counted. Streams more than one event apart are outside the specification.
+counted.
+
+A side that loses start flags hunts past whole events, so it runs ahead of
+the other side by the events it skipped. The tag rule brings the two sides
+back in step only for small drifts. In every other case they end up paired
+four events apart, because a two-bit tag can't tell them from sides in step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - side ahead, by events
+     - events dropped (MALFORMED)
+     - outcome
+   * - A by 1, A by 2
+     - 1 or 2, on side B
+     - back in step
+   * - B by 1
+     - 1, on side A
+     - back in step
+   * - A by 3
+     - 1, on side A
+     - side A four events ahead
+   * - A by 4
+     - none
+     - side A four events ahead
+   * - B by 2, B by 3, B by 4
+     - 2, 1 or none, on side B
+     - side B four events ahead
+
+Sides four events apart pair every later event wrongly: side A's event
+``n + 4`` with side B's event ``n``, or the reverse. Each such event is whole,
+so it is accepted, numbered in turn and processed, and its jets mix the two
+sides of different crossings. The jet and trailer words carry no tag and the
+event numbers stay consecutive, so the receiver can't tell these events from
+good ones, and MALFORMED counts no more than for a drift that recovers. The
+drift lasts until the links are brought back in step. A core reset does not
+do that, because each side then hunts for its own next start word. The
+links must therefore keep the loss of start flags within the cases that come
+back in step.
 
 An event is accepted when both of its sides are whole. The event number
 counts accepted events from 0 after ``core_rst_n`` and wraps at 16 bits.

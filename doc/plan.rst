@@ -90,8 +90,9 @@ review table lists them as R12 to R15):
   link, the two sides can be one event apart. On a tag mismatch only the side
   whose tag is older (modulo 4) is discarded up to its next start word, and
   the other side waits at its start word. The feeders then lose one or two
-  events and recover. Streams more than one event apart can't be ordered by
-  a two-bit tag and are outside the specification.
+  events and recover, as long as side A is at most two events ahead or side
+  B one. A two-bit tag can't order larger drifts, and the sides then pair
+  four events apart (see "Tower word" in the interface note).
 - **Filled flags.** Each buffer half has a filled flag for each side. The flag
   is set when that side starts writing the half and cleared when the event in
   the half is released or dropped. A side waits, with its ready low, while its
@@ -813,7 +814,8 @@ and AXI response. Its runs are:
        with an access in the first cycle after
    * - ``malformed``
      - short and long events, lost start flag, mismatched tags, skew of one
-       event, a start inside an event, late events
+       event, a start inside an event, late events, four start flags lost on
+       one side
    * - ``registers``
      - threshold, row count and halo map changes, window accesses while
        running

@@ -462,6 +462,16 @@ def case_malformed(rows, rng):
     both()
     both()
 
+    # Side A loses four start flags in a row. Its next start word carries the tag of
+    # the event that side B waits at, four events back, so the two pair without a drop,
+    # and so does the event after. Side B's last four events then find no partner.
+    for _ in range(4):
+        lost = good()
+        lost[0] &= ~(1 << fm.START_BIT)
+        both(word_a=lost)
+    both()
+    both()
+
     case.segment(setup, words[0], words[1], pauses=[(0, pause[0], 200), (1, pause[1], 200)])
     return case
 
