@@ -1039,8 +1039,6 @@ module fjf_tb;
   localparam int SETTING_EVENT = 2;              // threshold-major, 3 x 3 pairs
   localparam int QUIET_EVENT = 11;
 
-  localparam logic [12:0] SWEEP_THRESHOLDS [3] = '{13'd12, 13'd20, 13'd10};   // before, written, reset value
-  localparam logic [6:0]  SWEEP_ROW_COUNTS [3] = '{7'd8, 7'd14, 7'(ENTRIES)};
 
   string       kind_names [3] = '{"core_rst_n", "cfg_rst_n", "both resets"};
   int          sweep_number = 0;                 // event number of the next accepted event
@@ -1093,6 +1091,15 @@ module fjf_tb;
       if (sweep_words[i] !== numbered(expected_words[first + i], number))
         return 0;
     return 1;
+  endfunction
+
+  // Threshold and row count of the setting event: before the write, written, reset value
+  function automatic int sweep_threshold(int index);
+    return field(SETTING_EVENT + 3 * index, 0);
+  endfunction
+
+  function automatic int sweep_row_count(int index);
+    return field(SETTING_EVENT + index, 1);
   endfunction
 
   function automatic bit core_low_at(longint edge_number);
@@ -1209,8 +1216,8 @@ module fjf_tb;
   endfunction
 
   task automatic write_settings(int threshold_index, int row_count_index, int map_segment, bit run);
-    write_expect(THRESHOLD, SWEEP_THRESHOLDS[threshold_index]);
-    write_expect(ROW_COUNT, SWEEP_ROW_COUNTS[row_count_index]);
+    write_expect(THRESHOLD, sweep_threshold(threshold_index));
+    write_expect(ROW_COUNT, sweep_row_count(row_count_index));
     for (int r = 0; r < HALO_REGISTERS; r++)
       write_expect(HALO_MAP + 12'(4 * r), field(map_segment, 16 + r));
     write_expect(CTRL, 32'(run));
@@ -1238,7 +1245,7 @@ module fjf_tb;
       begin
         wait_core_cycles(offset);
         sweep_pulse(kind, HALO_EVENT, 0);
-        read_first_cycle(ROW_COUNT, kind == CORE_ALONE ? SWEEP_ROW_COUNTS[0] : ENTRIES, name);
+        read_first_cycle(ROW_COUNT, sweep_row_count(kind == CORE_ALONE ? 0 : 2), name);
       end
       begin
         wait_core_cycles(SWEEP_LEAD);
@@ -1272,8 +1279,8 @@ module fjf_tb;
     bit held [2][3];
     logic [31:0] data;
     automatic bit found = 0;
-    write_expect(THRESHOLD, SWEEP_THRESHOLDS[0]);
-    write_expect(ROW_COUNT, SWEEP_ROW_COUNTS[0]);
+    write_expect(THRESHOLD, sweep_threshold(0));
+    write_expect(ROW_COUNT, sweep_row_count(0));
     sweep_words.delete();
     offer_event(SETTING_EVENT);
     clear_pulse();
@@ -1286,9 +1293,9 @@ module fjf_tb;
       end
       begin
         wait_core_cycles(SWEEP_LEAD);
-        sweep_write(THRESHOLD, SWEEP_THRESHOLDS[1], response[0], aborted[0], taken_edge[0]);
+        sweep_write(THRESHOLD, sweep_threshold(1), response[0], aborted[0], taken_edge[0]);
         if (!aborted[0])
-          sweep_write(ROW_COUNT, SWEEP_ROW_COUNTS[1], response[1], aborted[1], taken_edge[1]);
+          sweep_write(ROW_COUNT, sweep_row_count(1), response[1], aborted[1], taken_edge[1]);
       end
     join
     check_responses(name, kind, aborted, response);
@@ -1298,10 +1305,10 @@ module fjf_tb;
     for (int setting = 0; setting < 2; setting++) begin
       automatic bit written = !aborted[setting] || write_started(taken_edge[setting]);
       automatic bit after_reset = cfg_low_edge >= 0 && taken_edge[setting] > cfg_low_edge;
+      automatic int index = kind == CORE_ALONE || after_reset ? 1 : 2;
       held[setting] = '{1, written, kind != CORE_ALONE};
       read_expect(setting == 0 ? THRESHOLD : ROW_COUNT, data);
-      if (data !== (kind == CORE_ALONE || after_reset ? (setting == 0 ? SWEEP_THRESHOLDS[1] : SWEEP_ROW_COUNTS[1])
-                                                      : (setting == 0 ? SWEEP_THRESHOLDS[2] : SWEEP_ROW_COUNTS[2])))
+      if (data !== 32'(setting == 0 ? sweep_threshold(index) : sweep_row_count(index)))
         fail($sformatf("%s: %s reads %0d", name, setting == 0 ? "THRESHOLD" : "ROW_COUNT", data));
     end
 
