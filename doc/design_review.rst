@@ -4,10 +4,12 @@ Pyramid-FJF design review
 The plan was reviewed against the requirements before design work began.
 Reviewers worked concrete cases through it and kept only faults that they
 could show with a failing case. A second review of the fixed plan found R12
-to R16. Each fix is a rule of the specification, and each row names the
-testbench run (``+test=NAME``), the sign-off check or our own check (its
-make target) that covers it. The cases were worked at the planned 80
-entries, and the fixes hold unchanged at the 96 entries that we build.
+to R16. R17 is a fault of the RTL's stream ports, which the testbench worked
+around until the ports were fixed. Each fix is a rule of the specification,
+and each row names the testbench run (``+test=NAME``), the sign-off check or
+our own check (its make target) that covers it. The cases were worked at the
+planned 80 entries, and the fixes hold unchanged at the 96 entries that we
+build.
 
 .. list-table::
    :header-rows: 1
@@ -126,10 +128,13 @@ entries, and the fixes hold unchanged at the 96 entries that we build.
      - high
      - Only the side with the older tag (modulo 4) is discarded up to its
        next start word, and the other side waits at its start word. One or
-       two events are lost. The tag has two bits, so sides that drift four
-       events apart carry equal tags and pair the wrong events. No run
-       covers that case.
-     - ``malformed``, ``reset_core``
+       two events are lost. The tag has two bits, so that holds only while
+       side A is at most two events ahead or side B one. Any larger drift
+       leaves the sides paired four events apart, and the wrong jets carry
+       no sign of it at the ports (interface note, "Tower word"). That case
+       stays open.
+     - ``malformed`` (side A loses four start flags, and the events that
+       follow pair four apart as the model gives), ``reset_core``
    * - R13
      - With ``jet_ready`` low over several events without candidates, the
        vectors stayed empty and the stall never rose, so trailers overran the
@@ -164,6 +169,19 @@ entries, and the fixes hold unchanged at the 96 entries that we build.
        a hardened block's own run's power by default, and the top's
        configuration sets no figure that would replace it.
      - sign-off power and ir at ``pyramid_fjf``
+   * - R17
+     - Tower ready stayed high into the first edge at which the feeder
+       queue was reset, two edges after ``core_rst_n`` was first sampled low.
+       A word taken on that edge, which a 2-cycle pulse allows in the first
+       cycle after it, went into a queue that was being cleared and was
+       lost. ``jet_valid`` could likewise hand over a word on the edge that
+       reset the output skid.
+     - high
+     - Tower ready and ``jet_valid`` clear from the first reset stage, one
+       edge ahead of the queues and the skid, and rise only after their last
+       reset edge.
+     - the port checks against the reset pins, which every run carries, and
+       ``reset_core``, ``reset_both``, ``reset_sweep``
 
 Status
 ------
@@ -173,7 +191,10 @@ RTL and on both netlists of each level from random start states (the
 sign-off command's bench and gatesim checks at commit ``09f0538``), so R1 to
 R8 and R12 to R15 are closed by test. The assertions behind them (read
 before capture, FIFO never written when full, intake never overwritten, one
-fill bus a tile) held in those runs.
+fill bus a tile) held in those runs. R12 is closed only for the drifts that
+come back in step. A drift of four events, which the ``malformed`` run now
+makes, pairs the wrong events without any sign at the ports, and it stands
+in ``signoff/pending``. R17 is covered by the port checks of every run.
 
 The layout rows were closed on the routed layouts of that commit (run
 records route-96 and top-signoff-1):

@@ -90,8 +90,9 @@ review table lists them as R12 to R15):
   link, the two sides can be one event apart. On a tag mismatch only the side
   whose tag is older (modulo 4) is discarded up to its next start word, and
   the other side waits at its start word. The feeders then lose one or two
-  events and recover. Streams more than one event apart can't be ordered by
-  a two-bit tag and are outside the specification.
+  events and recover, as long as side A is at most two events ahead or side
+  B one. A two-bit tag can't order larger drifts, and the sides then pair
+  four events apart (see "Tower word" in the interface note).
 - **Filled flags.** Each buffer half has a filled flag for each side. The flag
   is set when that side starts writing the half and cleared when the event in
   the half is released or dropped. A side waits, with its ready low, while its
@@ -695,10 +696,12 @@ of the list SRAMs and the tower buffers. The pin is registered once in the
 south band. A second stage drives the top's units and, through one flop
 placed beside each tile, the tiles, which register it once more at their
 pins. The tiles therefore leave reset one edge after the top's units, and no
-list word or fill write can reach them that early. Each stage keeps the
-length of the pulse. The control flops of every gated stage sit behind gates
-whose enables are forced open in reset, so they clear whatever the stall
-does.
+list word or fill write can reach them that early. The stream ports' ready
+and valid flops take the first stage, so they are low one edge before the
+feeder queues and the output skid are reset and rise only after the last edge
+that resets them. Each stage keeps the length of the pulse. The control flops
+of every gated stage sit behind gates whose enables are forced open in reset,
+so they clear whatever the stall does.
 
 ``core_rst_n`` must be low for at least **2 cycles of** ``clk_core``. One
 cycle clears every flop, and the second keeps the core's in-reset status
@@ -707,14 +710,15 @@ the registers see the reset and drop a pending list window request.
 
 ``cfg_rst_n`` returns the registers to their reset values and clears the
 counters. It does not touch an event in progress. The pin holds every AXI
-ready low from the first cycle, and one register stage clears the rest on
-the next ``clk_cfg`` edge. The counters see that registered reset on two
-``clk_core`` edges. ``cfg_rst_n`` must be low for at least **1 cycle of**
-``clk_cfg``.
+ready and valid low from the first cycle and clears the channels, and one
+register stage clears the settings on the next ``clk_cfg`` edge. The counters
+see that registered reset on two ``clk_core`` edges. ``cfg_rst_n`` must be
+low for at least **1 cycle of** ``clk_cfg``.
 
 The effect of each reset on each port is given in the interface note. The
 testbench applies each reset alone in mid-traffic and both together, at these
-minimum lengths, and makes an access in the first cycle after each.
+minimum lengths, and makes an access in the first cycle after each. It also
+applies them in each cycle of every transfer between the two clocks.
 
 Scan
 ----
@@ -877,7 +881,8 @@ and AXI response. Its runs are:
        with an access in the first cycle after
    * - ``malformed``
      - short and long events, lost start flag, mismatched tags, skew of one
-       event, a start inside an event, late events
+       event, a start inside an event, late events, four start flags lost on
+       one side
    * - ``registers``
      - threshold, row count and halo map changes, window accesses while
        running
@@ -889,6 +894,9 @@ and AXI response. Its runs are:
        500 cycles in one event and side B for 1,300 cycles in the next
    * - ``rowcount``
      - row counts of 1, 23 and 96
+   * - ``reset_sweep``
+     - each reset alone and both together in every cycle of a setting, list
+       window, counter or STATUS transfer between the clocks
 
 Both figures are the longest interval between consecutive trailer words at
 ``jet_data`` while events are offered back to back. The ``nostall`` run keeps
