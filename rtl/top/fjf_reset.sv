@@ -6,7 +6,7 @@ module fjf_reset
   input  logic               core_rst_n,
   input  logic               clk_cfg,
   input  logic               cfg_rst_n,
-  output logic               port_reset_n,     // stream handshakes, one edge ahead of the core units
+  output logic               port_reset_n,     // stream handshakes and list window, one edge ahead of the core units
   output logic               core_reset_n,     // feeders, sequencer, output
   output logic [OCTANTS-1:0] tile_reset_n,
   output logic               core_in_reset,

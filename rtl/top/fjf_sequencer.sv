@@ -4,6 +4,7 @@ module fjf_sequencer
 (
   input  logic                          clk_core,
   input  logic                          core_rst_n,
+  input  logic                          port_rst_n,        // first reset stage, one edge ahead of core_rst_n
 
   // FEEDERS
   input  logic [1:0]                    half_complete,
@@ -392,7 +393,7 @@ module fjf_sequencer
               && !l3_load && !bank_loaded && load_wait == '0 && half_release == '0;
 
   // LIST WINDOW
-  assign window_reject = run || !idle || !window_armed || window_select == 2'd3;
+  assign window_reject = run || !idle || !window_armed || window_select == 2'd3 || !port_rst_n;
   assign window_access = window_state == WINDOW_ACCESS;
 
   // A request that is still high when the core leaves reset was raised before
@@ -422,8 +423,15 @@ module fjf_sequencer
             end
           end
         end
+        // An access that meets the first reset stage is refused and leaves
+        // the SRAM alone. One that went ahead an edge earlier keeps done up
+        // until at least one clk_cfg edge has seen it, since the sequencer
+        // takes the reset only two edges after that stage.
         WINDOW_ACCESS: begin
-          if (window_write) begin
+          if (!port_rst_n) begin
+            window_error <= 1'b1;
+            window_state <= WINDOW_HOLD;
+          end else if (window_write) begin
             window_done <= 1'b1;
             window_state <= WINDOW_HOLD;
           end else begin
@@ -464,7 +472,7 @@ module fjf_sequencer
   assign window_hit[1] = window_access && window_select == 2'd1;
   assign window_hit[2] = window_access && window_select == 2'd2;
   assign sram_read = {3{list_read}} | (window_hit & {3{!window_write}});
-  assign sram_write = window_hit & {3{window_write}};
+  assign sram_write = window_hit & {3{window_write & port_rst_n}};
   assign sram_addr = window_access ? window_row : l0_row;
 
   fjf_sram_128x64 u_list0 (

@@ -177,6 +177,7 @@ module pyramid_fjf
   fjf_sequencer u_sequencer (
     .clk_core          (clk_core),
     .core_rst_n        (core_reset_n),
+    .port_rst_n        (port_reset_n),
     .half_complete     (half_complete),
     .half_event0       (half_event0),
     .half_event1       (half_event1),
