@@ -749,8 +749,10 @@ edge. Its response is lost if the pin falls before the response is taken.
        ends with SLVERR and leaves the row unchanged. Any other write ends
        with OKAY and the row written, or, if the reset reaches the sequencer
        before it writes, with SLVERR and the row unchanged.
-     - The row takes ``{upper, staging}`` exactly when the write has started.
-       The staging register keeps a lower half whose write has started.
+     - The row takes ``{upper, staging}`` exactly when the write has started,
+       unless ``core_rst_n`` is low too and reaches the sequencer first (see
+       below). The staging register keeps a lower half whose write has
+       started.
    * - counter read
      - The read is answered as under "Counters". Pulses marked before the
        reset still reach the count.
@@ -766,3 +768,11 @@ edge. Its response is lost if the pin falls before the response is taken.
 
 With both resets together the core loses its events as under ``core_rst_n``,
 and the registers and the window follow the ``cfg_rst_n`` column.
+
+The sequencer writes a window row on the second ``clk_core`` edge after the
+registers start the write. It refuses the access, and leaves the row
+unchanged, if ``core_rst_n`` is low at the edge on which the registers took
+the write's last channel or at any of the three edges after it. A write that
+it does make keeps its done flag up until a ``clk_cfg`` edge has seen it,
+so under ``core_rst_n`` alone that write ends with OKAY and every refused one
+with SLVERR. No row is written at an edge at which the sequencer is reset.

@@ -1106,6 +1106,15 @@ module fjf_tb;
     return core_low_first >= 0 && edge_number >= core_low_first && edge_number <= core_low_last;
   endfunction
 
+  // The sequencer writes a window row two clk_core edges after the registers start the
+  // write, and only if core_rst_n was high on the edge that took it and the three after.
+  function automatic bit core_low_near(longint taken_edge);
+    for (longint edge_number = taken_edge; edge_number <= taken_edge + 3; edge_number++)
+      if (core_low_at(edge_number))
+        return 1;
+    return 0;
+  endfunction
+
   // A write reaches its register or the window on the clk_cfg edge after both of its
   // channels were taken, if cfg_rst_n is still high there.
   function automatic bit write_started(longint taken_edge);
@@ -1375,7 +1384,7 @@ module fjf_tb;
     // it there if the core shows in reset, which it does if the pin was low two edges
     // before, on the edge that took it.
     in_reset = taken_edge[1] >= 0 && core_low_at(taken_edge[1]);
-    reached = !aborted[1] ? response[1] === OKAY : write_started(taken_edge[1]);
+    reached = !aborted[1] ? response[1] === OKAY : write_started(taken_edge[1]) && !core_low_near(taken_edge[1]);
     if (!aborted[1] && response[1] === OKAY && row !== written)
       fail($sformatf("%s: OKAY, but the row holds %016h, written %016h", name, row, written));
     if (!aborted[1] && response[1] !== OKAY && row !== window_row_word)
