@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began.
 Reviewers worked concrete cases through it and kept only faults that they
 could show with a failing case. A second review of the fixed plan found R12
 to R16. R17 is a fault of the RTL's stream ports, which the testbench worked
-around until the ports were fixed. Each fix is a rule of the specification,
+around until the ports were fixed, and R18 one of the list window that the
+reset sweep found. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -182,6 +183,17 @@ build.
        reset edge.
      - the port checks against the reset pins, which every run carries, and
        ``reset_core``, ``reset_both``, ``reset_sweep``
+   * - R18
+     - An upper-half window write that the registers started as
+       ``core_rst_n`` fell was answered SLVERR but reached the row. At one
+       offset the sequencer wrote the SRAM on its first reset edge. At the
+       next it wrote the row a cycle earlier, and its reset cleared done
+       before any ``clk_cfg`` edge had seen it.
+     - high
+     - The sequencer refuses a window access that meets the first reset
+       stage and never writes the SRAM then. A write it makes keeps done up
+       until a ``clk_cfg`` edge has seen it, so it ends with OKAY.
+     - ``reset_sweep`` (window trials at every offset of each reset)
 
 Status
 ------
@@ -194,7 +206,8 @@ before capture, FIFO never written when full, intake never overwritten, one
 fill bus a tile) held in those runs. R12 is closed only for the drifts that
 come back in step. A drift of four events, which the ``malformed`` run now
 makes, pairs the wrong events without any sign at the ports, and it stands
-in ``signoff/pending``. R17 is covered by the port checks of every run.
+in ``signoff/pending``. R17 is covered by the port checks of every run, and
+R18 by the window trials of ``reset_sweep`` (commit ``45e157f``).
 
 The layout rows were closed on the routed layouts of that commit (run
 records route-96 and top-signoff-1):
