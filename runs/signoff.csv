@@ -15,15 +15,15 @@ fjf_tile,timed_endpoints,12418
 fjf_tile,wire_length_um,215779
 pyramid_fjf,bench_event_cycles,399
 pyramid_fjf,bench_nostall_event_cycles,324
-pyramid_fjf,cell_area_um2,4215.62
+pyramid_fjf,cell_area_um2,4185.25
 pyramid_fjf,core_area_um2,101617
 pyramid_fjf,die_area_um2,103007
 pyramid_fjf,excepted_endpoints,0
 pyramid_fjf,exceptions,2
-pyramid_fjf,hold_slack_ns,0.010912
+pyramid_fjf,hold_slack_ns,0.011222
 pyramid_fjf,period_ns,0.8889
-pyramid_fjf,power_mw,124.409
-pyramid_fjf,setup_slack_ns,0.01845
-pyramid_fjf,synth_cells,16381
+pyramid_fjf,power_mw,124.349
+pyramid_fjf,setup_slack_ns,0.033801
+pyramid_fjf,synth_cells,15936
 pyramid_fjf,timed_endpoints,24990
-pyramid_fjf,wire_length_um,636100
+pyramid_fjf,wire_length_um,636149
