@@ -810,23 +810,23 @@ not add up exactly.
      - 1,406
      - 1,166
    * - ``pyramid_fjf``, own cells
-     - 15,856
-     - 27,004
-     - 29,764
-     - 542
-     - 4,910
-     - 8,483
+     - 15,936
+     - 27,691
+     - 29,459
+     - 466
+     - 3,775
+     - 9,320
    * - whole block, eight tiles and the top
-     - 159,896
-     - 178,644
-     - 194,076
-     - 1,414
-     - 16,158
-     - 17,811
+     - 159,976
+     - 179,331
+     - 193,771
+     - 1,338
+     - 15,023
+     - 18,648
 
-The top's placement stage adds 11,149 buffers for slew and capacitance on
+The top's placement stage adds 11,755 buffers for slew and capacitance on
 the nets that cross the die (the fill buses, the list broadcast and the
-AXI paths), and timing repair after the clock tree takes some 2,700 of
+AXI paths), and timing repair after the clock tree takes some 2,400 of
 them out again.
 
 The plan's 222,000 placed cells came from a tile of 26,000 and a top of

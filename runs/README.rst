@@ -211,3 +211,19 @@ the design area with the tower buffer.
      -
      - 0
      -
+   * - `closure-1 <closure-1.rst>`_ (top, window fix)
+     - 13_final
+     - 35.2
+     - 0
+     - 14.7
+     - 9
+     - 0
+     - 54299
+   * - closure-1 (top, window fix)
+     - sign-off
+     - 33.8
+     - 0
+     - 11.2
+     -
+     - 0
+     - 54299
