@@ -27,3 +27,9 @@ SCAN_SIMULATE = poppy sim -nospecify --top scan_flush_tb -f
 # checks off.
 XCHECK_SIMULATE = poppy sim --top xcheck_tb -f
 XCHECK_SIMULATE_NETLIST = poppy sim -nospecify --top xcheck_tb -f
+
+# MUTANT ANSWERS
+# Unit benches run in four states. A proof synthesizes the patched copy and
+# proves it against the reference of the original, from a reset.
+UNIT_SIMULATE = tools/sim/unit_bench.sh
+MUTANT_PROVE = tools/eq/mutant_proof.sh
