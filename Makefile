@@ -243,6 +243,7 @@ ci: signoff-fast
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-floorplan-fails
+	$(MAKE) mutant-answers
 
 .PHONY: versions clean
 versions:
@@ -253,3 +254,4 @@ clean:
 
 include flow/backend.mk
 include flow/signoff.mk
+include tb/mutants.mk
