@@ -76,3 +76,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# TILE BENCH
+# The tile's own bench gives what the top never does at the tile's pins:
+# random fields in cycles without a list or load word, and a reset while the
+# stall is high.
+[[extra_bench]]
+top = "fjf_tile_tb"
+files = ["tests/units/fjf_tile_tb.sv"]
+plusargs = ["+seed=11"]
