@@ -340,6 +340,7 @@ ci: signoff-fast
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-floorplan-fails
+	$(MAKE) mutant-answers
 
 .PHONY: versions clean
 versions:
@@ -350,3 +351,4 @@ clean:
 
 include flow/backend.mk
 include flow/signoff.mk
+include tb/mutants.mk

@@ -77,6 +77,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# TILE BENCH
+# The tile's own bench gives what the top never does at the tile's pins:
+# random fields in cycles without a list or load word, and a reset while the
+# stall is high.
+[[extra_bench]]
+top = "fjf_tile_tb"
+files = ["tests/units/fjf_tile_tb.sv"]
+plusargs = ["+seed=11"]
+
 # FAULTS
 # The own checks of the tile, each on the built tile of a copy of the project
 # with one fault planted. make's -o keeps the copy from rebuilding the layout
