@@ -80,7 +80,7 @@ mutant_loop = failed=""; \
     if ! $(MAKE) --no-print-directory mutant-answer-$$name; then failed="$$failed $$name"; fi; \
   done; \
   if [ -n "$$failed" ]; then echo "$(2): FAILED:$$failed"; exit 1; fi; \
-  echo "$(2): every survivor answered"
+  echo "$(2): all $(words $(1)) answered; still open: $(foreach entry,$(MUTANT_OPEN),$(call mutant_name,$(entry)))"
 
 .PHONY: mutant-answers mutant-open
 mutant-answers:
