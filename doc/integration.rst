@@ -391,8 +391,12 @@ Open items and known limitations
 --------------------------------
 
 - Review row R12: the event tag has two bits, so sides that drift four
-  events apart carry equal tags and pair the wrong events. No run covers
-  the case, and its outcome is not yet specified.
+  events apart carry equal tags and pair the wrong events. The interface
+  note ("Tower word") gives the outcome: every later event mixes the two
+  sides of different crossings, and neither the jet stream nor MALFORMED
+  shows it. The ``malformed`` run makes such a drift, and the case stays
+  open in ``signoff/pending``. The links must keep the loss of start flags
+  to the drifts that come back in step.
 - The views of views-1 come from the layouts of the RTL freeze. The current
   RTL clears the stream handshakes earlier in reset, and the views are to
   be written again once both levels are routed on it.
