@@ -60,7 +60,8 @@ reason = "registers and the list window are word addressed, so address bits 1:0 
 # FAULTS
 # The own checks of the top, each on the built top of a copy of the project
 # with one fault planted. make's -o keeps the copy from rebuilding the layout
-# that the fault was planted in.
+# that the fault was planted in, and the keep-out check reads the routed
+# tile's abstract, as under make signoff.
 [[fault]]
 name = "tile_clocked_from_port"
 build = "python3 scripts/plant_fault.py tile3-clock-from-port build/pyramid_fjf/final.v build/pyramid_fjf/final.v"
@@ -71,8 +72,8 @@ says = "FLAT TIMING FAILED"
 [[fault]]
 name = "cell_and_wires_in_keepout"
 build = "python3 scripts/plant_keepout_fault.py --def build/pyramid_fjf --settings flow/pyramid_fjf/settings.tcl --out build/pyramid_fjf/final.def"
-command = "make keepout-top"
-needs = ["build/pyramid_fjf/final.def"]
+command = "make TOP_TILE_VIEWS=build/fjf_tile/abstract keepout-top"
+needs = ["build/pyramid_fjf/final.def", "build/fjf_tile/abstract/fjf_tile.lef"]
 says = "inside the keep-out"
 
 [[fault]]
