@@ -227,3 +227,19 @@ the design area with the tower buffer.
      -
      - 0
      - 54299
+   * - `release-1.0 <release-1.0.rst>`_ (tile)
+     - sign-off
+     - 60.0
+     - 0
+     - 12.4
+     -
+     - 0
+     - 3513
+   * - release-1.0 (top)
+     - sign-off
+     - 33.8
+     - 0
+     - 11.2
+     -
+     - 0
+     - 54299
