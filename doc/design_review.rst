@@ -200,7 +200,8 @@ Status
 
 Every bench run named above passes at 96 entries against the model, on the
 RTL and on both netlists of each level from random start states (the
-sign-off command's bench and gatesim checks at commit ``09f0538``), so R1 to
+sign-off command's bench and gatesim checks at commit ``7e5424f``, release
+1.0), so R1 to
 R8 and R12 to R15 are closed by test. The assertions behind them (read
 before capture, FIFO never written when full, intake never overwritten, one
 fill bus a tile) held in those runs. R12 is closed only for the drifts that
@@ -209,11 +210,13 @@ makes, pairs the wrong events without any sign at the ports, and it stands
 in ``signoff/pending``. R17 is covered by the port checks of every run, and
 R18 by the window trials of ``reset_sweep`` (commit ``45e157f``).
 
-The layout rows were closed on the routed layouts of that commit (run
-records route-96 and top-signoff-1):
+The layout rows were closed on the routed layouts of the RTL freeze (run
+records route-96 and top-signoff-1) and hold on those of release 1.0 (run
+record release-1.0):
 
 - R9. The floorplan check runs in CI on both placed levels. The outline
-  computed at 53% from the measured areas is 358.56 x 287.28 um.
+  computed at 53% from the measured areas at the RTL freeze is 358.56 x
+  287.28 um, now fixed in the top's settings.
 - R10. Sign-off's grid and ir checks pass at both levels: 0.64% of drop on
   VDD in the tile (limit 1.0%) and 1.17% on VDD and 1.62% on VSS in the top
   (limit 2.0%), after the top's M8 and M9 mesh went from a 30 um to a 10 um
@@ -221,7 +224,7 @@ records route-96 and top-signoff-1):
 - R11. The tile's sign-off clocks check and ``clock-check-tile`` pass.
   ``flat-timing-top`` times the stall path through every tile copy to its
   clock gates with the tile's own clock tree: the worst stall setup is
-  +133.6 ps at SS and the worst stall hold +123.7 ps at FF.
+  +149.7 ps at SS and the worst stall hold +106.5 ps at FF (release-1.0).
 - R16. The top's power check counts each tile copy at the 10.36 mW of the
   tile's own run, and its ir check uses that load (1.17% and 1.62%).
 

@@ -9,9 +9,9 @@ top keeps. This build has 96 tower-bank entries per octant, which software
 can read in the INFO register. The ports, word formats and registers are
 specified in the Pyramid-FJF interface note.
 
-Figures named with a run come from the records in ``runs/``. The views that
-views-1 read back were written from the layouts that make-signoff-1 signed
-off.
+Figures named with a run come from the records in ``runs/``. Release 1.0
+(record release-1.0) signed off the layouts that the delivered views were
+written from, and read those views back.
 
 Outline and layers
 ------------------
@@ -42,7 +42,7 @@ Pins
 ----
 
 Signal pins are 0.024 x 0.084 um shapes on the outline, M4 on the west and
-east edges and M5 on the north and south edges (views-1).
+east edges and M5 on the north and south edges (release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +149,9 @@ word addressed.
 
 Timing the SS and FF Liberty views with these budgets, with the chip's
 registers clocked at the middle of the block's clock tree path, met every
-port (views-1). The smallest slacks were 27.5 ps of setup at SS on
-``jet_ready`` and 28.3 ps of hold at FF on ``axi_araddr[2]``. The block's
-own sign-off reads 18.5 ps on the same ``jet_ready`` path (make-signoff-1).
+port (release-1.0). The smallest slacks were 44.8 ps of setup at SS on
+``jet_ready`` and 42.5 ps of hold at FF on ``tower_b_data[1]``. The block's
+own sign-off reads 33.8 ps on the same ``jet_ready`` path.
 
 Clocks
 ------
@@ -169,14 +169,14 @@ Clocks
      - south, x 190.0, M5
      - 888.9 ps
      - 27 ps, 8 ps
-     - 325.7, 248.2, 204.8 ps
-     - 289.3 to 388.2 ps
+     - 352.9, 269.6, 222.6 ps
+     - 328.4 to 411.9 ps
    * - ``clk_cfg``
      - north, x 161.7, M5
      - 1777.8 ps
      - 53 ps, 8 ps
-     - 317.5, 236.9, 190.5 ps
-     - 308.0 to 326.0 ps
+     - 343.0, 252.6, 200.5 ps
+     - 334.1 to 351.0 ps
 
 ``clk_cfg`` is ``clk_core`` divided by two outside the block, and its rising
 edges must reach the pins aligned with those of ``clk_core``. The block
@@ -185,14 +185,14 @@ synchronizers, so any offset between the pins comes out of those paths'
 margins. The chip should keep it within the 8 ps hold uncertainty.
 
 The insertion delay is the mean clock arrival at the registers, from the
-pin, measured in the sessions that wrote the timing views (views-1). The
+pin, measured in the sessions that wrote the timing views (release-1.0). The
 port budgets count from it, so the chip's registers at the other end of
 each port should see their clock that much after the block's pin. The
 Liberty views also carry the clock tree path of each clock pin, from its
-earliest to its latest register. Its middle lies at most 13.1 ps above the
+earliest to its latest register. Its middle lies at most 17.2 ps above the
 mean (``clk_core`` at SS). Inside the block, ``clk_core`` skew over all
-28,178 flops of the top and the tiles is 81.9 ps at SS and 46.9 ps at FF,
-against the specification's 100 ps (make-signoff-1).
+28,178 flops of the top and the tiles is 73.7 ps at SS and 38.2 ps at FF,
+against the specification's 100 ps (release-1.0).
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
 Liberty views carry those derates and the 10% derate of the SRAMs'
@@ -275,14 +275,14 @@ clocks at 10 ns and in phase.
   ``fjf_tile.scan_chains.txt``.
 
 A shift simulation passed a pattern through all 20 chains of the routed
-netlists (make-signoff-1).
+netlists (release-1.0).
 
 Supply and power
 ----------------
 
 The block has one supply pair, VDD and VSS. Its pins are the M9 straps,
 35 of VDD and 36 of VSS, 1.6 um wide, running north to south over the whole
-outline at a 10 um pitch (views-1). The chip connects to them from above.
+outline at a 10 um pitch (release-1.0). The chip connects to them from above.
 
 The static drop is at most 3% of the supply on each rail, shared out as
 1.0% in the tile and 2.0% in the top, because the two add up.
@@ -297,19 +297,19 @@ The static drop is at most 3% of the supply on each rail, shared out as
    * - static drop in the tile, VDD and VSS
      - 1.0%
      - 0.64%, 0.63%
-     - make-signoff-1
+     - release-1.0
    * - static drop in the top, VDD and VSS
      - 2.0%
      - 1.17%, 1.62%
-     - make-signoff-1
+     - release-1.0
    * - power of one tile copy, reference workload, TT
      - none
      - 10.36 mW
-     - make-signoff-1
+     - release-1.0
    * - power of the block, reference workload, TT
      - none
-     - 124.41 mW
-     - make-signoff-1
+     - 124.35 mW
+     - release-1.0
 
 The top's drop counts every tile copy at the tile's own 10.36 mW, and it
 feeds each net over its M9 straps, every strap held at the supply along its
@@ -324,8 +324,8 @@ process monitor and thermal sensor. The block places no cells there and has
 no wire, via or pin shape below M6 there, as the keep-out check on the
 routed top confirms. Its rows stop at the keep-out, so no rail of the block
 enters it. Above it the block has its M6 and M7 supply straps and the M8
-and M9 mesh with their vias, but no signal wire (views-1), and the abstract
-closes M6 to M9 there.
+and M9 mesh with their vias, but no signal wire (views-1, on the layout of
+the RTL freeze), and the abstract closes M6 to M9 there.
 
 - The chip may place cells in the keep-out and route on M1 to M5 there.
   Nothing can reach it from above, so its supply and signals come in
@@ -337,7 +337,7 @@ closes M6 to M9 there.
   whole rectangle blocks placement.
 - With the OVERLAP layer declared, two cells placed by hand in the keep-out
   passed the placement check and their three nets routed on M2 to M5
-  without violations (views-1). The detailed placer moved such cells out
+  without violations (release-1.0). The detailed placer moved such cells out
   of the outline all the same, so the chip's cells there are placed by
   hand and fixed.
 
@@ -373,7 +373,7 @@ Views delivered
      - the same views of the tile, as the top was built on them, with one
        SPEF
 
-The Liberty area (34,018.7 um2) is that of the cells and macros inside. The
+The Liberty area (33,988.3 um2) is that of the cells and macros inside. The
 outline is the LEF's.
 
 Estimates
@@ -385,7 +385,7 @@ Estimates
 - The kit has one set of extraction rules, so the three SPEF files are
   equal.
 - The DRC deck of the sign-off runs on a random sample of windows: 36 of
-  the tile's 64 and 209 of the top's 1,044 in make-signoff-1.
+  the tile's 64 and 209 of the top's 1,044 in release-1.0.
 
 Open items and known limitations
 --------------------------------
@@ -397,9 +397,6 @@ Open items and known limitations
   shows it. The ``malformed`` run makes such a drift, and the case stays
   open in ``signoff/pending``. The links must keep the loss of start flags
   to the drifts that come back in step.
-- The views of views-1 come from the layouts of the RTL freeze. The current
-  RTL clears the stream handshakes earlier in reset, and the views are to
-  be written again once both levels are routed on it.
 - The feed points that the chip's grid gives the block's M9 straps, and the
   drop that they add.
 - Whether the chip needs M6 or M7 over the keep-out for the sensor's own
