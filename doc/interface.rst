@@ -206,10 +206,159 @@ good ones, and MALFORMED counts no more than for a drift that recovers. The
 drift lasts until the links are brought back in step. A core reset does not
 do that, because each side then hunts for its own next start word. The
 links must therefore keep the loss of start flags within the cases that come
-back in step.
+back in step. Release 1.1 shows such a drift at the registers (next
+section).
 
 An event is accepted when both of its sides are whole. The event number
 counts accepted events from 0 after ``core_rst_n`` and wraps at 16 bits.
+
+Sides out of step (change for release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 records the events that each side skips and shows when the two
+sides are paired out of step. It changes no pairing, drop, event number or
+jet word, so every stream gives the same jets and the same MALFORMED count
+as in release 1.0. The block does not bring the sides back in step itself.
+Its count of events rests on flags that a faulty link can also corrupt, and
+dropping events on a wrong count would put sides that were in step out of
+step. The links must be brought back in step by the chip (see the
+integration notes).
+
+A side owes a last flag from a core reset, from the drop of its start word
+on unequal tags, and from the drop of an event in which it is still taking
+words (a framing error on either side). It stops owing when it takes a word
+with a last flag while it hunts, and when a start word reaches its head. A
+word with a last flag that a side takes while it hunts, and does not owe, is
+a skipped event: the side lost that event's start flag and passed the whole
+event. Each skipped event adds one to SKIPPED_A or SKIPPED_B, which saturate
+at 65,535.
+
+A side passes an event when it skips it or drops its start word on unequal
+tags. The block keeps the difference, modulo 64, between the events that
+side A and side B have passed. Events dropped on both sides by a framing
+error, and paired events, leave the difference unchanged. At each pairing
+of two start words (equal tags):
+
+- the first pairing after a core reset sets the reference: the sides are
+  taken as in step there, and the difference becomes 0,
+- a difference of 0 means in step,
+- a difference that is a multiple of 4 but not 0 means that the sides are
+  paired that many events apart. The pairing sets STATUS bit 2
+  (OUT_OF_STEP), and the difference is kept, so every later pairing sets the
+  bit again until the sides are back in step,
+- a difference that is not a multiple of 4 can't come from lost start flags,
+  because equal tags mean a drift of a multiple of 4. It comes from a start
+  flag set in error inside an event, which the side counted as a dropped
+  event. The pairing becomes the new reference, and the bit is not set.
+
+Lost start flags alone therefore give the difference exactly, and sides in
+step never set the bit. Last flags that are lost, set in error or late change
+neither the difference nor the skip counts, because the side owes the flag
+of the dropped event. The table gives the outcome of a drift of one to eight
+events after the reference, made by lost start flags on one side between two
+pairings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side ahead, by events
+     - skipped
+     - dropped (MALFORMED)
+     - difference at the next pairing
+     - outcome
+   * - A by 1, A by 2
+     - 1 or 2, side A
+     - 1 or 2, on side B
+     - 0
+     - in step
+   * - A by 3
+     - 3, side A
+     - 1, on side A
+     - 4
+     - side A four ahead, bit 2 set
+   * - A by 4
+     - 4, side A
+     - none
+     - 4
+     - side A four ahead, bit 2 set
+   * - A by 5, A by 6
+     - 5 or 6, side A
+     - 1 or 2, on side B
+     - 4
+     - side A four ahead, bit 2 set
+   * - A by 7
+     - 7, side A
+     - 1, on side A
+     - 8
+     - side A eight ahead, bit 2 set
+   * - A by 8
+     - 8, side A
+     - none
+     - 8
+     - side A eight ahead, bit 2 set
+   * - B by 1
+     - 1, side B
+     - 1, on side A
+     - 0
+     - in step
+   * - B by 2, B by 3
+     - 2 or 3, side B
+     - 2 or 1, on side B
+     - -4
+     - side B four ahead, bit 2 set
+   * - B by 4
+     - 4, side B
+     - none
+     - -4
+     - side B four ahead, bit 2 set
+   * - B by 5
+     - 5, side B
+     - 1, on side A
+     - -4
+     - side B four ahead, bit 2 set
+   * - B by 6, B by 7
+     - 6 or 7, side B
+     - 2 or 1, on side B
+     - -8
+     - side B eight ahead, bit 2 set
+   * - B by 8
+     - 8, side B
+     - none
+     - -8
+     - side B eight ahead, bit 2 set
+
+Losses on both sides add up in the difference. Between two pairings, ``a``
+start flags lost on side A and ``b`` on side B give the row of a drift of
+``a - b``, and equal losses (the same events' start flags on both sides)
+keep the sides in step with both skip counts raised. Across pairings the
+difference carries on: sides four apart that later lose four more start
+flags on the side behind come back in step, and pairings from then on
+leave bit 2 as it is. A drift of a multiple of 64 events is not seen.
+
+Around the resets:
+
+- ``core_rst_n`` resets each side to owing a last flag, the difference to 0
+  and the reference to the next pairing. The block takes no word while the
+  side is in reset, so a start flag lost then is never seen. After the
+  reset, a side that loses the start flag of its first event passes that
+  event as the remainder of the one that the reset cut, and it is not
+  counted. A later loss before the first pairing is counted as skipped, but
+  it can't set the bit, since that pairing is the reference. A drift of four
+  or more that arises before it goes unseen, as in release 1.0. SKIPPED_A,
+  SKIPPED_B and bit 2 are kept through the reset, like the counters.
+- ``cfg_rst_n`` clears SKIPPED_A, SKIPPED_B and bit 2 like the counters, and
+  does not reach the feeders. A drift that stands is seen again at the next
+  pairing.
+
+The skip counts and bit 2 count on ``clk_core`` like the other counters
+(see Counters). The cycle that a skip marks is the one in which the side
+takes the word with the last flag, and the cycle that bit 2 marks is the one
+of the pairing. A write to STEP_CLEAR with bit 0 set and ``axi_wstrb[0]``
+high clears SKIPPED_A, SKIPPED_B and bit 2 on the two ``clk_core`` edges
+that end the ``clk_cfg`` cycle beginning with the edge that offers its
+response. A skip or pairing that would reach a count or bit 2 on one of
+those edges is lost, and later ones count. A read started after the write,
+as any read that is ready with it, returns the cleared values.
 
 Jet word
 ~~~~~~~~
@@ -478,7 +627,8 @@ and address bits 1:0 are ignored.
      - RO
      -
      - bit 0 idle (feeders and sequencer idle, both buffer halves empty), bit
-       1 core in reset
+       1 core in reset, bit 2 out of step (1.1: sides were paired out of
+       step, see Tower word, until cleared through STEP_CLEAR)
    * - 0x008
      - THRESHOLD
      - RW
@@ -519,6 +669,22 @@ and address bits 1:0 are ignored.
      - RO
      -
      - bits 7:0 ``ENTRIES``
+   * - 0x028
+     - SKIPPED_A
+     - RO
+     - 0
+     - 1.1: bits 15:0, events that side A skipped, saturating at 65,535
+   * - 0x02C
+     - SKIPPED_B
+     - RO
+     - 0
+     - 1.1: bits 15:0, events that side B skipped, saturating at 65,535
+   * - 0x030
+     - STEP_CLEAR
+     - W
+     -
+     - 1.1: bit 0, write 1 to clear SKIPPED_A, SKIPPED_B and STATUS bit 2.
+       Reads return 0.
    * - 0x040 + 4r
      - HALO_MAP r
      - RW
@@ -665,6 +831,10 @@ Resets at the ports
    * - counters
      - Kept. They go on counting pulses from before the reset.
      - Cleared.
+   * - SKIPPED_A, SKIPPED_B, STATUS bit 2 (1.1)
+     - Kept, as the counters. The feeders owe a last flag on each side, and
+       the next pairing is the reference.
+     - Cleared, as the counters.
 
 The ports of the core follow ``core_rst_n`` through the first of its two
 register stages, and the units behind them through the second, so each port
@@ -758,13 +928,20 @@ edge. Its response is lost if the pin falls before the response is taken.
        reset still reach the count.
      - A read not answered before the pulse gets no response. The counters
        start again from 0 with the pulses of the cycles that begin at or
-       after the first ``clk_cfg`` edge at which the pin is high.
+       after the first ``clk_cfg`` edge at which the pin is high. In 1.1
+       this holds for SKIPPED_A and SKIPPED_B too.
    * - STATUS read
      - Bit 1 reads 1 when the ``clk_cfg`` edge on which ``axi_rvalid`` rises
        ends the 3rd cycle of the pulse or any later cycle up to the 2nd after
-       it.
-     - A read not answered before the pulse gets no response. The status
-       bits are the core's and do not change.
+       it. Bit 2 (1.1) is kept, as the counters.
+     - A read not answered before the pulse gets no response. Bits 0 and 1
+       are the core's and do not change. Bit 2 (1.1) starts again from 0 as
+       the counters do.
+   * - STEP_CLEAR write (1.1)
+     - The write ends with OKAY and clears SKIPPED_A, SKIPPED_B and bit 2,
+       which ``core_rst_n`` does not reset.
+     - A write that has started clears them before the reset does. Its
+       response is lost if the pin falls before the response is taken.
 
 With both resets together the core loses its events as under ``core_rst_n``,
 and the registers and the window follow the ``cfg_rst_n`` column.
