@@ -225,107 +225,44 @@ step. The links must be brought back in step by the chip (see the
 integration notes).
 
 A side owes a last flag from a core reset, from the drop of its start word
-on unequal tags, and from the drop of an event in which it is still taking
-words (a framing error on either side). It stops owing when it takes a word
-with a last flag while it hunts, and when a start word reaches its head. A
-word with a last flag that a side takes while it hunts, and does not owe, is
-a skipped event: the side lost that event's start flag and passed the whole
-event. Each skipped event adds one to SKIPPED_A or SKIPPED_B, which saturate
-at 65,535.
+on unequal tags, and from the drop of an event that it had begun (a framing
+error on either side), unless the word that ended the event for it was its
+word 85. It stops owing when it takes a word with a last flag while it
+hunts, and when a start word reaches its head. A word with a last flag that
+a side takes while it hunts, and does not owe, is a skipped event: the side
+lost that event's start flag and passed the whole event. Each skipped event
+adds one to SKIPPED_A or SKIPPED_B, which saturate at 65,535.
 
 A side passes an event when it skips it or drops its start word on unequal
 tags. The block keeps the difference, modulo 64, between the events that
-side A and side B have passed. Events dropped on both sides by a framing
-error, and paired events, leave the difference unchanged. At each pairing
-of two start words (equal tags):
+side A and side B have passed (DRIFT). Events dropped on both sides by a
+framing error, and paired events, leave it unchanged. A pairing of two start
+words (equal tags) is one of two kinds:
 
-- the first pairing after a core reset sets the reference: the sides are
-  taken as in step there, and the difference becomes 0,
-- a difference of 0 means in step,
-- a difference that is a multiple of 4 but not 0 means that the sides are
-  paired that many events apart. The pairing sets STATUS bit 2
-  (OUT_OF_STEP), and the difference is kept, so every later pairing sets the
-  bit again until the sides are back in step,
-- a difference that is not a multiple of 4 can't come from lost start flags,
-  because equal tags mean a drift of a multiple of 4. It comes from a start
-  flag set in error inside an event, which the side counted as a dropped
-  event. The pairing becomes the new reference, and the bit is not set.
+- A reference. The sides are taken as in step there, and DRIFT becomes 0.
+  The first pairing after each of these is a reference: a core reset, a
+  start word that reaches a side's head while that side owes a last flag,
+  and a write of STEP_CLEAR bit 1. A start word found while a side owes can
+  be a start flag set in error or the next event's start after lost words,
+  and the block can't tell which.
+- Judged, otherwise. A DRIFT of 0 means in step. A DRIFT that is a multiple
+  of 4 but not 0 means that the sides are paired that many events apart:
+  the pairing sets STATUS bit 2 (OUT_OF_STEP), and DRIFT is kept, so every
+  later judged pairing sets the bit again until the sides are back in step.
+  A DRIFT that is not a multiple of 4 can't come from lost start flags,
+  because equal tags mean a drift of a multiple of 4. The pairing then
+  becomes a reference instead, and the bit is not set.
 
-Lost start flags alone therefore give the difference exactly, and sides in
-step never set the bit. Last flags that are lost, set in error or late change
-neither the difference nor the skip counts, because the side owes the flag
-of the dropped event. The table gives the outcome of a drift of one to eight
-events after the reference, made by lost start flags on one side between two
+STATUS bits 13:8 read DRIFT as a signed number, side A ahead when positive,
+so software can tell how far and which way the sides are apart. Lost start
+flags alone give DRIFT exactly, and sides in step never set the bit. A last
+flag that is lost on word 85 leaves the event's remaining words to the hunt
+without a debt, so a skip that follows is still counted. A last flag set in
+error before word 85 leaves the side owing, and the real one pays. A last
+flag after word 85 counts as a skipped event, and the next pairing is then
+a reference. The table gives the outcome of a drift of one to eight events
+after a reference, made by lost start flags on one side between two
 pairings.
-
-.. list-table::
-   :header-rows: 1
-
-   * - side ahead, by events
-     - skipped
-     - dropped (MALFORMED)
-     - difference at the next pairing
-     - outcome
-   * - A by 1, A by 2
-     - 1 or 2, side A
-     - 1 or 2, on side B
-     - 0
-     - in step
-   * - A by 3
-     - 3, side A
-     - 1, on side A
-     - 4
-     - side A four ahead, bit 2 set
-   * - A by 4
-     - 4, side A
-     - none
-     - 4
-     - side A four ahead, bit 2 set
-   * - A by 5, A by 6
-     - 5 or 6, side A
-     - 1 or 2, on side B
-     - 4
-     - side A four ahead, bit 2 set
-   * - A by 7
-     - 7, side A
-     - 1, on side A
-     - 8
-     - side A eight ahead, bit 2 set
-   * - A by 8
-     - 8, side A
-     - none
-     - 8
-     - side A eight ahead, bit 2 set
-   * - B by 1
-     - 1, side B
-     - 1, on side A
-     - 0
-     - in step
-   * - B by 2, B by 3
-     - 2 or 3, side B
-     - 2 or 1, on side B
-     - -4
-     - side B four ahead, bit 2 set
-   * - B by 4
-     - 4, side B
-     - none
-     - -4
-     - side B four ahead, bit 2 set
-   * - B by 5
-     - 5, side B
-     - 1, on side A
-     - -4
-     - side B four ahead, bit 2 set
-   * - B by 6, B by 7
-     - 6 or 7, side B
-     - 2 or 1, on side B
-     - -8
-     - side B eight ahead, bit 2 set
-   * - B by 8
-     - 8, side B
-     - none
-     - -8
-     - side B eight ahead, bit 2 set
 
 Losses on both sides add up in the difference. Between two pairings, ``a``
 start flags lost on side A and ``b`` on side B give the row of a drift of
@@ -335,30 +272,53 @@ difference carries on: sides four apart that later lose four more start
 flags on the side behind come back in step, and pairings from then on
 leave bit 2 as it is. A drift of a multiple of 64 events is not seen.
 
+What the sign does not show:
+
+- a drift of a multiple of 64 events,
+- a drift that arises before a reference, or that a reference takes as in
+  step: one before the first pairing after a core reset, one made together
+  with a start flag set in error or a framing error that leaves a side
+  owing, and one that a start flag set in error makes by itself. A start
+  flag set in error inside an event, with a tag two or three ahead of the
+  event's, can leave the sides four events apart through the tag rule alone,
+  and the sign then stays clear,
+- events that lose both flags, which leave no mark in the flags that the
+  block takes.
+
 Around the resets:
 
-- ``core_rst_n`` resets each side to owing a last flag, the difference to 0
-  and the reference to the next pairing. The block takes no word while the
-  side is in reset, so a start flag lost then is never seen. After the
-  reset, a side that loses the start flag of its first event passes that
-  event as the remainder of the one that the reset cut, and it is not
-  counted. A later loss before the first pairing is counted as skipped, but
-  it can't set the bit, since that pairing is the reference. A drift of four
-  or more that arises before it goes unseen, as in release 1.0. SKIPPED_A,
-  SKIPPED_B and bit 2 are kept through the reset, like the counters.
+- ``core_rst_n`` resets each side to owing a last flag and DRIFT to 0, and
+  the next pairing is a reference. The block takes no word while the side is
+  in reset, so a start flag lost then is never seen. After the reset, a side
+  that loses the start flag of its first event passes that event as the
+  remainder of the one that the reset cut, and it is not counted. A later
+  loss before the first pairing is counted as skipped, but it can't set the
+  bit, since that pairing is a reference. A drift of four or more that
+  arises before it goes unseen, as in release 1.0. SKIPPED_A, SKIPPED_B and
+  bit 2 are kept through the reset, like the counters.
 - ``cfg_rst_n`` clears SKIPPED_A, SKIPPED_B and bit 2 like the counters, and
   does not reach the feeders. A drift that stands is seen again at the next
-  pairing.
+  judged pairing.
 
 The skip counts and bit 2 count on ``clk_core`` like the other counters
 (see Counters). The cycle that a skip marks is the one in which the side
 takes the word with the last flag, and the cycle that bit 2 marks is the one
-of the pairing. A write to STEP_CLEAR with bit 0 set and ``axi_wstrb[0]``
-high clears SKIPPED_A, SKIPPED_B and bit 2 on the two ``clk_core`` edges
-that end the ``clk_cfg`` cycle beginning with the edge that offers its
-response. A skip or pairing that would reach a count or bit 2 on one of
-those edges is lost, and later ones count. A read started after the write,
-as any read that is ready with it, returns the cleared values.
+of the pairing. DRIFT is read as it stands at the ``clk_cfg`` edge on which
+``axi_rvalid`` rises. A write to STEP_CLEAR with ``axi_wstrb[0]`` high acts
+on the two ``clk_core`` edges that end the ``clk_cfg`` cycle beginning with
+the edge that offers its response. Bit 0 set clears SKIPPED_A, SKIPPED_B and
+bit 2 on those edges. Bit 1 set makes the next pairing after them a
+reference. The order of the clear and a skip or pairing whose pulse reaches
+a count or bit 2 on those edges is free, because the ports do not show the
+cycle of a pairing. Later skips and pairings count. A read started after the
+write returns the cleared values, except for pulses of later cycles.
+
+Software brings sides out of step back as follows. It clears run, waits for
+STATUS to show idle, has the chip bring the two links back in step, writes
+STEP_CLEAR with bits 0 and 1 set, and sets run again. Bit 2 and DRIFT then
+show any new drift from the next judged pairing on. A core reset alone does
+not help, since the first pairing after it takes the sides as in step
+wherever they are.
 
 Jet word
 ~~~~~~~~
@@ -627,8 +587,9 @@ and address bits 1:0 are ignored.
      - RO
      -
      - bit 0 idle (feeders and sequencer idle, both buffer halves empty), bit
-       1 core in reset, bit 2 out of step (1.1: sides were paired out of
-       step, see Tower word, until cleared through STEP_CLEAR)
+       1 core in reset. In 1.1, bit 2 out of step (sides were paired out of
+       step, until cleared through STEP_CLEAR) and bits 13:8 DRIFT (signed,
+       see Tower word).
    * - 0x008
      - THRESHOLD
      - RW
@@ -684,7 +645,7 @@ and address bits 1:0 are ignored.
      - W
      -
      - 1.1: bit 0, write 1 to clear SKIPPED_A, SKIPPED_B and STATUS bit 2.
-       Reads return 0.
+       Bit 1, write 1 to make the next pairing a reference. Reads return 0.
    * - 0x040 + 4r
      - HALO_MAP r
      - RW
@@ -831,10 +792,11 @@ Resets at the ports
    * - counters
      - Kept. They go on counting pulses from before the reset.
      - Cleared.
-   * - SKIPPED_A, SKIPPED_B, STATUS bit 2 (1.1)
-     - Kept, as the counters. The feeders owe a last flag on each side, and
-       the next pairing is the reference.
-     - Cleared, as the counters.
+   * - SKIPPED_A, SKIPPED_B, STATUS bit 2, DRIFT (1.1)
+     - The counts and bit 2 are kept, as the counters. DRIFT is reset to 0
+       with the feeders, each side owes a last flag, and the next pairing is
+       a reference.
+     - The counts and bit 2 are cleared, as the counters. DRIFT is kept.
 
 The ports of the core follow ``core_rst_n`` through the first of its two
 register stages, and the units behind them through the second, so each port
@@ -933,14 +895,16 @@ edge. Its response is lost if the pin falls before the response is taken.
    * - STATUS read
      - Bit 1 reads 1 when the ``clk_cfg`` edge on which ``axi_rvalid`` rises
        ends the 3rd cycle of the pulse or any later cycle up to the 2nd after
-       it. Bit 2 (1.1) is kept, as the counters.
+       it. Bit 2 (1.1) is kept, as the counters. DRIFT is reset to 0 with
+       the feeders.
      - A read not answered before the pulse gets no response. Bits 0 and 1
-       are the core's and do not change. Bit 2 (1.1) starts again from 0 as
-       the counters do.
+       and DRIFT are the core's and do not change. Bit 2 (1.1) starts again
+       from 0 as the counters do.
    * - STEP_CLEAR write (1.1)
-     - The write ends with OKAY and clears SKIPPED_A, SKIPPED_B and bit 2,
-       which ``core_rst_n`` does not reset.
-     - A write that has started clears them before the reset does. Its
+     - The write ends with OKAY. Bit 0 clears SKIPPED_A, SKIPPED_B and bit 2,
+       which ``core_rst_n`` does not reset. Bit 1 makes the next pairing a
+       reference, which the core reset does anyway.
+     - A write that has started acts as under ``core_rst_n`` alone. Its
        response is lost if the pin falls before the response is taken.
 
 With both resets together the core loses its events as under ``core_rst_n``,
