@@ -352,3 +352,4 @@ clean:
 include flow/backend.mk
 include flow/signoff.mk
 include tb/mutants.mk
+include flow/eco.mk
