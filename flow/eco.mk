@@ -16,11 +16,18 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,rtl/fjf_pkg.sv $(filter rtl/common/%,$(ECO_RT
   $(filter rtl/tile/%,$(ECO_RTL_NAMES)) $(filter rtl/top/%,$(ECO_RTL_NAMES)))
 FROZEN_TOP := $(BUILD)/pyramid_fjf
 
+# MAKE SIGNOFF
+# The ECO and its own checks follow the frozen levels in make signoff.
+SIGNOFF_STEPS += build-eco:final-eco signoff-eco:signoff-run-eco clock-check-eco:clock-check-eco \
+  scan-flush-eco:scan-flush-eco slvt-share-eco:slvt-share-eco keepout-eco:keepout-eco \
+  xcheck-eco-rtl:xcheck-eco-rtl xcheck-eco-synth:xcheck-eco-synth xcheck-eco-final:xcheck-eco-final \
+  flat-timing-eco:flat-timing-eco
+
 # The ECO is built on the routed tile's views, like the routed top.
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
 ECO_TARGETS := eco-src synth-eco eco-top final-eco signoff-run-eco eco-checks eco-size \
   clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
-  xcheck-eco-final flat-timing-eco cell-count-eco
+  xcheck-eco-final flat-timing-eco
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
 	@$(ROUTED_MAKE) $@
@@ -85,8 +92,8 @@ eco-size: $(ECO_BUILD)/patched.v
 # ECO STAGE
 $(ECO_BUILD)/13_final.sum: $(ECO_BUILD)/patched.v $(FROZEN_TOP)/13_final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/functional_eco.tcl $(ECO_BUILD)/patched.v \
-	  $(FROZEN_TOP)/13_final.odb $(FROZEN_TOP)/scan_chains.txt $(call level_inputs,pyramid_fjf) \
-	  $(call backend_inputs,pyramid_fjf)
+	  $(FROZEN_TOP)/13_final.odb $(FROZEN_TOP)/scan_chains.txt $(call backend_inputs,pyramid_fjf) \
+	  $(call level_inputs,pyramid_fjf)
 
 $(ECO_BUILD)/13_final.odb: $(ECO_BUILD)/13_final.sum
 	@mkdir -p $(ECO_BUILD)/logs
@@ -149,12 +156,14 @@ flat-timing-eco: $(ECO_BUILD)/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing
 	  $(call run_logged,$(ECO_FLAT_DIR)/flat_$(corner).log,$(call eco_flat_timing,$(corner))) && \
 	  grep -h 'clk_core skew\|every stall' $(ECO_FLAT_DIR)/flat_$(corner).log &&) true
 
-cell-count-eco: $(ECO_BUILD)/final.def
-	@$(PYTHON) scripts/cell_count.py $(ECO_BUILD)
-
 signoff-run-eco:
 	@mkdir -p $(BUILD)/signoff/logs
 	@signoff run signoff/pyramid_fjf_eco.toml --out $(BUILD)/signoff/pyramid_fjf_eco \
 	  > $(BUILD)/signoff/logs/run_pyramid_fjf_eco.log 2>&1; tail -n 12 $(BUILD)/signoff/logs/run_pyramid_fjf_eco.log
 	@tail -n 1 $(BUILD)/signoff/logs/run_pyramid_fjf_eco.log | grep -q '^SIGNOFF PASS'
 endif
+
+.PHONY: clean-eco
+clean: clean-eco
+clean-eco:
+	rm -rf $(BUILD)/eco $(ECO_BUILD)
