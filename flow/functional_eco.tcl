@@ -206,11 +206,27 @@ check_placement -verbose
 # A new register on a clock without a gate takes the clock leaf of the
 # nearest old register on the same clock, so that it hangs on the built
 # tree where it stands.
+# A clock net is gated when a clock gate lies on its way back to the port,
+# through the tree's buffers.
 proc gated {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
       return 1
     }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
   }
   return 0
 }

@@ -273,7 +273,7 @@ class Signatures:
             if function is None:
                 raise SystemExit(f"no Liberty function for {master}/{pin}")
             values = {p: self.memo[n] for p, n in inputs.items()}
-            self.memo[current] = eval(function, {"NOT": lambda value: value ^ MASK}, values)
+            self.memo[current] = eval(function, {"NOT": lambda value: value ^ MASK, "ALL_ONES": MASK}, values)
             self.reads_new[current] = any(self.reads_new[n] for n in inputs.values())
             stack.pop()
         return self.memo[net]
@@ -300,10 +300,9 @@ def read_liberty_functions(paths):
                     continue
                 expression = found.group(1).strip()
                 if expression in ("0", "1"):
-                    expression = "0" if expression == "0" else "MASK_VALUE"
+                    expression = "0" if expression == "0" else "ALL_ONES"
                 expression = re.sub(r"!\s*([A-Za-z_]\w*)", r"NOT(\1)", expression)
                 expression = expression.replace("!(", "NOT(").replace("*", "&").replace("+", "|")
-                expression = expression.replace("MASK_VALUE", str(MASK))
                 functions[(cell, match.group(1))] = compile(expression, f"{cell}/{match.group(1)}", "eval")
     return functions
 
