@@ -341,6 +341,8 @@ ci: signoff-fast
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-floorplan-fails
 	$(MAKE) mutant-answers
+	$(MAKE) eco-src
+	signoff run signoff/pyramid_fjf_eco.toml --only lock,design,bench --out $(BUILD)/signoff/pyramid_fjf_eco.fast
 
 .PHONY: versions clean
 versions:
