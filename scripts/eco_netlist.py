@@ -351,6 +351,8 @@ def main():
     parser.add_argument("--lefs", required=True, help="cell and block LEFs, for pin directions")
     parser.add_argument("--libs", required=True, help="cell Liberty files, for the cells' functions")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--reuse", action="store_true",
+                        help="take nets of the routed netlist that random patterns find equal")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -394,14 +396,15 @@ def main():
             changed.append(sink)
 
     # NETS TO REUSE
-    # A net of the new cones that takes the same values as a net of the
-    # routed netlist, over every pattern, is taken from there. Nets that are
-    # almost always 0 or 1 are copied instead, since equal values over the
-    # patterns say little about them. The equivalence check of the result
-    # proves the choice.
+    # With --reuse, a net of the new cones that takes the same values as a
+    # net of the routed netlist over every pattern is taken from there. Equal
+    # values over random patterns miss differences that only a rare input
+    # shows, which the equivalence check of a first ECO found on
+    # u_feeders.drift, so by default the cones are copied whole and the
+    # netlist update reuses only the nets that its own solver proves equal.
     routed_signatures = Signatures(routed_graph, functions)
     by_value = {}
-    for net, (name, pin) in routed_graph.driver.items():
+    for net, (name, pin) in routed_graph.driver.items() if arguments.reuse else ():
         if name == "port" or routed_graph.is_leaf_cell(name):
             continue
         value = routed_signatures.of(net)
