@@ -6,7 +6,9 @@ Reviewers worked concrete cases through it and kept only faults that they
 could show with a failing case. A second review of the fixed plan found R12
 to R16. R17 is a fault of the RTL's stream ports, which the testbench worked
 around until the ports were fixed, and R18 one of the list window that the
-reset sweep found. Each fix is a rule of the specification,
+reset sweep found. R19 to R24 came from a review of the release 1.1 change
+(interface note, "Sides out of step"), made against the requirements and the
+interface note alone, before the change was built. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -194,6 +196,66 @@ build.
        stage and never writes the SRAM then. A write it makes keeps done up
        until a ``clk_cfg`` edge has seen it, so it ends with OKAY.
      - ``reset_sweep`` (window trials at every offset of each reset)
+   * - R19
+     - 1.1. A start flag set in error inside an event was dropped on tags and
+       counted as a passed event. With its own tag and four lost start flags
+       after it, DRIFT read 5 and the drift of four went unseen. Four such
+       flags in one event set the sign on sides in step. With a tag two or
+       three ahead, one false start alone left the sides four apart through
+       the tag rule, which release 1.0 already does and does not list.
+     - high
+     - A start word that reaches a side's head while that side owes a last
+       flag makes the next pairing a reference, so the sign is never set
+       falsely. The drift that a false start makes, alone or with other
+       losses, stays unseen, and the specification lists it. The fix that
+       would also show it (a start found while owing is no pass, a pairing
+       on it is not judged, and its early end passes the other side's event)
+       was not taken for 1.1.
+     - ``malformed`` (start flag inside an event after the reference, no
+       sign)
+   * - R20
+     - 1.1. A missing last flag on word 85 left the side owing. The last flag
+       of the next event, whose start flag was also lost, paid the debt, so
+       that skip went uncounted and a drift of four read 3. Events that lose
+       both flags leave no count at all.
+     - high
+     - A side whose own word 85 ended the event owes nothing, so the skip
+       after it counts. Events without either flag stay unseen, because the
+       sign rests on the flags that the block takes. Counting the words of a
+       hunt was not taken for 1.1.
+     - ``malformed`` (missing last flag on word 85, then four lost start
+       flags, sign set)
+   * - R21
+     - 1.1. Once the links were brought back in step, DRIFT kept its old
+       value and every pairing set the sign again. A core reset instead took
+       sides still four apart as in step.
+     - medium
+     - STEP_CLEAR bit 1 makes the next pairing a reference. The
+       specification gives the recovery order (clear run, wait for idle,
+       bring the links back in step, STEP_CLEAR bits 0 and 1, set run) and
+       says that a core reset alone does not help.
+     - ``malformed`` (STEP_CLEAR bit 1 and the recovery sequence)
+   * - R22
+     - 1.1. Two streams with a drift of four and of eight read the same
+       counts and bit, so software could not tell how far the links are
+       apart.
+     - medium
+     - STATUS bits 13:8 read DRIFT as a signed number.
+     - ``malformed`` (DRIFT read for a drift on each side)
+   * - R23
+     - 1.1. The rule for a pairing that meets a STEP_CLEAR rested on the
+       cycle of the pairing, which the ports do not show, so no bench could
+       check it.
+     - low
+     - The order of a clear and a skip or pairing on its two edges is free.
+     - ``malformed``, ``reset_sweep`` (clears away from skip trains)
+   * - R24
+     - 1.1. "Still taking words" did not say whether a side that ended its
+       own event with a last flag set in error owes the real one.
+     - low
+     - A side owes after the drop of any event it had begun, unless its own
+       word 85 ended it.
+     - ``malformed`` (early last flag, no skip counted)
 
 Status
 ------
@@ -209,6 +271,11 @@ come back in step. A drift of four events, which the ``malformed`` run now
 makes, pairs the wrong events without any sign at the ports, and it stands
 in ``signoff/pending``. R17 is covered by the port checks of every run, and
 R18 by the window trials of ``reset_sweep`` (commit ``45e157f``).
+
+R19 to R24 are fixed in the specification of release 1.1 and covered by the
+runs of the patched bench that the rows name. Those runs do not all pass yet
+(run record eco-1), so the rows are not closed. The unseen drifts that R19
+and R20 leave are listed in the interface note.
 
 The layout rows were closed on the routed layouts of the RTL freeze (run
 records route-96 and top-signoff-1) and hold on those of release 1.0 (run

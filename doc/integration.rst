@@ -147,6 +147,11 @@ the north edge, while the register block sits in the east strip. Address
 bits 1:0 of both AXI channels are not read, because the register map is
 word addressed.
 
+In release 1.1 the AXI read data and both response codes leave through one
+gate behind their frozen registers. The 1.1 registers have read-data and
+response registers of their own, joined at the port buffers, so that the
+frozen read path keeps its timing.
+
 Timing the SS and FF Liberty views with these budgets, with the chip's
 registers clocked at the middle of the block's clock tree path, met every
 port (release-1.0). The smallest slacks were 44.8 ps of setup at SS on
@@ -387,16 +392,55 @@ Estimates
 - The DRC deck of the sign-off runs on a random sample of windows: 36 of
   the tile's 64 and 209 of the top's 1,044 in release-1.0.
 
+Sides out of step (release 1.1)
+-------------------------------
+
+Release 1.1 shows at the registers when the two tower streams are paired out
+of step. The interface note ("Tower word", "Sides out of step") specifies it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - use
+   * - STATUS bit 2
+     - set when a pairing found the sides a multiple of four events apart;
+       sticky until STEP_CLEAR bit 0 or ``cfg_rst_n``
+   * - STATUS bits 13:8 (DRIFT)
+     - signed difference of the events that side A and side B passed since
+       the last reference, positive when side A is ahead
+   * - SKIPPED_A, SKIPPED_B (0x028, 0x02C)
+     - events that each side skipped after losing a start flag, saturating at
+       65,535
+   * - STEP_CLEAR (0x030)
+     - bit 0 clears bit 2 and both skip counts, bit 1 makes the next pairing
+       the reference
+
+The chip's software polls STATUS, for example once per monitoring interval,
+and logs the skip counts. A set bit 2 means that every event since the
+drift has mixed the two sides of different crossings, and DRIFT says how far
+and which way the links are apart. The block does not bring the sides back
+itself. Software clears run, waits for STATUS to show idle, has the links
+brought back in step (for example by dropping ``DRIFT`` events on the side
+ahead at its deserializer), writes STEP_CLEAR with bits 0 and 1 set, and sets
+run again. A core reset alone does not help, because the first pairing after
+it takes the sides as in step wherever they are. Events paired while bit 2
+was set should be marked bad by the chip, since the jet words carry no sign.
+
+The sign rests on the flags that the block takes: a drift that a start flag
+set in error makes, or one that arises before a reference, and events that
+lose both flags, are not shown (review rows R19 and R20).
+
 Open items and known limitations
 --------------------------------
 
-- Review row R12: the event tag has two bits, so sides that drift four
-  events apart carry equal tags and pair the wrong events. The interface
-  note ("Tower word") gives the outcome: every later event mixes the two
-  sides of different crossings, and neither the jet stream nor MALFORMED
-  shows it. The ``malformed`` run makes such a drift, and the case stays
-  open in ``signoff/pending``. The links must keep the loss of start flags
-  to the drifts that come back in step.
+- Review row R12, in release 1.0: the event tag has two bits, so sides that
+  drift four events apart carry equal tags and pair the wrong events. The
+  interface note ("Tower word") gives the outcome: every later event mixes
+  the two sides of different crossings, and neither the jet stream nor
+  MALFORMED shows it. Release 1.0 keeps this open in ``signoff/pending``,
+  and with it the links must keep the loss of start flags to the drifts
+  that come back in step. Release 1.1 shows such a drift (above).
 - The feed points that the chip's grid gives the block's M9 straps, and the
   drop that they add.
 - Whether the chip needs M6 or M7 over the keep-out for the sensor's own

@@ -243,3 +243,11 @@ the design area with the tower buffer.
      -
      - 0
      - 54299
+   * - `eco-1 <eco-1.rst>`_ (top, release 1.1 ECO)
+     - 13_final
+     - -91.3
+     - -433.3
+     - 13.6
+     - 1
+     - 0
+     -
