@@ -91,6 +91,44 @@ pulses at both ends, with the rule in the specification), placement of each
 cone inside the unit region of the register that it feeds, and a setup
 margin for the read-data registers.
 
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/pyramid_fjf_eco.toml`` on this layout, with
+``--only`` for the logic and timing checks (the whole run was started at
+the end of the stop and its result is not part of this record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equiv, rtl
+     - 6 of 6 each: 4,881 registers, 108 outputs and 2,772 macro inputs
+       proved equal to the resynthesized patched RTL and to the RTL
+   * - gatesim
+     - 24 of 24 (every run on both netlists, from three random starts and
+       all ones)
+   * - electrical
+     - 13 of 13
+   * - slack
+     - 35 of 36: setup -89.1 ps at SS, 18 of 12,505 endpoints; hold
+       +12.2 ps at FF
+   * - clocks
+     - 14 of 16: clock slew 61.8 ps at TT against 60 ps on 3 pins of new
+       feeder flops
+   * - frozen
+     - pins, pin order and outline unchanged; placement: 2 removed
+       (``rebuffer11462``, ``rebuffer7293``), none moved or resized
+   * - figures
+     - cells added 967, removed 2, moved 0, resized 0, nets routed again
+       2,437
+
+The goals of the configuration were set from ``make eco-size`` (558 cells,
+542 touched nets) when the configuration was written after this run:
+cells added at most 1,116, none removed, moved or resized, and at most
+2,168 nets routed again. The removed cells and the rerouted nets miss them.
+
 A first version of the netlist script reused nets of the routed netlist that
 4,096 random patterns found equal, and sign-off's equivalence check found
 ``u_feeders.drift`` different from the RTL for an input that the patterns

@@ -20,12 +20,35 @@ gds = "build/pyramid_fjf_eco/final.gds"
 # The routed top of release 1.0 takes the change of release 1.1 (eco/) on
 # its routed database. Its cells keep their places: the change only adds
 # cells and moves the inputs of some, and repair buffers and sizes only new
-# cells. Fill is taken out for the new cells and laid again.
+# cells.
 [frozen]
 start = "build/pyramid_fjf/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells make room for the new cells and are laid again after routing"
+
+# SIZE OF THE CHANGE
+# From make eco-size on this change: 558 cells copied into the routed
+# netlist and 542 nets that gain or lose pins. Repair may add as many
+# cells again, and the router may rip up three neighbours of each touched
+# net. Nothing of release 1.0 is removed, moved or resized.
+[[goal]]
+figure = "cells_added"
+max = 1116
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2168
 
 # MODES
 [[mode]]
