@@ -92,7 +92,7 @@ eco-size: $(ECO_BUILD)/patched.v
 # ECO STAGE
 $(ECO_BUILD)/13_final.sum: $(ECO_BUILD)/patched.v $(FROZEN_TOP)/13_final.odb FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/functional_eco.tcl $(ECO_BUILD)/patched.v \
-	  $(FROZEN_TOP)/13_final.odb $(FROZEN_TOP)/scan_chains.txt $(call backend_inputs,pyramid_fjf) \
+	  $(FROZEN_TOP)/13_final.odb $(FROZEN_TOP)/scan_chains.txt $(ECO_HOOK) $(call backend_inputs,pyramid_fjf) \
 	  $(call level_inputs,pyramid_fjf)
 
 $(ECO_BUILD)/13_final.odb: $(ECO_BUILD)/13_final.sum

@@ -11,9 +11,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
-if {[info exists route_crosstalk_repair] && !$route_crosstalk_repair} {
-  set_signoff_parts -noise_cures 0
-}
+source $::env(ROUTE_REPAIR_HOOK)
+source $::env(ECO_HOOK)
 set block [ord::get_db_block]
 report_corners eco_start
 
@@ -64,8 +63,8 @@ foreach bterm [$block getBTerms] {
 # The patched netlist is the frozen layout's own netlist with the changed
 # logic cones copied in (scripts/eco_netlist.py), so the change only adds
 # cells and moves the inputs of some.
-follow_edits
-set touched [update_netlist $::env(ECO_NETLIST)]
+eco_open_edits
+set touched [eco_take_netlist $::env(ECO_NETLIST)]
 puts "eco: $touched nets change their pins"
 
 
@@ -360,16 +359,14 @@ puts "eco: $changed_nets nets are new or change their pins"
 
 # PLACE AND ROUTE
 # Only the new cells are placed, then the nets that changed are routed.
-set result [follow_edits -detailed -route_args [list -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer]]
-puts "eco: follow_edits $result"
+set result [eco_route_edits $bottom_layer $top_layer]
+puts "eco: routed edits $result"
 
 # REPAIR
 # The new logic loads nets of the frozen design, so slew, capacitance and
 # timing are repaired on the extracted wires. Frozen cells stay in place.
 set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0}]
-repair_routed_timing -more_rounds -setup_margin $setup_margin -hold_margin $hold_floor \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+eco_repair $setup_margin $hold_floor $bottom_layer $top_layer
 
 set moved 0
 foreach inst [$block getInsts] {
