@@ -95,8 +95,7 @@ Sign-off of the ECO
 -------------------
 
 ``signoff run signoff/pyramid_fjf_eco.toml`` on this layout, with
-``--only`` for the logic and timing checks (the whole run was started at
-the end of the stop and its result is not part of this record):
+``--only`` for the logic and timing checks:
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +122,12 @@ the end of the stop and its result is not part of this record):
    * - figures
      - cells added 967, removed 2, moved 0, resized 0, nets routed again
        2,437
+
+A whole run of the configuration, started at the end of the stop, had also
+passed size, structure, placement, grid, crossings, parasitics, corners,
+design, macros, coverage, exceptions, constrained, sdc, routing, power, ir
+(drop within the 2.0% limit) and lvs when the stop ended, with drc,
+mutants, levels and faults still running. Those four are not judged here.
 
 The goals of the configuration were set from ``make eco-size`` (558 cells,
 542 touched nets) when the configuration was written after this run:
