@@ -126,8 +126,9 @@ Sign-off of the ECO
 A whole run of the configuration, started at the end of the stop, had also
 passed size, structure, placement, grid, crossings, parasitics, corners,
 design, macros, coverage, exceptions, constrained, sdc, routing, power, ir
-(drop within the 2.0% limit) and lvs when the stop ended, with drc,
-mutants, levels and faults still running. Those four are not judged here.
+(drop within the 2.0% limit), lvs and mutants (2 of 2, on the patched
+copy) when the stop ended, with drc, levels and faults still running. Those
+three are not judged here.
 
 The goals of the configuration were set from ``make eco-size`` (558 cells,
 542 touched nets) when the configuration was written after this run:
