@@ -123,12 +123,14 @@ Sign-off of the ECO
      - cells added 967, removed 2, moved 0, resized 0, nets routed again
        2,437
 
-A whole run of the configuration, started at the end of the stop, had also
-passed size, structure, placement, grid, crossings, parasitics, corners,
-design, macros, coverage, exceptions, constrained, sdc, routing, power, ir
-(drop within the 2.0% limit), lvs and mutants (2 of 2, on the patched
-copy) when the stop ended, with drc, levels and faults still running. Those
-three are not judged here.
+A whole run of the configuration then ended with 26 checks passed, among
+them drc (3 of 3, on the sampled windows), lvs, routing, power, ir (within
+the 2.0% limit), mutants (2 of 2, on the patched copy), coverage and levels,
+and with frozen, slack, clocks, goals and record failed, each as above and
+listed in ``signoff/pending``::
+
+    SIGNOFF FAIL pyramid_fjf_eco (not signed off): 26 passed; failed: frozen,
+    slack, clocks, goals, record; not applicable: antenna, rebuilt, faults
 
 The goals of the configuration were set from ``make eco-size`` (558 cells,
 542 touched nets) when the configuration was written after this run:
