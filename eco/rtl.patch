@@ -1,12 +1,12 @@
 diff --git a/rtl/top/fjf_feeder_queue.sv b/rtl/top/fjf_feeder_queue.sv
-index 54ef1b9..a14b62b 100644
+index 54ef1b9..b5fd71f 100644
 --- a/rtl/top/fjf_feeder_queue.sv
 +++ b/rtl/top/fjf_feeder_queue.sv
 @@ -7,6 +7,7 @@ module fjf_feeder_queue #(
    input  logic        port_rst_n,        // first reset stage, one edge ahead of core_rst_n
    input  logic        scan_en,
    input  logic        run,
-+  input  logic        cfg_reset_n,       // register reset as seen on clk_core
++  input  logic        counts_live,       // register reset released, one clk_core cycle late
  
    // STREAM
    input  logic        in_valid,
@@ -18,44 +18,60 @@ index 54ef1b9..a14b62b 100644
    input  logic        pop
  );
  
-@@ -103,6 +105,28 @@ module fjf_feeder_queue #(
+@@ -103,6 +105,44 @@ module fjf_feeder_queue #(
      end
    end
  
 +  // COUNT RESTART MARKS
 +  // A skip counts by the cycle in which the port took its word, but it is only
 +  // found when the word reaches the head. Each entry therefore notes whether
-+  // its word was taken before the register reset let the counts start again.
-+  logic [DEPTH-1:0] before_clear;
++  // its word was taken before the register reset let the counts start again:
++  // at the edge of the push, or at any edge after it while the register reset
++  // was low. counts_live shows the register reset one edge late, so each
++  // edge's marks are written one edge later, and the head's mark takes the
++  // edge that is still to be written from counts_live and the last push.
++  logic [DEPTH-1:0]    before_clear;
++  logic                pushed;         // a word was taken at the last edge
++  logic [PTR_BITS-1:0] pushed_ptr;     // and went to this entry
++
++  always_ff @(posedge clk_core) begin
++    if (!core_rst_n) begin
++      pushed <= 1'b0;
++    end else begin
++      pushed <= push;
++    end
++    pushed_ptr <= write_ptr;
++  end
 +
 +  always_ff @(posedge clk_core) begin
 +    if (!core_rst_n) begin
 +      before_clear <= '0;
 +    end else begin
 +      for (int i = 0; i < DEPTH; i++) begin
-+        if (!cfg_reset_n) begin
++        if (!counts_live) begin
 +          before_clear[i] <= 1'b1;
-+        end else if (push && write_ptr == PTR_BITS'(i)) begin
++        end else if (pushed && pushed_ptr == PTR_BITS'(i)) begin
 +          before_clear[i] <= 1'b0;
 +        end
 +      end
 +    end
 +  end
 +
-+  assign head_before_clear = before_clear[flag_ptr];
++  assign head_before_clear = !counts_live
++                             || (before_clear[flag_ptr] && !(pushed && pushed_ptr == flag_ptr));
 +
    // READY
    // The pop and the stream's valid come late in the cycle, so they only
    // select between values worked out ahead. A pop always leaves room,
 diff --git a/rtl/top/fjf_feeder_side.sv b/rtl/top/fjf_feeder_side.sv
-index 6324804..0251de2 100644
+index 6324804..08fef68 100644
 --- a/rtl/top/fjf_feeder_side.sv
 +++ b/rtl/top/fjf_feeder_side.sv
 @@ -10,6 +10,7 @@ module fjf_feeder_side
    input  logic                 port_rst_n,
    input  logic                 scan_en,
    input  logic                 run,
-+  input  logic                 cfg_reset_n,      // register reset as seen on clk_core
++  input  logic                 counts_live,      // register reset released, one clk_core cycle late
  
    // STREAM
    input  logic                 tower_valid,
@@ -84,7 +100,7 @@ index 6324804..0251de2 100644
      .port_rst_n (port_rst_n),
      .scan_en    (scan_en),
      .run        (run),
-+    .cfg_reset_n (cfg_reset_n),
++    .counts_live (counts_live),
      .in_valid   (tower_valid),
      .in_ready   (tower_ready),
      .in_data    (tower_data),
@@ -125,7 +141,7 @@ index 6324804..0251de2 100644
    // S1 holds the newest stream word and the one before it. Every stream word
    // completes one buffer word, and words 31 and 63 complete two.
 diff --git a/rtl/top/fjf_feeders.sv b/rtl/top/fjf_feeders.sv
-index 22a93ad..238ad04 100644
+index 22a93ad..159351b 100644
 --- a/rtl/top/fjf_feeders.sv
 +++ b/rtl/top/fjf_feeders.sv
 @@ -6,6 +6,7 @@ module fjf_feeders
@@ -152,7 +168,7 @@ index 22a93ad..238ad04 100644
 +  output logic                 malformed,
 +  output logic                 skipped_a,        // unregistered, one cycle after the port took the word
 +  output logic                 skipped_b,
-+  output logic                 out_of_step,
++  output logic                 out_of_step,      // unregistered, one cycle after the pairing
 +  output logic [5:0]           drift             // events passed by side A less side B, modulo 64
  );
  
@@ -168,7 +184,7 @@ index 22a93ad..238ad04 100644
    logic       request_a;
    logic       request_b;
    logic [2:0] request_tile_a;
-@@ -86,6 +96,13 @@ module fjf_feeders
+@@ -86,6 +96,17 @@ module fjf_feeders
    logic        finished_b;
    logic [15:0] event_count;
  
@@ -178,19 +194,23 @@ index 22a93ad..238ad04 100644
 +  logic       reference;                   // this cycle's pairing, if any, sets DRIFT to 0
 +  logic       reference_due;               // the next pairing is a reference
 +  logic       drift_apart;                 // judged pairing with DRIFT a nonzero multiple of 4
++  logic [5:0] drift_held;                  // DRIFT unless drift_cleared is set
++  logic       drift_cleared;               // the last edge's pairing set DRIFT to 0
++  logic       counts_live;                 // register reset released, one clk_core cycle late
++  logic       step_seen;                   // judged pairing out of step at the last edge
 +
    // HALO MAP
    // Each side registers its own copy of the decoded map when an event pairs.
    // Pairing waits until neither side still holds a word of the last event
-@@ -109,6 +126,7 @@ module fjf_feeders
+@@ -109,6 +130,7 @@ module fjf_feeders
      .port_rst_n     (port_rst_n),
      .scan_en        (scan_en),
      .run            (run),
-+    .cfg_reset_n    (cfg_reset_n),
++    .counts_live    (counts_live),
      .tower_valid    (tower_a_valid),
      .tower_ready    (tower_a_ready),
      .tower_data     (tower_a_data),
-@@ -122,6 +140,9 @@ module fjf_feeders
+@@ -122,6 +144,9 @@ module fjf_feeders
      .in_event       (in_event_a),
      .event_error    (event_error_a),
      .event_finish   (event_finish_a),
@@ -200,15 +220,15 @@ index 22a93ad..238ad04 100644
      .map_word       (map_word),
      .map_select     (map_select),
      .request        (request_a),
-@@ -144,6 +165,7 @@ module fjf_feeders
+@@ -144,6 +169,7 @@ module fjf_feeders
      .port_rst_n     (port_rst_n),
      .scan_en        (scan_en),
      .run            (run),
-+    .cfg_reset_n    (cfg_reset_n),
++    .counts_live    (counts_live),
      .tower_valid    (tower_b_valid),
      .tower_ready    (tower_b_ready),
      .tower_data     (tower_b_data),
-@@ -157,6 +179,9 @@ module fjf_feeders
+@@ -157,6 +183,9 @@ module fjf_feeders
      .in_event       (in_event_b),
      .event_error    (event_error_b),
      .event_finish   (event_finish_b),
@@ -218,7 +238,7 @@ index 22a93ad..238ad04 100644
      .map_word       (map_word),
      .map_select     (map_select),
      .request        (request_b),
-@@ -262,4 +287,58 @@ module fjf_feeders
+@@ -262,4 +291,72 @@ module fjf_feeders
      end
    end
  
@@ -227,9 +247,13 @@ index 22a93ad..238ad04 100644
 +  // start word can reach the head in the cycle after a skip and pair there.
 +  // A pairing never falls in a cycle with a pass. A start word that finds its
 +  // side owing makes a pairing in the same cycle the reference itself.
++  // The pairing comes late in the cycle, from the run setting across the die,
++  // so a pairing that takes the drift as in step only sets drift_cleared, and
++  // DRIFT reads 0 from the register's value while that flag is up.
 +  assign pass_a = skip_a | drop_start_a;
 +  assign pass_b = skip_b | drop_start_b;
 +  assign reference = reference_due | owed_start_a | owed_start_b;
++  assign drift = drift_cleared ? 6'd0 : drift_held;
 +  assign drift_apart = ~reference & (drift[1:0] == 2'd0) & (drift != 6'd0);
 +
 +  always_comb begin
@@ -243,13 +267,11 @@ index 22a93ad..238ad04 100644
 +
 +  always_ff @(posedge clk_core) begin
 +    if (!core_rst_n) begin
-+      drift <= '0;
-+    end else if (pair) begin
-+      if (!drift_apart) begin
-+        drift <= '0;
-+      end
++      drift_held <= '0;
++      drift_cleared <= 1'b0;
 +    end else begin
-+      drift <= drift_next;
++      drift_held <= pair ? drift : drift_next;
++      drift_cleared <= pair & ~drift_apart;
 +    end
 +  end
 +
@@ -265,20 +287,32 @@ index 22a93ad..238ad04 100644
 +    end
 +  end
 +
++  // REGISTER RESET
++  // The register reset comes from the east edge of the die, so the feeders
++  // take it through a register of their own, one clk_core cycle late. A skip
++  // or a pairing is then judged by the register reset of its own cycle: the
++  // queues note each entry's mark one edge after the push, and the sign pulse
++  // is masked as it leaves.
++  always_ff @(posedge clk_core) begin
++    counts_live <= cfg_reset_n;
++  end
++
 +  // SIGN PULSE
 +  // A pairing in a cycle that began before the register reset released the
 +  // counts is not shown, like the counter pulses of that cycle.
 +  always_ff @(posedge clk_core) begin
 +    if (!core_rst_n) begin
-+      out_of_step <= 1'b0;
++      step_seen <= 1'b0;
 +    end else begin
-+      out_of_step <= pair & drift_apart & cfg_reset_n;
++      step_seen <= pair & drift_apart;
 +    end
 +  end
 +
++  assign out_of_step = step_seen & counts_live;
++
  endmodule
 diff --git a/rtl/top/fjf_regs.sv b/rtl/top/fjf_regs.sv
-index d10cf50..6853ae3 100644
+index d10cf50..cabbb92 100644
 --- a/rtl/top/fjf_regs.sv
 +++ b/rtl/top/fjf_regs.sv
 @@ -30,6 +30,9 @@ module fjf_regs
@@ -385,51 +419,32 @@ index d10cf50..6853ae3 100644
    // ACCESS ORDER
    // One access is served at a time, a write ahead of a read that is ready in
    // the same cycle. A window access waits until the sequencer has dropped
-@@ -290,6 +359,9 @@ module fjf_regs
-       rvalid_q <= 1'b0;
-       axi_rresp <= OKAY;
-       axi_rdata <= '0;
-+      step_write_okay <= 1'b0;
-+      step_read_okay <= 1'b0;
-+      step_rdata <= '0;
-       window_request <= 1'b0;
-     end else begin
- 
-@@ -317,6 +389,7 @@ module fjf_regs
-             axi_bresp <= write_upper ? SLVERR : OKAY;
-           else
-             axi_bresp <= write_register_ok ? OKAY : SLVERR;
-+          step_write_okay <= step_write_hit;
-         end
-       end
- 
-@@ -329,6 +402,8 @@ module fjf_regs
-           rvalid_q <= 1'b1;
-           axi_rresp <= read_mapped && !read_in_window ? OKAY : SLVERR;
-           axi_rdata <= read_in_window ? 32'd0 : read_value;
-+          step_read_okay <= step_read_hit;
-+          step_rdata <= read_in_window ? 16'd0 : step_value;
-         end
-       end
- 
-@@ -340,10 +415,13 @@ module fjf_regs
-           w_full <= 1'b0;
-           bvalid_q <= 1'b1;
-           axi_bresp <= window_ok ? OKAY : SLVERR;
-+          step_write_okay <= 1'b0;
-         end else begin
-           ar_full <= 1'b0;
-           rvalid_q <= 1'b1;
-           axi_rresp <= window_ok ? OKAY : SLVERR;
-+          step_read_okay <= 1'b0;
-+          step_rdata <= '0;
-           if (!window_ok)
-             axi_rdata <= 32'd0;
-           else if (window_upper)
-@@ -378,6 +456,19 @@ module fjf_regs
+@@ -378,6 +447,41 @@ module fjf_regs
      end
    end
  
++  // RELEASE 1.1 RESPONSES
++  // The 1.1 read data and response flags follow the address while no
++  // response is offered, and hold from the edge that offers one. A window
++  // access offers its response with the window address still held, so they
++  // are 0 for it. They so take no part of the access order, whose window
++  // flags come from the sequencer late in the cycle.
++  always_ff @(posedge clk_cfg) begin
++    if (!cfg_rst_n) begin
++      step_rdata <= '0;
++      step_read_okay <= 1'b0;
++      step_write_okay <= 1'b0;
++    end else begin
++      if (!rvalid_q) begin
++        step_rdata <= read_in_window ? 16'd0 : step_value;
++        step_read_okay <= step_read_hit;
++      end
++      if (!bvalid_q) begin
++        step_write_okay <= step_write_hit;
++      end
++    end
++  end
++
 +  // STEP CLEAR
 +  // Both bits act on the two clk_core edges that end the clk_cfg cycle in
 +  // which the response is first offered.
