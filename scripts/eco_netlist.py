@@ -343,6 +343,15 @@ def written(name):
     return name + " " if name.startswith("\\") else name
 
 
+def net_pins(netlist):
+    """The pins on each net, as a set of (instance, pin) pairs."""
+    pins = {}
+    for name, (master, connections) in netlist.instances.items():
+        for pin, net in connections.items():
+            pins.setdefault(net, set()).add((name, pin))
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True, help="synthesized netlist of the frozen RTL")
@@ -365,6 +374,7 @@ def main():
     old = Netlist(arguments.old)
     new = Netlist(arguments.new)
     routed = Netlist(arguments.routed)
+    pins_before = net_pins(routed)
     old_graph = Graph(old, directions)
     new_graph = Graph(new, directions)
     routed_graph = Graph(routed, directions)
@@ -671,6 +681,12 @@ def main():
     lines.append("endmodule")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
 
+    # Nets of the routed netlist that gain or lose pins, and new nets: the
+    # nets that the layout must route again, whatever their neighbours.
+    pins_after = net_pins(routed)
+    touched = [net for net, pins in pins_after.items() if pins_before.get(net) != pins]
+    touched += [net for net in pins_before if net not in pins_after]
+
     with open(arguments.report, "w") as report:
         report.write(f"new registers {len(new_registers)}\n")
         report.write(f"changed sinks {len(changed)}\n")
@@ -679,6 +695,7 @@ def main():
         report.write(f"ports joined {len(port_patches)}\n")
         report.write(f"cells added {len(added)}\n")
         report.write(f"cells removed {len(removed)}\n")
+        report.write(f"nets touched {len(touched)}\n")
         for name in new_registers:
             report.write(f"register {plain(name)}\n")
         for name, pin in changed:
@@ -686,7 +703,7 @@ def main():
         for name in removed:
             report.write(f"removed {plain(name)} {removed_masters[name]}\n")
     print(f"eco netlist: {len(new_registers)} new registers, {len(changed)} changed sinks, "
-          f"{len(added)} cells added, {len(removed)} removed")
+          f"{len(added)} cells added, {len(removed)} removed, {len(touched)} nets touched")
     return 0
 
 

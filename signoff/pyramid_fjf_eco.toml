@@ -26,13 +26,14 @@ start = "build/pyramid_fjf/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
 
 # SIZE OF THE CHANGE
-# From make eco-size on this change: 558 cells copied into the routed
-# netlist and 542 nets that gain or lose pins. Repair may add as many
-# cells again, and the router may rip up three neighbours of each touched
-# net. Nothing of release 1.0 is removed, moved or resized.
+# From make eco-size on this change (build/pyramid_fjf_eco/patch.rpt): 561
+# cells copied into the routed netlist and 691 nets that gain or lose pins
+# or are new. Repair may add as many cells again, and the router may rip up
+# three neighbours of each touched net. Nothing of release 1.0 is removed,
+# moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 1116
+max = 1122
 
 [[goal]]
 figure = "cells_removed"
@@ -48,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2168
+max = 2764
 
 # MODES
 [[mode]]
