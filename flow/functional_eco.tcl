@@ -592,6 +592,53 @@ foreach flop $new_flops {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# A leaf that took four new registers or more gets a copy of its buffer on
+# the same parent net, at the mean place of those registers, and they move
+# to the copy. The old leaf keeps its load, and the new registers get a
+# short clock wire at the same depth of the tree.
+set leaf_groups {}
+foreach flop $new_flops {
+  set net [[$flop findITerm CLK] getNet]
+  if {[dict exists $leaf_loads $net]} {
+    dict lappend leaf_groups $net $flop
+  }
+}
+set copies 0
+dict for {net flops} $leaf_groups {
+  if {[llength $flops] < 4} continue
+  set driver [net_driver $net]
+  set parent [[$driver findITerm A] getNet]
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [pin_centre $flop] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set name "eco_[$driver getName]_copy"
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block "eco_[$net getName]_copy"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach flop $flops {
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $copy_net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  lappend new_cells $copy
+  incr copies
+  puts "eco: [llength $flops] new registers of [$net getName] move to the copy $name of its buffer"
+}
+if {$copies} {
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
 foreach flop $new_flops {
   set clock [clock_port [[$flop findITerm CLK] getNet]]
   if {![dict exists $old_flops $clock]} {
