@@ -197,11 +197,15 @@ bench:
 # Each level's views go to build/handoff/LEVEL: the merged GDS, the LEF
 # abstract, Liberty at SS, TT and FF, the final netlist with its scan chain
 # order, parasitics and the SDC of each mode. The tile's are the views that
-# the top was built on. The top is built on the routed tile's views, so its
-# targets run in a make of their own.
+# the top was built on. The top's come from the database of release 1.1,
+# the ECO on the routed top of release 1.0 (flow/eco.mk). The top is built
+# on the routed tile's views, so its targets run in a make of their own.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-TOP_VIEWS := $(BUILD)/pyramid_fjf/abstract
+TOP_VIEW_BUILD := $(BUILD)/pyramid_fjf_eco
+TOP_VIEWS := $(TOP_VIEW_BUILD)/abstract
+view_build_fjf_tile := $(BUILD)/fjf_tile
+view_build_pyramid_fjf := $(TOP_VIEW_BUILD)
 ROUTED_MAKE = $(MAKE) --no-print-directory TOP_TILE_VIEWS=$(BUILD)/fjf_tile/abstract
 handoff_gds = $(HANDOFF)/$(1)/$(1).gds
 handoff_lef = $(HANDOFF)/$(1)/$(1).lef
@@ -219,15 +223,15 @@ gds lef lib netlist spef sdc:
 copy_view = @mkdir -p $(@D) && cp $< $@
 
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(view_build_$(1))/final.gds
 	$$(copy_view)
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(view_build_$(1))/final.v
 	$$(copy_view)
-$(HANDOFF)/$(1)/$(1).scan_chains.txt: $(BUILD)/$(1)/final.v
-	@mkdir -p $$(@D) && cp $(BUILD)/$(1)/scan_chains.txt $$@
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract/$(1).lef
+$(HANDOFF)/$(1)/$(1).scan_chains.txt: $(view_build_$(1))/final.v
+	@mkdir -p $$(@D) && cp $(view_build_$(1))/scan_chains.txt $$@
+$(HANDOFF)/$(1)/$(1).lef: $(view_build_$(1))/abstract/$(1).lef
 	$$(copy_view)
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/abstract/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(view_build_$(1))/abstract/$(1)_%.lib
 	$$(copy_view)
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
 	$$(copy_view)

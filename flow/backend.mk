@@ -88,17 +88,19 @@ $(TOP_VIEWS)/view.func.sdc: constraints/pyramid_fjf.func.sdc
 
 define top_view_rules
 $(TOP_VIEWS)/pyramid_fjf_$(1).lib $(TOP_VIEWS)/pyramid_fjf_$(1).spef $(if $(filter ss,$(1)),$(TOP_VIEWS)/pyramid_fjf.closed.lef) &: \
-  $(BUILD)/pyramid_fjf/13_final.odb flow/handoff_views.tcl $(TOP_VIEWS)/view.func.sdc $(call view_macro_libs_$(1),pyramid_fjf)
+  $(TOP_VIEW_BUILD)/13_final.odb flow/handoff_views.tcl $(TOP_VIEWS)/view.func.sdc $(call view_macro_libs_$(1),pyramid_fjf)
 	@echo "layout: pyramid_fjf views $(1)"
-	@$$(call run_logged,$(BUILD)/pyramid_fjf/logs/views_$(1).log,VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
-	  SDC=$(TOP_VIEWS)/view.func.sdc VIEW_LIBS="$(call view_libs_$(1),pyramid_fjf)" $(LAYOUT) flow/handoff_views.tcl)
-	@grep -h '^clock insertion' $(BUILD)/pyramid_fjf/logs/views_$(1).log
+	@mkdir -p $(TOP_VIEW_BUILD)/logs
+	@$$(call run_logged,$(TOP_VIEW_BUILD)/logs/views_$(1).log,VIEW_CORNER=$(1) VIEW_DIR=$(TOP_VIEWS) \
+	  RESULT_DIR=$(TOP_VIEW_BUILD) SDC=$(TOP_VIEWS)/view.func.sdc VIEW_LIBS="$(call view_libs_$(1),pyramid_fjf)" \
+	  $(LAYOUT) flow/handoff_views.tcl)
+	@grep -h '^clock insertion' $(TOP_VIEW_BUILD)/logs/views_$(1).log
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call top_view_rules,$(corner))))
 
-$(TOP_VIEWS)/pyramid_fjf.lef: $(TOP_VIEWS)/pyramid_fjf.closed.lef $(BUILD)/pyramid_fjf/final.def \
+$(TOP_VIEWS)/pyramid_fjf.lef: $(TOP_VIEWS)/pyramid_fjf.closed.lef $(TOP_VIEW_BUILD)/final.def \
   scripts/open_keepout.py scripts/keepout_check.py flow/pyramid_fjf/settings.tcl
-	@$(keepout) $(BUILD)/pyramid_fjf
+	@$(keepout) $(TOP_VIEW_BUILD)
 	@$(PYTHON) scripts/open_keepout.py --lef $< --tech $(TECH_LEF) --settings flow/pyramid_fjf/settings.tcl --out $@
 
 # TARGETS BY LEVEL

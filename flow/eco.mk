@@ -18,10 +18,12 @@ FROZEN_TOP := $(BUILD)/pyramid_fjf
 
 # MAKE SIGNOFF
 # The ECO and its own checks follow the frozen levels in make signoff.
-SIGNOFF_STEPS += build-eco:final-eco signoff-eco:signoff-run-eco clock-check-eco:clock-check-eco \
+# The hand-off views are the tile's and those of the ECO's top, so they are
+# written and read back last.
+SIGNOFF_STEPS += build-eco:final-eco,views-top signoff-eco:signoff-run-eco clock-check-eco:clock-check-eco \
   scan-flush-eco:scan-flush-eco slvt-share-eco:slvt-share-eco keepout-eco:keepout-eco \
   xcheck-eco-rtl:xcheck-eco-rtl xcheck-eco-synth:xcheck-eco-synth xcheck-eco-final:xcheck-eco-final \
-  flat-timing-eco:flat-timing-eco
+  flat-timing-eco:flat-timing-eco read-views:views,read-views
 
 # The ECO is built on the routed tile's views, like the routed top.
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
@@ -155,6 +157,10 @@ flat-timing-eco: $(ECO_BUILD)/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing
 	@$(foreach corner,$(CORNERS),\
 	  $(call run_logged,$(ECO_FLAT_DIR)/flat_$(corner).log,$(call eco_flat_timing,$(corner))) && \
 	  grep -h 'clk_core skew\|every stall' $(ECO_FLAT_DIR)/flat_$(corner).log &&) true
+
+# The own checks on the ECO layout, one after the other.
+eco-checks: clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
+  xcheck-eco-final flat-timing-eco
 
 signoff-run-eco:
 	@mkdir -p $(BUILD)/signoff/logs
