@@ -169,6 +169,17 @@ signoff-run-eco:
 	@tail -n 1 $(BUILD)/signoff/logs/run_pyramid_fjf_eco.log | grep -q '^SIGNOFF PASS'
 endif
 
+# PICTURE
+# The routed ECO layout, drawn by the generic rule for routed pictures.
+ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
+.PHONY: pictures-eco
+pictures-eco:
+	@$(ROUTED_MAKE) doc/images/pyramid_fjf_eco_routed.png
+else
+doc/images/pyramid_fjf_eco_routed.png: export RESULT_DIR := $(ECO_BUILD)
+doc/images/pyramid_fjf_eco_routed.png: export MACRO_LEFS := $(pyramid_fjf_MACRO_LEFS)
+endif
+
 .PHONY: clean-eco
 clean: clean-eco
 clean-eco:

@@ -251,3 +251,27 @@ the design area with the tower buffer.
      - 1
      - 0
      -
+   * - `eco-2 <eco-2.rst>`_ (top, release 1.1 ECO)
+     - eco_placed
+     - 3.2
+     - 0
+     - 12.4
+     -
+     -
+     -
+   * - eco-2
+     - 13_final
+     - 8.0
+     - 0
+     - 12.4
+     - 0
+     - 0
+     - 54376
+   * - eco-2
+     - sign-off
+     - 25.2
+     - 0
+     - 11.2
+     -
+     - 0
+     - 54376
