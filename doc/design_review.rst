@@ -135,9 +135,13 @@ build.
        side A is at most two events ahead or side B one. Any larger drift
        leaves the sides paired four events apart, and the wrong jets carry
        no sign of it at the ports (interface note, "Tower word"). That case
-       stays open.
+       stays open in release 1.0. Release 1.1 counts skipped events and
+       sets STATUS bit 2, with DRIFT, when lost start flags leave the sides
+       paired out of step (interface note, "Sides out of step").
      - ``malformed`` (side A loses four start flags, and the events that
-       follow pair four apart as the model gives), ``reset_core``
+       follow pair four apart as the model gives), ``reset_core``; in 1.1
+       the patched ``malformed`` (sign against the model for drifts on
+       both sides)
    * - R13
      - With ``jet_ready`` low over several events without candidates, the
        vectors stayed empty and the stall never rose, so trailers overran the
@@ -273,9 +277,16 @@ in ``signoff/pending``. R17 is covered by the port checks of every run, and
 R18 by the window trials of ``reset_sweep`` (commit ``45e157f``).
 
 R19 to R24 are fixed in the specification of release 1.1 and covered by the
-runs of the patched bench that the rows name. Those runs do not all pass yet
-(run record eco-1), so the rows are not closed. The unseen drifts that R19
-and R20 leave are listed in the interface note.
+runs of the patched bench that the rows name. Those runs pass against the
+patched model on the patched RTL and on both netlists of the ECO (the
+sign-off command's bench, 16 of 16, and gatesim, 24 of 24, in the whole
+sign-off run of ``pyramid_fjf_eco``, run record eco-2), so the rows are
+closed by test for release 1.1. The unseen drifts that R19 and R20 leave
+are listed in the interface note. R12 is closed for the design of release
+1.1 in the same runs, for the drifts that lost start flags make: the
+patched ``malformed`` run checks the sign against the model for the drift
+of four events and for drifts on both sides. Release 1.0 keeps R12 open,
+and its row stays in ``signoff/pending``.
 
 The layout rows were closed on the routed layouts of the RTL freeze (run
 records route-96 and top-signoff-1) and hold on those of release 1.0 (run
