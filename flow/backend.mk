@@ -110,10 +110,18 @@ stitch-$(short_$(1)): $(BUILD)/$(1)/8_stitch.odb
 cts-$(short_$(1)): $(BUILD)/$(1)/9_cts.odb
 route-$(short_$(1)): $(BUILD)/$(1)/11_detail_route.odb
 final-$(short_$(1)): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
-views-$(short_$(1)): $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
-views-top: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pyramid_fjf_$(corner).spef)
+views-tile: $(BUILD)/fjf_tile/abstract/fjf_tile.lef $(foreach corner,ss tt ff,$(BUILD)/fjf_tile/abstract/fjf_tile_$(corner).lib)
+# The top's views come from the database of the release 1.1 ECO, which is
+# built on the routed tile's views.
+ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
+views-top:
+	@$(ROUTED_MAKE) views-top
+else
+views-top: $(TOP_VIEWS)/pyramid_fjf.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pyramid_fjf_$(corner).lib \
+  $(TOP_VIEWS)/pyramid_fjf_$(corner).spef)
+endif
 
 # CLOCK CHECK
 # Skew across the registers and slew at every clock-tree pin, at each corner
