@@ -275,3 +275,11 @@ the design area with the tower buffer.
      -
      - 0
      - 54376
+   * - `release-1.1 <release-1.1.rst>`_ (top, ECO)
+     - sign-off
+     - 25.2
+     - 0
+     - 11.2
+     -
+     - 0
+     - 54376
