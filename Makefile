@@ -197,12 +197,11 @@ bench:
 # Each level's views go to build/handoff/LEVEL: the merged GDS, the LEF
 # abstract, Liberty at SS, TT and FF, the final netlist with its scan chain
 # order, parasitics and the SDC of each mode. The tile's are the views that
-# the top was built on. The top's come from the database of release 1.1,
-# the ECO on the routed top of release 1.0 (flow/eco.mk). The top is built
-# on the routed tile's views, so its targets run in a make of their own.
+# the top was built on. The top is built on the routed tile's views, so its
+# targets run in a make of their own.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-TOP_VIEW_BUILD := $(BUILD)/pyramid_fjf_eco
+TOP_VIEW_BUILD := $(BUILD)/pyramid_fjf
 TOP_VIEWS := $(TOP_VIEW_BUILD)/abstract
 view_build_fjf_tile := $(BUILD)/fjf_tile
 view_build_pyramid_fjf := $(TOP_VIEW_BUILD)
@@ -345,8 +344,6 @@ ci: signoff-fast
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-floorplan-fails
 	$(MAKE) mutant-answers
-	$(MAKE) eco-src
-	signoff run signoff/pyramid_fjf_eco.toml --only lock,design,bench --out $(BUILD)/signoff/pyramid_fjf_eco.fast
 
 .PHONY: versions clean
 versions:

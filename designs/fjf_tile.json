@@ -43,6 +43,7 @@
       "rtl/top/fjf_output_skid.sv",
       "rtl/top/fjf_regs.sv",
       "rtl/top/fjf_reset.sv",
+      "rtl/top/fjf_saturating_counter.sv",
       "rtl/top/fjf_sequencer.sv",
       "rtl/top/pyramid_fjf.sv",
       "tb/fjf_tb.sv"

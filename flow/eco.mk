@@ -1,10 +1,14 @@
-# RELEASE 1.1 ECO
-# The change of release 1.1 is kept as patches in eco/. They are applied to
-# a copy of the frozen RTL, model, case generator and testbench under
-# build/eco/src, so that the frozen files still rebuild release 1.0. The copy
-# is synthesized, the changed logic is copied into the routed top of 1.0
+# FUNCTIONAL ECO
+# A change to a frozen release is kept as patches in eco/. They are applied
+# to a copy of the frozen RTL, model, case generator and testbench under
+# build/eco/src, so that the frozen files still rebuild the release. The copy
+# is synthesized, the changed logic is copied into the routed top
 # (scripts/eco_netlist.py), and the ECO stage places, routes and repairs only
-# that logic on the routed database (flow/functional_eco.tcl).
+# that logic on the routed database (flow/functional_eco.tcl). Its sign-off
+# configuration, signoff/pyramid_fjf_eco.toml, comes with the change and
+# holds the frozen layout and the size goals of that change. Release 1.1's
+# change, the last one, is part of the RTL since release 1.2, so no patch is
+# pending.
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/pyramid_fjf_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -15,15 +19,6 @@ ECO_RTL_NAMES := $(sort $(wildcard rtl/*/*.sv) $(shell sed -n 's,^+++ b/\(rtl/.*
 ECO_RTL := $(addprefix $(ECO_SRC)/,rtl/fjf_pkg.sv $(filter rtl/common/%,$(ECO_RTL_NAMES)) \
   $(filter rtl/tile/%,$(ECO_RTL_NAMES)) $(filter rtl/top/%,$(ECO_RTL_NAMES)))
 FROZEN_TOP := $(BUILD)/pyramid_fjf
-
-# MAKE SIGNOFF
-# The ECO and its own checks follow the frozen levels in make signoff.
-# The hand-off views are the tile's and those of the ECO's top, so they are
-# written and read back last.
-SIGNOFF_STEPS += build-eco:final-eco,views-top signoff-eco:signoff-run-eco clock-check-eco:clock-check-eco \
-  scan-flush-eco:scan-flush-eco slvt-share-eco:slvt-share-eco keepout-eco:keepout-eco \
-  xcheck-eco-rtl:xcheck-eco-rtl xcheck-eco-synth:xcheck-eco-synth xcheck-eco-final:xcheck-eco-final \
-  flat-timing-eco:flat-timing-eco read-views:views,read-views
 
 # The ECO is built on the routed tile's views, like the routed top.
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)

@@ -108,12 +108,12 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_run_rules,$(level))))
 # fails at the end if any did. Only SIGNOFF PASS counts as passed.
 FLAT_TIMING_TARGET ?= flat-timing-top
 SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signoff-run-tile \
-  build-top:final-top signoff-top:signoff-run-top \
+  build-top:final-top,views-top signoff-top:signoff-run-top \
   clock-check-tile:clock-check-tile clock-check-top:clock-check-top \
   scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
   xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
-  flat-timing:$(FLAT_TIMING_TARGET)
+  flat-timing:$(FLAT_TIMING_TARGET) read-views:views,read-views
 
 .PHONY: signoff
 signoff:

@@ -247,21 +247,41 @@ def flags(word):
     return (word >> START_BIT) & 1, (word >> LAST_BIT) & 1
 
 
-def framing_error(words, start):
-    """True unless words[start:start+86] is a whole side event."""
-    if start + STREAM_WORDS > len(words):
-        return True
+def error_offset(words, start):
+    """Offset of the first word that breaks the side event at start, or None if it is whole."""
     for offset in range(1, STREAM_WORDS):
         first, last = flags(words[start + offset])
         if first or last != (offset == STREAM_WORDS - 1):
-            return True
-    return False
+            return offset
+    return None
 
 
-def next_start(words, position):
-    while position < len(words) and not flags(words[position])[0]:
-        position += 1
-    return position
+SKIP_LIMIT = 0xFFFF
+DRIFT_MASK = 63
+
+
+@dataclass
+class Side:
+    position: int = 0
+    owes: bool = True            # a last flag is owed from a core reset or a drop
+    skipped: int = 0
+    passed: int = 0
+    start_while_owing: bool = False
+
+    def hunt(self, words):
+        """Discards words up to the next start word; each last flag that is not owed is a skipped event."""
+        while self.position < len(words) and not flags(words[self.position])[0]:
+            if flags(words[self.position])[1]:
+                if self.owes:
+                    self.owes = False
+                else:
+                    self.skipped += 1
+                    self.passed += 1
+            self.position += 1
+        if self.position < len(words):
+            self.start_while_owing |= self.owes
+            self.owes = False
+        return self.position
 
 
 class Feeders:
@@ -269,42 +289,101 @@ class Feeders:
 
     A framing error on either side drops the event on both, and each side then hunts
     for its next start word. On unequal tags the older side drops its event. Every
-    drop counts once.
+    drop counts once. The streams of later segments continue those of earlier ones.
+
+    The skip counts and the out-of-step sign depend only on the order of words within
+    each side. A side that the other side's error stops in the middle of a whole event
+    owes the last flag of that event and finds it before any other, so it leaves the
+    event in the same state as a side that finished it first.
     """
 
     def __init__(self):
         self.accepted = 0
         self.dropped = 0
+        self.words = ([], [])
+        self.sides = (Side(), Side())
+        self.reference_due = True
+        self.out_of_step = False
+
+    @property
+    def skipped(self):
+        return tuple(side.skipped for side in self.sides)
+
+    @property
+    def drift(self):
+        """Events passed by side A less those passed by side B since the reference, modulo 64."""
+        return (self.sides[0].passed - self.sides[1].passed) & DRIFT_MASK
+
+    def pairing(self):
+        if any(side.start_while_owing for side in self.sides):
+            self.reference_due = True
+            for side in self.sides:
+                side.start_while_owing = False
+        if self.reference_due:
+            self.reference_due = False
+            self.reference_at_pairing()
+            return
+        if self.drift == 0:
+            return
+        if self.drift % 4 == 0:
+            self.out_of_step = True
+        else:
+            # Lost start flags can't give this drift, since equal tags mean a drift of a
+            # multiple of 4, so the pairing becomes the new reference.
+            self.reference_at_pairing()
+
+    def reference_at_pairing(self):
+        for side in self.sides:
+            side.passed = 0
 
     def run(self, words_a, words_b, halo_map):
+        self.words[0].extend(words_a)
+        self.words[1].extend(words_b)
+        words = self.words
+        side_a, side_b = self.sides
         pairs = []
-        position_a = next_start(words_a, 0)
-        position_b = next_start(words_b, 0)
-        while position_a < len(words_a) and position_b < len(words_b):
-            tag_a = (words_a[position_a] >> TAG_SHIFT) & 3
-            tag_b = (words_b[position_b] >> TAG_SHIFT) & 3
+        while True:
+            position_a = side_a.hunt(words[0])
+            position_b = side_b.hunt(words[1])
+            if position_a >= len(words[0]) or position_b >= len(words[1]):
+                break
+            tag_a = (words[0][position_a] >> TAG_SHIFT) & 3
+            tag_b = (words[1][position_b] >> TAG_SHIFT) & 3
             if tag_a != tag_b:
                 self.dropped += 1
-                if (tag_a - tag_b) % 4 in (1, 2):
-                    position_b = next_start(words_b, position_b + 1)
-                else:
-                    position_a = next_start(words_a, position_a + 1)
+                older = side_b if (tag_a - tag_b) % 4 in (1, 2) else side_a
+                older.passed += 1
+                older.owes = True
+                older.position += 1
                 continue
-            error_a = framing_error(words_a, position_a)
-            error_b = framing_error(words_b, position_b)
-            if error_a or error_b:
-                if position_a + STREAM_WORDS > len(words_a) or position_b + STREAM_WORDS > len(words_b):
-                    break
+            if position_a + STREAM_WORDS > len(words[0]) or position_b + STREAM_WORDS > len(words[1]):
+                break
+            self.pairing()
+            error_a = error_offset(words[0], position_a)
+            error_b = error_offset(words[1], position_b)
+            if error_a is not None or error_b is not None:
                 self.dropped += 1
-            else:
-                pairs.append((self.accepted,
-                              SideEvent(tag_a, word_towers(words_a[position_a:position_a + STREAM_WORDS]),
-                                        list(halo_map)),
-                              SideEvent(tag_b, word_towers(words_b[position_b:position_b + STREAM_WORDS]),
-                                        list(halo_map))))
-                self.accepted += 1
-            position_a = next_start(words_a, position_a + 1)
-            position_b = next_start(words_b, position_b + 1)
+                for side, start, error in ((side_a, position_a, error_a), (side_b, position_b, error_b)):
+                    if error is None:
+                        side.position = start + STREAM_WORDS
+                        side.owes = False
+                    else:
+                        # The word that broke the event is not hunted: a start flag there
+                        # opens the next event, and any other word is discarded.
+                        opens = flags(words[side is side_b][start + error])[0]
+                        side.position = start + error + (0 if opens else 1)
+                        side.owes = error != STREAM_WORDS - 1
+                continue
+            pairs.append((self.accepted,
+                          SideEvent(tag_a, word_towers(words[0][position_a:position_a + STREAM_WORDS]),
+                                    list(halo_map)),
+                          SideEvent(tag_b, word_towers(words[1][position_b:position_b + STREAM_WORDS]),
+                                    list(halo_map))))
+            self.accepted += 1
+            side_a.position = position_a + STREAM_WORDS
+            side_b.position = position_b + STREAM_WORDS
+            side_a.owes = False
+            side_b.owes = False
         return pairs
 
 
@@ -315,6 +394,10 @@ class Counters:
     events: int = 0
     jets: int = 0
     malformed: int = 0
+    skipped_a: int = 0
+    skipped_b: int = 0
+    out_of_step: bool = False
+    drift: int = 0               # STATUS bits 13:8, as the feeders hold it
 
 
 class Block:
@@ -325,11 +408,27 @@ class Block:
         self.feeders = Feeders()
         self.counters = Counters()
 
+    def step_clear(self, value):
+        """STEP_CLEAR: bit 0 clears the skip counts and the sign, bit 1 makes the next pairing a reference."""
+        if value & 1:
+            self.counters.skipped_a = 0
+            self.counters.skipped_b = 0
+            self.counters.out_of_step = False
+        if value & 2:
+            self.feeders.reference_due = True
+
     def run(self, words_a, words_b, rows, config):
-        """Events of one segment, which must end with whole events on both sides."""
+        """Events of one segment. Start words left waiting pair with the next segment's words."""
         dropped = self.feeders.dropped
+        skipped = self.feeders.skipped
+        self.feeders.out_of_step = False
         pairs = self.feeders.run(words_a, words_b, config.halo_map)
         self.counters.malformed += self.feeders.dropped - dropped
+        skips = [now - before for now, before in zip(self.feeders.skipped, skipped)]
+        self.counters.skipped_a = min(SKIP_LIMIT, self.counters.skipped_a + skips[0])
+        self.counters.skipped_b = min(SKIP_LIMIT, self.counters.skipped_b + skips[1])
+        self.counters.out_of_step |= self.feeders.out_of_step
+        self.counters.drift = self.feeders.drift
         output = []
         details = []
         for number, event_a, event_b in pairs:

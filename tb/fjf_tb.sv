@@ -27,6 +27,8 @@ module fjf_tb;
   localparam int DRAIN = 1;
   localparam int TRIGGER = 2;
   localparam int IDLE = 3;
+  localparam int STEP = 5;
+  localparam int RECOVER = 6;
 
   // REGISTERS
   localparam logic [11:0] CTRL = 12'h000;
@@ -39,7 +41,18 @@ module fjf_tb;
   localparam logic [11:0] BACKPRESSURE_CYCLES = 12'h01C;
   localparam logic [11:0] MALFORMED = 12'h020;
   localparam logic [11:0] INFO = 12'h024;
+  localparam logic [11:0] SKIPPED_A = 12'h028;
+  localparam logic [11:0] SKIPPED_B = 12'h02C;
+  localparam logic [11:0] STEP_CLEAR = 12'h030;
   localparam logic [11:0] HALO_MAP = 12'h040;
+
+  // Segment fields of release 1.1: counts and sign since the last STEP_CLEAR, DRIFT at
+  // the segment's end, and the STEP_CLEAR value written ahead of the segment
+  localparam int FIELD_SKIPPED_A = 24;
+  localparam int FIELD_SKIPPED_B = 25;
+  localparam int FIELD_OUT_OF_STEP = 26;
+  localparam int FIELD_DRIFT = 27;
+  localparam int FIELD_STEP_CLEAR = 28;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -591,6 +604,9 @@ module fjf_tb;
     logic [31:0] stall;
     logic [31:0] backpressure;
     logic [31:0] malformed;
+    logic [31:0] skipped_a;
+    logic [31:0] skipped_b;
+    logic [31:0] status;
   } counters_t;
 
   task automatic read_counters(output counters_t value);
@@ -599,7 +615,37 @@ module fjf_tb;
     read_expect(STALL_CYCLES, value.stall);
     read_expect(BACKPRESSURE_CYCLES, value.backpressure);
     read_expect(MALFORMED, value.malformed);
+    read_expect(SKIPPED_A, value.skipped_a);
+    read_expect(SKIPPED_B, value.skipped_b);
+    read_expect(STATUS, value.status);
   endtask
+
+  task automatic read_sign(output counters_t value);
+    value = '{default: 0};
+    read_expect(MALFORMED, value.malformed);
+    read_expect(SKIPPED_A, value.skipped_a);
+    read_expect(SKIPPED_B, value.skipped_b);
+    read_expect(STATUS, value.status);
+  endtask
+
+  function automatic bit status_unused_clear(logic [31:0] status);
+    return status[7:3] === 0 && status[31:14] === 0;
+  endfunction
+
+  // Skip counts, sign and DRIFT at a segment's end, where every word has been taken
+  function automatic void check_sign(counters_t now, int segment);
+    if (now.skipped_a !== field(segment, FIELD_SKIPPED_A))
+      fail($sformatf("SKIPPED_A reads %0d, expected %0d", now.skipped_a, field(segment, FIELD_SKIPPED_A)));
+    if (now.skipped_b !== field(segment, FIELD_SKIPPED_B))
+      fail($sformatf("SKIPPED_B reads %0d, expected %0d", now.skipped_b, field(segment, FIELD_SKIPPED_B)));
+    if (now.status[2] !== 1'(field(segment, FIELD_OUT_OF_STEP)))
+      fail($sformatf("STATUS bit 2 reads %b, expected %0d", now.status[2], field(segment, FIELD_OUT_OF_STEP)));
+    if (now.status[13:8] !== 6'(field(segment, FIELD_DRIFT)))
+      fail($sformatf("STATUS DRIFT reads %0d, expected %0d", $signed(now.status[13:8]),
+                     $signed(6'(field(segment, FIELD_DRIFT)))));
+    if (!status_unused_clear(now.status))
+      fail($sformatf("STATUS reads %08h, unused bits set", now.status));
+  endfunction
 
   // Counts since base for segments first to last; stall has only bounds.
   task automatic check_counters(counters_t base, int first, int last, int backpressure, bit no_stall);
@@ -622,9 +668,11 @@ module fjf_tb;
       fail($sformatf("STALL_CYCLES counted %0d in a run without stalls", now.stall - base.stall));
     if (64'(now.stall - base.stall) > 64'(cycle - run_start_cycle))
       fail($sformatf("STALL_CYCLES %0d over the %0d cycles run", now.stall - base.stall, cycle - run_start_cycle));
-    $display("counters: events %0d jets %0d stall %0d backpressure %0d malformed %0d",
+    check_sign(now, last);
+    $display("counters: events %0d jets %0d stall %0d backpressure %0d malformed %0d skipped %0d/%0d out of step %b drift %0d",
              now.events - base.events, now.jets - base.jets, now.stall - base.stall,
-             now.backpressure - base.backpressure, now.malformed - base.malformed);
+             now.backpressure - base.backpressure, now.malformed - base.malformed, now.skipped_a,
+             now.skipped_b, now.status[2], $signed(now.status[13:8]));
   endtask
 
   // RESETS
@@ -731,9 +779,79 @@ module fjf_tb;
         write_config(segment);
         write_expect(CTRL, 1);
       end
+      STEP: begin
+        wait_expected(expected_before(segment));
+        wait_core_cycles(8);
+        step_boundary(segment - 1, field(segment, FIELD_STEP_CLEAR));
+        write_expect(THRESHOLD, field(segment, 0));
+        write_expect(ROW_COUNT, field(segment, 1));
+      end
+      RECOVER: begin
+        while (next_word[0] < word_limit[0] || next_word[1] < word_limit[1])
+          @(negedge clk_core);
+        wait_expected(expected_before(segment));
+        write_expect(CTRL, 0);
+        wait_idle();
+        step_boundary(segment - 1, field(segment, FIELD_STEP_CLEAR));
+        write_expect(THRESHOLD, field(segment, 0));
+        write_expect(ROW_COUNT, field(segment, 1));
+        write_expect(CTRL, 1);
+      end
       default: fail($sformatf("unknown boundary action %0d", action));
     endcase
     release_segment(segment);
+  endtask
+
+  // Counts and sign of the segment before, then STEP_CLEAR. A write without bit 0 or
+  // without strobe 0 clears nothing. The read that goes with the clear returns the old
+  // count if the registers took it before the write, and the cleared one otherwise.
+  bit step_writes_checked = 0;
+
+  task automatic step_boundary(int segment, logic [31:0] clear_value);
+    counters_t now;
+    counters_t again;
+    logic [31:0] data;
+    longint write_taken;
+    bit old_value;
+    read_sign(now);
+    if (now.malformed !== field(segment, 9))
+      fail($sformatf("MALFORMED counted %0d, expected %0d", now.malformed, field(segment, 9)));
+    check_sign(now, segment);
+    if (!step_writes_checked) begin
+      step_writes_checked = 1;
+      write_expect(SKIPPED_A, 32'h0, SLVERR);
+      write_expect(SKIPPED_B, 32'h0, SLVERR);
+      write_expect(STEP_CLEAR, 32'h0);
+      write_expect(STEP_CLEAR, 32'hFFFF_FFFF, OKAY, 4'b1110);
+      read_sign(again);
+      check_sign(again, segment);
+    end
+
+    wait_core_cycles(1);
+    aw_taken_edge = -1;
+    w_taken_edge = -1;
+    ar_taken_edge = -1;
+    rvalid_rise_edge = -1;
+    bvalid_rise_edge = -1;
+    fork
+      write_expect(STEP_CLEAR, clear_value);
+      read_expect(SKIPPED_A, data);
+    join
+    write_taken = aw_taken_edge > w_taken_edge ? aw_taken_edge : w_taken_edge;
+    old_value = ar_taken_edge < write_taken || (ar_taken_edge > write_taken && ar_taken_edge < bvalid_rise_edge);
+    $display("segment %0d: STEP_CLEAR %0h, AW taken at edge %0d, W at %0d, AR at %0d, response at %0d, read response at %0d",
+             segment, clear_value, aw_taken_edge, w_taken_edge, ar_taken_edge, bvalid_rise_edge, rvalid_rise_edge);
+    if (data !== (old_value ? now.skipped_a : 32'h0))
+      fail($sformatf("SKIPPED_A read beside STEP_CLEAR reads %0d, expected the %s count", data,
+                     old_value ? "old" : "cleared"));
+    read_check(SKIPPED_B, 0, "SKIPPED_B after STEP_CLEAR");
+
+    // Bit 1 leaves DRIFT as it stands until the next pairing.
+    read_expect(STATUS, data);
+    if (data[2] !== 1'b0 || data[13:8] !== now.status[13:8] || !status_unused_clear(data))
+      fail($sformatf("STATUS reads %08h after STEP_CLEAR, before it %08h", data, now.status));
+    $display("segment %0d: skipped %0d/%0d out of step %b drift %0d, cleared", segment, now.skipped_a,
+             now.skipped_b, now.status[2], $signed(now.status[13:8]));
   endtask
 
   // RUNS
@@ -829,6 +947,8 @@ module fjf_tb;
       read_check(ROW_COUNT, ENTRIES, "ROW_COUNT after cfg reset");
       read_check(HALO_MAP, 0, "HALO_MAP 0 after cfg reset");
       read_check(MALFORMED, 0, "MALFORMED after cfg reset");
+      read_check(SKIPPED_A, 0, "SKIPPED_A after cfg reset");
+      read_check(STEP_CLEAR, 0, "STEP_CLEAR after cfg reset");
       write_config(0);
       write_expect(CTRL, 1);
       ready_forced_high = 0;
@@ -841,6 +961,7 @@ module fjf_tb;
           fail($sformatf("BACKPRESSURE_CYCLES %0d, seen %0d at the port", now.backpressure, backpressure_cycles));
         if (now.malformed !== 0)
           fail($sformatf("MALFORMED %0d after a clean run", now.malformed));
+        check_sign(now, 0);
         if (now.events > field(0, 7) || now.jets > field(0, 8))
           fail($sformatf("counters over the run's totals after cfg reset: events %0d jets %0d",
                          now.events, now.jets));
@@ -913,6 +1034,20 @@ module fjf_tb;
     write_expect(STATUS, 32'h1, SLVERR);
     write_expect(ROW_COUNT, 0, SLVERR);
     write_expect(ROW_COUNT, ENTRIES + 1, SLVERR);
+
+    // Skip counts are read-only, STEP_CLEAR is write-only and reads 0
+    write_expect(SKIPPED_A, 32'hFFFF_FFFF, SLVERR);
+    write_expect(SKIPPED_B, 32'h0000_0001, SLVERR);
+    read_check(SKIPPED_A, 0, "SKIPPED_A after a refused write");
+    read_check(SKIPPED_B, 0, "SKIPPED_B after a refused write");
+    read_check(STEP_CLEAR, 0, "STEP_CLEAR");
+    write_expect(STEP_CLEAR, 32'hFFFF_FFFF);
+    write_expect(STEP_CLEAR, 32'h0000_0001, OKAY, 4'b0001);
+    read_check(STEP_CLEAR, 0, "STEP_CLEAR after writes");
+    read_expect(STATUS, data);
+    if (data[31:2] !== 0)
+      fail($sformatf("STATUS reads %08h with the sides in step", data));
+    read_expect(12'h034, data, SLVERR);
     read_check(ROW_COUNT, field(0, 1), "ROW_COUNT after refused writes");
 
     // Byte strobes, over ones and over zeros
@@ -1026,6 +1161,12 @@ module fjf_tb;
   localparam int SWEEP_SETTING_OFFSETS = 19;
   localparam int SWEEP_WINDOW_OFFSETS = 20;
   localparam int SWEEP_READ_OFFSETS = 12;
+
+  // The skip counts follow the same pulse timing as the other counters, which the read
+  // trials sweep in every cycle, so their trials take only the cycles where the outcome
+  // changes: the pulse before the access, in each clk_cfg phase of its first cycles, and
+  // late. A core reset alone keeps the counts, and two offsets serve it.
+  localparam int SWEEP_SIGN_OFFSETS [5] = '{0, 2, 3, 6, 9};
   localparam int SWEEP_EVENT_CYCLES = 2000;      // longest wait for a trailer
   localparam int SWEEP_ROW = 120;                // list row that no event reads
 
@@ -1038,6 +1179,9 @@ module fjf_tb;
   localparam int OLD_MAP = 1;
   localparam int SETTING_EVENT = 2;              // threshold-major, 3 x 3 pairs
   localparam int QUIET_EVENT = 11;
+  localparam int RAISE_EVENT = 12;               // quiet event, then a train of skips on side A
+  localparam int DRIFT_EVENTS = 13;              // two quiet events, side A four skips apart
+  localparam int SKIP_TRAIN = 14;                // a train of skips on side A alone
 
 
   string       kind_names [3] = '{"core_rst_n", "cfg_rst_n", "both resets"};
@@ -1052,10 +1196,24 @@ module fjf_tb;
   int          backpressure_marks = 0;
   longint      aw_taken_edge;
   longint      w_taken_edge;
+  longint      ar_taken_edge;
   longint      rvalid_rise_edge;
   bit          rvalid_before = 0;
   logic [63:0] window_row_word;                  // SWEEP_ROW of list SRAM 0
   logic [31:0] staging_word;
+
+  // Skips on side A. A word with a last flag that the side takes outside an event is a
+  // skipped event, unless it is the first after a core reset, which the side owes.
+  bit          hunted_a [MAX_WORDS];
+  bit          owes_a = 1;
+  int          skip_marks = 0;
+  int          skips_upto [longint];
+  longint      skip_base_edge = 0;               // marks up to this edge were cleared
+  longint      bvalid_rise_edge;
+  bit          bvalid_before = 0;
+  bit          out_of_step_set = 0;              // STATUS bit 2 as the last pairing left it
+  bit          drift_standing = 0;               // sides four apart since the last core reset
+  int          drift_a = 0;                      // DRIFT, from the skips seen on side A
 
   // Edges are numbered by the value of cycle after them.
   always @(sample_core) begin
@@ -1066,6 +1224,19 @@ module fjf_tb;
     if (jet_valid === 1'b1 && jet_ready === 1'b0)
       backpressure_marks++;
     backpressure_upto[cycle + 1] = backpressure_marks;
+    if (sweep_capture && tower_valid[0] === 1'b1 && tower_a_ready === 1'b1) begin
+      if (tower_data[0][60])
+        owes_a = 0;
+      else if (tower_data[0][61] && hunted_a[next_word[0]]) begin
+        if (owes_a)
+          owes_a = 0;
+        else begin
+          skip_marks++;
+          drift_a = (drift_a + 1) % 64;
+        end
+      end
+    end
+    skips_upto[cycle + 1] = skip_marks;
   end
 
   always @(sample_cfg) begin
@@ -1073,9 +1244,14 @@ module fjf_tb;
       aw_taken_edge = cycle + 1;
     if (axi_wvalid && axi_wready === 1'b1)
       w_taken_edge = cycle + 1;
+    if (axi_arvalid && axi_arready === 1'b1)
+      ar_taken_edge = cycle + 1;
     if (axi_rvalid === 1'b1 && !rvalid_before)
       rvalid_rise_edge = cycle - 1;                  // the clk_cfg edge before this one
     rvalid_before = axi_rvalid === 1'b1;
+    if (axi_bvalid === 1'b1 && !bvalid_before)
+      bvalid_rise_edge = cycle - 1;
+    bvalid_before = axi_bvalid === 1'b1;
   end
 
   function automatic logic [63:0] numbered(logic [63:0] word, int number);
@@ -1149,6 +1325,8 @@ module fjf_tb;
     if (core_left > 0) begin
       core_rst_n = 1'b0;
       sweep_number = 0;
+      owes_a = 1;
+      drift_a = 0;
     end
     if (cfg_left > 0)
       cfg_rst_n = 1'b0;
@@ -1496,6 +1674,244 @@ module fjf_tb;
       write_settings(0, 0, HALO_EVENT, 0);
   endtask
 
+  // SKIP COUNTS AND SIGN
+  // A register reset clears the counts on the two clk_core edges after the first
+  // clk_cfg edge with the pin high again, as it does the other counters. STEP_CLEAR
+  // clears them on the two clk_core edges after the one that offers its response, and
+  // marks that reach the count there are lost.
+  function automatic int skips_since(longint read_edge, longint base_edge);
+    return skips_upto[read_edge - 2] - skips_upto[base_edge];
+  endfunction
+
+  // Edges at which side A took a skip, near the register reset of the trial
+  function automatic string marked_edges();
+    string text = "";
+    for (longint edge_number = cfg_low_edge - 4; edge_number <= cfg_low_edge + 8; edge_number++)
+      if (skips_upto.exists(edge_number) && skips_upto.exists(edge_number - 1) &&
+          skips_upto[edge_number] != skips_upto[edge_number - 1])
+        text = {text, $sformatf(" %0d", edge_number)};
+    return text;
+  endfunction
+
+  function automatic longint cleared_edge(longint read_edge);
+    return cfg_low_edge >= 0 && read_edge > cfg_low_edge ? cfg_low_edge + 2 : skip_base_edge;
+  endfunction
+
+  task automatic wait_words(string name);
+    automatic int waited = 0;
+    while (next_word[0] < word_limit[0] || next_word[1] < word_limit[1]) begin
+      @(negedge clk_core);
+      if (++waited > SWEEP_EVENT_CYCLES) begin
+        fail($sformatf("%s: tower words left over", name));
+        return;
+      end
+    end
+  endtask
+
+  // Offers a segment of quiet events and checks their trailers in turn.
+  task automatic sweep_events(int segment, string name);
+    automatic int waited = 0;
+    automatic int first = expected_before(segment);
+    sweep_words.delete();
+    offer_event(segment);
+    while (sweep_words.size() < field(segment, 6) && waited < SWEEP_EVENT_CYCLES) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    foreach (sweep_words[i])
+      if (i >= field(segment, 6) || sweep_words[i] !== numbered(expected_words[first + i], sweep_number + i))
+        fail($sformatf("%s: word %0d reads %016h", name, i, sweep_words[i]));
+    if (sweep_words.size() != field(segment, 6))
+      fail($sformatf("%s: %0d of %0d words", name, sweep_words.size(), field(segment, 6)));
+    sweep_number += field(segment, 6);
+    wait_words(name);
+    sweep_words.delete();
+  endtask
+
+  // The sides drift four apart from a reference pairing, and the next pairing sets bit 2.
+  task automatic raise_drift(string name);
+    sweep_events(DRIFT_EVENTS, name);
+    out_of_step_set = field(DRIFT_EVENTS, FIELD_OUT_OF_STEP) != 0;
+    drift_standing = out_of_step_set;
+    drift_a = field(DRIFT_EVENTS, FIELD_DRIFT);
+  endtask
+
+  // STATUS and SKIPPED_A read around the reset. The core keeps both, and a register reset
+  // clears them. Under cfg_rst_n alone a train of skips runs through the pulse, and the
+  // count starts again with the skips after it.
+  task automatic step_trial(int kind, int offset);
+    automatic string name = $sformatf("step trial, %s at offset %0d", kind_names[kind], offset - SWEEP_LEAD);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    automatic int expected;
+    ready_forced_low = 0;
+    if (kind == CORE_ALONE) begin
+      offer_event(SKIP_TRAIN);
+      wait_words(name);
+    end else if (kind == BOTH_RESETS)
+      raise_drift(name);
+    else begin
+      sweep_words.delete();
+      offer_event(RAISE_EVENT);
+      while (next_word[0] < words_before(0, RAISE_EVENT) + 90)
+        @(negedge clk_core);
+      out_of_step_set |= drift_standing;
+    end
+    clear_pulse();
+    fork
+      begin
+        wait_core_cycles(offset);
+        sweep_pulse(kind, -1, 0);
+      end
+      begin
+        wait_core_cycles(SWEEP_LEAD);
+        while (cfg_rst_n !== 1'b1)
+          @(negedge clk_core);
+        rvalid_rise_edge = -1;
+        axi_read(STATUS, data, response, aborted);
+        expected = cfg_low_edge >= 0 && rvalid_rise_edge > cfg_low_edge ? 0 : int'(out_of_step_set);
+        if (!aborted && (data[2] !== 1'(expected) || data[1] !== core_low_at(rvalid_rise_edge - 2) ||
+                         !status_unused_clear(data)))
+          fail($sformatf("%s: STATUS reads %08h at edge %0d, bit 2 expected %0d", name, data,
+                         rvalid_rise_edge, expected));
+        if (kind == CORE_ALONE && aborted)
+          fail($sformatf("%s: the STATUS read got no response", name));
+        while (cfg_rst_n !== 1'b1)
+          @(negedge clk_core);
+        rvalid_rise_edge = -1;
+        axi_read(SKIPPED_A, data, response, aborted);
+        expected = aborted ? 0 : skips_since(rvalid_rise_edge, cleared_edge(rvalid_rise_edge));
+        if (!aborted && data !== 32'(expected))
+          fail($sformatf("%s: SKIPPED_A reads %0d at edge %0d, expected %0d, the skips taken from edge %0d to %0d (cfg_rst_n low at clk_cfg edge %0d, high at %0d, skips taken at edges%s)",
+                         name, data, rvalid_rise_edge, expected, cleared_edge(rvalid_rise_edge) + 1,
+                         rvalid_rise_edge - 2, cfg_low_edge, cfg_low_edge + 2, marked_edges()));
+        if (kind == CORE_ALONE && aborted)
+          fail($sformatf("%s: the SKIPPED_A read got no response", name));
+        if (!aborted && kind == CFG_ALONE)
+          $display("%s: SKIPPED_A %0d at edge %0d, cfg_rst_n low at clk_cfg edge %0d, skips taken at edges%s",
+                   name, data, rvalid_rise_edge, cfg_low_edge, marked_edges());
+      end
+    join
+    if (cfg_low_edge >= 0) begin
+      skip_base_edge = cfg_low_edge + 2;
+      out_of_step_set = 0;
+    end
+    if (core_low_first >= 0)
+      drift_standing = 0;
+    if (kind == CFG_ALONE) begin
+      write_settings(0, 0, HALO_EVENT, 1);
+      wait_trailer(name);
+      if (!sweep_matches(RAISE_EVENT, sweep_number))
+        fail($sformatf("%s: the quiet event was not delivered", name));
+      sweep_number++;
+      wait_words(name);
+    end else if (kind == BOTH_RESETS)
+      write_settings(0, 0, HALO_EVENT, 1);
+    streams_held = 1;
+  endtask
+
+  // STEP_CLEAR written around the reset. It ends with OKAY under core_rst_n alone, and a
+  // register reset clears the counts anyway. Under cfg_rst_n alone a train of skips runs
+  // through both, and SKIPPED_A then holds the skips after the later clear.
+  task automatic clear_trial(int kind, int offset);
+    automatic string name = $sformatf("clear trial, %s at offset %0d", kind_names[kind], offset - SWEEP_LEAD);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    automatic longint base;
+    automatic longint free_base;
+    automatic longint response_edge = -1;
+    ready_forced_low = 0;
+    offer_event(SKIP_TRAIN);
+    if (kind == CFG_ALONE) begin
+      while (next_word[0] < words_before(0, SKIP_TRAIN) + 4)
+        @(negedge clk_core);
+    end else
+      wait_words(name);
+    clear_pulse();
+    fork
+      begin
+        wait_core_cycles(offset);
+        sweep_pulse(kind, -1, 0);
+      end
+      begin
+        wait_core_cycles(SWEEP_LEAD);
+        while (cfg_rst_n !== 1'b1)
+          @(negedge clk_core);
+        bvalid_rise_edge = -1;
+        axi_write(STEP_CLEAR, 32'h1, 4'hF, response, aborted);
+        if (!aborted && response !== OKAY)
+          fail($sformatf("%s: STEP_CLEAR answered %b", name, response));
+        if (kind == CORE_ALONE && aborted)
+          fail($sformatf("%s: STEP_CLEAR got no response", name));
+        if (!aborted)
+          response_edge = bvalid_rise_edge;
+      end
+    join
+    // Skips taken at the response edge and the one after reach the count on the clearing
+    // edges, where the order is free, so either outcome is accepted for those two.
+    base = cfg_low_edge >= 0 ? cfg_low_edge + 2 : skip_base_edge;
+    free_base = base;
+    if (response_edge + 1 > base)
+      base = response_edge + 1;
+    if (response_edge - 1 > free_base)
+      free_base = response_edge - 1;
+    if (kind != CORE_ALONE)
+      write_settings(0, 0, HALO_EVENT, 1);
+    wait_words(name);
+    wait_core_cycles(4);
+    rvalid_rise_edge = -1;
+    read_expect(SKIPPED_A, data);
+    if (data < 32'(skips_since(rvalid_rise_edge, base)) || data > 32'(skips_since(rvalid_rise_edge, free_base)))
+      fail($sformatf("%s: SKIPPED_A reads %0d, %0d to %0d marked after edge %0d or %0d (STEP_CLEAR response at %0d)",
+                     name, data, skips_since(rvalid_rise_edge, base), skips_since(rvalid_rise_edge, free_base),
+                     base, free_base, response_edge));
+    read_check(SKIPPED_B, 0, $sformatf("%s: SKIPPED_B", name));
+    read_expect(STATUS, data);
+    if (data[2] !== 1'b0 || data[13:8] !== 6'(drift_a) || !status_unused_clear(data))
+      fail($sformatf("%s: STATUS reads %08h after the clear, DRIFT expected %0d", name, data, drift_a));
+    while (base > free_base && 32'(skips_since(rvalid_rise_edge, base)) < data)
+      base--;
+    skip_base_edge = base;
+    out_of_step_set = 0;
+    if (core_low_first >= 0)
+      drift_standing = 0;
+    streams_held = 1;
+  endtask
+
+  // The core keeps the sign through its own reset, so one drift serves every trial of
+  // core_rst_n alone. Under cfg_rst_n alone the drift stands and each trial's quiet
+  // event sets the bit again, and with both resets each trial starts a new drift. A
+  // core reset at the end brings the sides back in step for the trials that follow.
+  function automatic bit sign_offset_used(int kind, int offset);
+    case (kind)
+      CORE_ALONE: return offset == 2 || offset == 6;
+      BOTH_RESETS: return offset == 0 || offset == 3 || offset == 6;
+      default: return 1;
+    endcase
+  endfunction
+
+  task automatic sign_trials(int kind);
+    write_settings(0, 0, HALO_EVENT, 1);
+    if (kind != BOTH_RESETS)
+      raise_drift($sformatf("drift before the %s trials", kind_names[kind]));
+    foreach (SWEEP_SIGN_OFFSETS[i])
+      if (sign_offset_used(kind, SWEEP_SIGN_OFFSETS[i]))
+        step_trial(kind, SWEEP_SIGN_OFFSETS[i]);
+    foreach (SWEEP_SIGN_OFFSETS[i])
+      if (sign_offset_used(kind, SWEEP_SIGN_OFFSETS[i]))
+        clear_trial(kind, SWEEP_SIGN_OFFSETS[i]);
+    if (drift_standing) begin
+      clear_pulse();
+      @(negedge clk_core);
+      sweep_pulse(CORE_ALONE, -1, 0);
+      drift_standing = 0;
+    end
+    write_expect(CTRL, 0);
+    wait_core_idle();
+  endtask
+
   task automatic run_reset_sweep();
     checking = 0;
     backpressure_upto[0] = 0;
@@ -1518,27 +1934,43 @@ module fjf_tb;
         status_trial(kind, offset);
       for (int offset = 0; offset < SWEEP_WINDOW_OFFSETS; offset++)
         window_trial(kind, offset);
+      $display("%s: skip counts and sign from cycle %0d", kind_names[kind], cycle);
+      sign_trials(kind);
       if (kind != CORE_ALONE)
         write_settings(0, 0, OLD_MAP, 0);
-      $display("%s: swept, %0d errors so far", kind_names[kind], errors);
+      $display("%s: swept by cycle %0d, %0d errors so far", kind_names[kind], cycle, errors);
     end
   endtask
 
   // MAIN
   initial begin
     logic [31:0] info;
+    string cases;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    // The cases of a patched copy lie in the copy's own folder.
+    if (!$value$plusargs("cases=%s", cases))
+      cases = "tests/cases";
     void'($urandom(seed));
 
-    $readmemh({"tests/cases/", test_name, "/meta.hex"}, meta);
-    $readmemh({"tests/cases/", test_name, "/lists.hex"}, list_words);
-    $readmemh({"tests/cases/", test_name, "/tower_a.hex"}, stream_a);
-    $readmemh({"tests/cases/", test_name, "/tower_b.hex"}, stream_b);
-    $readmemh({"tests/cases/", test_name, "/expected.hex"}, expected_words);
+    $readmemh({cases, "/", test_name, "/meta.hex"}, meta);
+    $readmemh({cases, "/", test_name, "/lists.hex"}, list_words);
+    $readmemh({cases, "/", test_name, "/tower_a.hex"}, stream_a);
+    $readmemh({cases, "/", test_name, "/tower_b.hex"}, stream_b);
+    $readmemh({cases, "/", test_name, "/expected.hex"}, expected_words);
     segments = int'(meta[0]);
+    for (int i = 0, position = -1; i < MAX_WORDS; i++) begin
+      if (stream_a[i][60] === 1'b1)
+        position = 0;
+      else if (position >= 0 && position < 85)
+        position++;
+      else
+        position = -1;
+      hunted_a[i] = position < 0;
+    end
+    skips_upto[0] = 0;
     total_expected = int'(meta[4]);
     list_rows = 1;
     for (int segment = 0; segment < segments && segment < MAX_SEGMENTS; segment++)
@@ -1612,6 +2044,7 @@ module fjf_tb;
     wait_core_cycles(4);
     checking = 1;
 
+    check_release();
     if (test_name != "registers") begin
       read_expect(INFO, info);
       if (info[7:0] !== 8'(ENTRIES))
@@ -1639,8 +2072,34 @@ module fjf_tb;
     endcase
     if (test_name != "reset_sweep" && expected_index != total_expected)
       fail($sformatf("ended at word %0d of %0d", expected_index, total_expected));
+    check_final_sign();
     finish_run();
   end
+
+  // Release 1.0 has no skip counts and answers their addresses with SLVERR.
+  task automatic check_release();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    axi_read(SKIPPED_A, data, response, aborted);
+    if (response !== OKAY) begin
+      fail($sformatf("SKIPPED_A (%03h) answers %b: the design lacks the skip counts and STEP_CLEAR of release 1.1",
+                     SKIPPED_A, response));
+      finish_run();
+    end
+  endtask
+
+  // Sides in step never show the sign.
+  task automatic check_final_sign();
+    logic [31:0] status;
+    automatic bit sweep = test_name == "reset_sweep";
+    automatic int expected = sweep ? int'(out_of_step_set) : field(segments - 1, FIELD_OUT_OF_STEP);
+    automatic int drift = sweep ? drift_a : field(segments - 1, FIELD_DRIFT);
+    read_expect(STATUS, status);
+    if (status[2] !== 1'(expected) || status[13:8] !== 6'(drift))
+      fail($sformatf("STATUS reads %08h at the end of the run, expected bit 2 %0d and DRIFT %0d", status, expected,
+                     $signed(6'(drift))));
+  endtask
 
   task automatic finish_run();
     if (finished)

@@ -30,6 +30,8 @@ SWEEP_GATHER = [0, 1, -1, 2, -2, 3, -3, 4, -4, 5, -5, 6, -6, 7]
 SWEEP_COMPARE = [1, -1, 2, -2, 3, -3]
 RESIDUE_TOWERS = (0x011, 0x022, 0x044, 0x088, 0x101, 0x202)   # seed sum 0x402, bit 8 clear
 NOSTALL_ROWS = 80                         # the no-stall figure is stated at 80 entries
+STEP_ROWS = 8                             # row count and threshold of the events after STEP_CLEAR
+STEP_THRESHOLD = 8191
 META_HEADER = 8
 META_SEGMENT = 32
 HALO_REGISTERS = 8
@@ -40,6 +42,8 @@ DRAIN = 1                                 # all words out, then THRESHOLD and RO
 TRIGGER = 2                               # first jet of the last event out, then written with run set
 IDLE = 3                                  # all words out, run cleared, idle, full set-up, run set
 RESET = 4                                 # the run's own reset falls in the segment before
+STEP = 5                                  # all words out, counters checked, STEP_CLEAR, then as DRAIN
+RECOVER = 6                               # all words out, run cleared, idle, counters checked, STEP_CLEAR, run set
 
 
 # GEOMETRY
@@ -261,13 +265,15 @@ class Case:
         self.tag = (self.tag + 1) % 4
         return words_a, words_b
 
-    def segment(self, config, words_a, words_b, boundary=KEEP, pauses=(), check=None):
+    def segment(self, config, words_a, words_b, boundary=KEEP, pauses=(), check=None, step_clear=1):
         """Adds a segment; each pause is (side, word within the segment, cycles)."""
         if boundary == RESET:
             # The counters are registers and go on through a core reset.
             counters = self.block.counters
             self.block = fm.Block(self.block.entries)
             self.block.counters = counters
+        if boundary in (STEP, RECOVER):
+            self.block.step_clear(step_clear)
         start = len(self.expected)
         output, details = self.block.run(words_a, words_b, self.rows, config)
         if check:
@@ -289,6 +295,9 @@ class Case:
             words_a=len(words_a), words_b=len(words_b), expected=len(output),
             events=self.block.counters.events, jets=self.block.counters.jets,
             malformed=self.block.counters.malformed,
+            skipped_a=self.block.counters.skipped_a, skipped_b=self.block.counters.skipped_b,
+            out_of_step=int(self.block.counters.out_of_step), drift=self.block.counters.drift,
+            step_clear=step_clear if boundary in (STEP, RECOVER) else 0,
             pause_a=pause_word[0], pause_b=pause_word[1], pause_cycles=pause_cycles,
             last_event_first_jet=last_first))
         self.words_a.extend(words_a)
@@ -317,6 +326,8 @@ class Case:
                       segment["events"], segment["jets"], segment["malformed"],
                       segment["pause_a"], segment["pause_b"], *segment["pause_cycles"], 0, 0]
             values += halo + [0] * (HALO_REGISTERS - len(halo))
+            values += [segment["skipped_a"], segment["skipped_b"], segment["out_of_step"], segment["drift"],
+                       segment["step_clear"]]
             values += [0] * (META_SEGMENT - len(values))
             meta += values
         write_hex(directory / "meta.hex", meta, 8)
@@ -333,6 +344,11 @@ def write_hex(path, values, digits):
 
 def config(threshold, row_count, halo_map):
     return fm.Config(threshold, row_count, list(halo_map))
+
+
+def lost_start(words):
+    words[0] &= ~(1 << fm.START_BIT)
+    return words
 
 
 def jets_in_last_event(output, _details):
@@ -404,7 +420,22 @@ def case_reset(name, rows, rng, threshold_pair=None):
     case.tag = 0
     after = [(reference_side(rng, rows, halo_map), reference_side(rng, rows, halo_map))
              for _ in range(2)]
-    case.events(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), after, rng, boundary=RESET)
+    words_a = []
+    words_b = []
+    for towers_a, towers_b in after:
+        event_a, event_b = case.event_words(rng, towers_a, towers_b)
+        words_a += event_a
+        words_b += event_b
+
+    # Side A loses the start flags of its first two events after the reset. The first
+    # ends the event that the reset cut and is owed, the second is skipped, and neither
+    # can raise the sign before the first pairing.
+    lost = [lost_start(case.side_words(reference_side(rng, rows, halo_map), tag, rng)) for tag in (2, 3)]
+    case.segment(config(REFERENCE_THRESHOLD, ENTRIES, halo_map), lost[0] + lost[1] + words_a, words_b,
+                 boundary=RESET)
+    counters = case.block.counters
+    if counters.skipped_a != 1 or counters.out_of_step:
+        raise ValueError("the losses after the reset must give one skip and no sign")
     return case
 
 
@@ -473,7 +504,85 @@ def case_malformed(rows, rng):
     both()
 
     case.segment(setup, words[0], words[1], pauses=[(0, pause[0], 200), (1, pause[1], 200)])
+    expect_step(case, 4, 2, True, 4)
+
+    # The segments after STEP_CLEAR give trailers alone and keep the run short: quiet
+    # events over 8 rows, at a threshold that no sum reaches, because side B's waiting
+    # events pair in the first of them.
+    brief = config(STEP_THRESHOLD, STEP_ROWS, halo_map)
+
+    def quiet():
+        return case.side_words(quiet_side(rng), case.tag, rng)
+
+    def crossing(word_a=None, word_b=None):
+        words[0].extend(word_a if word_a is not None else quiet())
+        words[1].extend(word_b if word_b is not None else quiet())
+        case.tag = (case.tag + 1) % 4
+
+    # Still four apart, so the first pairing after the clear sets the sign again. Side B,
+    # four behind, then loses four start flags and is back in step.
+    words = [[], []]
+    for _ in range(4):
+        crossing(word_b=lost_start(quiet()))
+    crossing()
+    case.segment(brief, words[0], words[1], boundary=STEP)
+    expect_step(case, 0, 4, True, 0)
+
+    # Side B by five: one drop on side A, and side B four events ahead. Side A's last
+    # four events wait for side B's next ones.
+    words = [[], []]
+    for _ in range(5):
+        crossing(word_b=lost_start(quiet()))
+    crossing()
+    case.segment(brief, words[0], words[1], boundary=STEP)
+    expect_step(case, 0, 5, True, -4)
+
+    # STEP_CLEAR with bit 1: the next pairing is a reference although the sides are
+    # still four apart, as side B's next four events take side A's waiting ones. Then
+    # side A has no last flag on word 85, so it owes nothing, and the four start flags
+    # that it loses next count as skips. Without the reference DRIFT would end at 0.
+    words = [[], []]
+    for _ in range(4):
+        words[1].extend(quiet())
+        case.tag = (case.tag + 1) % 4
+    unended = quiet()
+    unended[fm.STREAM_WORDS - 1] &= ~(1 << fm.LAST_BIT)
+    crossing(word_a=unended)
+    for _ in range(4):
+        words[0].extend(lost_start(quiet()))
+        case.tag = (case.tag + 1) % 4
+    crossing()
+    case.segment(brief, words[0], words[1], boundary=STEP, step_clear=3)
+    expect_step(case, 4, 0, True, 4)
+    feeders = case.block.feeders
+    if any(side.position != len(stream) for side, stream in zip(feeders.sides, feeders.words)):
+        raise ValueError("both streams must end on a paired event before the recovery")
+
+    # Recovery: the links are realigned while run is clear, and STEP_CLEAR with bits 0
+    # and 1 makes the first pairing a reference, so the sides in step show no sign.
+    # Drifts that leave the sign clear follow: the same start flag lost on both sides,
+    # and a start flag set in error inside an event, whose start word reaches side A's
+    # head while it owes.
+    words = [[], []]
+    for _ in range(2):
+        crossing()
+    crossing(word_a=lost_start(quiet()), word_b=lost_start(quiet()))
+    crossing()
+    inside = quiet()
+    inside[40] |= 1 << fm.START_BIT
+    crossing(word_a=inside)
+    crossing()
+    case.segment(brief, words[0], words[1], boundary=RECOVER, step_clear=3)
+    expect_step(case, 1, 1, False, 0)
     return case
+
+
+def expect_step(case, skipped_a, skipped_b, out_of_step, drift):
+    counters = case.block.counters
+    found = (counters.skipped_a, counters.skipped_b, counters.out_of_step, counters.drift)
+    if found != (skipped_a, skipped_b, out_of_step, drift % 64):
+        raise ValueError(f"{case.name} segment {len(case.segments) - 1}: skipped {found[0]}/{found[1]}, "
+                         f"out of step {found[2]}, drift {found[3]}")
 
 
 def case_registers(rows, rng):
@@ -568,6 +677,7 @@ SWEEP_HALO_SETTINGS = (12, 8)              # threshold and row count of the halo
 SWEEP_THRESHOLDS = (12, 20, 10)
 SWEEP_ROW_COUNTS = (8, 14, ENTRIES)
 SWEEP_HALO_SLOTS = (20, 21, 28, 29, 37)    # register 0 of the written map
+SWEEP_TRAIN = 32                           # skipped events in one train, each a word with a last flag
 
 
 def sweep_alternative(case, towers, tag, setup, rng, words):
@@ -576,7 +686,9 @@ def sweep_alternative(case, towers, tag, setup, rng, words):
     stream = [case.side_words(side, tag, rng) for side in towers] if words else [[], []]
     case.segments.append(dict(
         config=setup, boundary=KEEP, trigger=0, words_a=len(stream[0]), words_b=len(stream[1]),
-        expected=len(output), events=0, jets=0, malformed=0, pause_a=0xFFFFFFFF, pause_b=0xFFFFFFFF,
+        expected=len(output), events=0, jets=0, malformed=0, skipped_a=0, skipped_b=0, out_of_step=0, drift=0,
+        step_clear=0,
+        pause_a=0xFFFFFFFF, pause_b=0xFFFFFFFF,
         pause_cycles=[0, 0], last_event_first_jet=0))
     case.words_a.extend(stream[0])
     case.words_b.extend(stream[1])
@@ -622,7 +734,36 @@ def case_reset_sweep(rows, rng):
     output = sweep_alternative(case, quiet, 2, config(SWEEP_THRESHOLDS[2], row_count, [0] * HALO), rng, True)
     if len(output) != 1:
         raise ValueError("the quiet event must give its trailer alone")
+
+    # Skips and the sign: a quiet event followed by a train of skipped events on side A,
+    # two quiet events four skips apart, and a train alone. The model runs each from a
+    # core reset. Trains are a multiple of 16 long, so that a standing drift of 4 stays
+    # a multiple of 4 and never reaches 0 modulo 64.
+    quiet_words = [case.side_words(side, 3, rng) for side in quiet]
+    train = [1 << fm.LAST_BIT] * SWEEP_TRAIN
+    sweep_skips(case, quiet_words[0] + train, quiet_words[1], False)
+    first = [case.side_words(side, 0, rng) for side in quiet]
+    second = [case.side_words(side, 1, rng) for side in quiet]
+    sweep_skips(case, first[0] + train[:4] + second[0], first[1] + second[1], True)
+    sweep_skips(case, train, [], False)
     return case
+
+
+def sweep_skips(case, words_a, words_b, out_of_step):
+    block = fm.Block(ENTRIES)
+    setup = config(SWEEP_THRESHOLDS[2], SWEEP_HALO_SETTINGS[1], [0] * HALO)
+    output, _ = block.run(words_a, words_b, case.rows, setup)
+    if block.counters.out_of_step != out_of_step:
+        raise ValueError("sweep skip segment: wrong sign")
+    case.segments.append(dict(
+        config=setup, boundary=KEEP, trigger=0, words_a=len(words_a), words_b=len(words_b),
+        expected=len(output), events=0, jets=0, malformed=0, skipped_a=block.counters.skipped_a,
+        skipped_b=block.counters.skipped_b, out_of_step=int(block.counters.out_of_step),
+        drift=block.counters.drift, step_clear=0,
+        pause_a=0xFFFFFFFF, pause_b=0xFFFFFFFF, pause_cycles=[0, 0], last_event_first_jet=0))
+    case.words_a.extend(words_a)
+    case.words_b.extend(words_b)
+    case.expected.extend(output)
 
 
 def build(directory):

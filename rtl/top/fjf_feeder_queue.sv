@@ -7,6 +7,7 @@ module fjf_feeder_queue #(
   input  logic        port_rst_n,        // first reset stage, one edge ahead of core_rst_n
   input  logic        scan_en,
   input  logic        run,
+  input  logic        counts_live,       // register reset released, one clk_core cycle late
 
   // STREAM
   input  logic        in_valid,
@@ -16,6 +17,7 @@ module fjf_feeder_queue #(
   // HEAD
   output logic        head_valid,
   output logic [63:0] head_data,
+  output logic        head_before_clear, // head word taken before the counts last restarted
   input  logic        pop
 );
 
@@ -102,6 +104,44 @@ module fjf_feeder_queue #(
       end
     end
   end
+
+  // COUNT RESTART MARKS
+  // A skip counts by the cycle in which the port took its word, but it is only
+  // found when the word reaches the head. Each entry therefore notes whether
+  // its word was taken before the register reset let the counts start again:
+  // at the edge of the push, or at any edge after it while the register reset
+  // was low. counts_live shows the register reset one edge late, so each
+  // edge's marks are written one edge later, and the head's mark takes the
+  // edge that is still to be written from counts_live and the last push.
+  logic [DEPTH-1:0]    before_clear;
+  logic                pushed;         // a word was taken at the last edge
+  logic [PTR_BITS-1:0] pushed_ptr;     // and went to this entry
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      pushed <= 1'b0;
+    end else begin
+      pushed <= push;
+    end
+    pushed_ptr <= write_ptr;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      before_clear <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (!counts_live) begin
+          before_clear[i] <= 1'b1;
+        end else if (pushed && pushed_ptr == PTR_BITS'(i)) begin
+          before_clear[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign head_before_clear = !counts_live
+                             || (before_clear[flag_ptr] && !(pushed && pushed_ptr == flag_ptr));
 
   // READY
   // The pop and the stream's valid come late in the cycle, so they only

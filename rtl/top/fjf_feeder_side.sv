@@ -10,6 +10,7 @@ module fjf_feeder_side
   input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 run,
+  input  logic                 counts_live,      // register reset released, one clk_core cycle late
 
   // STREAM
   input  logic                 tower_valid,
@@ -27,6 +28,9 @@ module fjf_feeder_side
   output logic                 in_event,
   output logic                 event_error,
   output logic                 event_finish,     // word 85 taken with its last flag
+  output logic                 skipped,          // whole event passed while hunting
+  output logic                 skip_counted,     // skipped, with its word taken after the counts restarted
+  output logic                 owed_start,       // start word at the head while a last flag is owed
 
   // HALO MAP, TAKEN WITH THE PAIRING
   input  logic [4*HALO-1:0]    map_word,
@@ -108,6 +112,10 @@ module fjf_feeder_side
   logic [6:0]  position;        // stream position of the head word, 0 out of an event
   logic        word_good;
   logic        accept;
+  logic        head_before_clear;
+  logic        hunt_last;       // word with a last flag discarded while hunting
+  logic        final_taken;     // word 85 taken, good or in error
+  logic        owes_last;       // the last flag of a dropped event is still to come
 
   logic        s1_valid;
   logic        s1_ready;
@@ -171,11 +179,13 @@ module fjf_feeder_side
     .port_rst_n (port_rst_n),
     .scan_en    (scan_en),
     .run        (run),
+    .counts_live (counts_live),
     .in_valid   (tower_valid),
     .in_ready   (tower_ready),
     .in_data    (tower_data),
     .head_valid (head_valid),
     .head_data  (head_data),
+    .head_before_clear (head_before_clear),
     .pop        (pop)
   );
 
@@ -209,6 +219,29 @@ module fjf_feeder_side
         position <= '0;
       end else if (accept) begin
         position <= position + 7'd1;
+      end
+    end
+  end
+
+  // SKIPPED EVENTS
+  // A drop of the start word owes a last flag even though the word is at the
+  // head in that cycle, so the set wins over the clear. A dropped event whose
+  // word 85 leaves in the same cycle owes nothing, even when that word lacks
+  // its last flag.
+  assign hunt_last = ~in_event & head_valid & ~head_start & head_last;
+  assign skipped = hunt_last & ~owes_last;
+  assign skip_counted = skipped & ~head_before_clear;
+  assign owed_start = at_start & owes_last;
+  assign final_taken = pop & (position == LAST_POSITION);
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      owes_last <= 1'b1;
+    end else begin
+      if (drop_start | (abort & in_event & ~final_taken)) begin
+        owes_last <= 1'b1;
+      end else if (hunt_last | at_start) begin
+        owes_last <= 1'b0;
       end
     end
   end

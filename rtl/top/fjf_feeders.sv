@@ -6,6 +6,7 @@ module fjf_feeders
   input  logic                 core_rst_n,
   input  logic                 port_rst_n,
   input  logic                 scan_en,
+  input  logic                 cfg_reset_n,      // register reset as seen on clk_core
 
   // TOWER STREAMS
   input  logic                 tower_a_valid,
@@ -18,6 +19,7 @@ module fjf_feeders
   // CONFIGURATION
   input  logic                 run,
   input  logic [6*HALO-1:0]    halo_map,
+  input  logic                 reference_request, // STEP_CLEAR bit 1, on its two clk_core edges
 
   // FILL BUSES
   output logic [OCTANTS-1:0]   fill_a_valid,
@@ -37,7 +39,11 @@ module fjf_feeders
 
   // STATUS
   output logic                 idle,
-  output logic                 malformed
+  output logic                 malformed,
+  output logic                 skipped_a,        // unregistered, one cycle after the port took the word
+  output logic                 skipped_b,
+  output logic                 out_of_step,      // unregistered, one cycle after the pairing
+  output logic [5:0]           drift             // events passed by side A less side B, modulo 64
 );
 
   localparam int DEPTH = 2;
@@ -57,6 +63,10 @@ module fjf_feeders
   logic       event_error_b;
   logic       event_finish_a;
   logic       event_finish_b;
+  logic       skip_a;
+  logic       skip_b;
+  logic       owed_start_a;
+  logic       owed_start_b;
   logic       request_a;
   logic       request_b;
   logic [2:0] request_tile_a;
@@ -86,6 +96,17 @@ module fjf_feeders
   logic        finished_b;
   logic [15:0] event_count;
 
+  logic       pass_a;
+  logic       pass_b;
+  logic [5:0] drift_next;
+  logic       reference;                   // this cycle's pairing, if any, sets DRIFT to 0
+  logic       reference_due;               // the next pairing is a reference
+  logic       drift_apart;                 // judged pairing with DRIFT a nonzero multiple of 4
+  logic [5:0] drift_held;                  // DRIFT unless drift_cleared is set
+  logic       drift_cleared;               // the last edge's pairing set DRIFT to 0
+  logic       counts_live;                 // register reset released, one clk_core cycle late
+  logic       step_seen;                   // judged pairing out of step at the last edge
+
   // HALO MAP
   // Each side registers its own copy of the decoded map when an event pairs.
   // Pairing waits until neither side still holds a word of the last event
@@ -109,6 +130,7 @@ module fjf_feeders
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .run            (run),
+    .counts_live    (counts_live),
     .tower_valid    (tower_a_valid),
     .tower_ready    (tower_a_ready),
     .tower_data     (tower_a_data),
@@ -122,6 +144,9 @@ module fjf_feeders
     .in_event       (in_event_a),
     .event_error    (event_error_a),
     .event_finish   (event_finish_a),
+    .skipped        (skip_a),
+    .skip_counted   (skipped_a),
+    .owed_start     (owed_start_a),
     .map_word       (map_word),
     .map_select     (map_select),
     .request        (request_a),
@@ -144,6 +169,7 @@ module fjf_feeders
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .run            (run),
+    .counts_live    (counts_live),
     .tower_valid    (tower_b_valid),
     .tower_ready    (tower_b_ready),
     .tower_data     (tower_b_data),
@@ -157,6 +183,9 @@ module fjf_feeders
     .in_event       (in_event_b),
     .event_error    (event_error_b),
     .event_finish   (event_finish_b),
+    .skipped        (skip_b),
+    .skip_counted   (skipped_b),
+    .owed_start     (owed_start_b),
     .map_word       (map_word),
     .map_select     (map_select),
     .request        (request_b),
@@ -261,5 +290,73 @@ module fjf_feeders
       malformed <= event_drop | drop_start_a | drop_start_b;
     end
   end
+
+  // SIDES OUT OF STEP
+  // The drift takes this cycle's passes, not the registered pulses, because a
+  // start word can reach the head in the cycle after a skip and pair there.
+  // A pairing never falls in a cycle with a pass. A start word that finds its
+  // side owing makes a pairing in the same cycle the reference itself.
+  // The pairing comes late in the cycle, from the run setting across the die,
+  // so a pairing that takes the drift as in step only sets drift_cleared, and
+  // DRIFT reads 0 from the register's value while that flag is up.
+  assign pass_a = skip_a | drop_start_a;
+  assign pass_b = skip_b | drop_start_b;
+  assign reference = reference_due | owed_start_a | owed_start_b;
+  assign drift = drift_cleared ? 6'd0 : drift_held;
+  assign drift_apart = ~reference & (drift[1:0] == 2'd0) & (drift != 6'd0);
+
+  always_comb begin
+    drift_next = drift;
+    if (pass_a & ~pass_b) begin
+      drift_next = drift + 6'd1;
+    end else if (pass_b & ~pass_a) begin
+      drift_next = drift - 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      drift_held <= '0;
+      drift_cleared <= 1'b0;
+    end else begin
+      drift_held <= pair ? drift : drift_next;
+      drift_cleared <= pair & ~drift_apart;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      reference_due <= 1'b1;
+    end else if (reference_request) begin
+      reference_due <= 1'b1;
+    end else if (pair) begin
+      reference_due <= 1'b0;
+    end else if (owed_start_a | owed_start_b) begin
+      reference_due <= 1'b1;
+    end
+  end
+
+  // REGISTER RESET
+  // The register reset comes from the east edge of the die, so the feeders
+  // take it through a register of their own, one clk_core cycle late. A skip
+  // or a pairing is then judged by the register reset of its own cycle: the
+  // queues note each entry's mark one edge after the push, and the sign pulse
+  // is masked as it leaves.
+  always_ff @(posedge clk_core) begin
+    counts_live <= cfg_reset_n;
+  end
+
+  // SIGN PULSE
+  // A pairing in a cycle that began before the register reset released the
+  // counts is not shown, like the counter pulses of that cycle.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      step_seen <= 1'b0;
+    end else begin
+      step_seen <= pair & drift_apart;
+    end
+  end
+
+  assign out_of_step = step_seen & counts_live;
 
 endmodule

@@ -30,6 +30,9 @@ module fjf_regs
   input  logic                axi_rready,
   output logic [31:0]         axi_rdata,
   output logic [1:0]          axi_rresp,
+  output logic [15:0]         step_rdata,           // read data of the release 1.1 registers
+  output logic                step_read_okay,       // read of a 1.1 register, answered OKAY
+  output logic                step_write_okay,      // write to STEP_CLEAR, answered OKAY
 
   // SETTINGS
   output logic                run,
@@ -45,6 +48,11 @@ module fjf_regs
   input  logic                count_stall,
   input  logic                count_backpressure,
   input  logic                count_malformed,
+  input  logic                count_skipped_a,
+  input  logic                count_skipped_b,
+  input  logic                count_out_of_step,
+  input  logic [5:0]          drift,
+  output logic                reference_request,    // STEP_CLEAR bit 1, for one clk_cfg cycle
 
   // LIST WINDOW
   output logic                window_request,
@@ -68,6 +76,9 @@ module fjf_regs
   localparam logic [7:0] BACKPRESSURE_CYCLES = 8'd7;
   localparam logic [7:0] MALFORMED = 8'd8;
   localparam logic [7:0] INFO = 8'd9;
+  localparam logic [7:0] SKIPPED_A = 8'd10;
+  localparam logic [7:0] SKIPPED_B = 8'd11;
+  localparam logic [7:0] STEP_CLEAR = 8'd12;
   localparam logic [7:0] HALO_MAP = 8'd16;
   localparam int HALO_REGISTERS = (HALO + 4) / 5;
 
@@ -115,6 +126,43 @@ module fjf_regs
     .pulse    (count_malformed),
     .count    (malformed)
   );
+
+  // SIDES OUT OF STEP
+  logic        step_clear;                          // STEP_CLEAR bit 0, for one clk_cfg cycle
+  logic [15:0] skipped_a;
+  logic [15:0] skipped_b;
+  logic        out_of_step_pulse;
+  logic        out_of_step;
+
+  fjf_saturating_counter u_skipped_a (
+    .clk_core (clk_core),
+    .clear_n  (cfg_reset_n),
+    .clear    (step_clear),
+    .pulse    (count_skipped_a),
+    .count    (skipped_a)
+  );
+
+  fjf_saturating_counter u_skipped_b (
+    .clk_core (clk_core),
+    .clear_n  (cfg_reset_n),
+    .clear    (step_clear),
+    .pulse    (count_skipped_b),
+    .count    (skipped_b)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!cfg_reset_n) begin
+      out_of_step_pulse <= 1'b0;
+      out_of_step <= 1'b0;
+    end else begin
+      out_of_step_pulse <= count_out_of_step;
+      if (step_clear) begin
+        out_of_step <= 1'b0;
+      end else if (out_of_step_pulse) begin
+        out_of_step <= 1'b1;
+      end
+    end
+  end
 
   // CHANNEL CAPTURE
   logic        aw_full;
@@ -249,6 +297,27 @@ module fjf_regs
     endcase
   end
 
+  // RELEASE 1.1 DECODE
+  // The 1.0 decode still answers these addresses with SLVERR and 0. The top
+  // turns that into OKAY and ORs in this data, so the 1.0 read path is left
+  // as it was.
+  logic [15:0] step_value;
+  logic        step_read_hit;
+  logic        step_write_hit;
+
+  always_comb begin
+    case (read_index)
+      STATUS:    step_value = {2'd0, drift, 5'd0, out_of_step, 2'd0};
+      SKIPPED_A: step_value = skipped_a;
+      SKIPPED_B: step_value = skipped_b;
+      default:   step_value = '0;
+    endcase
+  end
+
+  assign step_read_hit = !read_in_window && (read_index == SKIPPED_A || read_index == SKIPPED_B
+                                             || read_index == STEP_CLEAR);
+  assign step_write_hit = !write_in_window && write_index == STEP_CLEAR;
+
   // ACCESS ORDER
   // One access is served at a time, a write ahead of a read that is ready in
   // the same cycle. A window access waits until the sequencer has dropped
@@ -375,6 +444,41 @@ module fjf_regs
           for (int i = 0; i < 5; i++)
             if (5 * r + i < HALO)
               halo_map[6*(5*r+i) +: 6] <= write_merged[6*i +: 6];
+    end
+  end
+
+  // RELEASE 1.1 RESPONSES
+  // The 1.1 read data and response flags follow the address while no
+  // response is offered, and hold from the edge that offers one. A window
+  // access offers its response with the window address still held, so they
+  // are 0 for it. They so take no part of the access order, whose window
+  // flags come from the sequencer late in the cycle.
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_rst_n) begin
+      step_rdata <= '0;
+      step_read_okay <= 1'b0;
+      step_write_okay <= 1'b0;
+    end else begin
+      if (!rvalid_q) begin
+        step_rdata <= read_in_window ? 16'd0 : step_value;
+        step_read_okay <= step_read_hit;
+      end
+      if (!bvalid_q) begin
+        step_write_okay <= step_write_hit;
+      end
+    end
+  end
+
+  // STEP CLEAR
+  // Both bits act on the two clk_core edges that end the clk_cfg cycle in
+  // which the response is first offered.
+  always_ff @(posedge clk_cfg) begin
+    if (!cfg_reset_n) begin
+      step_clear <= 1'b0;
+      reference_request <= 1'b0;
+    end else begin
+      step_clear <= write_start && step_write_hit && write_strobe[0] && write_data[0];
+      reference_request <= write_start && step_write_hit && write_strobe[0] && write_data[1];
     end
   end
 

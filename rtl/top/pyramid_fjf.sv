@@ -88,12 +88,18 @@ module pyramid_fjf
   logic [1:0]         half_release;
   logic               feeders_idle;
   logic               count_malformed;
+  logic               count_skipped_a;
+  logic               count_skipped_b;
+  logic               count_out_of_step;
+  logic [5:0]         drift;
+  logic               reference_request;
 
   fjf_feeders u_feeders (
     .clk_core      (clk_core),
     .core_rst_n    (core_reset_n),
     .port_rst_n    (port_reset_n),
     .scan_en       (scan_en),
+    .cfg_reset_n   (cfg_reset_n),
     .tower_a_valid (tower_a_valid),
     .tower_a_ready (tower_a_ready),
     .tower_a_data  (tower_a_data),
@@ -102,6 +108,7 @@ module pyramid_fjf
     .tower_b_data  (tower_b_data),
     .run           (run),
     .halo_map      (halo_map),
+    .reference_request (reference_request),
     .fill_a_valid  (fill_a_valid),
     .fill_a_addr   (fill_a_addr),
     .fill_a_mask   (fill_a_mask),
@@ -115,7 +122,11 @@ module pyramid_fjf
     .half_event1   (half_event1),
     .half_release  (half_release),
     .idle          (feeders_idle),
-    .malformed     (count_malformed)
+    .malformed     (count_malformed),
+    .skipped_a     (count_skipped_a),
+    .skipped_b     (count_skipped_b),
+    .out_of_step   (count_out_of_step),
+    .drift         (drift)
   );
 
   // FILL REPEATER
@@ -515,6 +526,19 @@ module pyramid_fjf
   );
 
   // REGISTERS
+  // The 1.1 registers answer through flops of their own, combined here, so
+  // the 1.0 read path and its timing are left as they were.
+  logic [31:0] regs_rdata;
+  logic [1:0]  regs_rresp;
+  logic [1:0]  regs_bresp;
+  logic [15:0] step_rdata;
+  logic        step_read_okay;
+  logic        step_write_okay;
+
+  assign axi_rdata = regs_rdata | {16'd0, step_rdata};
+  assign axi_rresp = {regs_rresp[1] & ~step_read_okay, regs_rresp[0]};
+  assign axi_bresp = {regs_bresp[1] & ~step_write_okay, regs_bresp[0]};
+
   fjf_regs u_regs (
     .clk_cfg            (clk_cfg),
     .cfg_rst_n          (cfg_rst_n),
@@ -529,14 +553,17 @@ module pyramid_fjf
     .axi_wstrb          (axi_wstrb),
     .axi_bvalid         (axi_bvalid),
     .axi_bready         (axi_bready),
-    .axi_bresp          (axi_bresp),
+    .axi_bresp          (regs_bresp),
     .axi_arvalid        (axi_arvalid),
     .axi_arready        (axi_arready),
     .axi_araddr         (axi_araddr),
     .axi_rvalid         (axi_rvalid),
     .axi_rready         (axi_rready),
-    .axi_rdata          (axi_rdata),
-    .axi_rresp          (axi_rresp),
+    .axi_rdata          (regs_rdata),
+    .axi_rresp          (regs_rresp),
+    .step_rdata         (step_rdata),
+    .step_read_okay     (step_read_okay),
+    .step_write_okay    (step_write_okay),
     .run                (run),
     .threshold          (threshold_config),
     .row_count          (row_count_config),
@@ -548,6 +575,11 @@ module pyramid_fjf
     .count_stall        (count_stall),
     .count_backpressure (count_backpressure),
     .count_malformed    (count_malformed),
+    .count_skipped_a    (count_skipped_a),
+    .count_skipped_b    (count_skipped_b),
+    .count_out_of_step  (count_out_of_step),
+    .drift              (drift),
+    .reference_request  (reference_request),
     .window_request     (window_request),
     .window_write       (window_write),
     .window_select      (window_select),
