@@ -356,3 +356,4 @@ include flow/backend.mk
 include flow/signoff.mk
 include tb/mutants.mk
 include flow/eco.mk
+include flow/analysis.mk
