@@ -35,18 +35,28 @@ set_load 5 [all_outputs]
 # tile at least 240 ps from pin to its input register. Results leave
 # registers at the pins and need about 160 ps in the top, so the top gets
 # 533 ps there as well.
+#
+# Every input is launched by a register of the top, so its earliest change
+# comes a clock-to-output and a wire after that register's edge. On the
+# routed top of release 1.1 at FF the earliest change was 57 ps after the
+# mean register arrival at a functional pin and 27 ps at scan_in. The tile
+# counts on half of that and leaves the rest of each hold check to the top,
+# which sees it in the tile's timing view and pads the net once for all
+# eight tiles.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
+set earliest_input 30
+set earliest_scan_input 15
 
 # LIST BROADCAST
 set broadcast [get_ports {list_* load_* threshold*}]
 set_input_delay {*}$core -max 533 $broadcast
-set_input_delay {*}$core -min 0 $broadcast
+set_input_delay {*}$core -min $earliest_input $broadcast
 
 # FILL BUSES
 set fill [get_ports {fill_a_* fill_b_*}]
 set_input_delay {*}$core -max 620 $fill
-set_input_delay {*}$core -min 0 $fill
+set_input_delay {*}$core -min $earliest_input $fill
 
 # STALL
 # The stall flop in the centre reaches every tile pin corner in at most
@@ -60,7 +70,7 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
   set stall_delay [expr {$stall_delay + 80}]
 }
 set_input_delay {*}$core -max $stall_delay [get_ports stall]
-set_input_delay {*}$core -min 0 [get_ports stall]
+set_input_delay {*}$core -min $earliest_input [get_ports stall]
 
 # RESULTS
 set_output_delay {*}$core -max 533 [get_ports result_*]
@@ -69,7 +79,8 @@ set_output_delay {*}$core -min 0 [get_ports result_*]
 # RESET AND SCAN
 set control [get_ports {core_rst_n scan_en scan_in*}]
 set_input_delay {*}$core -max 533 $control
-set_input_delay {*}$core -min 0 $control
+set_input_delay {*}$core -min $earliest_input [get_ports {core_rst_n scan_en}]
+set_input_delay {*}$core -min $earliest_scan_input [get_ports scan_in*]
 set_output_delay {*}$core -max 533 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 

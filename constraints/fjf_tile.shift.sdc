@@ -29,12 +29,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# The tester's shift budget is 4 ns each way at every port.
+# The tester's shift budget is 4 ns each way at every port. Inputs still
+# come from the top's registers, so their earliest change is the func
+# mode's.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set inputs [all_inputs -no_clocks]
 set inputs [delete_from_list $inputs [get_ports scan_en]]
 set_input_delay {*}$core -max 4000 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -min 30 [delete_from_list $inputs [get_ports scan_in*]]
+set_input_delay {*}$core -min 15 [get_ports scan_in*]
 set_output_delay {*}$core -max 4000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
