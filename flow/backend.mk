@@ -26,7 +26,7 @@ $(BUILD)/$(1)/11_detail_route.sum $(BUILD)/$(1)/11_detail_route.odb: private exp
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_variables,$(level))))
 
-backend_inputs = flow/corners.tcl $($(1)_MACRO_LIBS_FAST) $(ROUTE_REPAIR_HOOK)
+backend_inputs = flow/corners.tcl flow/scan_order.tcl $($(1)_MACRO_LIBS_FAST) $(ROUTE_REPAIR_HOOK)
 $(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),\
   $(eval $(call stage_rules,$(level),$(stage),$(call stage_before,$(level),$(stage)) \
     $(call backend_inputs,$(level))))))

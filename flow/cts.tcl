@@ -11,6 +11,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# SCAN ORDER
+source flow/scan_order.tcl
+order_chains_by_leaf $results/scan_chains_stitched.txt $results/scan_chains.txt
 report_clock_skew -digits 1
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -21,7 +25,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin [dict get $setup_margins cts] -hold_margin [dict get $hold_margins cts]
 
 # LEGALIZATION
 detailed_placement

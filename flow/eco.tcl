@@ -11,10 +11,9 @@ extract_routed
 report_corners 12_eco_before
 
 # VIOLATIONS LEFT
-# A level may ask for some hold slack in hand after routing
-# (eco_hold_floor, in ps), since sign-off's own extraction reads hold a few
-# ps lower than the flow.
-set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor * 1e-12 : 0}]
+# Hold under the stage's margin counts as a violation, since sign-off's own
+# extraction reads hold a few ps lower than the flow.
+set hold_floor [expr {[dict get $hold_margins eco] * 1e-12}]
 set setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
                     [sta::worst_slack_scene [sta::find_scene fast] min])}]
@@ -43,7 +42,7 @@ set pins_before [net_pins]
 
 # REPAIR
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin [dict get $setup_margins eco] -hold_margin [dict get $hold_margins eco]
 detailed_placement
 check_placement -verbose
 

@@ -688,14 +688,14 @@ dict for {name entries} [net_pins] {
 }
 puts "eco: $changed_nets nets are new or change their pins"
 
-set hold_floor [expr {[info exists eco_hold_floor] ? $eco_hold_floor : 0}]
+set hold_floor [dict get $hold_margins eco]
 
 # REPAIR BEFORE ROUTING
 # The new logic comes as synthesis sized it for short wires. Its long nets,
 # such as the skip pulses that cross the die to their counts, get buffers
 # and sizes on estimated wires first, so that routing starts from a netlist
 # that can meet timing. Frozen cells and nets are dont_touch.
-eco_repair_placed $setup_margin $hold_floor
+eco_repair_placed [dict get $setup_margins eco] $hold_floor
 detailed_placement
 report_corners eco_placed
 
@@ -707,7 +707,7 @@ puts "eco: routed edits $result"
 # REPAIR
 # The new logic loads nets of the frozen design, so slew, capacitance and
 # timing are repaired on the extracted wires. Frozen cells stay in place.
-eco_repair $setup_margin $hold_floor $bottom_layer $top_layer
+eco_repair [dict get $setup_margins eco] $hold_floor $bottom_layer $top_layer
 
 set moved 0
 foreach inst [$block getInsts] {

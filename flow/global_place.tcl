@@ -3,7 +3,9 @@ load_stage 5_scan
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $routing_layers
-global_placement -timing_driven -routability_driven -density $place_density
+set_dont_use $::env(DONT_USE)
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow $place_repair_overflow
 estimate_parasitics -placement
 report_stage 6_global_place
 

@@ -70,7 +70,9 @@ foreach clock [dict keys $flops] {
 }
 
 # STITCH
-set chain_report [open $results/scan_chains.txt w]
+# The clock tree stage orders each chain again by clock leaf and writes the
+# final order to scan_chains.txt.
+set chain_report [open $results/scan_chains_stitched.txt w]
 set port_buffer_master [$db findMaster $scan_out_buffer]
 foreach clock [lsort -unique $scan_chain_clocks] {
   set chains [lsearch -all $scan_chain_clocks $clock]

@@ -25,6 +25,7 @@ set pin_excluded_edges {top:* left:*}
 
 # PLACEMENT
 set place_density 0.62
+set place_repair_overflow 1             ;# buffers of timing-driven placement are kept
 
 # SCAN CHAINS
 # Chain k runs from scan_in[k] to scan_out[k] on the clock named here. The
@@ -41,8 +42,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 50
-set setup_margin 10
-set hold_margin 15
+
+# REPAIR MARGINS
+# Slack in ps that the repair of each stage keeps in hand, from the gap
+# between that stage's timing and sign-off's on release 1.1 (plan, Repair
+# margins). The routed stage keeps what the flow's extraction reads above
+# sign-off's.
+set setup_margins {cts 0 global_route 0 eco 2}
+set hold_margins {cts 5 global_route 4 eco 4}
 
 # GLOBAL ROUTE
 # Clock nets between tree cells stay on M4 and above. Every layer keeps a

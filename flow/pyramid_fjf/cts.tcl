@@ -37,14 +37,22 @@ proc register_clock_pins {clock} {
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on the tiles' early branch. Their
 # clock pins come off the clock net here and go onto the register tree
-# once it is built.
+# once it is built. A pin behind its wrapper's clock gate stays on the gate,
+# and the gate comes off the clock net instead.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni [list $sram_master $fifo_master]} continue
   foreach pin $sram_clock_pin_names {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    set entry [list $iterm $inst [$iterm getBBox]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      [$iterm getNet] setSigType CLOCK
+      set iterm [[$driver getInst] findITerm CLK]
+      lset entry 0 $iterm
+    }
+    lappend sram_clock_pins [linsert $entry 1 [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
@@ -58,14 +66,38 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# SCAN ORDER
+source flow/scan_order.tcl
+order_chains_by_leaf $results/scan_chains_stitched.txt $results/scan_chains.txt
+
+# The unit region next to a point, if any lies within reach of it. Cells of
+# no group are kept out of the regions.
+proc region_near {x y} {
+  set reach [ord::microns_to_dbu 5.0]
+  set best ""
+  foreach region [[ord::get_db_block] getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+    set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    set distance [expr {$dx + $dy}]
+    if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance [$region getName]]
+    }
+  }
+  lindex $best 1
+}
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin takes a buffer of its own, beside the pin, on the net
 # that feeds the leaf nearest to it below its old clock net. A 25 fF macro
-# pin straight on a leaf made that leaf's flops 40 ps late.
+# pin straight on a leaf made that leaf's flops 40 ps late. A gated pin's
+# clock gate takes the buffer's place and size: an ICGx1 ten microns off
+# the pin reached it 150 ps late at FF. The gate joins the unit region next
+# to the pin, or none, since its own unit's region may lie far from it.
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_gate_master [[ord::get_db] findMaster $sram_clock_gate]
 foreach entry $sram_clock_pins {
-  lassign $entry iterm root_name
-  set sram [$iterm getInst]
+  lassign $entry iterm root_name sram pin_box
   lassign [$sram getLocation] pin_x pin_y
   set nets [list [$block findNet $root_name]]
   set best ""
@@ -100,6 +132,22 @@ foreach entry $sram_clock_pins {
     error "no leaf of the tree below $root_name for [$sram getName]"
   }
   lassign $best distance parent leaf_buffer
+  set gate [$iterm getInst]
+  if {$gate ne $sram} {
+    $gate swapMaster $sram_gate_master
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] removeInst $gate
+    }
+    set region [region_near [$pin_box xMin] [$pin_box yMin]]
+    if {$region ne ""} {
+      [$block findGroup $region] addInst $gate
+    }
+    $iterm connect $parent
+    $gate setLocation [$pin_box xMin] [$pin_box yMin]
+    $gate setPlacementStatus PLACED
+    puts "[$gate getName] on [$parent getName] beside [$leaf_buffer getName]"
+    continue
+  }
   set name [string map {. _} "clkbuf_[$sram getName]_[[$iterm getMTerm] getName]"]
   set buffer [odb::dbInst_create $block $sram_buffer_master $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -107,7 +155,6 @@ foreach entry $sram_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  set pin_box [$iterm getBBox]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   puts "[$sram getName]/[[$iterm getMTerm] getName] on [$parent getName] beside [$leaf_buffer getName]"
@@ -203,7 +250,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin [dict get $setup_margins cts] -hold_margin [dict get $hold_margins cts]
 
 # LEGALIZATION
 detailed_placement

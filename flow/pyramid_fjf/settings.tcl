@@ -71,6 +71,11 @@ set pin_sides {
 
 # PLACEMENT
 set place_density 0.60
+# Timing-driven placement keeps no buffers of its own. Those it made in
+# the spread-out placement of its middle rounds were 10,700 of the top's
+# 11,755 placement buffers (plan, Placement repair); repair after
+# legalization buffers the nets that still need it.
+set place_repair_overflow 0
 
 # SCAN CHAINS
 # Chains 0 to 2 share the clk_core flops. Chain 3 holds the clk_cfg flops
@@ -87,14 +92,21 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 50
+
+# REPAIR MARGINS
+# Slack in ps that the repair of each stage keeps in hand, from the gap
+# between that stage's timing and sign-off's on release 1.1 (plan, Repair
+# margins). The routed stage keeps what the flow's extraction reads above
+# sign-off's.
+set setup_margins {cts 6 global_route 0 eco 2}
+set hold_margins {cts 4 global_route 6 eco 4}
 set skew_excluded_masters $tile_master  ;# tiles' registers are judged by flat timing
 set sram_clock_pin_names {clk wclk rclk}
 set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_gate ICGx8DC_ASAP7_75t_R        ;# the SRAM wrappers' gates, sized for the macro's clock pin
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 20          ;# about half a BUFx4 with its wire at SS
 set clock_balance_steps 20
-set setup_margin 10
-set hold_margin 15
 
 # GLOBAL ROUTE
 set clock_routing_layers M4-M7
@@ -106,11 +118,6 @@ set route_layer_adjustments {M2-M7 0.15}
 # about 72 ps that no slew limit asks for. That was 14,700 buffers in half of
 # the top's nets, so those cures stay off.
 set route_crosstalk_repair 0
-
-# ECO
-# Sign-off read hold 3.4 ps below the flow's 15.0 on an earlier layout, so
-# the ECO stage repairs hold that routing left under 10 ps.
-set eco_hold_floor 10
 
 # FINAL
 set filler_masters {}
