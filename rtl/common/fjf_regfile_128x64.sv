@@ -11,13 +11,35 @@ module fjf_regfile_128x64 (
   output logic [63:0] read_data
 );
 
+  // CLOCK GATES
+  // Each port's clock runs only in the cycles that it is used, because the
+  // macro's clock pins draw most of its power whether it is enabled or not.
+  // The macro's read data is undefined after a cycle without a read, so
+  // holding it instead changes nothing that is used.
+  logic write_gated_clk;
+  logic read_gated_clk;
+
+  fjf_clock_gate u_write_gate (
+    .clk         (write_clk),
+    .enable      (write),
+    .test_enable (1'b0),
+    .gated_clk   (write_gated_clk)
+  );
+
+  fjf_clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read),
+    .test_enable (1'b0),
+    .gated_clk   (read_gated_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (write_clk),
+    .wclk      (write_gated_clk),
     .wen_in    (write),
     .waddr_in  (write_addr),
     .wdata_in  (write_data),
     .wmask_in  (write_mask),
-    .rclk      (read_clk),
+    .rclk      (read_gated_clk),
     .ren_in    (read),
     .raddr_in  (read_addr),
     .rdata_out (read_data)
