@@ -85,10 +85,31 @@ xcheck-fails:
 
 # CELL COUNTS
 # Standard cells of the placed and the final layout of each level, fill, tap
-# and decap cells aside, split by where they came from.
-.PHONY: cell-count
+# and decap cells aside, split by where they came from. The goals of release
+# 1.2 bound the hold-repair cells over the block (every copy of the tile and
+# the top) and the buffers that the top's placement repair adds.
+MAX_HOLD_CELLS := 5000
+MAX_PLACEMENT_BUFFERS := 6000
+cell_goals = $(PYTHON) scripts/cell_count.py --block $(BUILD)/pyramid_fjf --tile $(BUILD)/fjf_tile \
+  --max-hold-cells $(1) --max-placement-buffers $(2)
+
+.PHONY: cell-count cell-count-fails
 cell-count:
 	@$(foreach level,$(LEVELS),echo "$(level)" && $(PYTHON) scripts/cell_count.py $(BUILD)/$(level) &&) true
+	@$(call cell_goals,$(MAX_HOLD_CELLS),$(MAX_PLACEMENT_BUFFERS))
+
+# The check must reject the built layouts against goals one cell below
+# their own counts.
+cell-count-fails:
+	@mkdir -p $(OWN_CHECKS)
+	@$(call cell_goals,$(MAX_HOLD_CELLS),$(MAX_PLACEMENT_BUFFERS)) > $(OWN_CHECKS)/cell_count.log 2>&1 || true
+	@hold=$$(sed -n 's/^hold-repair cells over the block: \([0-9]*\) .*/\1/p' $(OWN_CHECKS)/cell_count.log); \
+	buffers=$$(sed -n "s/^buffers of the top's placement repair: \([0-9]*\),.*/\1/p" $(OWN_CHECKS)/cell_count.log); \
+	test -n "$$hold" -a -n "$$buffers" || { echo "cell-count-fails: no counts in $(OWN_CHECKS)/cell_count.log"; exit 1; }; \
+	if $(call cell_goals,$$((hold - 1)),$$((buffers - 1))) > $(OWN_CHECKS)/cell_count_bad.log 2>&1; then \
+	  cat $(OWN_CHECKS)/cell_count_bad.log; echo "cell count passed counts over its goals"; exit 1; fi
+	@grep -h 'CELL COUNT FAILED: hold-repair cells and placement buffers' $(OWN_CHECKS)/cell_count_bad.log
+	@echo "cell count rejects counts over its goals, as it should"
 
 # SIGN-OFF RUNS
 define signoff_run_rules
@@ -113,7 +134,7 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
   xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
-  flat-timing:$(FLAT_TIMING_TARGET) read-views:views,read-views
+  flat-timing:$(FLAT_TIMING_TARGET) cell-count:cell-count read-views:views,read-views
 
 .PHONY: signoff
 signoff:

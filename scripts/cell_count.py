@@ -12,7 +12,6 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 # ORIGINS
 # Cells that synthesis wrote keep their names. The layout stages name what
-# they add by a prefix of their own.
 # they add by a prefix of their own. Every other new cell was added or
 # cloned by repair, tie cells and port buffers included.
 ADDED = [
@@ -57,23 +56,56 @@ def count(cells, synthesized):
     return counts
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("results", type=pathlib.Path, help="the level's build folder")
-    parser.add_argument("--stages", nargs="+", default=["7_detail_place", "final"])
-    args = parser.parse_args()
-
-    synth = args.results / "synth.v"
+def table(results, stages):
+    synth = results / "synth.v"
     if not synth.is_file():
         sys.exit(f"cell_count: {synth} is missing")
     synthesized = synthesized_names(synth)
-    columns = ["standard cells", "from synthesis"] + [origin for origin, _ in ADDED]
-    print("stage," + ",".join(columns))
-    for stage in args.stages:
-        path = args.results / f"{stage}.def"
+    counts = {}
+    for stage in stages:
+        path = results / f"{stage}.def"
         if not path.is_file():
             sys.exit(f"cell_count: {path} is missing")
-        counts = count(components(path), synthesized)
+        counts[stage] = count(components(path), synthesized)
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("results", type=pathlib.Path, nargs="?", help="the level's build folder")
+    parser.add_argument("--stages", nargs="+", default=["7_detail_place", "final"])
+    parser.add_argument("--block", type=pathlib.Path, help="the top's build folder, for the goals")
+    parser.add_argument("--tile", type=pathlib.Path, help="the tile's build folder, for the goals")
+    parser.add_argument("--copies", type=int, default=8)
+    parser.add_argument("--max-hold-cells", type=int)
+    parser.add_argument("--max-placement-buffers", type=int)
+    args = parser.parse_args()
+
+    if args.block:
+        if not args.tile or args.max_hold_cells is None or args.max_placement_buffers is None:
+            sys.exit("cell_count: --block needs --tile, --max-hold-cells and --max-placement-buffers")
+        top = table(args.block, ["7_detail_place", "final"])
+        tile = table(args.tile, ["final"])
+        hold = args.copies * tile["final"]["hold repair"] + top["final"]["hold repair"]
+        buffers = top["7_detail_place"]["other repair"]
+        print(f"hold-repair cells over the block: {hold} ({args.copies} x {tile['final']['hold repair']} "
+              f"in the tile, {top['final']['hold repair']} in the top), at most {args.max_hold_cells}")
+        print(f"buffers of the top's placement repair: {buffers}, at most {args.max_placement_buffers}")
+        failed = []
+        if hold > args.max_hold_cells:
+            failed.append("hold-repair cells")
+        if buffers > args.max_placement_buffers:
+            failed.append("placement buffers")
+        if failed:
+            sys.exit("CELL COUNT FAILED: " + " and ".join(failed) + " over the goal")
+        print("cell count: both goals met")
+        return
+
+    if not args.results:
+        sys.exit("cell_count: give a level's build folder, or --block")
+    columns = ["standard cells", "from synthesis"] + [origin for origin, _ in ADDED]
+    print("stage," + ",".join(columns))
+    for stage, counts in table(args.results, args.stages).items():
         print(stage + "," + ",".join(str(counts[c]) for c in columns))
 
 
