@@ -25,7 +25,6 @@ set pin_excluded_edges {top:* left:*}
 
 # PLACEMENT
 set place_density 0.62
-set place_repair_overflow 1             ;# buffers of timing-driven placement are kept
 
 # SCAN CHAINS
 # Chain k runs from scan_in[k] to scan_out[k] on the clock named here. The

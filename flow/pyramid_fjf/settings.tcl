@@ -71,11 +71,6 @@ set pin_sides {
 
 # PLACEMENT
 set place_density 0.60
-# Timing-driven placement keeps no buffers of its own. Those it made in
-# the spread-out placement of its middle rounds were 10,700 of the top's
-# 11,755 placement buffers (plan, Placement repair); repair after
-# legalization buffers the nets that still need it.
-set place_repair_overflow 0
 
 # SCAN CHAINS
 # Chains 0 to 2 share the clk_core flops. Chain 3 holds the clk_cfg flops
