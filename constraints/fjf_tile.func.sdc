@@ -36,13 +36,13 @@ set_load 5 [all_outputs]
 # registers at the pins and need about 160 ps in the top, so the top gets
 # 533 ps there as well.
 #
-# Every input is launched by a register of the top, so its earliest change
-# comes a clock-to-output and a wire after that register's edge. On the
-# routed top of release 1.1 at FF the earliest change was 57 ps after the
-# mean register arrival at a functional pin and 27 ps at scan_in. The tile
-# counts on half of that and leaves the rest of each hold check to the top,
-# which sees it in the tile's timing view and pads the net once for all
-# eight tiles.
+# Every functional input is launched by a register of the top, and scan_in
+# and scan_en come through the top's buffers, so the earliest change comes
+# well after the clock edge. On the routed top of release 1.1 at FF it was
+# 57 ps after the mean register arrival at a functional pin and 26 ps at
+# scan_in. The tile counts on about half of that and leaves the rest of each
+# hold check to the top, which sees it in the tile's timing view. A
+# broadcast or fill net is then padded once for all eight tiles.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 set earliest_input 30

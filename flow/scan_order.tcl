@@ -34,7 +34,9 @@ proc order_chains_by_leaf {stitched_file chains_file} {
     set ordered [concat {*}[dict values $leaves]]
 
     # The chain's end: the scan_out gate or buffer, reached from the last
-    # flop's output through any buffers that repair put between them.
+    # flop's output through buffers that repair put between them for the
+    # scan path alone. A buffer that also drives logic stays where it is,
+    # and the pin that it drives on the scan path moves instead.
     set end ""
     foreach name [list scan_out_gate_$chain scan_out_buffer_$chain] {
       set inst [$block findInst $name]
@@ -48,10 +50,12 @@ proc order_chains_by_leaf {stitched_file chains_file} {
     }
     set last_net [[[lindex $flops end] findITerm QN] getNet]
     while {[$end getNet] ne $last_net} {
-      set driver [[[$end getNet] getFirstOutput] getInst]
+      set net [$end getNet]
+      set driver [[$net getFirstOutput] getInst]
       if {![string match BUF* [[$driver getMaster] getName]]} {
         error "chain $chain reaches [[$end getInst] getName] through [$driver getName], not from its last flop"
       }
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} break
       set end [$driver findITerm A]
     }
 

@@ -23,21 +23,34 @@ sdc = ["constraints/fjf_tile.shift.sdc"]
 
 # PORTS
 # The tile's budgets are set from the top's floorplan (plan, Clocking and
-# port budgets). Every input but stall meets a register at the pins.
+# port budgets). Every input but stall meets a register at the pins. The
+# earliest input change is the top's shortest path to a tile pin, about half
+# of what the routed top of release 1.1 gave at FF (plan, Tile port
+# budgets): 30 ps, and 15 ps at scan_in.
 [[timing.port]]
 name = ["list_*", "load_*", "threshold*"]
 modes = ["func"]
-input_ns = [0.0, 0.533]
+input_ns = [0.03, 0.533]
 
 [[timing.port]]
 name = ["fill_a_*", "fill_b_*"]
 modes = ["func"]
-input_ns = [0.0, 0.62]
+input_ns = [0.03, 0.62]
 
 [[timing.port]]
 name = ["stall"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.03, 0.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.015, 0.533]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.015, 4.0]
 
 [[timing.port]]
 name = ["result_*"]
@@ -47,13 +60,13 @@ output_ns = [0.0, 0.533]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.533]
+input_ns = [0.03, 0.533]
 output_ns = [0.0, 0.533]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.03, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
