@@ -10,6 +10,16 @@ set block [ord::get_db_block]
 # inside, so every output gets a buffer of its own before the tree is built.
 buffer_ports -outputs
 
+# Setup repair may take out a port's only buffer and leave the pin on logic,
+# as it did to two AXI data inputs. The nets between the ports and their
+# buffers are held as they are.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+
 proc is_register {inst} {
   set master [[$inst getMaster] getName]
   expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master] && ![[$inst getMaster] isBlock]}
