@@ -12,10 +12,16 @@ buffer_ports -outputs
 
 # Setup repair may take out a port's only buffer and leave the pin on logic,
 # as it did to two AXI data inputs. The nets between the ports and their
-# buffers are held as they are.
+# buffers are held as they are. The clock ports' nets are the tree's.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
     $net setDoNotTouch 1
   }
 }
