@@ -8,7 +8,11 @@ to R16. R17 is a fault of the RTL's stream ports, which the testbench worked
 around until the ports were fixed, and R18 one of the list window that the
 reset sweep found. R19 to R24 came from a review of the release 1.1 change
 (interface note, "Sides out of step"), made against the requirements and the
-interface note alone, before the change was built. Each fix is a rule of the specification,
+interface note alone, before the change was built. R25 to R27 came from a
+review of the release 1.2 recovery (the SRAM clock gates, the gates' place
+in the top's tree, the scan order by clock leaf and the tile's input hold
+budgets), made on the change and on trial builds of both levels before it
+was signed off. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -261,6 +265,36 @@ build.
        word 85 ended it.
      - ``malformed`` (early last flag, no skip counted)
 
+   * - R25
+     - 1.2. The scan restitch found a chain's end by walking back from the
+       scan-out gate through any buffer. On release 1.1's tile, chain 1's
+       last flop drove a repair buffer that fed both the scan-out gate and a
+       functional gate, and the restitch moved that buffer's input to the
+       new last flop, so a bank bit read another row's flop. eqcheck against
+       the RTL gave not equivalent at ``result_flag``.
+     - high
+     - The walk passes only buffers whose output serves the scan path
+       alone, and otherwise moves the pin on the scan path.
+     - sign-off's equiv and gatesim checks on the final netlists of both
+       levels
+   * - R26
+     - 1.2. The tile's SDC raised its minimum input delays to 30 ps and
+       15 ps, but its sign-off configuration still asked for at most 0 ps,
+       so the sdc check failed in both modes, in CI's early run too.
+     - high
+     - The configuration's port budgets take the same minimums, with the
+       reason.
+     - sign-off's sdc check, CI's early run of the tile
+   * - R27
+     - 1.2. The tile SDC said that every input comes from a register of the
+       top, while ``scan_in`` and ``scan_en`` come from ports through
+       buffers, and that each input is padded once for eight tiles, which
+       holds only for the broadcast and fill nets. The plan still gave the
+       scan order by location.
+     - low
+     - Comment and plan reworded.
+     - reading
+
 Status
 ------
 
@@ -272,8 +306,8 @@ R8 and R12 to R15 are closed by test. The assertions behind them (read
 before capture, FIFO never written when full, intake never overwritten, one
 fill bus a tile) held in those runs. R12 is closed only for the drifts that
 come back in step. A drift of four events, which the ``malformed`` run now
-makes, pairs the wrong events without any sign at the ports, and it stands
-in ``signoff/pending``. R17 is covered by the port checks of every run, and
+makes, pairs the wrong events without any sign at the ports, and it stood
+in release 1.0's pending list. R17 is covered by the port checks of every run, and
 R18 by the window trials of ``reset_sweep`` (commit ``45e157f``).
 
 R19 to R24 are fixed in the specification of release 1.1 and covered by the
@@ -285,8 +319,9 @@ closed by test for release 1.1. The unseen drifts that R19 and R20 leave
 are listed in the interface note. R12 is closed for the design of release
 1.1 in the same runs, for the drifts that lost start flags make: the
 patched ``malformed`` run checks the sign against the model for the drift
-of four events and for drifts on both sides. Release 1.0 keeps R12 open,
-and its row stays in ``signoff/pending``.
+of four events and for drifts on both sides. Release 1.0 keeps R12 open
+in its pending list (``signoff/pending`` at its commit). Release 1.2 carries
+1.1's design, so R12 is closed for it.
 
 The layout rows were closed on the routed layouts of the RTL freeze (run
 records route-96 and top-signoff-1) and hold on those of release 1.0 (run

@@ -442,7 +442,7 @@ Open items and known limitations
   drift four events apart carry equal tags and pair the wrong events. The
   interface note ("Tower word") gives the outcome: every later event mixes
   the two sides of different crossings, and neither the jet stream nor
-  MALFORMED shows it. Release 1.0 keeps this open in ``signoff/pending``,
+  MALFORMED shows it. Release 1.0 keeps this open in its pending list,
   and with it the links must keep the loss of start flags to the drifts
   that come back in step. Release 1.1 shows such a drift (above).
 - The feed points that the chip's grid gives the block's M9 straps, and the

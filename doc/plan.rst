@@ -602,6 +602,17 @@ the cycle. We count about 1 ps/um for buffered wire on M4 to M7 at SS and
 This leaves the tile at least 240 ps from a pin to its input register, and
 the rest of the cycle for the stall from its pin to the farthest gate enable.
 
+Each input also has a hold budget. The top launches every tile input from a
+register, so its earliest change comes a clock-to-output and a wire after
+that register's edge. On the routed top of release 1.1 at FF the earliest
+change came 57 ps after the mean register clock arrival at a functional pin
+and 26 ps at ``scan_in`` (run record recovery-analysis). The tile's
+constraints count on 30 ps and 15 ps, about half of that, in both modes.
+The rest of each hold check belongs to the top, which sees it in the tile's
+timing view and pads a net once for all eight tiles. Until release 1.1 the
+budget was 0 ps, and every copy of the tile padded its 277 input paths with
+648 hold cells.
+
 Keep-out
 ~~~~~~~~
 
@@ -639,7 +650,8 @@ the tile's power on the sustained workload, its buffer included (review case
 R16). The sign-off command applies a hardened block's power from that
 block's own run by default, and the top's configuration sets no figure for
 ``fjf_tile``, so that default holds. The top's power check reports that
-each tile copy counts with the 10.36 mW of the tile's own run.
+each tile copy counts with the tile's own run, 4.70 mW since release 1.2
+gated the SRAM clocks (10.36 mW before).
 
 The top's M8 and M9 mesh has 1.6 um straps at a 10 um pitch. At a 30 um
 pitch the top read 2.5% of drop on VDD and 2.9% on VSS, worst in the centre
@@ -676,6 +688,14 @@ synchronous paths, so there are no synchronizers. Setup is checked at SS
   included.
 - Clock gating is used throughout. The stall gates in the tiles take their
   clock ahead of their flops, which the stall budget counts.
+- Each SRAM port's clock passes a clock gate in the SRAM wrapper, enabled by
+  that port's read or write (read or write together on a single-port
+  macro). A macro's clock pin draws about 3 mW at 1.125 GHz whether it is
+  enabled or not, and the enables are active in 4% to 45% of the cycles of
+  the reference workload. Read data is undefined after a cycle without a
+  read, so a gated port that holds it changes nothing that the design uses.
+  At the top each gate stands beside its macro's clock pin, where the pin's
+  own clock buffer stood until release 1.1.
 - Values that ``clk_cfg`` flops hand to ``clk_core`` (run, threshold, row
   count, halo map, the window request) change only on ``clk_cfg`` edges, and
   the core reads them as ordinary synchronous paths. Core values read by
@@ -741,11 +761,80 @@ holds the ``clk_cfg`` flops, so no chain mixes clocks.
 - The RTL drives ``scan_out`` low. The flow swaps flops for the kit's scan
   flops after the floorplan and stitches each chain by location after a first
   global placement.
+- Once the clock tree is built, each chain keeps its flops but takes them
+  leaf by leaf, in the order in which it first reached each clock leaf.
+  Shift paths inside one leaf see no skew. On release 1.1 every scan hold
+  buffer of the tile, and all but 5 chains of the top's, sat between flops
+  of different leaves.
 - ASAP7's scan flop has only an inverted output, so a chain inverts at each
   flop. The chain order and the polarity at each flop come with the views.
 
 A shift simulation passes a pattern through every chain of the final
 netlists.
+
+Repair margins
+--------------
+
+Each stage's repair keeps some setup and hold slack in hand for what later
+stages read worse. Each margin is the 5th percentile of the gap between
+that stage's slack and the final layout's, over the endpoints that the stage
+saw within 60 ps, measured on release 1.1 (run record recovery-analysis),
+and none where the final layout reads better. The routed stage of both
+levels keeps what the flow's own extraction read above sign-off at the top
+on release 1.1, 1.4 ps of setup and 3.5 ps of hold (the tile's gaps were
+smaller). All these checks already carry the SDC's uncertainty and 5% OCV.
+
+.. list-table:: Margins in ps
+   :header-rows: 1
+
+   * - level
+     - stage
+     - setup gap (5th percentile)
+     - setup margin
+     - hold gap (5th percentile)
+     - hold margin
+   * - tile
+     - clock tree
+     - +6.3
+     - 0
+     - -5.0
+     - 5
+   * - tile
+     - global route
+     - +12.9
+     - 0
+     - -3.6
+     - 4
+   * - top
+     - clock tree
+     - -5.5
+     - 6
+     - -3.3
+     - 4
+   * - top
+     - global route
+     - +6.9
+     - 0
+     - -5.8
+     - 6
+   * - both
+     - routed (ECO stage)
+     - -1.4
+     - 2
+     - -3.5
+     - 4
+
+Until release 1.1 every stage kept 10 ps of setup and 15 ps of hold. The
+ECO stage also treats hold under its margin as a miss, so the few paths
+that routing leaves short are mended on the extracted layout.
+
+Timing-driven global placement keeps no buffers or sizes of its own at
+either level. On release 1.1 it made 10,697 of the top's 11,755 placement
+buffers in its middle rounds, where the wires were a third longer than in
+the final placement, and 3,575 of them sat on nets that break no limit once
+the cells are placed. The repair after legalization buffers what still
+needs it. Global placement also takes the kit settings' excluded cells,
+which it had ignored.
 
 Size
 ----
@@ -964,10 +1053,15 @@ missing, and each has a target that plants a fault and must see it rejected.
      - ``read-views-abstract``, ``read-views-place``, ``read-views-timing``
      - ``read-views-fails``: an obstruction in the keep-out, no VSS pin, the
        keep-out closed, a setup 400 ps longer
+   * - release 1.2's cell goals: at most 5,000 hold-repair cells over the
+       block (eight tiles and the top) and 6,000 buffers of the top's
+       placement repair
+     - ``cell-count``
+     - ``cell-count-fails``: goals one cell below the built layout's counts
 
 ``make signoff`` rebuilds both levels from an empty build folder, the tile
 first and the top on the routed tile's views, runs the sign-off command on
 each level and then every check above. It runs on after a failed step and
 fails at the end if any step failed. The design is signed off only when
 every level gives SIGNOFF PASS and every check passes. Items still open
-stand in ``signoff/pending`` with their figures.
+stand in ``tb/pending`` with their figures.
