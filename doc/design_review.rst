@@ -323,6 +323,20 @@ of four events and for drifts on both sides. Release 1.0 keeps R12 open
 in its pending list (``signoff/pending`` at its commit). Release 1.2 carries
 1.1's design, so R12 is closed for it.
 
+R25 to R27 are fixed for release 1.2. The restitch of R25 leaves the
+final netlists of both levels equivalent to the RTL and passing every bench
+run (sign-off's equiv and gatesim checks, run record release-1.2), and the
+scan flush passes through all 20 chains. The review of 1.2 also worked the
+following and found them sound: every user of SRAM read data takes it only
+in the cycle after a read, with assertions that check it, no read and write
+of one row meet on one edge, and every enable is 0 after reset, so a gated
+port that holds its data changes nothing used; the SRAMs are clocked in
+shift as in release 1.1, since their enables follow the shifting flops;
+the gates' enables meet setup and hold at the top; and the tile's timing
+view reads the hold at every input group of all eight copies 0.7 to 7.8 ps
+more pessimistically than flat timing, so the top's sign-off through the
+view covers the tile's budget.
+
 The layout rows were closed on the routed layouts of the RTL freeze (run
 records route-96 and top-signoff-1) and hold on those of release 1.0 (run
 record release-1.0):

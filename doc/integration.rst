@@ -10,11 +10,12 @@ can read in the INFO register. The ports, word formats and registers are
 specified in the Pyramid-FJF interface note.
 
 Figures named with a run come from the records in ``runs/``. The delivered
-views are those of release 1.1: the tile of release 1.0 and the top that
-the release 1.1 ECO made from the routed top of 1.0, with the same outline,
-pins and pin order. Release 1.1 (record release-1.1) signed off the layouts
-that they were written from, and read them back. Figures of the top that
-the ECO leaves as they were still name release-1.0.
+views are those of release 1.2 (record release-1.2): release 1.1's
+function built anew at both levels for power and area, with the same
+outline, pins, pin order and keep-out as releases 1.0 and 1.1. Its SRAMs
+are clocked only in the cycles that use them, which changes nothing at the
+ports. Figures that no later release changed still name release-1.0 or
+release-1.1.
 
 Outline and layers
 ------------------
@@ -150,16 +151,15 @@ the north edge, while the register block sits in the east strip. Address
 bits 1:0 of both AXI channels are not read, because the register map is
 word addressed.
 
-In release 1.1 the AXI read data and both response codes leave through one
+Since release 1.1 the AXI read data and both response codes leave through one
 gate behind their frozen registers. The 1.1 registers have read-data and
 response registers of their own, joined at the port buffers, so that the
 frozen read path keeps its timing.
 
 Timing the SS and FF Liberty views with these budgets, with the chip's
 registers clocked at the middle of the block's clock tree path, met every
-port (release-1.1). The smallest slacks were 44.9 ps of setup at SS on
-``jet_ready`` and 42.6 ps of hold at FF on ``tower_b_data[1]``. The block's
-own sign-off reads 38.3 ps on the same ``jet_ready`` path.
+port (release-1.2). The smallest slacks were 45.8 ps of setup at SS on
+``tower_a_valid`` and 27.5 ps of hold at FF on ``axi_wstrb[0]``.
 
 Clocks
 ------
@@ -177,14 +177,14 @@ Clocks
      - south, x 190.0, M5
      - 888.9 ps
      - 27 ps, 8 ps
-     - 353.8, 270.2, 223.2 ps
-     - 328.6 to 412.3 ps
+     - 331.7, 252.9, 208.5 ps
+     - 314.8 to 396.4 ps
    * - ``clk_cfg``
      - north, x 161.7, M5
      - 1777.8 ps
      - 53 ps, 8 ps
-     - 343.9, 253.2, 201.0 ps
-     - 334.1 to 356.2 ps
+     - 315.7, 234.1, 187.4 ps
+     - 319.9 to 339.3 ps
 
 ``clk_cfg`` is ``clk_core`` divided by two outside the block, and its rising
 edges must reach the pins aligned with those of ``clk_core``. The block
@@ -193,14 +193,14 @@ synchronizers, so any offset between the pins comes out of those paths'
 margins. The chip should keep it within the 8 ps hold uncertainty.
 
 The insertion delay is the mean clock arrival at the registers, from the
-pin, measured in the sessions that wrote the timing views (release-1.1). The
+pin, measured in the sessions that wrote the timing views (release-1.2). The
 port budgets count from it, so the chip's registers at the other end of
 each port should see their clock that much after the block's pin. The
 Liberty views also carry the clock tree path of each clock pin, from its
 earliest to its latest register. Its middle lies at most 16.6 ps above the
 mean (``clk_core`` at SS). Inside the block, ``clk_core`` skew over all
-28,232 flops of the top and the tiles is 73.9 ps at SS and 38.3 ps at FF,
-against the specification's 100 ps (release-1.1).
+28,232 flops of the top and the tiles is 72.5 ps at SS and 37.7 ps at FF,
+against the specification's 100 ps (release-1.2).
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
 Liberty views carry those derates and the 10% derate of the SRAMs'
@@ -283,7 +283,8 @@ clocks at 10 ns and in phase.
   ``fjf_tile.scan_chains.txt``.
 
 A shift simulation passed a pattern through all 20 chains of the routed
-netlists (release-1.1).
+netlists (release-1.2). Since release 1.2 each chain runs leaf by leaf of
+the clock tree, so its order differs from 1.1's; the chain files give it.
 
 Supply and power
 ----------------
@@ -304,22 +305,22 @@ The static drop is at most 3% of the supply on each rail, shared out as
      - run
    * - static drop in the tile, VDD and VSS
      - 1.0%
-     - 0.64%, 0.63%
-     - release-1.0
+     - 0.33%, 0.36%
+     - release-1.2
    * - static drop in the top, VDD and VSS
      - 2.0%
-     - 1.17%, 1.62%
-     - release-1.1
+     - 0.99%, 0.99%
+     - release-1.2
    * - power of one tile copy, reference workload, TT
      - none
-     - 10.36 mW
-     - release-1.0
+     - 4.70 mW (1.1: 10.36 mW)
+     - release-1.2
    * - power of the block, reference workload, TT
      - none
-     - 124.54 mW
-     - release-1.1
+     - 64.03 mW (1.1: 124.54 mW)
+     - release-1.2
 
-The top's drop counts every tile copy at the tile's own 10.36 mW, and it
+The top's drop counts every tile copy at the tile's own 4.70 mW, and it
 feeds each net over its M9 straps, every strap held at the supply along its
 whole length. The chip's own drop down to those straps comes on top, and
 feed points spaced wider than the straps raise the block's share as well.
@@ -352,8 +353,8 @@ the RTL freeze), and the abstract closes M6 to M9 there.
 Views delivered
 ---------------
 
-``make views`` writes them from the routed databases (the top's from that
-of the release 1.1 ECO) into ``build/handoff/pyramid_fjf`` and, for the
+``make views`` writes them from the routed databases into
+``build/handoff/pyramid_fjf`` and, for the
 tile, ``build/handoff/fjf_tile``.
 ``make read-views`` reads the top's back as the chip would.
 
@@ -382,7 +383,7 @@ tile, ``build/handoff/fjf_tile``.
      - the same views of the tile, as the top was built on them, with one
        SPEF
 
-The Liberty area (34,066.1 um2) is that of the cells and macros inside. The
+The Liberty area (33,082.4 um2) is that of the cells and macros inside. The
 outline is the LEF's.
 
 Estimates
@@ -394,7 +395,7 @@ Estimates
 - The kit has one set of extraction rules, so the three SPEF files are
   equal.
 - The DRC deck of the sign-off runs on a random sample of windows: 36 of
-  the tile's 64 and 209 of the top's 1,044 in release-1.1.
+  the tile's 64 and 209 of the top's 1,044 in release-1.2.
 
 Sides out of step (release 1.1)
 -------------------------------

@@ -5,7 +5,9 @@ One row for each stage of a run that decided something. Setup figures (WNS,
 TNS) are at SS and hold is the worst of SS and FF, in ps. Before the clock
 tree the clock is ideal. Global-route figures are on estimated wires, later
 ones on extracted wires. Overflow counts the tracks above the router's
-adjusted capacity (no edge was over its full capacity in any run). Area is
+adjusted capacity (before release 1.2 no edge was over its full capacity;
+the top of recovery-1 had 13 such edges at global route, which detailed
+routing cleared with no violation). Area is
 the design area with the tower buffer.
 
 .. list-table::
@@ -283,3 +285,83 @@ the design area with the tower buffer.
      -
      - 0
      - 54376
+   * - `recovery-1 <recovery-1.rst>`_ (tile)
+     - 8_stitch
+     - -59.9
+     - -4199.5
+     - 2.4
+     -
+     -
+     - 3239
+   * - recovery-1 (tile)
+     - 9_cts
+     - 26.3
+     - 0
+     - 7.0
+     -
+     -
+     - 3372
+   * - recovery-1 (tile)
+     - 10_global_route
+     - 46.1
+     - 0
+     - 11.7
+     - 952
+     -
+     - 3427
+   * - recovery-1 (tile)
+     - 13_final
+     - 74.2
+     - 0
+     - 12.2
+     -
+     - 0
+     - 3427
+   * - recovery-1 (tile)
+     - sign-off
+     - 79.5
+     - 0
+     - 12.2
+     -
+     - 0
+     - 3427
+   * - recovery-1 (top)
+     - 8_stitch
+     - -528.7
+     - -80916.6
+     - 1.7
+     -
+     -
+     - 53545
+   * - recovery-1 (top)
+     - 9_cts
+     - 9.3
+     - 0
+     - 7.6
+     -
+     -
+     - 53984
+   * - recovery-1 (top)
+     - 10_global_route
+     - 1.5
+     - 0
+     - 11.2
+     - 760
+     -
+     - 54075
+   * - recovery-1 (top)
+     - 13_final
+     - 30.5
+     - 0
+     - 10.8
+     -
+     - 0
+     - 54076
+   * - recovery-1 (top)
+     - sign-off
+     - 37.9
+     - 0
+     - 7.1
+     -
+     - 0
+     - 54076
