@@ -29,12 +29,25 @@ and cases are the locked ones.
        ``tb/pending``); ``make signoff`` therefore ends with ``FAILED:
        signoff-top``
      - 38 min 57 s
-   * - ``signoff run signoff/fjf_tile.toml --release``
-     - RELEASE_TILE
-     - RELEASE_TILE_TIME
-   * - ``signoff run signoff/pyramid_fjf.toml --release``
-     - RELEASE_TOP
-     - RELEASE_TOP_TIME
+   * - ``signoff run signoff/fjf_tile.toml --release`` (second run)
+     - ``SIGNOFF PASS fjf_tile: 29 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels``
+     - 20 min 13 s
+   * - ``signoff run signoff/pyramid_fjf.toml --release`` (second run)
+     - ``SIGNOFF FAIL pyramid_fjf: 28 passed; failed: levels, goals``. Goals
+       fails on the listed cell area, since a release run allows nothing
+       open. Levels read the tile's first release run (below), not the
+       second
+     - 27 min 48 s
+
+The first release runs of both levels, side by side, filled the disk: every
+item of their faults check failed with "No space left on device" while
+copying the project (tile: 28 passed, failed faults, 17 min 7 s; top: 28
+passed, failed goals and faults, 25 min). Folders of earlier sessions were
+removed and both runs were made again, as above. The top's second run took
+the tile's verdict from the first tile run's report, which had failed, so
+its levels check failed too; it was not run a third time, because its goals
+check fails in any release run while the cell area goal is open.
 
 The lock check was not applicable in that checkout, which has no locked
 copy beside it. In the working tree ``signoff lock`` passes.
@@ -247,7 +260,8 @@ Open at this release
 - The top's cell area goal: 3,962.2 um2 against 3,850 (``tb/pending``, run
   record recovery-1 for the tries and what limits it). The top's sign-off
   is therefore ``SIGNOFF OPEN``, its release run fails on the open item, and
-  ``make signoff`` ends failed on that one step.
+  ``make signoff`` ends failed on that one step. Release 1.2 is not signed
+  off at the top.
 - The two surviving mutants without a catching test or a finished proof
   (``make mutant-open``), as in releases 1.0 and 1.1.
 - The top's global route left 13 edges short of tracks (760 tracks over),
