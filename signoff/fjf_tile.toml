@@ -6,8 +6,9 @@ synth = "build/fjf_tile/synth.v"
 def = "build/fjf_tile/final.def"
 gds = "build/fjf_tile/final.gds"
 
-# RELEASE 1.2 GOALS
-# Cell area recovered on a new implementation (1.0 and 1.1: 3,246.6 um2).
+# RELEASE 1.3 GOALS
+# Cell area held at release 1.2's recovery (1.2: 3,161.3 um2; 1.0 and 1.1:
+# 3,246.6 um2).
 [[goal]]
 figure = "cell_area_um2"
 max = 3180

@@ -16,13 +16,12 @@ synth = "build/pyramid_fjf/synth.v"
 def = "build/pyramid_fjf/final.def"
 gds = "build/pyramid_fjf/final.gds"
 
-# RELEASE 1.2 GOALS
-# Power and area recovered on a new implementation of release 1.1's
-# function (1.1: 124.54 mW with the SRAMs at the assumed 2 mW each, and
-# 4,263.0 um2 of cells).
+# RELEASE 1.3 GOALS
+# Release 1.2 recovered the power (64.03 mW with the SRAMs at the assumed
+# 2 mW each) and left the cell area at 3,962.2 um2.
 [[goal]]
 figure = "power_mw"
-max = 118.0
+max = 67.0
 
 [[goal]]
 figure = "cell_area_um2"
