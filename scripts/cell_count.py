@@ -34,10 +34,46 @@ def components(path):
 
 
 def synthesized_names(path):
-    names = set()
+    names = {}
     for match in re.finditer(r"^\s*(\w+)\s+(\\?\S+)\s*\(", path.read_text(), re.M):
-        names.add(match.group(2).replace("\\", ""))
+        names[match.group(2).replace("\\", "")] = match.group(1)
     return names
+
+
+def cell_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        text = pathlib.Path(lef).read_text()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            if size:
+                sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
+    return sizes
+
+
+# AREA BY ORIGIN
+# A synthesized cell whose master changed counts its synthesized area, and
+# the change goes to the scan swap (a flop that became a scan flop) or to
+# resizing. Added cells count by their origin, as above.
+def area(cells, synthesized, sizes):
+    areas = collections.Counter()
+    for name, master in cells.items():
+        if FILLS_AND_TAPS.match(master) or MACROS.match(master):
+            continue
+        if master not in sizes:
+            sys.exit(f"cell_count: no size for {master}")
+        areas["standard cells"] += sizes[master]
+        if name in synthesized:
+            before = synthesized[name]
+            if before not in sizes:
+                sys.exit(f"cell_count: no size for {before}, which synthesis gave {name}")
+            areas["from synthesis"] += sizes[before]
+            change = "scan swap" if master.startswith("SDF") and not before.startswith("SDF") else "resizing"
+            areas[change] += sizes[master] - sizes[before]
+            continue
+        origin = next(origin for origin, pattern in ADDED if pattern.match(name))
+        areas[origin] += sizes[master]
+    return areas
 
 
 def count(cells, synthesized):
@@ -79,6 +115,7 @@ def main():
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--max-hold-cells", type=int)
     parser.add_argument("--max-placement-buffers", type=int)
+    parser.add_argument("--area", nargs="+", metavar="LEF", help="also give the cell area by origin, from these LEFs")
     args = parser.parse_args()
 
     if args.block:
@@ -107,6 +144,14 @@ def main():
     print("stage," + ",".join(columns))
     for stage, counts in table(args.results, args.stages).items():
         print(stage + "," + ",".join(str(counts[c]) for c in columns))
+    if args.area:
+        sizes = cell_sizes(args.area)
+        synthesized = synthesized_names(args.results / "synth.v")
+        columns = ["standard cells", "from synthesis", "scan swap", "resizing"] + [origin for origin, _ in ADDED]
+        print("stage (um2)," + ",".join(columns))
+        for stage in args.stages:
+            areas = area(components(args.results / f"{stage}.def"), synthesized, sizes)
+            print(stage + "," + ",".join(f"{areas[c]:.1f}" for c in columns))
 
 
 if __name__ == "__main__":
