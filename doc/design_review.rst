@@ -12,7 +12,9 @@ interface note alone, before the change was built. R25 to R27 came from a
 review of the release 1.2 recovery (the SRAM clock gates, the gates' place
 in the top's tree, the scan order by clock leaf and the tile's input hold
 budgets), made on the change and on trial builds of both levels before it
-was signed off. Each fix is a rule of the specification,
+was signed off. R28 came from a review of the release 1.3 halo map write,
+made on the RTL change by reading it and by proving the register block
+against release 1.2's. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -294,6 +296,25 @@ build.
      - low
      - Comment and plan reworded.
      - reading
+   * - R28
+     - 1.3. The halo map registers no longer take ``write_merged``, the
+       strobed write data merged with a read-back of the whole map, but the
+       write data bit by bit under their own byte lane's strobe, and
+       ``write_current`` gives 0 at the halo map's indices. A halo write
+       that still took ``write_merged`` would clear every byte whose strobe
+       is low (0x3FFF_FFFF, then 0 with strobes 1010, reads 0 rather than
+       0x00FF_00FF). A write beat whose strobe is unknown now keeps the old
+       bits in a four-state run, where it gave unknown bits before.
+     - none
+     - No fault. ``write_merged`` is still used only for CTRL, THRESHOLD,
+       ROW_COUNT, the row-count check and the staging register. Only a
+       master that hands over a write with ``axi_wstrb`` unknown sees the
+       four-state difference.
+     - equivalence of the register block against release 1.2's, registers
+       paired by name and from a reset of both register resets, in both
+       directions, which fails on a copy that keeps the merged write (run
+       record recovery-2); ``registers`` (HALO_MAP 0 after writes over
+       ones), ``reset_sweep``
 
 Status
 ------

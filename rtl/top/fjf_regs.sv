@@ -244,10 +244,8 @@ module fjf_regs
         end
         default: begin
           for (int r = 0; r < HALO_REGISTERS; r++)
-            if (write_index == HALO_MAP + 8'(r)) begin
-              write_current = halo_image[r];
+            if (write_index == HALO_MAP + 8'(r))
               write_writable = 1'b1;
-            end
         end
       endcase
     end
@@ -439,11 +437,16 @@ module fjf_regs
         threshold <= write_merged[SUM_BITS-1:0];
       if (write_index == ROW_COUNT)
         row_count <= write_merged[6:0];
+      // Each halo map bit takes only its own byte lane, so the map, which
+      // stands with the feeders, is written without a merge with its old
+      // value.
       for (int r = 0; r < HALO_REGISTERS; r++)
         if (write_index == HALO_MAP + 8'(r))
           for (int i = 0; i < 5; i++)
             if (5 * r + i < HALO)
-              halo_map[6*(5*r+i) +: 6] <= write_merged[6*i +: 6];
+              for (int k = 0; k < 6; k++)
+                if (write_strobe[(6*i+k)/8])
+                  halo_map[6*(5*r+i)+k] <= write_data[6*i+k];
     end
   end
 
