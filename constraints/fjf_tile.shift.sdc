@@ -3,6 +3,9 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
+# Every pin of the clock trees, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Shift holds scan_en high, so every flop takes its scan input and the clock
 # gates stay open.

@@ -7,6 +7,9 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -setup 53 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
+# Every pin of the clock trees, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -5,6 +5,9 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -setup 53 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
+# Every pin of the clock trees, at every corner
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Shift holds scan_en high, so every flop takes its scan input and the clock
 # gates stay open.

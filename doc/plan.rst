@@ -704,6 +704,100 @@ synchronous paths, so there are no synchronizers. Setup is checked at SS
 
 In ``shift`` mode both clocks run at 10 ns and ``scan_en`` is 1.
 
+Clock slew
+~~~~~~~~~~
+
+Every pin of both clock trees must see at most **60 ps** of slew: buffer and
+inverter inputs and outputs, clock-gate ``CLK`` and ``GCLK`` pins, register
+and macro clock pins, and the tiles' ``clk_core`` pins at the top. The limit
+is the same at every corner and in both modes. Each level's SDC sets it on
+all its clocks with ``set_max_transition -clock_path 60``. The tree builder
+aims at 50 ps (``clock_max_slew``), which leaves 10 ps for routing and
+repair.
+
+We derive the limit from the kit's clock cells at SS: the tree's buffers
+(BUFx4, BUFx8, BUFx12f and BUFx16f), every ICG, and the clock pins of the
+DFFHQN and SDFH flops, in both flavours. Their Liberty tables give how far
+delay, clock-to-Q and hold time move when the clock input slows from the
+50 ps target. Buffers and gates are read at the load that gives 50 ps at
+their output, registers at 2.88 fF, and hold times over data slews of 10 to
+80 ps. The worst cell of each group, from 50 to 80 ps of clock slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - worst cell
+     - ps per ps of clock slew
+   * - buffer delay
+     - ``BUFx4_ASAP7_75t_R``
+     - 0.35
+   * - gate delay
+     - ``ICGx5_ASAP7_75t_R``
+     - 0.31
+   * - clock-to-Q
+     - ``SDFHx4_ASAP7_75t_R``
+     - 0.28
+   * - hold time
+     - ``DFFHQNx3_ASAP7_75t_R``
+     - 0.32
+
+A pin over the target slows the branch below it. We take a leaf buffer and
+the gate under it that both see the limit, while another branch of the same
+level stays at 50 ps. The slow branch arrives later by the sum of the two
+delay shifts. A register on it also needs more hold time, which a launching
+register at the target does not make up. Three bounds apply.
+
+- Skew. The specification allows 100 ps across both levels. Each level's
+  tree is built to 30 ps, and the top places each tile's registers within
+  20 ps of its own (``clock_balance_tolerance``). That leaves 20 ps for
+  slew, 10 ps a level.
+- Hold. The 8 ps hold uncertainty is kept for the clock jitter. Slew may
+  take at most the smallest hold margin that the flow keeps in hand, the
+  ECO stage's 4 ps (see Repair margins).
+- Typical corner. The sign-off command allows 60 ps of clock-pin slew at
+  typical. No pin is faster at SS than at typical, and on a long clock net
+  the wire's share of the slew, the same at both corners, can dominate. Only
+  a limit of 60 ps at SS holds the typical check whatever that share is.
+
+.. list-table:: Shifts at a candidate limit, in ps
+   :header-rows: 1
+
+   * - limit
+     - skew a level
+     - hold
+     - clock-to-Q
+   * - 55
+     - 3.3
+     - 1.6
+     - 1.4
+   * - 60
+     - 6.6
+     - 3.2
+     - 2.8
+   * - 65
+     - 9.9
+     - 4.7
+     - 4.2
+   * - 70
+     - 13.2
+     - 6.3
+     - 5.6
+
+Skew alone would allow 65 ps and hold about 62 ps, so the typical corner
+decides and the limit is 60 ps. The clock-to-Q shift of a launching
+register at the limit (2.8 ps) costs setup, which the timing at SS already
+sees with the real slews. Both tables are printed by
+``python3 scripts/clock_slew_budget.py``, run on the SS ``SEQ`` and
+``INVBUF`` libraries of both flavours
+(``$PLATFORM_DIR/lib/NLDM/asap7sc7p5t_{SEQ,INVBUF}_{L,R}VT_SS_*``).
+
+``make clock-check-tile`` and ``make clock-check-top`` read the limit from
+each SDC and measure every pin of the routed, extracted layout in each mode
+at SS and FF. They fail on an SDC without the limit and name the pins over
+it, and they write every pin's slew to ``clock_slew_MODE_CORNER.csv`` beside
+the log. The sign-off command's electrical check applies the same limit.
+
 Resets
 ------
 
@@ -1024,8 +1118,8 @@ missing, and each has a target that plants a fault and must see it rejected.
      - planted fault
    * - clock skew and the slew at every clock-tree pin, each mode and corner
      - ``clock-check-tile``, ``clock-check-top``
-     - ``clock-check-fails``: a flop clocked from the port, a slew above a
-       limit set in the SDC
+     - ``clock-check-fails``: a flop clocked from the port, a clock leaf
+       buffer swapped for a BUFx2, an SDC without a clock slew limit
    * - scan flush through every chain of the routed netlist
      - ``scan-flush-tile``, ``scan-flush-top``
      - ``scan-flush-fails``: a scan input tied low

@@ -125,7 +125,9 @@ endif
 
 # CLOCK CHECK
 # Skew across the registers and slew at every clock-tree pin, at each corner
-# and mode of the routed level. The skew limit is the specification's.
+# and mode of the routed level. The skew limit is the specification's, and
+# the slew limit is the SDC's clock-path transition limit. Every pin's slew
+# goes to clock_slew_MODE_CORNER.csv beside the log.
 CLOCK_SKEW_LIMIT := 100
 MODES := func shift
 CORNERS := slow fast
@@ -145,24 +147,39 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call clock_check_rules,$(level))))
 
 # The check must reject a tile in which one flop takes the clock straight
-# from the port, ahead of the whole tree, and a clock slew over a limit that
-# the SDC sets.
+# from the port, ahead of the whole tree, and one in which a clock leaf
+# buffer is swapped for a BUFx2, whose slew is far over the limit. It must
+# also refuse an SDC without a clock-path slew limit.
+CLOCK_FAULT_SDC ?= constraints/fjf_tile.func.sdc
+WEAK_CLOCK_CELL := BUFx2_ASAP7_75t_R
+BAD_CLOCK := $(BUILD)/bad_clock
 .PHONY: clock-check-fails
-clock-check-fails: $(BUILD)/fjf_tile/13_final.odb flow/clock_check.tcl
-	@rm -rf $(BUILD)/bad_clock && mkdir -p $(BUILD)/bad_clock
-	@SOURCE=$(BUILD)/fjf_tile/13_final.odb RESULT=$(BUILD)/bad_clock/13_final.odb \
-	  $(LAYOUT) scripts/bypass_clock.tcl > $(BUILD)/bad_clock/bypass.log 2>&1
-	@if $(call clock_check,fjf_tile,slow,constraints/fjf_tile.func.sdc,$(BUILD)/bad_clock) \
-	  > $(BUILD)/bad_clock/skew.log 2>&1; then \
-	  grep '^clock check' $(BUILD)/bad_clock/skew.log; echo "clock check passed a flop outside the tree"; exit 1; fi
-	@grep -h '^CLOCK CHECK FAILED: skew' $(BUILD)/bad_clock/skew.log
-	@cp constraints/fjf_tile.func.sdc $(BUILD)/bad_clock/slew.sdc
-	@echo 'set_max_transition -clock_path 30 [get_clocks clk_core]' >> $(BUILD)/bad_clock/slew.sdc
-	@if $(call clock_check,fjf_tile,slow,$(BUILD)/bad_clock/slew.sdc,$(BUILD)/fjf_tile) \
-	  > $(BUILD)/bad_clock/slew.log 2>&1; then \
-	  grep '^clock check' $(BUILD)/bad_clock/slew.log; echo "clock check passed a slew over the SDC's limit"; exit 1; fi
-	@grep -h '^CLOCK CHECK FAILED: clock slew' $(BUILD)/bad_clock/slew.log
-	@echo "clock check rejects a flop outside the tree and a slew over the limit, as it should"
+clock-check-fails: $(BUILD)/fjf_tile/13_final.odb flow/clock_check.tcl scripts/bypass_clock.tcl scripts/weak_clock_buffer.tcl
+	@grep -q '^ *set_max_transition .*-clock_path' $(CLOCK_FAULT_SDC) || \
+	  { echo "$(CLOCK_FAULT_SDC) sets no clock-path slew limit to plant a fault against"; exit 1; }
+	@rm -rf $(BAD_CLOCK) && mkdir -p $(BAD_CLOCK)/bypass $(BAD_CLOCK)/weak
+	@SOURCE=$(BUILD)/fjf_tile/13_final.odb RESULT=$(BAD_CLOCK)/bypass/13_final.odb \
+	  $(LAYOUT) scripts/bypass_clock.tcl > $(BAD_CLOCK)/bypass.log 2>&1
+	@if $(call clock_check,fjf_tile,slow,$(CLOCK_FAULT_SDC),$(BAD_CLOCK)/bypass) \
+	  > $(BAD_CLOCK)/skew.log 2>&1; then \
+	  grep '^clock check' $(BAD_CLOCK)/skew.log; echo "clock check passed a flop outside the tree"; exit 1; fi
+	@grep -h '^CLOCK CHECK FAILED: skew' $(BAD_CLOCK)/skew.log
+	@SOURCE=$(BUILD)/fjf_tile/13_final.odb RESULT=$(BAD_CLOCK)/weak/13_final.odb WEAK_CELL=$(WEAK_CLOCK_CELL) \
+	  $(LAYOUT) scripts/weak_clock_buffer.tcl > $(BAD_CLOCK)/weak.log 2>&1
+	@grep -h '^weak clock buffer' $(BAD_CLOCK)/weak.log
+	@if $(call clock_check,fjf_tile,slow,$(CLOCK_FAULT_SDC),$(BAD_CLOCK)/weak) \
+	  > $(BAD_CLOCK)/slew.log 2>&1; then \
+	  grep '^clock check' $(BAD_CLOCK)/slew.log; echo "clock check passed a clock slew over the SDC's limit"; exit 1; fi
+	@grep -h -A2 '^CLOCK CHECK FAILED: .* over the slew limit' $(BAD_CLOCK)/slew.log
+	@weak=$$(sed -n 's/^weak clock buffer: \([^ ]*\) .*/\1/p' $(BAD_CLOCK)/weak.log) && \
+	  awk -F, -v pin="$$weak/Y" '$$1 == pin && $$5 > $$6 {found = 1} END {exit !found}' \
+	    $(BAD_CLOCK)/weak/logs/clock_slew_*_slow.csv || { echo "clock check did not find $$weak over the limit"; exit 1; }
+	@sed '/^ *set_max_transition .*-clock_path/d' $(CLOCK_FAULT_SDC) > $(BAD_CLOCK)/unlimited.sdc
+	@if $(call clock_check,fjf_tile,slow,$(BAD_CLOCK)/unlimited.sdc,$(BUILD)/fjf_tile) \
+	  > $(BAD_CLOCK)/unlimited.log 2>&1; then \
+	  grep '^clock check' $(BAD_CLOCK)/unlimited.log; echo "clock check passed an SDC without a clock slew limit"; exit 1; fi
+	@grep -h '^CLOCK CHECK FAILED: .* sets no clock-path slew limit' $(BAD_CLOCK)/unlimited.log
+	@echo "clock check rejects a flop outside the tree, a weak clock buffer and an SDC without a clock slew limit, as it should"
 
 # The sign-off command's faults check runs this in a copy of the project,
 # where it clocks one flop of the routed tile from the port in place.

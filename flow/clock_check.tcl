@@ -11,34 +11,65 @@ foreach variable $libraries {
   }
 }
 set sdc $::env(CHECK_SDC)
+set mode [lindex [split [file tail $sdc] .] end-1]
+set label "[file rootname [file tail $sdc]] $corner"
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+
+# SLEW LIMITS
+# set_max_transition is wrapped while the SDC is read, so the check takes
+# the clock-path limits that the SDC applied, with its conditions and
+# variables. A clock without one fails the check.
+set clock_path_limits {}
+rename ::set_max_transition ::sdc_set_max_transition
+proc ::set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    set words [lsearch -all -inline -not -glob $args -*]
+    lappend ::clock_path_limits [lindex $words 0] [lindex $words 1]
+  }
+  uplevel 1 [list ::sdc_set_max_transition {*}$args]
+}
 read_sdc $sdc
+rename ::set_max_transition ""
+rename ::sdc_set_max_transition ::set_max_transition
+
+set slew_limits [dict create]
+foreach {value objects} $clock_path_limits {
+  foreach object $objects {
+    set name [get_full_name $object]
+    if {![dict exists $slew_limits $name] || $value < [dict get $slew_limits $name]} {
+      dict set slew_limits $name $value
+    }
+  }
+}
+set unlimited {}
+foreach clock [all_clocks] {
+  if {![dict exists $slew_limits [get_full_name $clock]]} {
+    lappend unlimited [get_full_name $clock]
+  }
+}
+if {[llength $unlimited]} {
+  puts "CLOCK CHECK FAILED: $sdc sets no clock-path slew limit (set_max_transition -clock_path) for [join $unlimited {, }]"
+  exit 1
+}
+
+# EXTRACTED LAYOUT
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# SLEW LIMIT
-# The clock slew limit is the SDC's set_max_transition -clock_path, if it has
-# one, else the level's own limit from the make variable.
-set slew_limit ""
-set sdc_text [read [open $sdc]]
-foreach line [split $sdc_text "\n"] {
-  if {[regexp {^\s*set_max_transition\s+(?:.*\s)?-clock_path\s} $line] &&
-      [regexp {set_max_transition\s+(?:-\S+\s+)*([0-9.]+)} $line -> value]} {
-    set slew_limit $value
-  }
-}
-if {$slew_limit eq "" && [info exists ::env(CLOCK_SLEW_LIMIT)]} {
-  set slew_limit $::env(CLOCK_SLEW_LIMIT)
-}
-set skew_limit $::env(CLOCK_SKEW_LIMIT)
-
 # CLOCK NETWORK
-# The network is walked from each clock port through buffers, inverters and
-# clock gates. Every other pin that it reaches is a register or macro clock pin.
+# The network is walked from each clock port through every cell that passes
+# the clock on: buffers, inverters, clock gates and any other logic. It ends
+# at sequential cells and blocks. A cell with no output on the net (a tie or
+# a diode) is measured but is no sink.
 set block [ord::get_db_block]
-set tree_pins {}
+set pin_kind [dict create]
+set pin_cell [dict create]
+set pin_clock [dict create]
 set sinks {}
+set stops {}
 foreach clock [all_clocks] {
+  set clock_name [get_full_name $clock]
   foreach source [get_property $clock sources] {
     set nets [list [[$block findBTerm [get_full_name $source]] getNet]]
     while {[llength $nets]} {
@@ -46,16 +77,37 @@ foreach clock [all_clocks] {
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        set master [$inst getMaster]
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-        lappend tree_pins $pin
-        if {[$iterm isOutputSignal]} continue
-        set output [$inst findITerm GCLK]
-        if {$output eq "NULL" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-          set output [$inst findITerm Y]
+        if {[$master isBlock]} {
+          set kind macro
+        } elseif {[string match ICG* [$master getName]]} {
+          set kind gate
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+          set kind buffer
+        } elseif {[$master isSequential]} {
+          set kind register
+        } else {
+          set kind logic
         }
-        if {$output eq "NULL"} {
+        dict set pin_kind $pin $kind
+        dict set pin_cell $pin [$master getName]
+        dict set pin_clock $pin $clock_name
+        if {[$iterm isOutputSignal]} continue
+        if {$kind in {macro register}} {
           lappend sinks $pin
-        } elseif {[$output getNet] ne "NULL"} {
+          continue
+        }
+        set outputs {}
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend outputs $output
+          }
+        }
+        if {![llength $outputs]} {
+          lappend stops $pin
+        }
+        foreach output $outputs {
           lappend nets [$output getNet]
         }
       }
@@ -67,14 +119,34 @@ if {![llength $sinks]} {
   exit 1
 }
 
+# The timer's own register clock pins must all lie on the walk, or the walk
+# stopped early at some kind of cell.
+set walked [dict create]
+foreach pin [dict keys $pin_kind] {
+  dict set walked [string map {\\ ""} $pin] 1
+}
+set missed {}
+set timer_pins 0
+foreach pin [all_registers -clock_pins] {
+  incr timer_pins
+  if {![dict exists $walked [get_full_name $pin]]} {
+    lappend missed [get_full_name $pin]
+  }
+}
+puts [format "clock check %s: walk reached %d clock pins, %d sinks and %d loose ends; the timer has %d register clock pins" \
+  $label [dict size $pin_kind] [llength $sinks] [llength $stops] $timer_pins]
+if {[llength $missed]} {
+  puts "CLOCK CHECK FAILED: the walk misses [llength $missed] register clock pins that the timer clocks, such as [join [lrange $missed 0 9] {, }]"
+  exit 1
+}
+
 # SKEW
 # A level may name blocks whose own registers lie behind their clock pins
 # (skew_excluded_masters). Their pins are left out here, and flat timing
 # judges the skew through them.
 set skew_sinks {}
 foreach pin $sinks {
-  set master [[[$block findInst [string range $pin 0 [string last / $pin]-1]] getMaster] getName]
-  if {[info exists skew_excluded_masters] && $master in $skew_excluded_masters} continue
+  if {[info exists skew_excluded_masters] && [dict get $pin_cell $pin] in $skew_excluded_masters} continue
   lappend skew_sinks $pin
 }
 set earliest ""
@@ -93,29 +165,54 @@ foreach pin $skew_sinks {
   }
 }
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+puts [format "clock check %s: %d registers, skew %.1f ps from %s to %s (limit %s ps)" \
+  $label [llength $skew_sinks] $skew [lindex $earliest 1] [lindex $latest 1] $skew_limit]
 
 # SLEW
-set worst_slew {0 none}
-foreach pin [lsort -unique $tree_pins] {
+set csv $results/logs/clock_slew_${mode}_$corner.csv
+file mkdir [file dirname $csv]
+set stream [open $csv w]
+puts $stream "pin,kind,cell,clock,slew_ps,limit_ps"
+set over {}
+set worst [dict create]
+foreach pin [lsort [dict keys $pin_kind]] {
+  set kind [dict get $pin_kind $pin]
+  set clock [dict get $pin_clock $pin]
+  set limit [dict get $slew_limits $clock]
   set slew [get_property [get_pins $pin] slew_max]
-  if {$slew > [lindex $worst_slew 0]} {
-    set worst_slew [list $slew $pin]
+  if {$slew eq "" || $slew eq "INF"} {
+    puts "CLOCK CHECK FAILED: $pin has no slew"
+    exit 1
+  }
+  puts $stream [format "%s,%s,%s,%s,%.1f,%s" $pin $kind [dict get $pin_cell $pin] $clock $slew $limit]
+  dict incr count $kind
+  if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew $pin]
+  }
+  if {$slew > $limit} {
+    lappend over [list $slew $pin $kind $limit]
   }
 }
+close $stream
+foreach kind {buffer gate logic register macro} {
+  if {![dict exists $worst $kind]} continue
+  puts [format "clock check %s: %-8s %5d pins, worst slew %.1f ps at %s" \
+    $label $kind [dict get $count $kind] {*}[dict get $worst $kind]]
+}
+puts "clock check $label: slew limits [join [lmap {clock limit} $slew_limits {string cat "$clock $limit ps"}] {, }], every pin in $csv"
 
-set mode [file rootname [file tail $sdc]]
-puts [format "clock check %s %s: %d registers, skew %.1f ps from %s to %s (limit %s ps)" \
-  $mode $corner [llength $skew_sinks] $skew [lindex $earliest 1] [lindex $latest 1] $skew_limit]
-puts [format "clock check %s %s: %d clock pins, worst slew %.1f ps at %s (limit %s)" \
-  $mode $corner [llength [lsort -unique $tree_pins]] {*}$worst_slew \
-  [expr {$slew_limit eq "" ? "none" : "$slew_limit ps"}]]
 set failed 0
 if {$skew > $skew_limit} {
   puts "CLOCK CHECK FAILED: skew [format %.1f $skew] ps is over $skew_limit ps"
   set failed 1
 }
-if {$slew_limit ne "" && [lindex $worst_slew 0] > $slew_limit} {
-  puts "CLOCK CHECK FAILED: clock slew [format %.1f [lindex $worst_slew 0]] ps is over $slew_limit ps"
+if {[llength $over]} {
+  set pins [expr {[llength $over] == 1 ? "pin" : "pins"}]
+  puts "CLOCK CHECK FAILED: [llength $over] clock $pins over the slew limit, the worst:"
+  foreach entry [lrange [lsort -decreasing -real -index 0 $over] 0 9] {
+    lassign $entry slew pin kind limit
+    puts [format "  %s (%s) %.1f ps over %s ps" $pin $kind $slew $limit]
+  }
   set failed 1
 }
 exit $failed
