@@ -14,10 +14,13 @@ report_corners 12_eco_before
 # Hold under the stage's margin counts as a violation, since sign-off's own
 # extraction reads hold a few ps lower than the flow.
 set hold_floor [expr {[dict get $hold_margins eco] * 1e-12}]
-set setup [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
-                    [sta::worst_slack_scene [sta::find_scene fast] min])}]
-if {$setup >= 0 && $hold >= $hold_floor} {
+proc violations_left {} {
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+                      [sta::worst_slack_scene [sta::find_scene fast] min])}]
+  expr {$setup < 0 || $hold < $::hold_floor}
+}
+if {![violations_left]} {
   puts "eco: no violations on the routed $design, nothing to change"
   save_stage 12_eco
   exit
@@ -38,28 +41,36 @@ proc net_pins {} {
   }
   return $pins
 }
-set pins_before [net_pins]
 
 # REPAIR
-global_route -start_incremental
-repair_timing -setup -hold -setup_margin [dict get $setup_margins eco] -hold_margin [dict get $hold_margins eco]
-detailed_placement
-check_placement -verbose
-
+# The repair estimates its new wires before they are routed, and the routed
+# wires can read a few ps of hold worse, so a round that leaves violations
+# on the new extraction is followed by another.
 set block [ord::get_db_block]
-set rerouted 0
-dict for {name entries} [net_pins] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set pins_before [net_pins]
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin [dict get $setup_margins eco] -hold_margin [dict get $hold_margins eco]
+  detailed_placement
+  check_placement -verbose
+
+  set rerouted 0
+  dict for {name entries} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $entries} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
   }
-  incr rerouted
+  puts "eco: round $round, $rerouted nets are routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  extract_routed
+  report_corners 12_eco_round_$round
+  if {![violations_left]} break
 }
-puts "eco: $rerouted nets are routed again"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 save_stage 12_eco
 extract_routed

@@ -251,14 +251,15 @@ puts "eco: [llength $new_cells] new cells"
 # cell then joins the group of the region in which it stands, and is
 # legalized among the frozen cells near the place found.
 proc region_of_name {name} {
+  set best ""
   foreach {region patterns} $::unit_regions {
     foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $region
+      if {[string match $pattern $name] && ($best eq "" || [string length $pattern] > [lindex $best 0])} {
+        set best [list [string length $pattern] $region]
       }
     }
   }
-  return ""
+  return [lindex $best 1]
 }
 
 proc region_box {region} {

@@ -26,7 +26,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin [dict get $setup_margins global_route] -hold_margin [dict get $hold_margins global_route]
+if {[dict exists $hold_margins global_route]} {
+  repair_timing -setup -hold -setup_margin [dict get $setup_margins global_route] -hold_margin [dict get $hold_margins global_route]
+} else {
+  repair_timing -setup -setup_margin [dict get $setup_margins global_route]
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt

@@ -49,6 +49,7 @@ set clock_max_slew 50
 # sign-off's.
 set setup_margins {cts 0 global_route 0 eco 2}
 set hold_margins {cts 5 global_route 4 eco 4}
+set eco_rounds 3                        ;# routed repairs, while violations remain
 
 # GLOBAL ROUTE
 # Clock nets between tree cells stay on M4 and above. Every layer keeps a

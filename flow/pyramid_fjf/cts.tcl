@@ -82,6 +82,41 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
 
+# CLOCK BUFFERS IN THE UNIT REGIONS
+# Cells of no group are kept out of the regions, so the tree builder had
+# lined the feeders' leaf buffers up along the west region's edge, with
+# 145 um of wire and 97 ps of slew at SS on their parent net. A clock
+# buffer whose loads all lie in one region joins it at the middle of its
+# loads, leaves first and then the buffers above them.
+set moved 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set groups {}
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      set group [[$load getInst] getGroup]
+      lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+    set groups [lsort -unique $groups]
+    if {!$loads || [llength $groups] != 1 || [lindex $groups 0] eq ""} continue
+    [$block findGroup [lindex $groups 0]] addInst $inst
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    incr moved
+  }
+}
+puts "$moved clock buffers joined the unit region of their loads"
+detailed_placement
+
 # SCAN ORDER
 source flow/scan_order.tcl
 order_chains_by_leaf $results/scan_chains_stitched.txt $results/scan_chains.txt
@@ -109,8 +144,13 @@ proc region_near {x y} {
 # pin straight on a leaf made that leaf's flops 40 ps late. A gated pin's
 # clock gate takes the buffer's place and size: an ICGx1 ten microns off
 # the pin reached it 150 ps late at FF. The gate joins the unit region next
-# to the pin, or none, since its own unit's region may lie far from it.
+# to the pin, or none, since its own unit's region may lie far from it. Its
+# clock comes from a buffer of its own beside the buffer that drives the
+# leaf's parent net, so the gate keeps the leaves' depth: hung on that net
+# itself, the wire to the gate slowed the gate's and the leaves' clock edges
+# to 100 ps at SS.
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_feeds {}
 set sram_gate_master [[ord::get_db] findMaster $sram_clock_gate]
 foreach entry $sram_clock_pins {
   lassign $entry iterm root_name sram pin_box
@@ -158,10 +198,27 @@ foreach entry $sram_clock_pins {
     if {$region ne ""} {
       [$block findGroup $region] addInst $gate
     }
-    $iterm connect $parent
+    set source $parent
+    set source_buffer $leaf_buffer
+    set driver [$parent getFirstOutput]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set source_buffer [$driver getInst]
+      set source [[$source_buffer findITerm A] getNet]
+    }
+    set name [string map {. _} "clkbuf_[$gate getName]"]
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    lassign [$source_buffer getLocation] source_x source_y
+    $buffer setLocation $source_x $source_y
+    $buffer setPlacementStatus PLACED
     $gate setLocation [$pin_box xMin] [$pin_box yMin]
     $gate setPlacementStatus PLACED
-    puts "[$gate getName] on [$parent getName] beside [$leaf_buffer getName]"
+    puts "[$gate getName] on [$source getName] through $name beside [$source_buffer getName]"
+    lappend sram_feeds [list $buffer $gate]
     continue
   }
   set name [string map {. _} "clkbuf_[$sram getName]_[[$iterm getMTerm] getName]"]
@@ -174,6 +231,38 @@ foreach entry $sram_clock_pins {
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   puts "[$sram getName]/[[$iterm getMTerm] getName] on [$parent getName] beside [$leaf_buffer getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM CLOCKS AGAINST THE REGISTERS
+# Behind its buffer and gate an SRAM took its clock 35 to 65 ps after the
+# mean of the top's registers at SS. While it is later than the tolerance
+# allows, the buffer moves one level up the tree, beside the buffer that
+# drove its net.
+set core_arrival [mean_arrival [register_clock_pins clk_core]]
+foreach feed $sram_feeds {
+  lassign $feed buffer gate
+  set output [[$gate findITerm GCLK] getNet]
+  set steps 0
+  while {$steps < $clock_balance_steps} {
+    set arrival 0.0
+    foreach load [$output getITerms] {
+      if {![$load isOutputSignal]} {
+        set arrival [expr {max($arrival, [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] arrival_max_rise])}]
+      }
+    }
+    if {$arrival - $core_arrival <= $clock_balance_tolerance} break
+    set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    estimate_parasitics -placement
+    incr steps
+  }
+  puts [format "%s: %d levels up, clock at %.1f ps, registers at %.1f ps" [$gate getName] $steps $arrival $core_arrival]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -264,6 +353,57 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# CLOCK SLEW
+# The tree builder aims at its slew on the register pins alone, and some
+# long trunks came out at 70 to 90 ps at SS, which routing keeps. The driver
+# of each clock net over the aim is sized up.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set clock_sizes [lmap cell $clock_buffers { string map {_ASAP7_75t_L ""} $cell }]
+set clock_sizes [lsort -unique [concat $clock_sizes [string map {_ASAP7_75t_L ""} $clock_root_buffer]]]
+set clock_sizes [lsort -command {apply {{a b} {expr {[regsub -all {\D} $a ""] - [regsub -all {\D} $b ""]}}}} $clock_sizes]
+set resized 0
+set largest {}
+for {set round 0} {$round < $clock_slew_rounds} {incr round} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    foreach load [clock_loads $net] {
+      set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      if {[get_property [get_pins $pin] slew_max] > $clock_slew_aim} {
+        lappend over $net
+        break
+      }
+    }
+  }
+  if {![llength $over]} break
+  set largest {}
+  foreach net $over {
+    set driver [[$net getFirstOutput] getInst]
+    regexp {^(BUFx\d+f?)_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> size flavour
+    set index [lsearch $clock_sizes $size]
+    if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $clock_sizes $index+1]_ASAP7_75t_L]
+      incr resized
+      continue
+    }
+    lappend largest [$driver getName]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock slew: $resized drivers sized up; over $clock_slew_aim ps after $round rounds: [llength $over] nets, [llength $largest] of them with a driver of the largest size"
 
 # REPAIR
 repair_timing -setup -hold -setup_margin [dict get $setup_margins cts] -hold_margin [dict get $hold_margins cts]

@@ -94,19 +94,18 @@ foreach {name patterns} $unit_regions {
 set members [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
+  set best ""
   foreach {name patterns} $unit_regions {
-    set matched 0
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set matched 1
-        break
+      if {[string match $pattern [$inst getName]] && ($best eq "" || [string length $pattern] > [lindex $best 0])} {
+        set best [list [string length $pattern] $name]
       }
     }
-    if {$matched} {
-      [dict get $groups $name] addInst $inst
-      dict incr members $name
-      break
-    }
+  }
+  if {$best ne ""} {
+    set name [lindex $best 1]
+    [dict get $groups $name] addInst $inst
+    dict incr members $name
   }
 }
 dict for {name count} $members {

@@ -37,13 +37,16 @@ set macro_halo 2.0
 # UNIT REGIONS
 # Only registers keep their unit's name after synthesis, so the registers
 # of each unit are held to its area and their logic follows them. A
-# register takes the first region whose pattern it matches. The halo map is
-# read by the feeders alone, so its registers stand with them, and only the
-# AXI write data and the read-back cross the die.
+# register takes the region of the longest pattern that it matches. Each
+# setting stands with the logic that reads it: the halo map with the
+# feeders, and the threshold, the row count, the list window's select and
+# its staged data with the sequencer and its list SRAMs. The AXI channels, the
+# read-back and the counters stay in the east strip.
 set unit_regions {
   west   {u_feeders.* u_regs.halo_map*}
   east   {u_regs.* u_output.u_skid.* u_output.u_fifo_control.*}
-  centre {u_sequencer.* u_output.* u_fill_repeater.*}
+  centre {u_sequencer.* u_output.* u_fill_repeater.* u_regs.threshold* u_regs.row_count* u_regs.staging*
+          u_regs.window_select*}
 }
 # The feeders' registers crowd the west region's east edge, and their
 # rotation logic spills beyond it. The margin keeps that logic in the strip
@@ -87,17 +90,25 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 50
+set clock_slew_aim 48                   ;# at SS on the placement estimate, under the SDC's 60 ps
+set clock_slew_rounds 4
 
 # REPAIR MARGINS
 # Slack in ps that the repair of each stage keeps in hand, from the gap
 # between that stage's timing and sign-off's on release 1.1 (plan, Repair
 # margins). The routed stage keeps what the flow's extraction reads above
 # sign-off's.
+# Hold is left alone at global route. On release 1.2, 1,084 of the top's
+# 1,721 hold cells sat on paths that the extracted layout gives over 15 ps
+# without them, and global route had added 1,143 of the 1,721. The routed
+# stage mends hold on the extraction, with the routed gap's 3.5 ps and some
+# in hand.
 set setup_margins {cts 6 global_route 0 eco 2}
-set hold_margins {cts 4 global_route 6 eco 4}
+set hold_margins {cts 4 eco 6}
+set eco_rounds 3                        ;# routed repairs, while violations remain
 set skew_excluded_masters $tile_master  ;# tiles' registers are judged by flat timing
 set sram_clock_pin_names {clk wclk rclk}
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
 set sram_clock_gate ICGx8DC_ASAP7_75t_R        ;# the SRAM wrappers' gates, sized for the macro's clock pin
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 20          ;# about half a BUFx4 with its wire at SS
