@@ -27,7 +27,7 @@ read_rtl -top $design -include rtl {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # BUILD
-synthesize -effort high -stages $results/synth_stages
+synthesize -stages $results/synth_stages
 write_netlist $results/synth.v
 
 # REPORTS
