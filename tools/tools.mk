@@ -34,3 +34,7 @@ XCHECK_SIMULATE_NETLIST = poppy sim -nospecify --top xcheck_tb -f
 # proves it against the reference of the original, from a reset.
 UNIT_SIMULATE = tools/sim/unit_bench.sh
 MUTANT_PROVE = tools/eq/mutant_proof.sh
+
+# eqcheck finds no relation between a row clock and its inverse, so that
+# proof runs on Yosys and SBY, which follow both clock edges.
+MUTANT_PROVE_FORMAL = tools/eq/mutant_formal.sh
