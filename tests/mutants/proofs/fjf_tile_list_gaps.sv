@@ -32,7 +32,9 @@ module fjf_tile_list_gaps
 
   // A pass-2 word leaves at least two empty list slots after a pass-1 word.
   // Slots count the edges at which the stall is low, and a pass-2 word that
-  // comes too early is taken as an empty slot.
+  // comes too early is taken as an empty slot. The formal prover changes
+  // every input only with the rising edge of clk_core, as the top's flops
+  // do, and starts both copies from one state with a reset of three cycles.
   logic [1:0] pass_one_taken;
   logic       list_valid_kept;
 
