@@ -552,6 +552,14 @@ Channels, strips and band
   most, for the feeders and their side-B FIFO.
 - The height left over, 291 - 260 = 31 um, is the south band for the clock
   root's entry, the reset flops and the scan pins.
+- Each unit's registers are held to its area (west strip, centre, east
+  strip), and each setting stands with the logic that reads it. The halo
+  map stands with the feeders in the west strip. The threshold, the row
+  count, the list window's select and its staged data stand with the
+  sequencer in the centre. The AXI channels, the read-back and the counters
+  stay in the east strip. From release 1.3 the halo map is written under
+  each bit's own byte strobe, without a merge with its old value, which had
+  carried all 192 bits east and back (review row R28).
 
 Orientation and centre
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -798,6 +806,24 @@ at SS and FF. They fail on an SDC without the limit and name the pins over
 it, and they write every pin's slew to ``clock_slew_MODE_CORNER.csv`` beside
 the log. The sign-off command's electrical check applies the same limit.
 
+Both trees are built to the limit. The tree builder reads it from the SDC
+as one of its own rules, which at the top gives about 490 buffers in place
+of 330 and a tree some 100 ps deeper. With the limit kept from the tree
+builder, trunks of 140 to 220 um and a column of the feeders' leaves stayed
+at 70 to 135 ps at SS whatever was sized, split or cloned afterwards (run
+record recovery-2). At the top the flow also
+
+- puts each clock buffer whose loads all lie in one unit region into that
+  region, at the middle of its loads, since the legalizer keeps cells of no
+  group out of the regions and had lined the feeders' leaves up along the
+  west region's edge,
+- feeds each SRAM gate from a BUFx16f of its own and moves that buffer up
+  the tree while the SRAM's clock is more than 20 ps
+  (``clock_balance_tolerance``) later than the mean of the top's
+  registers, and
+- sizes up the driver of every clock net whose slew reads over 48 ps on
+  the placement estimate at SS (``clock_slew_aim``).
+
 Resets
 ------
 
@@ -910,17 +936,31 @@ smaller). All these checks already carry the SDC's uncertainty and 5% OCV.
      - +6.9
      - 0
      - -5.8
-     - 6
-   * - both
+     - no hold repair
+   * - tile
      - routed (ECO stage)
      - -1.4
      - 2
      - -3.5
      - 4
+   * - top
+     - routed (ECO stage)
+     - -1.4
+     - 2
+     - -3.5
+     - 6
 
 Until release 1.1 every stage kept 10 ps of setup and 15 ps of hold. The
 ECO stage also treats hold under its margin as a miss, so the few paths
-that routing leaves short are mended on the extracted layout.
+that routing leaves short are mended on the extracted layout. It repeats
+its repair, up to three rounds, while the new routes leave a miss.
+
+From release 1.3 the top repairs no hold at global route. On release 1.2,
+1,084 of its 1,721 hold cells sat on paths that the extracted layout reads
+over 15 ps without them, and global route had added 1,143 of the 1,721
+(run record recovery-2). The routed stage mends hold on the extraction
+instead, with 6 ps in hand: the routed gap of 3.5 ps and the few ps by
+which its estimate of the new wires reads hold better than the routes.
 
 Timing-driven global placement keeps no buffers or sizes of its own at
 either level. On release 1.1 it made 10,697 of the top's 11,755 placement

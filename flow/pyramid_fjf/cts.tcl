@@ -357,7 +357,9 @@ estimate_parasitics -placement
 # CLOCK SLEW
 # The tree builder aims at its slew on the register pins alone, and some
 # long trunks came out at 70 to 90 ps at SS, which routing keeps. The driver
-# of each clock net over the aim is sized up.
+# of each clock net over the aim is sized up. A gate can't be, so a buffer
+# behind a gate moves halfway to it: one feeder gate stood 100 um from the
+# first buffer of its branch.
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -372,13 +374,14 @@ set clock_sizes [lmap cell $clock_buffers { string map {_ASAP7_75t_L ""} $cell }
 set clock_sizes [lsort -unique [concat $clock_sizes [string map {_ASAP7_75t_L ""} $clock_root_buffer]]]
 set clock_sizes [lsort -command {apply {{a b} {expr {[regsub -all {\D} $a ""] - [regsub -all {\D} $b ""]}}}} $clock_sizes]
 set resized 0
+set moved_halfway 0
 set largest {}
 for {set round 0} {$round < $clock_slew_rounds} {incr round} {
   set over {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
     foreach load [clock_loads $net] {
       set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
       if {[get_property [get_pins $pin] slew_max] > $clock_slew_aim} {
@@ -391,6 +394,17 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
   set largest {}
   foreach net $over {
     set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      lassign [$driver getLocation] gate_x gate_y
+      foreach load [clock_loads $net] {
+        set inst [$load getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
+        incr moved_halfway
+      }
+      continue
+    }
     regexp {^(BUFx\d+f?)_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> size flavour
     set index [lsearch $clock_sizes $size]
     if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
@@ -403,7 +417,7 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-puts "clock slew: $resized drivers sized up; over $clock_slew_aim ps after $round rounds: [llength $over] nets, [llength $largest] of them with a driver of the largest size"
+puts "clock slew: $resized drivers sized up, $moved_halfway buffers moved halfway to their gate; over $clock_slew_aim ps after $round rounds: [llength $over] nets, [llength $largest] of them with a driver of the largest size"
 
 # REPAIR
 repair_timing -setup -hold -setup_margin [dict get $setup_margins cts] -hold_margin [dict get $hold_margins cts]
