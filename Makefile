@@ -54,7 +54,7 @@ export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE SYNTH_DONT_USE
 export CELL_LIBS := $(CELL_LIBS_SLOW)
 $(foreach level,$(LEVELS),$(eval $(call level_variables,$(level))))
 
-level_inputs = flow/common.tcl flow/$(1)/settings.tcl constraints/$(1).func.sdc \
+level_inputs = flow/common.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/pin_places.txt) constraints/$(1).func.sdc \
   $($(1)_MACRO_LIBS) $($(1)_MACRO_LEFS) --text "$(CELL_LIBS_SLOW) $(DONT_USE) $(THREADS)"
 run_logged = $(2) > $(1) 2>&1 || { tail -n 30 $(1); echo "failed, see $(1)"; exit 1; }
 

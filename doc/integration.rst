@@ -46,7 +46,14 @@ Pins
 ----
 
 Signal pins are 0.024 x 0.084 um shapes on the outline, M4 on the west and
-east edges and M5 on the north and south edges (release-1.0).
+east edges and M5 on the north and south edges (release-1.0). Their places
+below are those of release 1.3, which the flow now takes from a frozen table
+(``flow/pyramid_fjf/pin_places.txt``), so later releases keep them. They
+are not those of earlier releases: each of releases 1.2 and 1.3 placed its
+pins anew, and 301 of the 349 signal pins of 1.3 stand elsewhere than in
+1.2 (``clk_cfg`` at x 150.4 against 169.8, and 161.7 in 1.0 and 1.1). The
+LEF of each release gives its own places. Each pin keeps its side, but the
+order of the bits along an edge changed too.
 
 .. list-table::
    :header-rows: 1
@@ -61,63 +68,63 @@ east edges and M5 on the north and south edges (release-1.0).
    * - west
      - M4
      - ``tower_b_valid``, ``tower_b_ready``, ``tower_b_data[63:0]``
-     - y 111.1 to 125.8
+     - y 117.4 to 131.6
      - ``clk_core``
      - 444 ps
      - 356 ps (ready)
    * - west
      - M4
      - ``tower_a_valid``, ``tower_a_ready``, ``tower_a_data[63:0]``
-     - y 127.2 to 193.8
+     - y 132.3 to 187.4
      - ``clk_core``
      - 444 ps
      - 356 ps (ready)
    * - east
      - M4
      - ``jet_valid``, ``jet_ready``, ``jet_data[63:0]``
-     - y 134.6 to 156.0
+     - y 135.8 to 160.6
      - ``clk_core``
      - 444 ps (ready)
      - 356 ps
    * - north
      - M5
      - ``axi_*`` (106 pins)
-     - x 1.0 to 312.1
+     - x 1.0 to 312.4
      - ``clk_cfg``
      - 800 ps
      - 800 ps
    * - north
      - M5
      - ``cfg_rst_n``
-     - x 284.1
+     - x 298.5
      - ``clk_cfg``
      - 444 ps
      -
    * - north
      - M5
      - ``clk_cfg``
-     - x 161.7
+     - x 150.4
      -
      -
      -
    * - south
      - M5
      - ``clk_core``
-     - x 190.0
+     - x 189.7
      -
      -
      -
    * - south
      - M5
      - ``core_rst_n``
-     - x 220.4
+     - x 192.0
      - ``clk_core``
      - 444 ps
      -
    * - south
      - M5
      - ``scan_en``
-     - x 44.1
+     - x 44.2
      - ``clk_core``
      - 444 ps over two cycles
      -
@@ -174,13 +181,13 @@ Clocks
      - mean insertion delay SS, TT, FF
      - clock tree path in the Liberty view, SS
    * - ``clk_core``
-     - south, x 190.0, M5
+     - south, x 189.7, M5
      - 888.9 ps
      - 27 ps, 8 ps
      - 331.7, 252.9, 208.5 ps
      - 314.8 to 396.4 ps
    * - ``clk_cfg``
-     - north, x 161.7, M5
+     - north, x 150.4, M5
      - 1777.8 ps
      - 53 ps, 8 ps
      - 315.7, 234.1, 187.4 ps

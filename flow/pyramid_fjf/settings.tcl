@@ -65,6 +65,7 @@ set strap_m8 {-width 1.6 -spacing 1.0 -pitch 10.0 -offset 5.0}
 set strap_m9 {-width 1.6 -spacing 1.0 -pitch 10.0 -offset 5.0}
 
 # PINS
+set pin_places_file flow/pyramid_fjf/pin_places.txt
 set pin_sides {
   left   {tower_*}
   right  {jet_*}
