@@ -822,7 +822,8 @@ record recovery-2). At the top the flow also
   (``clock_balance_tolerance``) later than the mean of the top's
   registers, and
 - sizes up the driver of every clock net whose slew reads over 48 ps on
-  the placement estimate at SS (``clock_slew_aim``).
+  the placement estimate at SS (``clock_slew_aim``), and moves a buffer
+  behind a gate over that aim halfway to the gate, which can't be sized.
 
 Resets
 ------
