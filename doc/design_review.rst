@@ -358,6 +358,12 @@ view reads the hold at every input group of all eight copies 0.7 to 7.8 ps
 more pessimistically than flat timing, so the top's sign-off through the
 view covers the tile's budget.
 
+R28 holds for release 1.3. The register block was proved equal to release
+1.2's (run record recovery-2), and the locked bench's ``registers``,
+``reset_cfg``, ``reset_both`` and ``reset_sweep`` runs passed on the changed
+RTL before it was built. The sign-off bench and gatesim checks of release
+1.3 cover it as they cover the rest (run record release-1.3).
+
 The layout rows were closed on the routed layouts of the RTL freeze (run
 records route-96 and top-signoff-1) and hold on those of release 1.0 (run
 record release-1.0):

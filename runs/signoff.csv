@@ -1,32 +1,32 @@
 name,figure,value
 fjf_tile,bench_event_cycles,399
 fjf_tile,bench_nostall_event_cycles,324
-fjf_tile,cell_area_um2,3161.25
+fjf_tile,cell_area_um2,3177.94
 fjf_tile,core_area_um2,5634
 fjf_tile,die_area_um2,5962.93
 fjf_tile,excepted_endpoints,0
 fjf_tile,exceptions,2
-fjf_tile,hold_slack_ns,0.012191
+fjf_tile,hold_slack_ns,0.007852
 fjf_tile,period_ns,0.8889
-fjf_tile,power_mw,4.70161
-fjf_tile,setup_slack_ns,0.079501
+fjf_tile,power_mw,4.7011
+fjf_tile,setup_slack_ns,0.045885
 fjf_tile,synth_cells,18001
 fjf_tile,timed_endpoints,12422
-fjf_tile,wire_length_um,238379
+fjf_tile,wire_length_um,235135
 pyramid_fjf,bench_event_cycles,399
 pyramid_fjf,bench_nostall_event_cycles,324
-pyramid_fjf,cell_area_um2,3962.17
+pyramid_fjf,cell_area_um2,3905.27
 pyramid_fjf,core_area_um2,101617
 pyramid_fjf,die_area_um2,103007
 pyramid_fjf,excepted_endpoints,0
 pyramid_fjf,exceptions,2
-pyramid_fjf,hold_slack_ns,0.007138
+pyramid_fjf,hold_slack_ns,0.010086
 pyramid_fjf,period_ns,0.8889
-pyramid_fjf,power_mw,64.0324
-pyramid_fjf,setup_slack_ns,0.037903
-pyramid_fjf,synth_cells,16329
+pyramid_fjf,power_mw,64.677
+pyramid_fjf,setup_slack_ns,0.04687
+pyramid_fjf,synth_cells,16163
 pyramid_fjf,timed_endpoints,25300
-pyramid_fjf,wire_length_um,626311
+pyramid_fjf,wire_length_um,566990
 pyramid_fjf_eco,bench_event_cycles,399
 pyramid_fjf_eco,bench_nostall_event_cycles,324
 pyramid_fjf_eco,cell_area_um2,4263.03
