@@ -38,6 +38,12 @@ tile_reset_pulses_RTL := $(TILE_PROOF_RTL) $(PROOF_MODULES)/fjf_tile_reset_pulse
 tile_reset_pulses_RESET := reset_request_n
 tile_reset_pulses_BOXES := fjf_gather fjf_tower_bank fjf_seed_sum_bank fjf_regfile_64x64 fjf_tile_bank_load
 
+compactor_ring_hold_TOP := fjf_compactor_ring_hold
+compactor_ring_hold_RTL := rtl/fjf_pkg.sv rtl/top/fjf_fifo_control.sv rtl/top/fjf_compactor.sv \
+  $(PROOF_MODULES)/fjf_compactor_ring_hold.sv
+compactor_ring_hold_RESET := core_rst_n
+compactor_ring_hold_BOXES :=
+
 # The inverted row clock needs a prover that follows both clock edges.
 FORMAL_PROOF_RTL := $(TILE_PROOF_RTL) $(PROOF_MODULES)/ICGx1_ASAP7_75t_R.sv $(PROOF_MODULES)/fakeregfile_64x64.sv
 
@@ -57,7 +63,7 @@ tile_list_gaps_BUDGET := 1200
 MUTANT_TESTS := events_carry_early:counter l3_valid_stuck:tile load_read_side_every_edge:tile \
   pipeline_gate_reset:tile load_start_stall:bank_load
 MUTANT_PROOFS := load_read_word_hold:bank_load_reads l4_pass_reset:tile_reset_pulses \
-  seed_row_clock_inverted:tile_list_gaps
+  seed_row_clock_inverted:tile_list_gaps compactor_intake_ring:compactor_ring_hold
 MUTANT_OPEN :=
 
 mutant_name = $(word 1,$(subst :, ,$(1)))
@@ -113,7 +119,9 @@ endif
 # The check must reject a patch that changes only a comment, which no bench
 # can catch, and a proof of a patch that does change the tile: the pipeline's
 # control gate kept shut in a reset while the stall is high, on both
-# provers. mutant-open must fail on a survivor that no list names.
+# provers. The compactor's proof must fail once the SRAM outputs in its proof
+# module may change on every edge. mutant-open must fail on a survivor that
+# no list names.
 .PHONY: mutant-answers-fails
 mutant-answers-fails:
 	@mkdir -p $(MUTANT_WORK)/bad
@@ -129,8 +137,12 @@ mutant-answers-fails:
 	  > $(MUTANT_WORK)/bad/formal.log 2>&1; then \
 	  cat $(MUTANT_WORK)/bad/formal.log; echo "the formal prover proved a changed tile equal"; exit 1; fi
 	@grep 'no proof (exit 1)' $(MUTANT_WORK)/bad/formal.log
+	@if $(call mutant_proof,bad_ring,compactor_ring_hold,$(MUTANT_PATCHES)/bad/ring_data_every_edge.patch) \
+	  > $(MUTANT_WORK)/bad/ring.log 2>&1; then \
+	  cat $(MUTANT_WORK)/bad/ring.log; echo "mutant answers proved the compactor equal with free SRAM outputs"; exit 1; fi
+	@grep 'no proof (exit 1)' $(MUTANT_WORK)/bad/ring.log
 	@if $(MAKE) --no-print-directory mutant-open MUTANT_TESTS="$(filter-out load_start_stall:%,$(MUTANT_TESTS))" \
 	  > $(MUTANT_WORK)/bad/open.log 2>&1; then \
 	  cat $(MUTANT_WORK)/bad/open.log; echo "mutant-open passed with a survivor left out"; exit 1; fi
 	@grep 'neither an answer nor an open entry: load_start_stall' $(MUTANT_WORK)/bad/open.log
-	@echo "mutant answers reject a comment change, a false proof on each prover and an unlisted survivor, as they should"
+	@echo "mutant answers reject a comment change, a false proof on each prover, the compactor's proof without the SRAM hold and an unlisted survivor, as they should"
