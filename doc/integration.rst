@@ -10,12 +10,13 @@ can read in the INFO register. The ports, word formats and registers are
 specified in the Pyramid-FJF interface note.
 
 Figures named with a run come from the records in ``runs/``. The delivered
-views are those of release 1.2 (record release-1.2): release 1.1's
-function built anew at both levels for power and area, with the same
-outline, pins, pin order and keep-out as releases 1.0 and 1.1. Its SRAMs
-are clocked only in the cycles that use them, which changes nothing at the
-ports. Figures that no later release changed still name release-1.0 or
-release-1.1.
+views are those of release 1.3 (record release-1.3): release 1.1's
+function, built anew for power and area in release 1.2 and finished in 1.3,
+with the same outline and keep-out as releases 1.0 to 1.2. The pins keep
+their sides but not their places (Pins). The SRAMs are clocked only in the
+cycles that use them, which changes nothing at the ports, and every clock
+pin inside sees at most 60 ps of slew. Figures that no later release
+changed still name release-1.0, release-1.1 or release-1.2.
 
 Outline and layers
 ------------------
@@ -165,8 +166,8 @@ frozen read path keeps its timing.
 
 Timing the SS and FF Liberty views with these budgets, with the chip's
 registers clocked at the middle of the block's clock tree path, met every
-port (release-1.2). The smallest slacks were 45.8 ps of setup at SS on
-``tower_a_valid`` and 27.5 ps of hold at FF on ``axi_wstrb[0]``.
+port (release-1.3). The smallest slacks were 60.2 ps of setup at SS on
+``tower_a_valid`` and 28.2 ps of hold at FF on ``axi_awaddr[2]``.
 
 Clocks
 ------
@@ -184,14 +185,14 @@ Clocks
      - south, x 189.7, M5
      - 888.9 ps
      - 27 ps, 8 ps
-     - 331.7, 252.9, 208.5 ps
-     - 314.8 to 396.4 ps
+     - 349.8, 266.6, 219.2 ps
+     - 318.7 to 415.9 ps
    * - ``clk_cfg``
      - north, x 150.4, M5
      - 1777.8 ps
      - 53 ps, 8 ps
-     - 315.7, 234.1, 187.4 ps
-     - 319.9 to 339.3 ps
+     - 345.1, 256.5, 205.7 ps
+     - 324.2 to 356.9 ps
 
 ``clk_cfg`` is ``clk_core`` divided by two outside the block, and its rising
 edges must reach the pins aligned with those of ``clk_core``. The block
@@ -200,14 +201,16 @@ synchronizers, so any offset between the pins comes out of those paths'
 margins. The chip should keep it within the 8 ps hold uncertainty.
 
 The insertion delay is the mean clock arrival at the registers, from the
-pin, measured in the sessions that wrote the timing views (release-1.2). The
+pin, measured in the sessions that wrote the timing views (release-1.3). The
 port budgets count from it, so the chip's registers at the other end of
 each port should see their clock that much after the block's pin. The
 Liberty views also carry the clock tree path of each clock pin, from its
-earliest to its latest register. Its middle lies at most 16.6 ps above the
+earliest to its latest register. Its middle lies at most 17.5 ps above the
 mean (``clk_core`` at SS). Inside the block, ``clk_core`` skew over all
-28,232 flops of the top and the tiles is 72.5 ps at SS and 37.7 ps at FF,
-against the specification's 100 ps (release-1.2).
+28,232 flops of the top and the tiles is 87.3 ps at SS and 46.7 ps at FF,
+against the specification's 100 ps, and no clock pin of either level sees
+more than 60 ps of slew at any corner, the limit that every SDC of the
+block sets (release-1.3).
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
 Liberty views carry those derates and the 10% derate of the SRAMs'
@@ -290,7 +293,7 @@ clocks at 10 ns and in phase.
   ``fjf_tile.scan_chains.txt``.
 
 A shift simulation passed a pattern through all 20 chains of the routed
-netlists (release-1.2). Since release 1.2 each chain runs leaf by leaf of
+netlists (release-1.3). Since release 1.2 each chain runs leaf by leaf of
 the clock tree, so its order differs from 1.1's; the chain files give it.
 
 Supply and power
@@ -312,20 +315,20 @@ The static drop is at most 3% of the supply on each rail, shared out as
      - run
    * - static drop in the tile, VDD and VSS
      - 1.0%
-     - 0.33%, 0.36%
-     - release-1.2
+     - 0.23%, 0.25%
+     - release-1.3
    * - static drop in the top, VDD and VSS
      - 2.0%
-     - 0.99%, 0.99%
-     - release-1.2
+     - 1.39%, 0.85%
+     - release-1.3
    * - power of one tile copy, reference workload, TT
      - none
      - 4.70 mW (1.1: 10.36 mW)
-     - release-1.2
+     - release-1.3
    * - power of the block, reference workload, TT
      - none
-     - 64.03 mW (1.1: 124.54 mW)
-     - release-1.2
+     - 64.68 mW (1.2: 64.03 mW, 1.1: 124.54 mW)
+     - release-1.3
 
 The top's drop counts every tile copy at the tile's own 4.70 mW, and it
 feeds each net over its M9 straps, every strap held at the supply along its
@@ -402,7 +405,7 @@ Estimates
 - The kit has one set of extraction rules, so the three SPEF files are
   equal.
 - The DRC deck of the sign-off runs on a random sample of windows: 36 of
-  the tile's 64 and 209 of the top's 1,044 in release-1.2.
+  the tile's 64 and 209 of the top's 1,044 in release-1.3.
 
 Sides out of step (release 1.1)
 -------------------------------

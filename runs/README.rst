@@ -5,9 +5,10 @@ One row for each stage of a run that decided something. Setup figures (WNS,
 TNS) are at SS and hold is the worst of SS and FF, in ps. Before the clock
 tree the clock is ideal. Global-route figures are on estimated wires, later
 ones on extracted wires. Overflow counts the tracks above the router's
-adjusted capacity (before release 1.2 no edge was over its full capacity;
-the top of recovery-1 had 13 such edges at global route, which detailed
-routing cleared with no violation). Area is
+adjusted capacity, at the first route (before release 1.2 no edge was
+over its full capacity; the top of recovery-1 had 13 such edges in a
+late round of global route, none at its end, and detailed routing was
+clean). Area is
 the design area with the tower buffer.
 
 .. list-table::
@@ -365,3 +366,83 @@ the design area with the tower buffer.
      -
      - 0
      - 54076
+   * - `recovery-2 <recovery-2.rst>`_ (tile)
+     - 8_stitch
+     - -110.9
+     - -3935.1
+     - 2.7
+     -
+     -
+     - 3239
+   * - recovery-2 (tile)
+     - 9_cts
+     - 37.6
+     - 0
+     - 7.3
+     -
+     -
+     - 3364
+   * - recovery-2 (tile)
+     - 10_global_route
+     - 17.5
+     - 0
+     - 11.6
+     - 492
+     -
+     - 3444
+   * - recovery-2 (tile)
+     - 13_final
+     - 30.6
+     - 0
+     - 8.4
+     -
+     - 0
+     - 3444
+   * - `release-1.3 <release-1.3.rst>`_ (tile)
+     - sign-off
+     - 45.9
+     - 0
+     - 7.9
+     -
+     - 0
+     - 3444
+   * - recovery-2 (top)
+     - 8_stitch
+     - -572.3
+     - -114967.7
+     - 0.8
+     -
+     -
+     - 53512
+   * - recovery-2 (top)
+     - 9_cts
+     - 4.3
+     - 0
+     - 5.1
+     -
+     -
+     - 53956
+   * - recovery-2 (top)
+     - 10_global_route
+     - 22.0
+     - 0
+     - 0.1
+     - 3
+     -
+     - 54003
+   * - recovery-2 (top)
+     - 13_final
+     - 47.9
+     - 0
+     - 10.7
+     -
+     - 0
+     - 54019
+   * - release-1.3 (top)
+     - sign-off
+     - 46.9
+     - 0
+     - 10.1
+     -
+     - 0
+     - 54019
