@@ -38,3 +38,8 @@ MUTANT_PROVE = tools/eq/mutant_proof.sh
 # eqcheck finds no relation between a row clock and its inverse, so that
 # proof runs on Yosys and SBY, which follow both clock edges.
 MUTANT_PROVE_FORMAL = tools/eq/mutant_formal.sh
+
+# REGISTER BLOCK PROOF
+# The register block is synthesized with its registers kept by name and
+# proved against another copy's RTL, registers paired and from a reset.
+REGS_PROVE = tools/eq/regs_proof.sh
