@@ -329,6 +329,55 @@ read-views-fails: $(top_handoff).lef $(top_handoff)_ss.lib $(TOP_VIEWS)/pyramid_
 	@echo "the reads reject a keep-out obstruction, a missing supply pin, a closed keep-out and a negative slack, as they should"
 endif
 
+# REGISTER BLOCK PROOF
+# Release 1.3 writes each halo map bit under its own byte strobe. The
+# register block is proved equal to release 1.2's, taken from git, in both
+# directions. Neither target runs in CI.
+REGS_RELEASE := 77352bc
+REGS_RTL := rtl/fjf_pkg.sv rtl/top/fjf_counter.sv rtl/top/fjf_saturating_counter.sv rtl/top/fjf_regs.sv
+REGS_WORK := $(BUILD)/regs_proof
+REGS_BUDGET := 600
+REGS_MERGED_PATCH := tests/mutants/bad/regs_merged_write.patch
+regs_prove = GOLDEN_DIR=$(1) CANDIDATE_DIR=$(2) WORK_DIR=$(3) FILES="$(REGS_RTL)" CELL_LIBS="$(CELL_LIBS_SLOW)" \
+  THREADS=$(THREADS) BUDGET=$(REGS_BUDGET) $(REGS_PROVE)
+
+.PHONY: regs-release regs-proof regs-proof-fails
+regs-release:
+	@command -v git > /dev/null || { echo "regs-release: git is needed to take release 1.2's register block"; exit 1; }
+	@git rev-parse --verify --quiet $(REGS_RELEASE)^{commit} > /dev/null || \
+	  { echo "regs-release: commit $(REGS_RELEASE) (release 1.2) is not in this checkout"; exit 1; }
+	@rm -rf $(REGS_WORK)/release_1.2
+	@for file in $(REGS_RTL); do \
+	  mkdir -p $(REGS_WORK)/release_1.2/$$(dirname $$file) && \
+	  git show $(REGS_RELEASE):$$file > $(REGS_WORK)/release_1.2/$$file || exit 1; \
+	done
+
+regs-proof: regs-release
+	@status=0; \
+	echo "register block: release 1.2 golden, this checkout candidate"; \
+	$(call regs_prove,$(REGS_WORK)/release_1.2,.,$(REGS_WORK)/forward) || status=1; \
+	echo "register block: this checkout golden, release 1.2 candidate"; \
+	$(call regs_prove,.,$(REGS_WORK)/release_1.2,$(REGS_WORK)/reverse) || status=1; \
+	if [ $$status -ne 0 ]; then echo "regs-proof: FAILED"; exit 1; fi; \
+	echo "regs-proof: the register block equals release 1.2's in both directions"
+
+# The proof must find a difference in a copy whose halo map takes the merged
+# write data again. A proof that ends without a decision fails this target.
+regs-proof-fails: regs-release $(REGS_MERGED_PATCH)
+	@rm -rf $(REGS_WORK)/merged_write && mkdir -p $(REGS_WORK)/merged_write
+	@cp --parents $(REGS_RTL) $(REGS_WORK)/merged_write/
+	@patch -d $(REGS_WORK)/merged_write -p1 --forward --batch -i $(CURDIR)/$(REGS_MERGED_PATCH) \
+	  > $(REGS_WORK)/merged_write/patch.log 2>&1 || \
+	  { cat $(REGS_WORK)/merged_write/patch.log; echo "regs-proof-fails: $(REGS_MERGED_PATCH) does not apply"; exit 1; }
+	@status=0; \
+	$(call regs_prove,$(REGS_WORK)/release_1.2,$(REGS_WORK)/merged_write,$(REGS_WORK)/merged_proof) \
+	  > $(REGS_WORK)/merged_proof.log 2>&1 || status=$$?; \
+	cat $(REGS_WORK)/merged_proof.log; \
+	if [ $$status -eq 0 ]; then echo "regs-proof-fails: the proof passed the merged write"; exit 1; fi; \
+	if [ $$status -ne 1 ] || ! grep -q '^register proof: not equivalent' $(REGS_WORK)/merged_proof.log; then \
+	  echo "regs-proof-fails: the proof broke or stayed undecided (exit $$status), which is not the expected failure"; exit 1; fi
+	@echo "the register block proof rejects the merged halo map write, as it should"
+
 # CI
 .PHONY: ci signoff-fast
 signoff-fast:
