@@ -50,7 +50,14 @@ set block [ord::get_db_block]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set pins_before [net_pins]
   global_route -start_incremental
-  repair_timing -setup -hold -setup_margin [dict get $setup_margins eco] -hold_margin [dict get $hold_margins eco]
+  if {[info exists hold_buffers]} {
+    repair_timing -setup -setup_margin [dict get $setup_margins eco]
+    unset_dont_use $hold_buffers
+    repair_timing -hold -hold_margin [dict get $hold_margins eco]
+    set_dont_use $hold_buffers
+  } else {
+    repair_timing -setup -hold -setup_margin [dict get $setup_margins eco] -hold_margin [dict get $hold_margins eco]
+  }
   detailed_placement
   check_placement -verbose
 

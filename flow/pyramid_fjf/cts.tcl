@@ -420,7 +420,12 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
 puts "clock slew: $resized drivers sized up, $moved_halfway buffers moved halfway to their gate; over $clock_slew_aim ps after $round rounds: [llength $over] nets, [llength $largest] of them with a driver of the largest size"
 
 # REPAIR
-repair_timing -setup -hold -setup_margin [dict get $setup_margins cts] -hold_margin [dict get $hold_margins cts]
+repair_timing -setup -setup_margin [dict get $setup_margins cts]
+if {[dict exists $hold_margins cts]} {
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin [dict get $hold_margins cts]
+  set_dont_use $hold_buffers
+}
 
 # LEGALIZATION
 detailed_placement

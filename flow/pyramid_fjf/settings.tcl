@@ -106,6 +106,9 @@ set clock_slew_rounds 4
 # in hand.
 set setup_margins {cts 6 global_route 0 eco 2}
 set hold_margins {cts 4 eco 6}
+# Hold repair at the top may also use the kit's delay cells, which give
+# two to three times a BUFx2's delay for at most 1.4 times its area.
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set eco_rounds 3                        ;# routed repairs, while violations remain
 set skew_excluded_masters $tile_master  ;# tiles' registers are judged by flat timing
 set sram_clock_pin_names {clk wclk rclk}
