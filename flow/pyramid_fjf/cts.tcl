@@ -74,9 +74,21 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $sram_clock_pins] SRAM clock pins taken off the clock nets"
 
+# TILE CLOCK PINS
+# The tiles take clk_core from a trunk of their own, built after the tree.
+# As sinks of the tree, with 160 ps of insertion behind each pin, they had
+# the tree builder run an early branch to every tile across the die.
+set tile_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set iterm [$inst findITerm clk_core]
+  lappend tile_clock_pins $iterm
+  $iterm disconnect
+}
+
 # CLOCK TREE
-# Clock wires are estimated on M5, where the trunks run. The tiles' flops
-# are balanced through the clock tree path delays of their timing view.
+# Clock wires are estimated on M5, where the trunks run. The tree serves
+# the top's own registers and clock gates.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -136,6 +148,13 @@ proc region_near {x y} {
     }
   }
   lindex $best 1
+}
+
+proc region_inside {name x y} {
+  set box [lindex [[[ord::get_db_block] findRegion $name] getBoundaries] 0]
+  set x [expr {round($x * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set y [expr {round($y * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  expr {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
 }
 
 # SRAMS ON THE REGISTER TREE
@@ -267,11 +286,9 @@ foreach feed $sram_feeds {
 detailed_placement
 estimate_parasitics -placement
 
-# TILES AGAINST THE TOP'S REGISTERS
+# TILE TIMING
 # The tile's registers lie between the minimum and maximum clock tree path
-# of its timing view behind its clock pin. Delay buffers ahead of each tile
-# put the middle of that range on the mean of the top's registers. A buffer
-# is only added while the gap left is over half the delay of one.
+# of its timing view behind its clock pin.
 proc tile_insertion {lib slew} {
   set text [read [open $lib]]
   set start [string first {pin("clk_core")} $text]
@@ -300,6 +317,105 @@ proc tile_insertion {lib slew} {
 set tile_lib [lsearch -inline [concat $::env(MACRO_LIBS)] *${tile_master}_ss.lib]
 set core_pins [register_clock_pins clk_core]
 set core_arrival [mean_arrival $core_pins]
+
+# TILE CLOCK TRUNK
+# From the port over tile 5 to the channel below the centre, up to the
+# centre's middle, and out to the four crossings of the channels, each the
+# same distance from the hub. A crossing drives the two tiles' clock pins
+# nearest to it (plan, Clock distribution).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cluster_x [expr {[[odb::dbIntProperty_find $block cluster_x] getValue] / double($dbu)}]
+set cluster_y [expr {[[odb::dbIntProperty_find $block cluster_y] getValue] / double($dbu)}]
+set tile_side [ord::dbu_to_microns [[[ord::get_db] findMaster $tile_master] getWidth]]
+set west_channel [expr {$cluster_x + $tile_side + $channel / 2}]
+set east_channel [expr {$cluster_x + 2 * $tile_side + 1.5 * $channel}]
+set middle [expr {$cluster_x + 1.5 * $tile_side + $channel}]
+set lower_channel [expr {$cluster_y + $tile_side + $channel / 2}]
+set upper_channel [expr {$cluster_y + 2 * $tile_side + 1.5 * $channel}]
+set centre_y [expr {($lower_channel + $upper_channel) / 2}]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set tile_trunk [list \
+  tile_clock_root  {}               $port_x                    [expr {$cluster_y - $tile_trunk_inset}] \
+  tile_clock_feed  tile_clock_root  $middle                    $lower_channel \
+  tile_clock_hub   tile_clock_feed  $middle                    $centre_y \
+  tile_clock_sw    tile_clock_hub   $west_channel              $lower_channel \
+  tile_clock_se    tile_clock_hub   $east_channel              $lower_channel \
+  tile_clock_nw    tile_clock_hub   $west_channel              $upper_channel \
+  tile_clock_ne    tile_clock_hub   $east_channel              $upper_channel]
+set trunk_master [[ord::get_db] findMaster $tile_trunk_buffer]
+set crossings {}
+foreach {name parent x y} $tile_trunk {
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  if {$parent eq ""} {
+    [$inst findITerm A] connect [[$block findBTerm clk_core] getNet]
+  } else {
+    [$inst findITerm A] connect [[[$block findInst $parent] findITerm Y] getNet]
+  }
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x * $dbu) - [$trunk_master getWidth] / 2}] [expr {round($y * $dbu) - [$trunk_master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set region [region_near [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  if {$region ne "" && [region_inside $region $x $y]} {
+    [$block findGroup $region] addInst $inst
+  }
+  if {$name in {tile_clock_sw tile_clock_se tile_clock_nw tile_clock_ne}} {
+    lappend crossings [list $inst $x $y]
+  }
+}
+foreach iterm $tile_clock_pins {
+  set box [$iterm getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set best ""
+  foreach crossing $crossings {
+    lassign $crossing inst x y
+    if {[llength [[[$inst findITerm Y] getNet] getITerms]] > $tile_pins_per_crossing} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  $iterm connect [[[lindex $best 1] findITerm Y] getNet]
+  puts [format "%s/clk_core on %s, %.1f um" [[$iterm getInst] getName] [[lindex $best 1] getName] [lindex $best 0]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The trunk is delayed at its root while the tiles' registers, on average,
+# are earlier than the top's by more than the tolerance.
+proc tile_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::tile_master} continue
+    set pin [get_pins [$inst getName]/clk_core]
+    set total [expr {$total + [get_property $pin arrival_max_rise] + [tile_insertion $::tile_lib [get_property $pin slew_max]]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+set step 0
+set tiles_arrival [tile_register_arrival]
+while {$core_arrival - $tiles_arrival > $clock_balance_tolerance && $step < $clock_balance_steps} {
+  insert_buffer -load_pins tile_clock_root/A -buffer_cell $clock_delay_buffer \
+    -buffer_name tile_clock_delay -net_name tile_clock_delay
+  estimate_parasitics -placement
+  set tiles_arrival [tile_register_arrival]
+  incr step
+}
+puts [format "tile clock trunk: %d delay buffers at its root, tiles' registers at %.1f ps, top's at %.1f ps" \
+  $step $tiles_arrival $core_arrival]
+foreach {name parent x y} $tile_trunk {
+  set_dont_touch $name
+}
+
+# TILES AGAINST THE TOP'S REGISTERS
+# Delay buffers ahead of a tile put the middle of its registers' range on
+# the mean of the top's registers. A buffer is only added while the gap
+# left is over half the delay of one.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
   set pin [get_pins [$inst getName]/clk_core]
