@@ -16,9 +16,9 @@ synth = "build/pyramid_fjf/synth.v"
 def = "build/pyramid_fjf/final.def"
 gds = "build/pyramid_fjf/final.gds"
 
-# RELEASE 1.3 GOALS
-# Release 1.2 recovered the power (64.03 mW with the SRAMs at the assumed
-# 2 mW each) and left the cell area at 3,962.2 um2.
+# RELEASE 1.4 GOALS
+# The goals of release 1.3, which gave 64.68 mW (the SRAMs at the assumed
+# 2 mW each) and left the cell area at 3,905.3 um2.
 [[goal]]
 figure = "power_mw"
 max = 67.0
