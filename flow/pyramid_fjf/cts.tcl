@@ -320,9 +320,11 @@ set core_arrival [mean_arrival $core_pins]
 
 # TILE CLOCK TRUNK
 # From the port over tile 5 to the channel below the centre, up to the
-# centre's middle, and out to the four crossings of the channels, each the
-# same distance from the hub. A crossing drives the two tiles' clock pins
-# nearest to it (plan, Clock distribution).
+# centre's middle, where two buffers drive the west and east crossings of
+# the channels, each crossing the same distance away. A crossing drives the
+# buffers beside the two tiles' clock pins nearest to it (plan, Clock
+# distribution). One hub for all four crossings, or a crossing driving the
+# pins themselves, left 60 to 66 ps at the far ends at SS.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cluster_x [expr {[[odb::dbIntProperty_find $block cluster_x] getValue] / double($dbu)}]
 set cluster_y [expr {[[odb::dbIntProperty_find $block cluster_y] getValue] / double($dbu)}]
@@ -338,11 +340,12 @@ set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2
 set tile_trunk [list \
   tile_clock_root  {}               $port_x                    [expr {$cluster_y - $tile_trunk_inset}] \
   tile_clock_feed  tile_clock_root  $middle                    $lower_channel \
-  tile_clock_hub   tile_clock_feed  $middle                    $centre_y \
-  tile_clock_sw    tile_clock_hub   $west_channel              $lower_channel \
-  tile_clock_se    tile_clock_hub   $east_channel              $lower_channel \
-  tile_clock_nw    tile_clock_hub   $west_channel              $upper_channel \
-  tile_clock_ne    tile_clock_hub   $east_channel              $upper_channel]
+  tile_clock_west  tile_clock_feed  $middle                    $centre_y \
+  tile_clock_east  tile_clock_feed  $middle                    $centre_y \
+  tile_clock_sw    tile_clock_west  $west_channel              $lower_channel \
+  tile_clock_nw    tile_clock_west  $west_channel              $upper_channel \
+  tile_clock_se    tile_clock_east  $east_channel              $lower_channel \
+  tile_clock_ne    tile_clock_east  $east_channel              $upper_channel]
 set trunk_master [[ord::get_db] findMaster $tile_trunk_buffer]
 set crossings {}
 foreach {name parent x y} $tile_trunk {
@@ -365,6 +368,7 @@ foreach {name parent x y} $tile_trunk {
     lappend crossings [list $inst $x $y]
   }
 }
+set pin_master [[ord::get_db] findMaster $tile_pin_buffer]
 foreach iterm $tile_clock_pins {
   set box [$iterm getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -378,8 +382,18 @@ foreach iterm $tile_clock_pins {
       set best [list $distance $inst]
     }
   }
-  $iterm connect [[[lindex $best 1] findITerm Y] getNet]
-  puts [format "%s/clk_core on %s, %.1f um" [[$iterm getInst] getName] [[lindex $best 1] getName] [lindex $best 0]]
+  set tile [$iterm getInst]
+  set name tile_clock_[$tile getName]
+  set inst [odb::dbInst_create $block $pin_master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect [[[lindex $best 1] findITerm Y] getNet]
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  $inst setLocation [expr {round($pin_x * $dbu) - [$pin_master getWidth] / 2}] [expr {round($pin_y * $dbu) - [$pin_master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend tile_trunk $name [[lindex $best 1] getName] $pin_x $pin_y
+  puts [format "%s/clk_core on %s beside the pin, %.1f um from %s" [$tile getName] $name [lindex $best 0] [[lindex $best 1] getName]]
 }
 detailed_placement
 estimate_parasitics -placement

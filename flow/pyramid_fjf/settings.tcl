@@ -118,6 +118,7 @@ set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_balance_tolerance 20          ;# about half a BUFx4 with its wire at SS
 set clock_balance_steps 20
 set tile_trunk_buffer BUFx16f_ASAP7_75t_L
+set tile_pin_buffer BUFx8_ASAP7_75t_L
 set tile_pins_per_crossing 2
 set tile_trunk_inset 3.0                ;# from the cluster's south edge into the south band
 
