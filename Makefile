@@ -329,6 +329,27 @@ read-views-fails: $(top_handoff).lef $(top_handoff)_ss.lib $(TOP_VIEWS)/pyramid_
 	@echo "the reads reject a keep-out obstruction, a missing supply pin, a closed keep-out and a negative slack, as they should"
 endif
 
+# PINS AGAINST A RELEASE
+# The hand-off LEFs are compared with those of an earlier release, outline
+# and every pin shape, so an integrator can tell whether a new LEF is
+# needed. PIN_RELEASE names a folder that holds LEVEL/LEVEL.lef of that
+# release's hand-off.
+PIN_RELEASE ?=
+.PHONY: pins-against-release pins-against-release-fails
+pins-against-release: lef
+	@test -n "$(PIN_RELEASE)" || { echo "pins-against-release: set PIN_RELEASE to a release's hand-off folder"; exit 1; }
+	@$(foreach level,$(LEVELS),$(PYTHON) scripts/lef_pins.py $(PIN_RELEASE)/$(level)/$(level).lef $(call handoff_lef,$(level)) &&) true
+
+# The comparison must reject a copy of the top's LEF with one pin moved by
+# one track.
+pins-against-release-fails: lef
+	@mkdir -p $(OWN_CHECKS)
+	@awk '!moved && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; moved = 1 } { print }' \
+	  $(call handoff_lef,pyramid_fjf) > $(OWN_CHECKS)/pin_moved.lef
+	@if $(PYTHON) scripts/lef_pins.py $(call handoff_lef,pyramid_fjf) $(OWN_CHECKS)/pin_moved.lef; then \
+	  echo "the pin comparison passed a moved pin"; exit 1; fi
+	@echo "the pin comparison rejects a moved pin, as it should"
+
 # REGISTER BLOCK PROOF
 # Release 1.3 writes each halo map bit under its own byte strobe. The
 # register block is proved equal to release 1.2's, taken from git, in both
