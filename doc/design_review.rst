@@ -310,11 +310,11 @@ build.
        ROW_COUNT, the row-count check and the staging register. Only a
        master that hands over a write with ``axi_wstrb`` unknown sees the
        four-state difference.
-     - equivalence of the register block against release 1.2's, registers
-       paired by name and from a reset of both register resets, in both
-       directions, which fails on a copy that keeps the merged write (run
-       record recovery-2); ``registers`` (HALO_MAP 0 after writes over
-       ones), ``reset_sweep``
+     - ``make regs-proof``: equivalence of the register block against
+       release 1.2's, registers paired by name and from a reset of both
+       register resets, in both directions; ``make regs-proof-fails`` shows
+       it failing on a copy that keeps the merged write; ``registers``
+       (HALO_MAP 0 after writes over ones), ``reset_sweep``
 
 Status
 ------
@@ -359,7 +359,9 @@ more pessimistically than flat timing, so the top's sign-off through the
 view covers the tile's budget.
 
 R28 holds for release 1.3. The register block was proved equal to release
-1.2's (run record recovery-2), and the locked bench's ``registers``,
+1.2's (run record recovery-2; since release 1.4 the proof runs as ``make
+regs-proof``, outside CI, and ``make regs-proof-fails`` sees it reject the
+merged write), and the locked bench's ``registers``,
 ``reset_cfg``, ``reset_both`` and ``reset_sweep`` runs passed on the changed
 RTL before it was built. The sign-off bench and gatesim checks of release
 1.3 cover it as they cover the rest (run record release-1.3).

@@ -825,6 +825,78 @@ record recovery-2). At the top the flow also
   the placement estimate at SS (``clock_slew_aim``), and moves a buffer
   behind a gate over that aim halfway to the gate, which can't be sized.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+At the top ``clk_core`` enters from the south band at x = 189.7 um and
+reaches four kinds of sink: the feeders' 2,741 registers behind 84 clock
+gates in the west strip, 1,404 registers in the centre, 357 in the east
+strip, the six SRAM gates, and the eight tiles' ``clk_core`` pins. A query
+of the placed top puts each tile's pin in a vertical channel, 47 um above or
+below a crossing of the channels (x = 135.7 and 222.9 um, y = 114.8 and
+201.9 um). Behind each pin lie 7.9 fF and 152 to 166 ps of the tile's own
+tree at SS (its timing view), so the pins must see the edge about 160 ps
+before the top's registers do.
+
+Up to release 1.3 the tree builder took the tiles' pins as sinks with that
+insertion and ran an early branch across the die to each of them: 466
+buffers (87.1 um2) in 14 levels, with the pins spread over 48 ps and six
+tiles behind delay buffers. A trunk for every sink, with the tree builder
+only below 19 taps, was tried first (run record recovery-3). Its taps could
+not match the tree builder's balance of the gated branches in the west, and
+it gave 134 um2 of clock cells, 50 ps more insertion and 1,272 hold cells at
+the tree against 896. The top's own registers therefore stay with the tree
+builder, and the tiles take ``clk_core`` from a trunk of their own.
+``clk_cfg`` keeps its tree too (42 buffers, 7.1 um2), since its 375
+registers must see the edge together with ``clk_core``'s at about 410 ps,
+and a short trunk would have to make up that delay with delay buffers.
+
+The tile trunk is an H laid on the channels. Its places come from the
+floorplan: the root in the south band, 3 um below the cluster and above the
+port, a feed buffer at the lower channel below the centre, two hub buffers
+in the middle of the centre slot (one for the west and one for the east
+crossings), a buffer at each of the four crossings, and a BUFx8 beside each
+tile's pin. Each crossing feeds the two pins nearest to it
+(``tile_pins_per_crossing``), so each tile sees five buffers and about 280
+um of wire behind the port, and every path has the same length. The run
+from the root to the feed crosses tile 5 and must take M7, the only layer
+over a tile. The others take M6 across and M7 up and down, at default width
+(32 nm) and spacing. The trunk buffers are BUFx16f, the largest in the
+clock list, and the BUFx8 at each pin isolates its 7.9 fF from the
+crossing. A delay buffer goes in ahead of the root while the tiles'
+registers (pin arrival plus the middle of the tile view's clock tree path)
+come more than 20 ps before the mean of the top's registers, and each tile
+can still take its own.
+
+``python3 scripts/tile_clock_trunk.py`` finds these places in the placed
+top's DEF and estimates each net with the platform's layer values and the
+Liberty tables, each load on a branch of its own:
+
+.. list-table:: Expected, from the port's edge (20 ps of slew)
+   :header-rows: 1
+
+   * - corner
+     - tiles' pins
+     - skew between tiles
+     - worst slew (crossing inputs)
+     - slew at the pins
+   * - SS
+     - 184 ps
+     - 0 ps
+     - 40 ps
+     - 21 ps
+   * - FF
+     - 121 ps
+     - 0 ps
+     - 30 ps
+     - 11 ps
+
+The first build (run record recovery-3) took one delay buffer at the root,
+and read the pins at 227 to 236 ps at SS and 143 to 149 ps at FF, with 52
+ps at the worst crossing input (45 to 52 ps) and 22 ps at the pins. One hub
+for all four crossings, or crossings that drove the pins themselves, had
+left 60 to 66 ps at the far ends.
+
 Resets
 ------
 
@@ -962,6 +1034,14 @@ over 15 ps without them, and global route had added 1,143 of the 1,721
 (run record recovery-2). The routed stage mends hold on the extraction
 instead, with 6 ps in hand: the routed gap of 3.5 ps and the few ps by
 which its estimate of the new wires reads hold better than the routes.
+
+From release 1.4 the top's hold repair, at the clock tree and on the
+extraction, may also use the kit's delay cells HB1xp67 to HB4xp67 (RVT),
+which the kit settings otherwise exclude. At FF and a light load, HB4xp67
+gives 34 ps for 0.102 um2 where BUFx2 gives 13 ps for 0.073 um2, and the
+hold chains at the top's inputs need 7 to 19 ps each. Setup is repaired
+first, and the cells are excluded again after each hold repair. The tile's
+repair is unchanged.
 
 Timing-driven global placement keeps no buffers or sizes of its own at
 either level. On release 1.1 it made 10,697 of the top's 11,755 placement
@@ -1200,3 +1280,11 @@ each level and then every check above. It runs on after a failed step and
 fails at the end if any step failed. The design is signed off only when
 every level gives SIGNOFF PASS and every check passes. Items still open
 stand in ``tb/pending`` with their figures.
+
+Two checks run outside ``make signoff`` and CI. ``make regs-proof`` proves
+the register block equal to release 1.2's (review row R28), and ``make
+regs-proof-fails`` sees it reject a copy with the merged halo map write.
+``make pins-against-release PIN_RELEASE=DIR`` compares each level's hand-off
+LEF (outline, every pin's direction, use, layer and shapes) with those of an
+earlier release's hand-off folder, and ``make pins-against-release-fails``
+sees it reject a top LEF with one pin moved by a track.

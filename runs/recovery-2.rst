@@ -244,7 +244,8 @@ Not done
 --------
 
 The equivalence proof of the register block was run once, outside make,
-and its scripts are not in the repository. It compared the reference of one
+and its scripts were not in the repository (they are since release 1.4:
+``make regs-proof``, run record recovery-3). It compared the reference of one
 version of ``fjf_regs`` with a netlist of the other, synthesized with its
 registers kept by name, both clocks listed and glitches and crossings not
 looked at: registers paired (578, either polarity) and from a reset of
