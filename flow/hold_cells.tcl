@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # Repair names its hold buffers hold*. A chain of them ends at the endpoint
 # pins that it was built for, and starts at the net that feeds its first cell.
 proc is_hold_cell {inst} {
-  expr {[string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+  expr {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}
 }
 
 proc chain_head {inst} {
