@@ -10,13 +10,15 @@ can read in the INFO register. The ports, word formats and registers are
 specified in the Pyramid-FJF interface note.
 
 Figures named with a run come from the records in ``runs/``. The delivered
-views are those of release 1.3 (record release-1.3): release 1.1's
-function, built anew for power and area in release 1.2 and finished in 1.3,
-with the same outline and keep-out as releases 1.0 to 1.2. The pins keep
-their sides but not their places (Pins). The SRAMs are clocked only in the
-cycles that use them, which changes nothing at the ports, and every clock
-pin inside sees at most 60 ps of slew. Figures that no later release
-changed still name release-1.0, release-1.1 or release-1.2.
+views are those of release 1.4 (record release-1.4): release 1.1's
+function, built anew for power and area in release 1.2 and finished in 1.3
+and 1.4, with the same outline and keep-out as releases 1.0 to 1.3. Both
+LEFs are byte-equal to release 1.3's (Pins), so a chip that took 1.3's
+LEFs needs no new ones; the top's GDS, timing views, netlist and parasitics
+are new. The SRAMs are clocked only in the cycles that use them,
+which changes nothing at the ports, and every clock pin inside sees at most
+60 ps of slew. Figures that no later release changed still name
+release-1.0 to release-1.3.
 
 Outline and layers
 ------------------
@@ -48,10 +50,12 @@ Pins
 
 Signal pins are 0.024 x 0.084 um shapes on the outline, M4 on the west and
 east edges and M5 on the north and south edges (release-1.0). Their places
-below are those of release 1.3, which the flow now takes from a frozen table
-(``flow/pyramid_fjf/pin_places.txt``), so later releases keep them. They
-are not those of earlier releases: each of releases 1.2 and 1.3 placed its
-pins anew, and 301 of the 349 signal pins of 1.3 stand elsewhere than in
+below are those of release 1.3, which the flow takes from a frozen table
+(``flow/pyramid_fjf/pin_places.txt``). Release 1.4 keeps them: ``make
+pins-against-release`` found its LEFs equal to 1.3's in outline and every
+pin's direction, use, layer and shapes, 351 pins of the top and 310 of the
+tile (release-1.4). They are not those of earlier releases: each of
+releases 1.2 and 1.3 placed its pins anew, and 301 of the 349 signal pins of 1.3 stand elsewhere than in
 1.2 (``clk_cfg`` at x 150.4 against 169.8, and 161.7 in 1.0 and 1.1). The
 LEF of each release gives its own places. Each pin keeps its side, but the
 order of the bits along an edge changed too.
@@ -166,8 +170,8 @@ frozen read path keeps its timing.
 
 Timing the SS and FF Liberty views with these budgets, with the chip's
 registers clocked at the middle of the block's clock tree path, met every
-port (release-1.3). The smallest slacks were 60.2 ps of setup at SS on
-``tower_a_valid`` and 28.2 ps of hold at FF on ``axi_awaddr[2]``.
+port (release-1.4). The smallest slacks were 72.7 ps of setup at SS on
+``jet_ready`` and 33.1 ps of hold at FF on ``axi_wvalid``.
 
 Clocks
 ------
@@ -185,14 +189,14 @@ Clocks
      - south, x 189.7, M5
      - 888.9 ps
      - 27 ps, 8 ps
-     - 349.8, 266.6, 219.2 ps
-     - 318.7 to 415.9 ps
+     - 343.2, 259.5, 211.9 ps
+     - 309.1 to 378.7 ps
    * - ``clk_cfg``
      - north, x 150.4, M5
      - 1777.8 ps
      - 53 ps, 8 ps
-     - 345.1, 256.5, 205.7 ps
-     - 324.2 to 356.9 ps
+     - 346.4, 256.6, 204.7 ps
+     - 332.4 to 360.7 ps
 
 ``clk_cfg`` is ``clk_core`` divided by two outside the block, and its rising
 edges must reach the pins aligned with those of ``clk_core``. The block
@@ -201,16 +205,17 @@ synchronizers, so any offset between the pins comes out of those paths'
 margins. The chip should keep it within the 8 ps hold uncertainty.
 
 The insertion delay is the mean clock arrival at the registers, from the
-pin, measured in the sessions that wrote the timing views (release-1.3). The
+pin, measured in the sessions that wrote the timing views (release-1.4). The
 port budgets count from it, so the chip's registers at the other end of
 each port should see their clock that much after the block's pin. The
 Liberty views also carry the clock tree path of each clock pin, from its
-earliest to its latest register. Its middle lies at most 17.5 ps above the
-mean (``clk_core`` at SS). Inside the block, ``clk_core`` skew over all
-28,232 flops of the top and the tiles is 87.3 ps at SS and 46.7 ps at FF,
-against the specification's 100 ps, and no clock pin of either level sees
-more than 60 ps of slew at any corner, the limit that every SDC of the
-block sets (release-1.3).
+earliest to its latest register. Its middle lies within 1 ps of the mean
+at SS. Inside the block, ``clk_core`` skew over all 28,232 flops of the top
+and the tiles is 53.0 ps at SS and 35.5 ps at FF, against the
+specification's 100 ps, and no clock pin of either level sees more than 60
+ps of slew at any corner, the limit that every SDC of the block sets
+(release-1.4). Since release 1.4 the tiles take ``clk_core`` from a trunk of
+their own inside the block, which changes nothing at the pin.
 
 Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
 Liberty views carry those derates and the 10% derate of the SRAMs'
@@ -293,8 +298,9 @@ clocks at 10 ns and in phase.
   ``fjf_tile.scan_chains.txt``.
 
 A shift simulation passed a pattern through all 20 chains of the routed
-netlists (release-1.3). Since release 1.2 each chain runs leaf by leaf of
-the clock tree, so its order differs from 1.1's; the chain files give it.
+netlists (release-1.4). Since release 1.2 each chain runs leaf by leaf of
+the clock tree, so its order differs from 1.1's, and the top's differs
+from 1.3's since its tree changed in 1.4; the chain files give it.
 
 Supply and power
 ----------------
@@ -316,19 +322,19 @@ The static drop is at most 3% of the supply on each rail, shared out as
    * - static drop in the tile, VDD and VSS
      - 1.0%
      - 0.23%, 0.25%
-     - release-1.3
+     - release-1.4
    * - static drop in the top, VDD and VSS
      - 2.0%
-     - 1.39%, 0.85%
-     - release-1.3
+     - 1.23%, 0.86%
+     - release-1.4
    * - power of one tile copy, reference workload, TT
      - none
      - 4.70 mW (1.1: 10.36 mW)
-     - release-1.3
+     - release-1.4
    * - power of the block, reference workload, TT
      - none
-     - 64.68 mW (1.2: 64.03 mW, 1.1: 124.54 mW)
-     - release-1.3
+     - 64.27 mW (1.3: 64.68 mW, 1.1: 124.54 mW)
+     - release-1.4
 
 The top's drop counts every tile copy at the tile's own 4.70 mW, and it
 feeds each net over its M9 straps, every strap held at the supply along its
@@ -393,7 +399,7 @@ tile, ``build/handoff/fjf_tile``.
      - the same views of the tile, as the top was built on them, with one
        SPEF
 
-The Liberty area (33,082.4 um2) is that of the cells and macros inside. The
+The Liberty area (33,051.7 um2) is that of the cells and macros inside. The
 outline is the LEF's.
 
 Estimates
@@ -405,7 +411,7 @@ Estimates
 - The kit has one set of extraction rules, so the three SPEF files are
   equal.
 - The DRC deck of the sign-off runs on a random sample of windows: 36 of
-  the tile's 64 and 209 of the top's 1,044 in release-1.3.
+  the tile's 64 and 209 of the top's 1,044 in release-1.4.
 
 Sides out of step (release 1.1)
 -------------------------------

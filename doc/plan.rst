@@ -891,9 +891,12 @@ Liberty tables, each load on a branch of its own:
      - 30 ps
      - 11 ps
 
-The first build (run record recovery-3) took one delay buffer at the root,
-and read the pins at 227 to 236 ps at SS and 143 to 149 ps at FF, with 52
-ps at the worst crossing input (45 to 52 ps) and 22 ps at the pins. One hub
+The build of run record recovery-3's try 7, whose layout release 1.4
+reproduces, took one delay buffer at the root. On the flow's extraction it
+read the pins at 227 to 236 ps at SS and 143 to 149 ps at FF, 45 to 52 ps
+at the crossings' inputs and 22 ps at the pins at SS. The estimate leaves
+out the root's delay buffer and the port's own edge, and its branches run
+straight, which the routes do not. One hub
 for all four crossings, or crossings that drove the pins themselves, had
 left 60 to 66 ps at the far ends.
 

@@ -446,3 +446,43 @@ the design area with the tower buffer.
      -
      - 0
      - 54019
+   * - `recovery-3 <recovery-3.rst>`_ (top, try 7)
+     - 9_cts
+     - 9.8
+     - 0
+     - 10.5
+     -
+     -
+     - 53908
+   * - recovery-3 (top, try 7)
+     - 10_global_route
+     - 29.8
+     - 0
+     - 0.8
+     - 3
+     -
+     - 53909
+   * - recovery-3 (top, try 7)
+     - 13_final
+     - 45.8
+     - 0
+     - 9.4
+     -
+     - 0
+     - 53911
+   * - `release-1.4 <release-1.4.rst>`_ (tile, release 1.3's)
+     - sign-off
+     - 45.9
+     - 0
+     - 7.9
+     -
+     - 0
+     - 3444
+   * - release-1.4 (top)
+     - sign-off
+     - 46.0
+     - 0
+     - 9.6
+     -
+     - 0
+     - 53911
