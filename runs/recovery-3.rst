@@ -158,7 +158,8 @@ crossings and each crossing drove two 7.9 fF pins, which read 62 to 66 ps
 and 59 ps at SS on the flow's extraction, over the SDC's 60 ps (sign-off's
 check at typical passed). Try 7 splits the hub
 and buffers each pin, which the plan (Clock distribution) derives. It is
-the release flow.
+the release flow: release 1.4 (commit ``92124ce``) rebuilt try 7's layout
+from a clean checkout to the same final DEF (run record release-1.4).
 
 Not taken
 ---------
