@@ -103,7 +103,11 @@ def main():
     settings = args.settings.read_text()
     channel = float(setting(settings, "channel"))
     inset = float(setting(settings, "tile_trunk_inset"))
-    per_crossing = int(setting(settings, "tile_pins_per_crossing"))
+    pairs = re.search(r"^set tile_crossings \{(.*?)\}", settings, re.M | re.S)
+    if not pairs:
+        sys.exit("tile_clock_trunk: no tile_crossings in the settings")
+    words = pairs.group(1).split()
+    crossing_of = dict(zip(words[0::2], words[1::2]))
     trunk_cell = setting(settings, "tile_trunk_buffer")
     pin_cell = setting(settings, "tile_pin_buffer")
     rc = layer_rc(args.rc.read_text())
@@ -131,10 +135,10 @@ def main():
     for tile, (x, y) in sorted(pins.items()):
         places[tile] = (x, y)
     taken = {crossing: [] for crossing in crossings}
-    for tile, (x, y) in sorted(pins.items()):
-        free = [c for c in crossings if len(taken[c]) < per_crossing]
-        best = min(free, key=lambda c: abs(places[c][0] - x) + abs(places[c][1] - y))
-        taken[best].append(tile)
+    for tile in sorted(pins):
+        if tile not in crossing_of:
+            sys.exit(f"tile_clock_trunk: no crossing for {tile} in the settings")
+        taken[crossing_of[tile]].append(tile)
     children.update(taken)
 
     print(f"clk_core port at x {port_x:.1f} um; channels at x {west:.1f} and {east:.1f}, "
@@ -147,14 +151,23 @@ def main():
                   f"fed by {crossing}")
 
     # SLEW AND ARRIVAL
-    # Vertical runs are taken on M7 and horizontal runs on M6. Each load is
-    # its own branch from the driver, which overstates a shared run.
-    def branch(a, b):
+    # Each net is its rectilinear Steiner tree: a shared run from the driver
+    # to the branch point (the median of the driver's and both loads' x and
+    # y), then a branch to each load. Vertical runs are taken on M7 and
+    # horizontal runs on M6, at the platform's layer values.
+    def run(a, b):
         (x1, y1), (x2, y2) = a, b
         horizontal, vertical = abs(x1 - x2), abs(y1 - y2)
         resistance = horizontal * rc["M6"][0] + vertical * rc["M7"][0]
         capacitance = horizontal * rc["M6"][1] + vertical * rc["M7"][1]
         return horizontal + vertical, resistance, capacitance
+
+    def branch_point(driver, loads):
+        if len(loads) == 1:
+            return loads[0]
+        xs = sorted([driver[0]] + [load[0] for load in loads])
+        ys = sorted([driver[1]] + [load[1] for load in loads])
+        return xs[len(xs) // 2], ys[len(ys) // 2]
 
     for corner, libraries in (("SS", args.ss), ("FF", args.ff)):
         cells = {trunk_cell: read_cell(libraries, trunk_cell), pin_cell: read_cell(libraries, pin_cell)}
@@ -164,24 +177,27 @@ def main():
         for driver in ["root", "feed", "west", "east", "sw", "nw", "se", "ne"] + sorted(pins):
             cell = cells[pin_cell if driver in pins else trunk_cell]
             if driver in pins:
-                loads = [("pin", places[driver], tile_cap)]
+                loads = [(f"{driver} pin", places[driver], tile_cap)]
+                shared = (0.0, 0.0, 0.0)
+                branches = [(1.0, 0.0, 0.0)]
             else:
                 loads = [(child, places[child], cells[pin_cell if child in pins else trunk_cell]["cap"])
                          for child in children[driver]]
-            wires = [branch(places[driver], place) if name != "pin" else (1.0, 0.0, 0.0)
-                     for name, place, cap in loads]
-            total = sum(wire[2] for wire in wires) + sum(load[2] for load in loads)
+                point = branch_point(places[driver], [place for name, place, cap in loads])
+                shared = run(places[driver], point)
+                branches = [run(point, place) for name, place, cap in loads]
+            downstream = sum(b[2] for b in branches) + sum(load[2] for load in loads)
+            total = shared[2] + downstream
             start, slew_in = arrival[driver]
             delay = lookup(cell["delay"], slew_in, total)
             transition = lookup(cell["transition"], slew_in, total)
-            for (name, place, cap), (length, resistance, capacitance) in zip(loads, wires):
-                elmore = resistance * (capacitance / 2 + cap)
+            for (name, place, cap), (length, resistance, capacitance) in zip(loads, branches):
+                elmore = shared[1] * (shared[2] / 2 + downstream) + resistance * (capacitance / 2 + cap)
                 slew = math.hypot(transition, LN9 * elmore)
-                key = f"{driver} pin" if name == "pin" else name
-                arrival[key] = (start + delay + elmore, slew)
+                arrival[name] = (start + delay + elmore, slew)
                 if slew > worst[0]:
-                    worst = (slew, key)
-                lines.append(f"  {driver:7s} -> {key:12s} {length:6.1f} um  load {total:5.1f} fF  "
+                    worst = (slew, name)
+                lines.append(f"  {driver:7s} -> {name:12s} {shared[0] + length:6.1f} um  load {total:5.1f} fF  "
                              f"arrival {start + delay + elmore:6.1f} ps  slew {slew:5.1f} ps")
         tile_arrivals = [arrival[f"{tile} pin"][0] for tile in pins]
         print(f"{corner}: the port's edge at 0 ps with 20 ps of slew")

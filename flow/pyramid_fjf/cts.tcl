@@ -321,10 +321,12 @@ set core_arrival [mean_arrival $core_pins]
 # TILE CLOCK TRUNK
 # From the port over tile 5 to the channel below the centre, up to the
 # centre's middle, where two buffers drive the west and east crossings of
-# the channels, each crossing the same distance away. A crossing drives the
-# buffers beside the two tiles' clock pins nearest to it (plan, Clock
-# distribution). One hub for all four crossings, or a crossing driving the
-# pins themselves, left 60 to 66 ps at the far ends at SS.
+# the channels, each the same distance away. Each crossing drives the
+# buffers beside the clock pins of the two tiles named for it, which lie the
+# same distance from it (plan, Clock distribution). One hub for all four
+# crossings, or crossings that drove the pins themselves, left 60 to 66 ps
+# at the far ends at SS, and taking the nearest free crossing tile by tile
+# paired the tiles only by their order.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cluster_x [expr {[[odb::dbIntProperty_find $block cluster_x] getValue] / double($dbu)}]
 set cluster_y [expr {[[odb::dbIntProperty_find $block cluster_y] getValue] / double($dbu)}]
@@ -369,31 +371,32 @@ foreach {name parent x y} $tile_trunk {
   }
 }
 set pin_master [[ord::get_db] findMaster $tile_pin_buffer]
+set distances {}
 foreach iterm $tile_clock_pins {
   set box [$iterm getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set best ""
-  foreach crossing $crossings {
-    lassign $crossing inst x y
-    if {[llength [[[$inst findITerm Y] getNet] getITerms]] > $tile_pins_per_crossing} continue
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $inst]
-    }
-  }
   set tile [$iterm getInst]
+  set crossing [$block findInst tile_clock_[dict get $tile_crossings [$tile getName]]]
+  lassign [lsearch -inline -index 0 $crossings $crossing] crossing x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  lappend distances $distance
   set name tile_clock_[$tile getName]
   set inst [odb::dbInst_create $block $pin_master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
-  [$inst findITerm A] connect [[[lindex $best 1] findITerm Y] getNet]
+  [$inst findITerm A] connect [[$crossing findITerm Y] getNet]
   [$inst findITerm Y] connect $output
   $iterm connect $output
   $inst setLocation [expr {round($pin_x * $dbu) - [$pin_master getWidth] / 2}] [expr {round($pin_y * $dbu) - [$pin_master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  lappend tile_trunk $name [[lindex $best 1] getName] $pin_x $pin_y
-  puts [format "%s/clk_core on %s beside the pin, %.1f um from %s" [$tile getName] $name [lindex $best 0] [[lindex $best 1] getName]]
+  lappend tile_trunk $name [$crossing getName] $pin_x $pin_y
+  puts [format "%s/clk_core on %s beside the pin, %.1f um from %s" [$tile getName] $name $distance [$crossing getName]]
+}
+set spread [expr {[tcl::mathfunc::max {*}$distances] - [tcl::mathfunc::min {*}$distances]}]
+if {$spread > $tile_crossing_spread} {
+  error [format "tile clock trunk: the pins lie %.1f to %.1f um from their crossings" \
+    [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
 }
 detailed_placement
 estimate_parasitics -placement

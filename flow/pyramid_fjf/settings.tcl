@@ -119,7 +119,13 @@ set clock_balance_tolerance 20          ;# about half a BUFx4 with its wire at S
 set clock_balance_steps 20
 set tile_trunk_buffer BUFx16f_ASAP7_75t_L
 set tile_pin_buffer BUFx8_ASAP7_75t_L
-set tile_pins_per_crossing 2
+set tile_crossings {
+  u_tile0 nw  u_tile7 nw
+  u_tile1 ne  u_tile2 ne
+  u_tile3 se  u_tile4 se
+  u_tile5 sw  u_tile6 sw
+}
+set tile_crossing_spread 1.0            ;# um, most that the pins' distances to their crossings may differ
 set tile_trunk_inset 3.0                ;# from the cluster's south edge into the south band
 
 # GLOBAL ROUTE
