@@ -14,7 +14,10 @@ in the top's tree, the scan order by clock leaf and the tile's input hold
 budgets), made on the change and on trial builds of both levels before it
 was signed off. R28 came from a review of the release 1.3 halo map write,
 made on the RTL change by reading it and by proving the register block
-against release 1.2's. Each fix is a rule of the specification,
+against release 1.2's. R29 to R31 came from a review of the release 1.4
+clock distribution at the top (the tiles' clock trunk and the hold delay
+cells), made on the plan, the scripts and the release build by a reviewer
+who had no part in them. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -315,6 +318,42 @@ build.
        register resets, in both directions; ``make regs-proof-fails`` shows
        it failing on a copy that keeps the merged write; ``registers``
        (HALO_MAP 0 after writes over ones), ``reset_sweep``
+   * - R29
+     - 1.4. The trunk's estimate took each load on a branch of its own from
+       the driver, so the charge of both loads did not pass the shared run.
+       At the west hub it gave 40 ps at a crossing's input at SS where the
+       routed layout reads 52.2 ps (60 ps limit), and 38 ps at tiles 5 and
+       6 where try 6 of run record recovery-3 read 59 ps.
+     - low
+     - Each net is estimated as its Steiner tree, a shared run and then a
+       branch to each load (41 ps there now). The plan gives the estimate
+       beside the routed figures and the gap that the extraction's higher
+       wire resistance leaves.
+     - ``make clock-check-top`` measures every trunk pin at SS and FF
+   * - R30
+     - 1.4. Each tile pin took the nearest crossing with room left, tile by
+       tile, so tiles 7 and 3 reached the far crossing of their channel only
+       because tiles 5, 6 and 1, 2 were taken first. In the other order
+       tiles 1 and 5 would go to crossings 129 um away, with 29 ps of skew
+       between tiles and no check to stop it.
+     - medium
+     - The settings name the crossing of each tile (``tile_crossings``), and
+       the clock tree stage stops when the pins' distances to their
+       crossings differ by more than 1 um (``tile_crossing_spread``). The
+       same layout results.
+     - the clock tree stage's own stop, seen to fail with tile 7 on the
+       south-west crossing (44.9 to 52.2 um); ``make clock-check-top``
+   * - R31
+     - 1.4. The top's hold repair also resized existing buffers into the
+       delay cells: 158 in release 1.4 (121 input port buffers, 37 buffers
+       of other repair), which ``make cell-count`` and ``make
+       analysis-hold`` do not count as hold repair, since only inserted
+       cells carry its name.
+     - low
+     - The plan and run record release-1.4 state it. The goal counts the
+       cells that hold repair inserts (531 in the top); with the resized
+       buffers it would be 689, and 2,713 over the block, under the 5,000.
+     - ``make cell-count``
 
 Status
 ------
@@ -357,6 +396,16 @@ the gates' enables meet setup and hold at the top; and the tile's timing
 view reads the hold at every input group of all eight copies 0.7 to 7.8 ps
 more pessimistically than flat timing, so the top's sign-off through the
 view covers the tile's budget.
+
+R29 to R31 hold for release 1.4 and the flow after it: the layout of the
+fixed flow is byte-equal to the release's, whose clock checks passed at
+every pin, mode and corner (run record release-1.4). The review also found
+no fault in the cases that it worked: the balance of the tiles against the
+top's registers and of ``clk_cfg`` against ``clk_core``, hold across the
+tile boundary at FF, the stall path, the OCV on the trunk, the slews, the
+trunk buffers' places and the delay loop's stop, and the delay cells' DRC
+markers in the sampled windows. It did not time shift mode flat or look at
+crosstalk on the trunk.
 
 R28 holds for release 1.3. The register block was proved equal to release
 1.2's (run record recovery-2; since release 1.4 the proof runs as ``make

@@ -831,12 +831,12 @@ Clock distribution
 At the top ``clk_core`` enters from the south band at x = 189.7 um and
 reaches four kinds of sink: the feeders' 2,741 registers behind 84 clock
 gates in the west strip, 1,404 registers in the centre, 357 in the east
-strip, the six SRAM gates, and the eight tiles' ``clk_core`` pins. A query
+strip, the seven SRAM clock gates, and the eight tiles' ``clk_core`` pins. A query
 of the placed top puts each tile's pin in a vertical channel, 47 um above or
 below a crossing of the channels (x = 135.7 and 222.9 um, y = 114.8 and
-201.9 um). Behind each pin lie 7.9 fF and 152 to 166 ps of the tile's own
-tree at SS (its timing view), so the pins must see the edge about 160 ps
-before the top's registers do.
+201.9 um). Behind each pin lie 7.9 fF and 134 to 170 ps of the tile's own
+tree at SS (its timing view at 20 ps of slew, 152 ps in the middle), so the
+pins must see the edge about 150 ps before the top's registers do.
 
 Up to release 1.3 the tree builder took the tiles' pins as sinks with that
 insertion and ran an early branch across the die to each of them: 466
@@ -856,9 +856,13 @@ floorplan: the root in the south band, 3 um below the cluster and above the
 port, a feed buffer at the lower channel below the centre, two hub buffers
 in the middle of the centre slot (one for the west and one for the east
 crossings), a buffer at each of the four crossings, and a BUFx8 beside each
-tile's pin. Each crossing feeds the two pins nearest to it
-(``tile_pins_per_crossing``), so each tile sees five buffers and about 280
-um of wire behind the port, and every path has the same length. The run
+tile's pin. Each crossing feeds the two tiles whose pins lie 52 um from it
+in its channel (``tile_crossings``: tiles 0 and 7 the north-west crossing, 1
+and 2 the north-east, 3 and 4 the south-east, 5 and 6 the south-west), so
+each tile sees five buffers and about 280 um of wire behind the port, and
+every path has the same length. The clock tree stage stops if the pins'
+distances to their crossings differ by more than 1 um
+(``tile_crossing_spread``). The run
 from the root to the feed crosses tile 5 and must take M7, the only layer
 over a tile. The others take M6 across and M7 up and down, at default width
 (32 nm) and spacing. The trunk buffers are BUFx16f, the largest in the
@@ -869,8 +873,9 @@ come more than 20 ps before the mean of the top's registers, and each tile
 can still take its own.
 
 ``python3 scripts/tile_clock_trunk.py`` finds these places in the placed
-top's DEF and estimates each net with the platform's layer values and the
-Liberty tables, each load on a branch of its own:
+top's DEF and estimates each net as its Steiner tree (a shared run, then a
+branch to each load) with the platform's layer values and the Liberty
+tables:
 
 .. list-table:: Expected, from the port's edge (20 ps of slew)
    :header-rows: 1
@@ -881,22 +886,26 @@ Liberty tables, each load on a branch of its own:
      - worst slew (crossing inputs)
      - slew at the pins
    * - SS
-     - 184 ps
-     - 0 ps
-     - 40 ps
-     - 21 ps
+     - 180 to 183 ps
+     - 3 ps
+     - 41 ps
+     - 19 to 23 ps
    * - FF
-     - 121 ps
-     - 0 ps
-     - 30 ps
-     - 11 ps
+     - 124 ps
+     - 1 ps
+     - 36 ps
+     - 14 to 15 ps
 
 The build of run record recovery-3's try 7, whose layout release 1.4
 reproduces, took one delay buffer at the root. On the flow's extraction it
-read the pins at 227 to 236 ps at SS and 143 to 149 ps at FF, 45 to 52 ps
-at the crossings' inputs and 22 ps at the pins at SS. The estimate leaves
-out the root's delay buffer and the port's own edge, and its branches run
-straight, which the routes do not. One hub
+read the pins at 227 to 236 ps at SS and 143 to 149 ps at FF, and the
+crossings' inputs at 45 to 52 ps at SS and up to 47 ps at FF, with 22 ps at
+the pins. The arrivals take the root's delay buffer and the port's own edge
+on top of the estimate. The slews at the crossings read 11 ps over it,
+since the extraction gives the trunk's wires more resistance than the
+platform's layer values, and the routes add vias (review row R29); the 60
+ps limit keeps 8 ps in hand there. ``make
+clock-check-top`` measures every trunk pin. One hub
 for all four crossings, or crossings that drove the pins themselves, had
 left 60 to 66 ps at the far ends.
 
@@ -1043,8 +1052,11 @@ extraction, may also use the kit's delay cells HB1xp67 to HB4xp67 (RVT),
 which the kit settings otherwise exclude. At FF and a light load, HB4xp67
 gives 34 ps for 0.102 um2 where BUFx2 gives 13 ps for 0.073 um2, and the
 hold chains at the top's inputs need 7 to 19 ps each. Setup is repaired
-first, and the cells are excluded again after each hold repair. The tile's
-repair is unchanged.
+first, and the cells are excluded again after each hold repair. The repair
+also resizes existing buffers into delay cells where that mends hold: in
+release 1.4, 158 buffers (121 of them the input ports' buffers) besides the
+531 cells that it inserted, which alone carry its name and count against
+the hold cell goal. The tile's repair is unchanged.
 
 Timing-driven global placement keeps no buffers or sizes of its own at
 either level. On release 1.1 it made 10,697 of the top's 11,755 placement

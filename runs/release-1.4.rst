@@ -179,8 +179,11 @@ release 1.3's: its final DEF and its LEF are byte-equal to 1.3's.
      - 349.8 ps, 345.1 ps
      - 343.2 ps, 346.4 ps
 
-The top's clock tree is smaller and shallower because the tree builder no
-longer runs branches to the tiles. The wire is 2% longer, from the trunk and
+The hold cells above are those that hold repair inserted. It also resized
+158 existing buffers into delay cells (121 input port buffers and 37 of
+other repair), which keep their names and count under their origin (review
+row R31). The top's clock tree is smaller and shallower because the tree
+builder no longer runs branches to the tiles. The wire is 2% longer, from the trunk and
 the tree's changed leaves. The flat stall path lost 39 ps of setup at tile
 3, with 111.8 ps left.
 
