@@ -307,6 +307,17 @@ netlist, scan chain order and parasitics are new.
      - 29,870,122
      - ``a22786e9422ee8afecc3cbcb3fe5dd29293cbfb8e2d639d9b2cd530da78b302c``
 
+After the release
+-----------------
+
+Two commits follow the release. ``cd4bf27`` makes ``make analysis-hold``
+count the delay cells. ``9c54450`` names each tile's crossing in the
+settings and stops the clock tree stage when the tiles' pins lie at
+distances from their crossings that differ by over 1 um (review row R30).
+Its clock tree, route, ECO and final stages, run from this release's placed
+top, gave a final DEF byte-equal to the release's, and with tile 7 named
+for the south-west crossing the stage stopped (44.9 to 52.2 um).
+
 Open at this release
 --------------------
 
