@@ -831,12 +831,12 @@ Clock distribution
 At the top ``clk_core`` enters from the south band at x = 189.7 um and
 reaches four kinds of sink: the feeders' 2,741 registers behind 84 clock
 gates in the west strip, 1,404 registers in the centre, 357 in the east
-strip, the seven SRAM clock gates, and the eight tiles' ``clk_core`` pins. A query
-of the placed top puts each tile's pin in a vertical channel, 47 um above or
-below a crossing of the channels (x = 135.7 and 222.9 um, y = 114.8 and
-201.9 um). Behind each pin lie 7.9 fF and 134 to 170 ps of the tile's own
-tree at SS (its timing view at 20 ps of slew, 152 ps in the middle), so the
-pins must see the edge about 150 ps before the top's registers do.
+strip, the seven SRAM clock gates, and the eight tiles' ``clk_core`` pins. A
+query of the placed top puts each tile's pin in a vertical channel, 47 um
+above or below a crossing of the channels (x = 135.7 and 222.9 um, y = 114.8
+and 201.9 um). Behind each pin lie 7.9 fF and 134 to 170 ps of the tile's
+own tree at SS (its timing view at 20 ps of slew, 152 ps in the middle), so
+the pins must see the edge about 150 ps before the top's registers do.
 
 Up to release 1.3 the tree builder took the tiles' pins as sinks with that
 insertion and ran an early branch across the die to each of them: 466
@@ -862,15 +862,14 @@ and 2 the north-east, 3 and 4 the south-east, 5 and 6 the south-west), so
 each tile sees five buffers and about 280 um of wire behind the port, and
 every path has the same length. The clock tree stage stops if the pins'
 distances to their crossings differ by more than 1 um
-(``tile_crossing_spread``). The run
-from the root to the feed crosses tile 5 and must take M7, the only layer
-over a tile. The others take M6 across and M7 up and down, at default width
-(32 nm) and spacing. The trunk buffers are BUFx16f, the largest in the
-clock list, and the BUFx8 at each pin isolates its 7.9 fF from the
-crossing. A delay buffer goes in ahead of the root while the tiles'
-registers (pin arrival plus the middle of the tile view's clock tree path)
-come more than 20 ps before the mean of the top's registers, and each tile
-can still take its own.
+(``tile_crossing_spread``). The run from the root to the feed crosses tile 5
+and must take M7, the only layer over a tile. The others take M6 across and
+M7 up and down, at default width (32 nm) and spacing. The trunk buffers are
+BUFx16f, the largest in the clock list, and the BUFx8 at each pin isolates
+its 7.9 fF from the crossing. A delay buffer goes in ahead of the root while
+the tiles' registers (pin arrival plus the middle of the tile view's clock
+tree path) come more than 20 ps before the mean of the top's registers, and
+each tile can still take its own.
 
 ``python3 scripts/tile_clock_trunk.py`` finds these places in the placed
 top's DEF and estimates each net as its Steiner tree (a shared run, then a
@@ -901,13 +900,12 @@ reproduces, took one delay buffer at the root. On the flow's extraction it
 read the pins at 227 to 236 ps at SS and 143 to 149 ps at FF, and the
 crossings' inputs at 45 to 52 ps at SS and up to 47 ps at FF, with 22 ps at
 the pins. The arrivals take the root's delay buffer and the port's own edge
-on top of the estimate. The slews at the crossings read 11 ps over it,
-since the extraction gives the trunk's wires more resistance than the
-platform's layer values, and the routes add vias (review row R29); the 60
-ps limit keeps 8 ps in hand there. ``make
-clock-check-top`` measures every trunk pin. One hub
-for all four crossings, or crossings that drove the pins themselves, had
-left 60 to 66 ps at the far ends.
+on top of the estimate. The slews at the crossings read 11 ps over it, since
+the extraction gives the trunk's wires more resistance than the platform's
+layer values, and the routes add vias (review row R29); the 60 ps limit
+keeps 8 ps in hand there. ``make clock-check-top`` measures every trunk pin.
+One hub for all four crossings, or crossings that drove the pins themselves,
+had left 60 to 66 ps at the far ends.
 
 Resets
 ------
