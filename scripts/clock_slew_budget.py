@@ -169,6 +169,7 @@ def main():
     parser.add_argument('--skew-share', type=float, default=10.0, help='skew for slew in one level, ps')
     parser.add_argument('--hold-share', type=float, default=4.0, help='hold margin for slew, ps')
     parser.add_argument('--typical-limit', type=float, default=60.0, help="sign-off's typical clock slew, ps")
+    parser.add_argument('--step', type=int, default=5, help='step between candidate limits, ps')
     parser.add_argument('--register-load', type=float, default=2.88, help='clock-to-Q load, fF')
     arguments = parser.parse_args()
 
@@ -214,7 +215,7 @@ def main():
 
     print(f'\n{"limit ps":>8} {"skew ps":>8} {"hold ps":>8} {"clock-to-Q ps":>14}  verdict')
     chosen = None
-    for limit in range(int(target), int(target) + span + 1, 5):
+    for limit in range(int(target), int(target) + span + 1, arguments.step):
         shifts = worst(limit)
         skew = shifts['buffer delay'][0] + shifts['gate delay'][0]
         hold = shifts['hold time'][0]

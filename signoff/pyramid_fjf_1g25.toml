@@ -1,0 +1,78 @@
+# SPEED GRADE 1G25 (plan, Speed grade 1.25 GHz)
+# The grade's layout is release 1.4's to the routed ECO stage, built on the
+# grade's tile; its netlist before layout is release 1.4's, rebuilt in the
+# grade's folder.
+include = "signoff/pyramid_fjf_1g25.limits.toml"
+design = "designs/pyramid_fjf_1g25.json"
+patience = 4
+
+# clk_cfg is divided from clk_core outside the block, with rising edges
+# aligned at the pins, so paths between them are timed as synchronous.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# The tile views come from the grade's routed tile.
+[vars]
+tile_views = "build/1g25/fjf_tile/abstract"
+
+[files]
+synth = "build/1g25/release_1.4/pyramid_fjf/synth.v"
+def = "build/1g25/pyramid_fjf/final.def"
+gds = "build/1g25/pyramid_fjf/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pyramid_fjf_1g25.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pyramid_fjf_1g25.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fjf_tile"
+lef = "$tile_views/fjf_tile.lef"
+gds = "build/1g25/fjf_tile/final.gds"
+lib = { slow = "$tile_views/fjf_tile_ss.lib", typical = "$tile_views/fjf_tile_tt.lib", fast = "$tile_views/fjf_tile_ff.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers and the list window are word addressed, so address bits 1:0 are ignored"
+
+# FAULTS
+# The own checks of the grade's top, each on the built grade of a copy of the
+# project with one fault planted, as in release 1.4's configuration.
+[[fault]]
+name = "tile_clocked_from_port"
+build = "python3 scripts/plant_fault.py tile3-clock-from-port build/1g25/pyramid_fjf/final.v build/1g25/pyramid_fjf/final.v"
+command = "make GRADE=1g25 -o build/1g25/pyramid_fjf/final.v -o build/1g25/fjf_tile/final.v flat-timing-top"
+needs = ["build/1g25/pyramid_fjf/final.v", "build/1g25/pyramid_fjf/final.spef", "build/1g25/fjf_tile/final.v", "build/1g25/fjf_tile/final.spef"]
+says = "FLAT TIMING FAILED"
+
+[[fault]]
+name = "cell_and_wires_in_keepout"
+build = "python3 scripts/plant_keepout_fault.py --def build/1g25/pyramid_fjf --settings flow/pyramid_fjf/settings.tcl --out build/1g25/pyramid_fjf/final.def"
+command = "make GRADE=1g25 TOP_TILE_VIEWS=build/1g25/fjf_tile/abstract keepout-top"
+needs = ["build/1g25/pyramid_fjf/final.def", "build/1g25/fjf_tile/abstract/fjf_tile.lef"]
+says = "inside the keep-out"
