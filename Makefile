@@ -3,9 +3,10 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := build
 PYTHON ?= python3
 
+include flow/grade.mk
+BUILD := build$(if $(GRADE),/$(GRADE))
 include flow/kit.mk
 include tools/tools.mk
 
@@ -34,6 +35,8 @@ pyramid_fjf_BLACKBOXES := fjf_tile
 pyramid_fjf_CLOCKS := clk_core clk_cfg
 
 LEVELS := fjf_tile pyramid_fjf
+# A level's constraints in a mode, the grade's where one is built.
+level_sdc = constraints/$(1)$(grade_suffix).$(2).sdc
 STAGES := 1_floorplan 2_macros 3_pdn 4_pins 5_scan 6_global_place 7_detail_place
 stage_number = $(firstword $(subst _, ,$(1)))
 stage_name = $(patsubst $(call stage_number,$(1))_%,%,$(1))
@@ -43,7 +46,7 @@ stage_before = $(BUILD)/$(1)/$(word $(call stage_number,$(2)),synth.v $(addsuffi
 define level_variables
 $(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export DESIGN := $(1)
 $(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export RESULT_DIR := $(BUILD)/$(1)
-$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export SDC := constraints/$(1).func.sdc
+$(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export SDC := $(call level_sdc,$(1),func)
 $(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export MACRO_LIBS := $($(1)_MACRO_LIBS)
 $(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export MACRO_LEFS := $($(1)_MACRO_LEFS)
 $(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export BLACKBOXES := $($(1)_BLACKBOXES)
@@ -54,7 +57,8 @@ export THREADS PLATFORM_DIR TECH_LEF CELL_LEFS DONT_USE SYNTH_DONT_USE
 export CELL_LIBS := $(CELL_LIBS_SLOW)
 $(foreach level,$(LEVELS),$(eval $(call level_variables,$(level))))
 
-level_inputs = flow/common.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/pin_places.txt) constraints/$(1).func.sdc \
+level_inputs = flow/common.tcl flow/$(1)/settings.tcl $(if $(GRADE),flow/$(1)/settings_$(GRADE).tcl) \
+  $(wildcard flow/$(1)/pin_places.txt) $(call level_sdc,$(1),func) \
   $($(1)_MACRO_LIBS) $($(1)_MACRO_LEFS) --text "$(CELL_LIBS_SLOW) $(DONT_USE) $(THREADS)"
 run_logged = $(2) > $(1) 2>&1 || { tail -n 30 $(1); echo "failed, see $(1)"; exit 1; }
 
@@ -232,7 +236,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(view_build_$(1))/abstract/$(1).lef
 	$$(copy_view)
 $(HANDOFF)/$(1)/$(1)_%.lib: $(view_build_$(1))/abstract/$(1)_%.lib
 	$$(copy_view)
-$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1)$(grade_suffix).%.sdc
 	$$(copy_view)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
@@ -256,7 +260,7 @@ KEEPOUT_LAYERS := M1 M2 M3 M4 M5
 SENSOR_CELL := BUFx2_ASAP7_75t_R
 SENSOR_ROUTING_LAYERS := M2-M5
 READ_CORNERS := ss ff
-BUDGETS_SDC := constraints/pyramid_fjf.budgets.sdc
+BUDGETS_SDC := $(call level_sdc,pyramid_fjf,budgets)
 top_handoff = $(HANDOFF)/pyramid_fjf/pyramid_fjf
 read_abstract = BLOCK=pyramid_fjf BLOCK_LEF=$(1) BLOCK_LIBS="$(2)" KEEPOUT_SIZE=$(KEEPOUT_SIZE) \
   KEEPOUT_LAYERS="$(KEEPOUT_LAYERS)" SUPPLY_LAYER=M9 $(LAYOUT) flow/read_abstract.tcl
@@ -405,7 +409,15 @@ signoff-fast:
 	signoff run signoff/fjf_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/fjf_tile.fast
 	signoff run signoff/pyramid_fjf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pyramid_fjf.fast
 
+# Each speed grade's configurations and limits files are read as the sign-off
+# command reads them; the grade's builds and checks run in make signoff-GRADE.
+.PHONY: validate-grades
+validate-grades:
+	@$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),\
+	  signoff validate signoff/$(level)_$(grade).limits.toml && signoff validate signoff/$(level)_$(grade).toml &&)) true
+
 ci: signoff-fast
+	$(MAKE) validate-grades
 	$(MAKE) checks-tile
 	$(MAKE) eq-tile
 	$(MAKE) early-tile
@@ -420,7 +432,8 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/fjf_tile $(BUILD)/pyramid_fjf $(BUILD)/bad_floorplan $(HANDOFF) $(READ_DIR)
+	rm -rf $(BUILD)/fjf_tile $(BUILD)/pyramid_fjf $(BUILD)/bad_floorplan $(HANDOFF) $(READ_DIR) \
+	  $(if $(GRADE),$(GRADE_BASE_BUILD))
 
 include flow/backend.mk
 include flow/signoff.mk

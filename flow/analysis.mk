@@ -10,7 +10,7 @@ analysis_macro_libs_pyramid_fjf_ss := $(KIT_LIB)/fakeram7_128x64.lib $(KIT_LIB)/
 analysis_macro_libs_pyramid_fjf_ff := $(KIT_LIB)/fakeram7_128x64.lib $(KIT_LIB)/fakeregfile_128x64.lib \
   $(BUILD)/fjf_tile/abstract/fjf_tile_ff.lib
 analysis_session = DESIGN=$(1) RESULT_DIR=$(BUILD)/$(1) CELL_LIBS="$(CELL_LIBS_$(2))" \
-  MACRO_LIBS="$(analysis_macro_libs_$(1)_$(2))" SDC=constraints/$(1).func.sdc
+  MACRO_LIBS="$(analysis_macro_libs_$(1)_$(2))" SDC=$(call level_sdc,$(1),func)
 
 # HOLD REPAIR
 # Each level's hold chains at the clock tree stage, on the placement
@@ -60,7 +60,7 @@ analysis-pins:
 analysis-power:
 	@mkdir -p $(ANALYSIS)
 	@$(foreach level,$(LEVELS),\
-	  signoff run signoff/$(level).toml --only power --out $(ANALYSIS)/power_$(level) \
+	  signoff run signoff/$(level)$(grade_suffix).toml --only power --out $(ANALYSIS)/power_$(level) \
 	    > $(ANALYSIS)/power_$(level).log 2>&1; tail -n 1 $(ANALYSIS)/power_$(level).log | grep -q '^SIGNOFF PARTIAL' && \
 	  grep -h 'power_mw=' $(ANALYSIS)/power_$(level).log && \
 	  $(PYTHON) scripts/power_groups.py $(ANALYSIS)/power_$(level) $(BUILD)/$(level) --depth 2 &&) true
@@ -82,3 +82,26 @@ analysis-buffers:
 	    BUFFER_NETS=$(BUFFER_WORK)/nets.csv BUFFER_OUT=$(BUFFER_WORK)/reasons_$(layer).csv \
 	    BUFFER_WIRE_LAYER=$(filter-out setRC,$(layer)) $(LAYOUT) flow/placement_buffers.tcl) &&) true
 	@$(PYTHON) scripts/placement_buffers.py report $(BUILD)/pyramid_fjf --lef $(BUFFER_LEFS) --work $(BUFFER_WORK)
+
+# WHAT LIMITS A GRADE
+# Release 1.4's routed layouts, as the grade's folder rebuilds them, timed
+# at SS against the grade's constraints: the failing endpoints by cause, and
+# what LVT and then SLVT on their paths alone would give (flow/grade_paths.tcl,
+# scripts/grade_paths.py). The top is timed on release 1.4's tile.
+grade_base_macro_libs_fjf_tile := $(fjf_tile_MACRO_LIBS)
+grade_base_macro_libs_pyramid_fjf := $(KIT_LIB)/fakeram7_128x64.lib $(KIT_LIB)/fakeregfile_128x64.lib \
+  $(GRADE_BASE_BUILD)/fjf_tile/abstract/fjf_tile_ss.lib
+
+.PHONY: analysis-grade
+analysis-grade:
+	@test -n "$(GRADE)" || { echo "analysis-grade: set GRADE to a speed grade"; exit 1; }
+	@$(GRADE_BASE_MAKE) $(GRADE_BASE_BUILD)/fjf_tile/13_final.odb $(GRADE_BASE_BUILD)/pyramid_fjf/13_final.odb
+	@mkdir -p $(ANALYSIS)
+	@$(foreach level,$(LEVELS),\
+	  $(call run_logged,$(ANALYSIS)/grade_paths_$(level).log,DESIGN=$(level) RESULT_DIR=$(GRADE_BASE_BUILD)/$(level) \
+	    CELL_LIBS="$(filter-out $(call vt_libs_of,$(GRADE_FLAVOURS),SS),$(CELL_LIBS_SLOW))" \
+	    MACRO_LIBS="$(grade_base_macro_libs_$(level))" SDC=$(call level_sdc,$(level),func) \
+	    SWAP_LEFS="$(GRADE_CELL_LEFS)" SWAP_LIBS="$(call vt_libs_of,$(GRADE_FLAVOURS),SS)" SWAP_FIRST=L SWAP_SECOND=SL \
+	    PATHS_OUT=$(ANALYSIS)/grade_paths_$(level).rpt $(LAYOUT) flow/grade_paths.tcl) && \
+	  echo "$(level)" && grep -h '^grade paths' $(ANALYSIS)/grade_paths_$(level).log && \
+	  $(PYTHON) scripts/grade_paths.py $(ANALYSIS)/grade_paths_$(level).rpt &&) true

@@ -9,7 +9,8 @@ PYTHON_EXE ?= python3
 
 # The fakeregfiles and fakerams have no layout and stay empty cells in the
 # GDS, so they are black boxes to the decks.
-CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+CELL_GDS := $(strip $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(foreach flavour,$(GRADE_CELL_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds))
 GDS_ALLOW_EMPTY := fakeregfile_.* fakeram7_.*
 fjf_tile_MACRO_GDS :=
 pyramid_fjf_MACRO_GDS := $(BUILD)/fjf_tile/final.gds
@@ -27,9 +28,41 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call backend_variables,$(level))))
 
 backend_inputs = flow/corners.tcl flow/scan_order.tcl $($(1)_MACRO_LIBS_FAST) $(ROUTE_REPAIR_HOOK)
-$(foreach level,$(LEVELS),$(foreach stage,$(BACKEND_STAGES),\
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(if $(GRADE),12_eco),$(BACKEND_STAGES)),\
   $(eval $(call stage_rules,$(level),$(stage),$(call stage_before,$(level),$(stage)) \
     $(call backend_inputs,$(level))))))
+
+# SPEED GRADE ECO
+# A grade's ECO stage starts from release 1.4's routed ECO database, which a
+# make of release 1.4 rebuilds in a folder of its own under the grade's, the
+# top there on that release's own tile. The scan chains are release 1.4's. The grade's stamp holds that
+# database's content, so the grade is redone only when release 1.4's layout
+# or the grade's own inputs change.
+GRADE_BASE_BUILD := $(BUILD)/release_1.4
+GRADE_BASE_MAKE = $(MAKE) --no-print-directory GRADE= BUILD=$(GRADE_BASE_BUILD) \
+  TOP_TILE_VIEWS=$(GRADE_BASE_BUILD)/fjf_tile/abstract
+# The grade's netlist before layout is release 1.4's.
+SYNTH_BUILD := $(if $(GRADE),$(GRADE_BASE_BUILD),$(BUILD))
+
+define grade_rules
+$(GRADE_BASE_BUILD)/$(1)/12_eco.odb: FORCE
+	@$(GRADE_BASE_MAKE) $$@
+
+$(BUILD)/$(1)/12_eco.sum: $(GRADE_BASE_BUILD)/$(1)/12_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/grade_eco.tcl $(GRADE_BASE_BUILD)/$(1)/12_eco.odb \
+	  $$(call backend_inputs,$(1)) $(GRADE_CELL_LEFS) $$(call level_inputs,$(1))
+
+$(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/12_eco.sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "layout: $(1) 12_eco of grade $(GRADE)"
+	@$$(call run_logged,$(BUILD)/$(1)/logs/12_eco.log,GRADE_BASE=$(GRADE_BASE_BUILD)/$(1)/12_eco.odb \
+	  GRADE_LEFS="$(GRADE_CELL_LEFS)" $$(LAYOUT) flow/grade_eco.tcl)
+	@grep -h '^grade eco: flavour' $(BUILD)/$(1)/logs/12_eco.log
+	@cp $(GRADE_BASE_BUILD)/$(1)/scan_chains.txt $(GRADE_BASE_BUILD)/$(1)/scan_chains_stitched.txt $(BUILD)/$(1)/
+endef
+ifneq ($(GRADE),)
+$(foreach level,$(LEVELS),$(eval $(call grade_rules,$(level))))
+endif
 
 # FINAL VIEWS
 # The final stage writes the DEF and netlist that sign-off reads. The GDS is
@@ -81,7 +114,7 @@ view_macro_libs_ss = $($(1)_MACRO_LIBS)
 view_macro_libs_tt = $($(1)_MACRO_LIBS_TYPICAL)
 view_macro_libs_ff = $($(1)_MACRO_LIBS_FAST)
 
-$(TOP_VIEWS)/view.func.sdc: constraints/pyramid_fjf.func.sdc
+$(TOP_VIEWS)/view.func.sdc: $(call level_sdc,pyramid_fjf,func)
 	@mkdir -p $(@D)
 	@sed '/^ *set_driving_cell /d' $< > $@
 	@if grep -n set_driving_cell $@; then rm $@; echo "set_driving_cell is left in the views' SDC"; exit 1; fi
@@ -128,7 +161,7 @@ endif
 # and mode of the routed level. The skew limit is the specification's, and
 # the slew limit is the SDC's clock-path transition limit. Every pin's slew
 # goes to clock_slew_MODE_CORNER.csv beside the log.
-CLOCK_SKEW_LIMIT := 100
+CLOCK_SKEW_LIMIT := $(or $(GRADE_CLOCK_SKEW_LIMIT),100)
 MODES := func shift
 CORNERS := slow fast
 clock_check = DESIGN=$(1) RESULT_DIR=$(4) MACRO_LIBS="$($(1)_MACRO_LIBS)" \
@@ -141,7 +174,7 @@ define clock_check_rules
 clock-check-$(short_$(1)): $(BUILD)/$(1)/13_final.odb flow/clock_check.tcl
 	@$$(foreach mode,$(MODES),$$(foreach corner,$(CORNERS),\
 	  $$(call run_logged,$(BUILD)/$(1)/logs/clock_check_$$(mode)_$$(corner).log,\
-	    $$(call clock_check,$(1),$$(corner),constraints/$(1).$$(mode).sdc,$(BUILD)/$(1))) && \
+	    $$(call clock_check,$(1),$$(corner),$$(call level_sdc,$(1),$$(mode)),$(BUILD)/$(1))) && \
 	  grep -h '^clock check' $(BUILD)/$(1)/logs/clock_check_$$(mode)_$$(corner).log &&)) true
 endef
 $(foreach level,$(LEVELS),$(eval $(call clock_check_rules,$(level))))
@@ -231,7 +264,7 @@ FLAT_DIR := $(BUILD)/pyramid_fjf/flat
 FLAT_LEFS := $(filter-out %/fjf_tile.lef,$(pyramid_fjf_MACRO_LEFS)) $(fjf_tile_MACRO_LEFS)
 FLAT_MACRO_LIBS := $(filter-out %/fjf_tile_ss.lib,$(pyramid_fjf_MACRO_LIBS)) $(fjf_tile_MACRO_LIBS)
 flat_timing = FLAT_CORNER=$(1) FLAT_DIR=$(3) FLAT_LEFS="$(FLAT_LEFS)" \
-  FLAT_LIBS="$(CELL_LIBS_$(1)) $(FLAT_MACRO_LIBS)" SDC=constraints/pyramid_fjf.func.sdc \
+  FLAT_LIBS="$(CELL_LIBS_$(1)) $(FLAT_MACRO_LIBS)" SDC=$(call level_sdc,pyramid_fjf,func) \
   TOP_NETLIST=$(2)/final.v TOP_SPEF=$(BUILD)/pyramid_fjf/final.spef \
   TILE_NETLIST=$(BUILD)/fjf_tile/final.v TILE_SPEF=$(BUILD)/fjf_tile/final.spef \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/flat_timing.tcl

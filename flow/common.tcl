@@ -4,6 +4,10 @@ set reports $::env(RESULT_DIR)/reports
 file mkdir $reports
 set_thread_count $::env(THREADS)
 source flow/$design/settings.tcl
+# A speed grade's settings follow and change only what the grade needs.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$design/settings_$::env(GRADE).tcl
+}
 
 proc read_timing_views {} {
   foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {

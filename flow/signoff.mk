@@ -65,7 +65,7 @@ xcheck-rtl:
 	@$(call xcheck,xcheck_rtl,$(pyramid_fjf_RTL),$(SEQUENTIAL_MODEL),$(XCHECK_SIMULATE))
 
 xcheck-synth:
-	@$(call xcheck,xcheck_synth,$(BUILD)/pyramid_fjf/synth.v $(BUILD)/fjf_tile/final.v,$(CELL_MODELS),$(XCHECK_SIMULATE_NETLIST))
+	@$(call xcheck,xcheck_synth,$(SYNTH_BUILD)/pyramid_fjf/synth.v $(BUILD)/fjf_tile/final.v,$(CELL_MODELS),$(XCHECK_SIMULATE_NETLIST))
 
 xcheck-final:
 	@$(call xcheck,xcheck_final,$(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v,$(CELL_MODELS),$(XCHECK_SIMULATE_NETLIST))
@@ -116,9 +116,10 @@ define signoff_run_rules
 .PHONY: signoff-run-$(short_$(1))
 signoff-run-$(short_$(1)):
 	@mkdir -p $(BUILD)/signoff/logs
-	@signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/logs/run_$(1).log 2>&1; \
-	  tail -n 12 $(BUILD)/signoff/logs/run_$(1).log
-	@tail -n 1 $(BUILD)/signoff/logs/run_$(1).log | grep -q '^SIGNOFF PASS'
+	@signoff run signoff/$(1)$(grade_suffix).toml --out $(BUILD)/signoff/$(1)$(grade_suffix) \
+	  > $(BUILD)/signoff/logs/run_$(1)$(grade_suffix).log 2>&1; \
+	  tail -n 12 $(BUILD)/signoff/logs/run_$(1)$(grade_suffix).log
+	@tail -n 1 $(BUILD)/signoff/logs/run_$(1)$(grade_suffix).log | grep -q '^SIGNOFF PASS'
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_run_rules,$(level))))
 
@@ -134,7 +135,8 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
   xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
-  flat-timing:$(FLAT_TIMING_TARGET) cell-count:cell-count read-views:views,read-views
+  flat-timing:$(FLAT_TIMING_TARGET) cell-count:cell-count read-views:views,read-views \
+  $(if $(GRADE),pins-against-release-1.4:pins-against-base)
 
 .PHONY: signoff
 signoff:
@@ -148,3 +150,16 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and every own check passed"
+
+# SPEED GRADES
+# make signoff-1g25 builds and judges the 1.25 GHz grade as make signoff
+# does release 1.4, in build/1g25. Its LEFs are compared with those of
+# release 1.4 as rebuilt in the grade's folder.
+.PHONY: signoff-1g25 pins-against-base
+signoff-1g25:
+	@$(MAKE) --no-print-directory GRADE=1g25 signoff
+
+pins-against-base:
+	@test -n "$(GRADE)" || { echo "pins-against-base: only a grade has release 1.4 as its base"; exit 1; }
+	@$(GRADE_BASE_MAKE) lef
+	@$(MAKE) --no-print-directory pins-against-release PIN_RELEASE=$(GRADE_BASE_BUILD)/handoff

@@ -92,8 +92,8 @@ def read_ports(netlist, top):
 
 
 def cell_models(models, work):
-    # The kit models only the R flavour. The L cells behave alike, so each
-    # model file is copied with the L names and without its primitives.
+    # The kit models only the R flavour. The L and SL cells behave alike, so
+    # each model file is copied with their names and without its primitives.
     files = []
     for model in models:
         text = pathlib.Path(model).read_text()
@@ -101,9 +101,10 @@ def cell_models(models, work):
         if "_ASAP7_75t_R" not in text:
             continue
         text = re.sub(r"^primitive\b.*?^endprimitive\b", "", text, flags=re.M | re.S)
-        copy = work / pathlib.Path(model).name.replace("RVT", "LVT")
-        copy.write_text(text.replace("_ASAP7_75t_R", "_ASAP7_75t_L"))
-        files.append(str(copy.resolve()))
+        for flavour, name in (("L", "LVT"), ("SL", "SLVT")):
+            copy = work / pathlib.Path(model).name.replace("RVT", name)
+            copy.write_text(text.replace("_ASAP7_75t_R", "_ASAP7_75t_" + flavour))
+            files.append(str(copy.resolve()))
     return files
 
 

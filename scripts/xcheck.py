@@ -28,7 +28,7 @@ def main():
     if missing or not files or not models:
         fail("missing input: " + (" ".join(missing) or "no files given"))
 
-    # The kit models only the R flavour, so the L names are copied in.
+    # The kit models only the R flavour, so the L and SL names are copied in.
     work = pathlib.Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     listed = cell_models(models, work) + [str(pathlib.Path(path).resolve()) for path in files]

@@ -1,0 +1,18 @@
+# SPEED GRADE 1G25
+# clk_core at 1.25 GHz. Every stage up to and with the routed ECO is release
+# 1.4's, with release 1.4's settings; the grade's ECO stage then starts from that
+# database under the grade's constraints (plan, Speed grade 1.25 GHz).
+
+# FLAVOUR
+# Setup slack in ps that each path keeps at SS once its cells have taken a
+# faster flavour, the steps in order (LVT, then SLVT), and the rounds of
+# each step while paths stay under the margin.
+set flavour_margin 10
+set flavour_steps {L SL}
+set flavour_rounds 6
+
+# FINAL
+# Rows take the fill of their cells' flavour, so SLVT's fill is listed too.
+foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend filler_masters ${cell}_ASAP7_75t_SL
+}
