@@ -35,9 +35,14 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(if $(GRADE),12_eco),$(B
 # SPEED GRADE ECO
 # A grade's ECO stage starts from release 1.4's routed ECO database, which a
 # make of release 1.4 rebuilds in a folder of its own under the grade's, the
-# top there on that release's own tile. The scan chains are release 1.4's. The grade's stamp holds that
+# top there on that release's own tile. The scan chains, the netlist before
+# layout and the placed stage are release 1.4's, and are copied beside the
+# grade's stages for the checks that read them. The grade's stamp holds that
 # database's content, so the grade is redone only when release 1.4's layout
-# or the grade's own inputs change.
+# or the grade's own inputs change. The flavour is chosen on OpenROAD's
+# extraction of release 1.4's wires (base.spef), since the router's own
+# reads long nets lighter than sign-off's.
+EXTRACT := openroad -no_splash -exit
 GRADE_BASE_BUILD := $(BUILD)/release_1.4
 GRADE_BASE_MAKE = $(MAKE) --no-print-directory GRADE= BUILD=$(GRADE_BASE_BUILD) \
   TOP_TILE_VIEWS=$(GRADE_BASE_BUILD)/fjf_tile/abstract
@@ -48,17 +53,24 @@ define grade_rules
 $(GRADE_BASE_BUILD)/$(1)/12_eco.odb: FORCE
 	@$(GRADE_BASE_MAKE) $$@
 
-$(BUILD)/$(1)/12_eco.sum: $(GRADE_BASE_BUILD)/$(1)/12_eco.odb FORCE
-	@$(PYTHON) scripts/stamp.py $$@ flow/grade_eco.tcl $(GRADE_BASE_BUILD)/$(1)/12_eco.odb \
+$(BUILD)/$(1)/base.spef: $(GRADE_BASE_BUILD)/$(1)/12_eco.odb flow/grade_parasitics.tcl $($(1)_MACRO_LEFS)
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "parasitics: $(1) release 1.4's routed ECO layout"
+	@$$(call run_logged,$(BUILD)/$(1)/logs/base_parasitics.log,GRADE_BASE_DEF=$(GRADE_BASE_BUILD)/$(1)/12_eco.def \
+	  PARASITICS_OUT=$$@ $(EXTRACT) flow/grade_parasitics.tcl)
+
+$(BUILD)/$(1)/12_eco.sum: $(GRADE_BASE_BUILD)/$(1)/12_eco.odb $(BUILD)/$(1)/base.spef FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/grade_eco.tcl $(GRADE_BASE_BUILD)/$(1)/12_eco.odb $(BUILD)/$(1)/base.spef \
 	  $$(call backend_inputs,$(1)) $(GRADE_CELL_LEFS) $$(call level_inputs,$(1))
 
 $(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/12_eco.sum
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout: $(1) 12_eco of grade $(GRADE)"
 	@$$(call run_logged,$(BUILD)/$(1)/logs/12_eco.log,GRADE_BASE=$(GRADE_BASE_BUILD)/$(1)/12_eco.odb \
-	  GRADE_LEFS="$(GRADE_CELL_LEFS)" $$(LAYOUT) flow/grade_eco.tcl)
+	  GRADE_PARASITICS=$(BUILD)/$(1)/base.spef GRADE_LEFS="$(GRADE_CELL_LEFS)" $$(LAYOUT) flow/grade_eco.tcl)
 	@grep -h '^grade eco: flavour' $(BUILD)/$(1)/logs/12_eco.log
-	@cp $(GRADE_BASE_BUILD)/$(1)/scan_chains.txt $(GRADE_BASE_BUILD)/$(1)/scan_chains_stitched.txt $(BUILD)/$(1)/
+	@cp $(GRADE_BASE_BUILD)/$(1)/scan_chains.txt $(GRADE_BASE_BUILD)/$(1)/scan_chains_stitched.txt \
+	  $(GRADE_BASE_BUILD)/$(1)/synth.v $(GRADE_BASE_BUILD)/$(1)/7_detail_place.def $(BUILD)/$(1)/
 endef
 ifneq ($(GRADE),)
 $(foreach level,$(LEVELS),$(eval $(call grade_rules,$(level))))

@@ -9,7 +9,7 @@ source flow/corners.tcl
 # flavour of the same footprint, step by step as the settings list them.
 # The flavours' layouts differ only in their implant layers, so no wire is
 # touched. Setup and hold left over after that are repaired as the ECO stage
-# does, with the changed nets routed again.
+# does, on the router's extraction, with the changed nets routed again.
 read_db $::env(GRADE_BASE)
 foreach lef $::env(GRADE_LEFS) {
   read_lef $lef
@@ -22,7 +22,17 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 
-extract_routed
+# The flavour is chosen on OpenROAD's extraction of the same wires
+# (flow/grade_parasitics.tcl), which reads long nets as sign-off does. The
+# kit has one set of extraction rules, so both corners take it.
+proc read_base_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(GRADE_PARASITICS)
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+read_base_parasitics
 report_corners 12_grade_before
 
 # FLAVOUR
@@ -52,33 +62,45 @@ proc cells_under_margin {margin} {
   return [list [llength $paths] [dict keys $names]]
 }
 
-# The flavours by speed; a cell only ever moves to a faster one.
+# The flavours by speed; a cell only ever moves to a faster one. Each path
+# must keep the margin on both extractions: OpenROAD's, which sign-off's
+# reading follows, and the router's, on which the timing views are written
+# (the router's reads the tile's short nets heavier). A change of flavour
+# moves no wire, so the rounds on the router's extraction follow without a
+# new route.
 set flavour_rank {R 0 L 1 SL 2}
 set swapped [dict create]
-foreach flavour $flavour_steps {
-  for {set round 1} {$round <= $flavour_rounds} {incr round} {
-    lassign [cells_under_margin $flavour_margin] path_count names
-    set changed 0
-    foreach name $names {
-      set master [[[$block findInst $name] getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base from]} continue
-      if {[dict get $flavour_rank $from] >= [dict get $flavour_rank $flavour]} continue
-      set target ${base}_ASAP7_75t_$flavour
-      if {[[ord::get_db] findMaster $target] eq "NULL"} continue
-      replace_cell $name $target
-      dict set swapped $name $target
-      incr changed
+proc swap_rounds {label} {
+  foreach flavour $::flavour_steps {
+    for {set round 1} {$round <= $::flavour_rounds} {incr round} {
+      lassign [cells_under_margin $::flavour_margin] path_count names
+      set changed 0
+      foreach name $names {
+        set master [[[$::block findInst $name] getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base from]} continue
+        if {[dict get $::flavour_rank $from] >= [dict get $::flavour_rank $flavour]} continue
+        set target ${base}_ASAP7_75t_$flavour
+        if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+        replace_cell $name $target
+        dict set ::swapped $name $target
+        incr changed
+      }
+      puts "grade eco: $label, $flavour round $round, $path_count paths under $::flavour_margin ps, $changed cells to $flavour"
+      if {$changed == 0} break
     }
-    puts "grade eco: $flavour round $round, $path_count paths under $flavour_margin ps, $changed cells to $flavour"
-    if {$changed == 0} break
   }
 }
+swap_rounds "OpenROAD's extraction"
+extract_routed
+swap_rounds "the router's extraction"
 set counts [dict create]
 dict for {name master} $swapped {
   regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour
   dict incr counts $flavour
 }
 puts "grade eco: flavour changed on [dict size $swapped] cells ([join [lmap {k v} $counts {list $v $k}] {, }])"
+report_corners 12_grade_flavour_router
+read_base_parasitics
 report_corners 12_grade_flavour
 
 # REPAIR
@@ -109,7 +131,12 @@ proc net_pins {} {
   return $pins
 }
 
-for {set round 1} {$round <= $eco_rounds && [violations_left]} {incr round} {
+# Whether anything is left is judged on OpenROAD's extraction, as sign-off
+# would judge it; each repair round routes and is judged on the router's,
+# as the ECO stage judges.
+set repair [violations_left]
+extract_routed
+for {set round 1} {$round <= $eco_rounds && $repair} {incr round} {
   set pins_before [net_pins]
   global_route -start_incremental
   repair_timing -setup -setup_margin [dict get $setup_margins eco]
@@ -138,6 +165,7 @@ for {set round 1} {$round <= $eco_rounds && [violations_left]} {incr round} {
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
   extract_routed
   report_corners 12_grade_round_$round
+  set repair [violations_left]
 }
 
 save_stage 12_eco

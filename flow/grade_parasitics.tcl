@@ -1,0 +1,33 @@
+# PARASITICS FOR A SPEED GRADE'S FLAVOUR CHOICE
+# Extracts release 1.4's routed ECO layout (its DEF) with OpenROAD's own
+# extraction and the kit's rules, the vias at the platform's resistances.
+# The router's extraction reads long nets up to 8% lighter than this one,
+# which sign-off also gives, and a path on such nets missed sign-off by 8 ps
+# where the router's extraction left it 14 ps (plan, Speed grade 1.25 GHz).
+# A change of flavour moves no wire, so the grade's ECO stage times its
+# flavour choice on these parasitics.
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(GRADE_BASE_DEF)
+
+# The platform gives each via layer's resistance in kOhm.
+set rc [open $::env(PLATFORM_DIR)/setRC.tcl]
+set vias 0
+foreach line [split [read $rc] \n] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+    incr vias
+  }
+}
+close $rc
+if {$vias == 0} {
+  puts "grade parasitics: no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
+  exit 1
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(PARASITICS_OUT)
+puts "grade parasitics: $vias via layers, written to $::env(PARASITICS_OUT)"
