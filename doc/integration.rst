@@ -18,7 +18,8 @@ LEFs needs no new ones; the top's GDS, timing views, netlist and parasitics
 are new. The SRAMs are clocked only in the cycles that use them,
 which changes nothing at the ports, and every clock pin inside sees at most
 60 ps of slew. Figures that no later release changed still name
-release-1.0 to release-1.3.
+release-1.0 to release-1.3. Release 1.5 adds a faster bin of release 1.4,
+closed at 1.25 GHz in the same slot (Speed grade 1.25 GHz, below).
 
 Outline and layers
 ------------------
@@ -451,6 +452,67 @@ was set should be marked bad by the chip, since the jet words carry no sign.
 The sign rests on the flags that the block takes: a drift that a start flag
 set in error makes, or one that arises before a reference, and events that
 lose both flags, are not shown (review rows R19 and R20).
+
+Speed grade 1.25 GHz (release 1.5)
+----------------------------------
+
+The block also comes as a faster bin, grade ``1g25``, with the same
+function, outline, pins, keep-out, supply straps and scan chains as
+release 1.4. It is release 1.4's layout with 276 cells of the tile and 135
+of the top in faster flavours (plan, Speed grade 1.25 GHz; run record
+grade-1g25). Its views are built by ``make GRADE=1g25 views`` in
+``build/1g25/handoff`` and read back by ``make GRADE=1g25 read-views``.
+
+.. list-table:: Clocks and budgets of the grade
+   :header-rows: 1
+
+   * - item
+     - grade 1g25
+     - release 1.4
+   * - ``clk_core`` period, uncertainty (setup, hold)
+     - 800.0 ps, 27 ps, 8 ps
+     - 888.9 ps, 27 ps, 8 ps
+   * - ``clk_cfg`` period, uncertainty
+     - 1,600.0 ps, 53 ps, 8 ps
+     - 1,777.8 ps, 53 ps, 8 ps
+   * - mean insertion delay, SS, TT, FF
+     - 343.2, 259.5, 211.9 ps (``clk_core``); 346.4, 256.6, 204.7 ps
+       (``clk_cfg``)
+     - the same
+   * - ``tower_*``, ``jet_*`` and other ports, input and output budget
+     - 400 ps, 320 ps
+     - 444 ps, 356 ps
+   * - ``axi_*``, input and output budget
+     - 720 ps, 720 ps
+     - 800 ps, 800 ps
+   * - scan shift, both clocks
+     - 100 MHz, budgets 4.0 ns
+     - the same
+   * - clock-pin slew inside, every corner and mode
+     - at most 57 ps (55.3 ps measured)
+     - at most 60 ps
+   * - ``clk_core`` skew over all flops, SS and FF
+     - 53.0 ps, 35.6 ps (limit 90)
+     - 53.0 ps, 35.5 ps (limit 100)
+   * - power of the block on the reference workload, TT
+     - 70.94 mW, with each SRAM at an assumed 2.2 mW
+     - 64.27 mW, 2.0 mW a SRAM
+   * - static drop in the tile and the top, VDD
+     - 0.27% and 1.37%
+     - 0.25% and 1.23%
+
+The grade's views differ from release 1.4's as follows.
+
+- LEF. The tile's is byte-equal to release 1.4's, since the tile has no
+  SLVT cell. The top's has the same outline and pins (``make
+  pins-against-base``) and adds SLVT implant obstructions over its footprint
+  beside the LVT and RVT ones.
+- GDS, netlist and Liberty. Cells change flavour, so the cell names in the
+  netlist and the layouts' implant shapes differ, and the timing views are
+  faster on the changed paths. The SPEF holds release 1.4's parasitics,
+  since no wire moved; only the cell names on its pins differ.
+- SDC. The grade's constraints (``pyramid_fjf.func.sdc`` in the grade's
+  hand-off) carry its periods, budgets and the 57 ps clock slew limit.
 
 Open items and known limitations
 --------------------------------

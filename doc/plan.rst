@@ -1301,3 +1301,193 @@ regs-proof-fails`` sees it reject a copy with the merged halo map write.
 LEF (outline, every pin's direction, use, layer and shapes) with those of an
 earlier release's hand-off folder, and ``make pins-against-release-fails``
 sees it reject a top LEF with one pin moved by a track.
+
+Speed grade 1.25 GHz
+--------------------
+
+The chip also takes a faster bin of this block. The grade ``1g25`` is
+release 1.4 closed at ``clk_core`` 1.25 GHz: the same function, RTL,
+outline, pins, floorplan, clock trees and routes, so that it drops into the
+same slot. Release 1.4 stays the main design, and ``make signoff`` builds
+and judges it as before.
+
+Targets
+~~~~~~~
+
+The grade's targets stand in its own limits files
+(``signoff/fjf_tile_1g25.limits.toml``, ``signoff/pyramid_fjf_1g25.limits.toml``,
+not locked); every other target is as for release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - grade
+     - release 1.4
+   * - ``clk_core`` period, setup and hold uncertainty
+     - 800.0 ps, 27 ps, 8 ps
+     - 888.9 ps, 27, 8
+   * - ``clk_cfg`` (divided by two, synchronous)
+     - 1,600.0 ps, 53 ps, 8 ps
+     - 1,777.8 ps, 53, 8
+   * - ``tower_*``, ``jet_*`` and other ports, input and output budget
+     - 400 ps, 320 ps
+     - 444, 356
+   * - ``axi_*``, input and output
+     - 720 ps, 720 ps
+     - 800, 800
+   * - scan shift, both clocks
+     - 100 MHz
+     - 100 MHz
+   * - ``clk_core`` skew over the hierarchy, flat
+     - 90 ps
+     - 100 ps
+   * - clock-path slew
+     - 57 ps (below)
+     - 60 ps
+   * - SRAM power for power and IR drop
+     - 2.2 mW each
+     - 2.0 mW
+   * - power on the reference workload
+     - 74.4 mW
+     - 67.0 mW
+   * - cell area, tile and top
+     - 3,339 and 4,043 um2
+     - 3,180 and 3,850 um2
+
+An event then takes at most 506 cycles, 404.8 ns at 800 ps.
+
+What limits the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1g25 analysis-grade`` times release 1.4's routed layouts, as
+the grade's build folder rebuilds them (``build/1g25/release_1.4``), at SS
+against the grade's constraints, the top on release 1.4's tile. It sorts
+each failing endpoint's worst path by one cause, in this order: a port at
+either end (port budget), a stage that drives over 4 fF with over 80 ps of
+slew (drive), a capture clock at least 20 ps before the launch clock with
+the path passing at equal arrivals (clock arrival), wires and buffers taking
+40% of the path (wire and repeaters), RVT cells taking half the cells' delay
+(cell flavour), and otherwise logic depth (``scripts/grade_paths.py``). It
+then swaps the cells on the failing paths, in that session only, first to
+LVT and then to SLVT, and times the design again.
+
+.. list-table:: Release 1.4 at 800 ps, SS, setup
+   :header-rows: 1
+
+   * - level
+     - failing endpoints
+     - worst, total
+     - by cause
+     - cells on the paths to LVT
+     - all of them to SLVT
+   * - tile
+     - 34
+     - -58.3 ps, -641.5 ps
+     - drive 30 (worst -37.3), cell flavour 3 (-58.3), clock arrival 1
+       (-5.0)
+     - 224 cells: +1.0 ps, none failing
+     - 286 cells: +1.1 ps
+   * - top
+     - 13
+     - -24.0 ps, -106.8 ps
+     - drive 10 (-24.0), port budget 2 (-7.0), clock arrival 1 (-21.7)
+     - 9 cells: -21.4 ps, 5 failing
+     - 66 cells: +1.0 ps, none failing
+
+The tile's misses all lie in the pipeline's ring and seed sums behind
+``l4_towers``, ``l4_own`` and ``l3_index``: ripple chains of 9 to 19
+stages of ``FAx1`` and small gates, 59 to 100% RVT, with under 20% of the
+delay in wires and the capture clock 20 to 37 ps early (gated branches).
+The worst path is 19 stages with 1% in wires. The top's misses are the
+sequencer's window state to its pass, phase and next-row registers (15 to
+17 stages, already all LVT, 47 ps of capture clock early), one feeder
+path, and the scan outputs of tiles 1 and 2 through five repeaters across
+the die (the tile's own 399 ps arc plus 165 ps of LVT buffers against the
+320 ps output budget).
+
+No miss needs wires, repeaters, a floorplan or pin change, or another
+clock arrival: the flavour of the cells on the failing paths alone closes
+both levels, the tile with LVT, the top with SLVT on its all-LVT paths.
+The grade is therefore release 1.4's layout with faster cells on the paths
+that need them. The clock trees keep their cells, so their insertion,
+skew and slews stay release 1.4's. In the grade the flat ``clk_core`` skew
+is 53.0 ps at SS and 35.6 ps at FF (limit 90), and the worst clock-pin slew
+55.3 ps at the top (the jet FIFO's write gate, ``GCLK``) and 52.2 ps on the
+tiles' trunk.
+
+Flavour by path
+~~~~~~~~~~~~~~~
+
+The grade's build rebuilds release 1.4 to its routed ECO stage in
+``build/1g25/release_1.4`` with a make of release 1.4 (its RTL, settings
+and constraints), and its ECO stage (``flow/grade_eco.tcl``) starts from
+that database under the grade's constraints. The kit's L, R and SL cells
+differ only in their implant layers, so a change of flavour moves no pin
+and touches no wire. In rounds, every endpoint under the grade's margin at
+SS gives the standard cells on its worst path, clock tree cells aside, and
+each of them that is slower than the step's flavour takes it: first LVT,
+up to six rounds while paths stay under the margin, then SLVT for the
+paths that LVT did not lift. Setup or hold left after that would be
+repaired as release 1.4's ECO stage repairs (setup first, its hold margins
+and delay cells, the changed nets routed again); in the grade nothing was
+left. The final stage then fills the rows with the fill of each cell's
+flavour, SLVT's included.
+
+Each path must keep the margin on two extractions of the same wires. The
+router's own, on which the flow and the timing views run, reads the long
+nets of the top lighter than sign-off's (5 to 8% on the nets of a path
+across the centre, which read +13.8 ps in the flow and -8.1 ps at
+sign-off), and the tile's short nets heavier. OpenROAD's extraction with
+the kit's rules and the platform's via resistances
+(``flow/grade_parasitics.tcl``) gives what sign-off reads: the router
+timing sign-off's SPEF read that path at -8.4 ps. The rounds therefore run
+on OpenROAD's extraction first and then on the router's (run record
+grade-1g25).
+
+The margin is 10 ps of setup at SS (``flavour_margin`` in the grade's
+settings), about 1% of the period. It was chosen, not measured: it is over
+the routed stage's setup gap to sign-off (1.4 ps, see Repair margins) and
+leaves room for the top's view of the tile.
+
+We expected from the analysis the tile at about +10 ps with 300 cells in
+LVT and no SLVT, the top at about +10 ps with under 100 cells in SLVT, cell
+area unchanged, and power up with the clock (64.27 mW x 1.11 = 71.4 mW at 2
+mW a SRAM) and the swapped cells' leakage. Sign-off gave the tile +21.0 ps
+with 276 cells in LVT, the top +15.6 ps with 118 cells in SLVT and 17 in
+LVT (0.50% SLVT), hold +9.3 and +9.6 ps, the same cell area, and 70.94 mW
+with the SRAMs at 2.2 mW.
+
+Port budgets and clock slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's budgets keep release 1.4's shares of the period (plan, Tile port
+budgets): 480 ps input delay for the list, load and threshold ports and the
+results, 558 ps for the fill buses, 270 ps for the stall (plus the early
+clock of 80 ps until the tree is built), and 480 ps for reset and scan. The
+analysis found no tile port under the grade's budgets.
+
+The clock-path slew limit is derived as for release 1.4 (see Clock slew)
+with the grade's skew: 90 ps over both levels, less 30 ps for each level's
+tree and 20 ps for the tiles' balance at the top, leaves 10 ps for slew, 5
+ps a level. ``python3 scripts/clock_slew_budget.py --skew-share 5 --step
+1`` on the SS ``SEQ`` and ``INVBUF`` libraries of both flavours gives 4.6 ps
+of skew a level at 57 ps and 5.3 ps at 58 ps, 2.2 ps of hold at 57 ps, so
+the limit is **57 ps**, set in every SDC of the grade. Release 1.4's worst
+clock-pin slew, 55.3 ps at the top, is under it.
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+``make signoff-1g25`` (``make GRADE=1g25 signoff``) does for the grade what
+``make signoff`` does for release 1.4, in ``build/1g25``: it rebuilds both
+levels, runs the sign-off command on ``signoff/fjf_tile_1g25.toml`` and
+``signoff/pyramid_fjf_1g25.toml`` and every own check with the grade's
+constraints and limits (clock check at 57 ps and a flat skew of 90 ps), and
+compares both LEFs with release 1.4's as the grade's folder rebuilds them
+(``pins-against-base``). The grade's constraints are
+``constraints/LEVEL_1g25.MODE.sdc``, its settings
+``flow/LEVEL/settings_1g25.tcl`` after release 1.4's, and its make settings
+``flow/grade.mk``. CI reads the grade's configurations and limits files
+with ``signoff validate`` (``make validate-grades``); the grade's build and
+every check of it run only in ``make signoff-1g25``.

@@ -486,3 +486,35 @@ the design area with the tower buffer.
      -
      - 0
      - 53911
+   * - `grade-1g25 <grade-1g25.rst>`_ (try 1, tile at 800 ps)
+     - sign-off
+     - 21.0
+     - 0
+     - 7.9
+     -
+     - 0
+     - 3444
+   * - grade-1g25 (try 1, top at 800 ps)
+     - sign-off
+     - -8.1
+     - -8.1
+     - 9.6
+     -
+     - 0
+     - 53911
+   * - grade-1g25 (try 3, tile at 800 ps)
+     - sign-off
+     - 21.0
+     - 0
+     - 9.3
+     -
+     - 0
+     - 3444
+   * - grade-1g25 (try 3, top at 800 ps)
+     - sign-off
+     - 15.6
+     - 0
+     - 9.6
+     -
+     - 0
+     - 53911
