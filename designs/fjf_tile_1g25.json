@@ -80,7 +80,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/fjf_tile.func.sdc"
+      "constraints/fjf_tile_1g25.func.sdc"
     ]
   },
   "goal": {

@@ -91,7 +91,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pyramid_fjf.func.sdc"
+      "constraints/pyramid_fjf_1g25.func.sdc"
     ]
   },
   "goal": {

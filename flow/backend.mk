@@ -28,7 +28,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call backend_variables,$(level))))
 
 backend_inputs = flow/corners.tcl flow/scan_order.tcl $($(1)_MACRO_LIBS_FAST) $(ROUTE_REPAIR_HOOK)
-$(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(if $(GRADE),12_eco),$(BACKEND_STAGES)),\
+$(foreach level,$(LEVELS),$(foreach stage,$(if $(GRADE),13_final,$(BACKEND_STAGES)),\
   $(eval $(call stage_rules,$(level),$(stage),$(call stage_before,$(level),$(stage)) \
     $(call backend_inputs,$(level))))))
 
@@ -53,20 +53,35 @@ define grade_rules
 $(GRADE_BASE_BUILD)/$(1)/12_eco.odb: FORCE
 	@$(GRADE_BASE_MAKE) $$@
 
-$(BUILD)/$(1)/base.spef: $(GRADE_BASE_BUILD)/$(1)/12_eco.odb flow/grade_parasitics.tcl $($(1)_MACRO_LEFS)
-	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "parasitics: $(1) release 1.4's routed ECO layout"
-	@$$(call run_logged,$(BUILD)/$(1)/logs/base_parasitics.log,GRADE_BASE_DEF=$(GRADE_BASE_BUILD)/$(1)/12_eco.def \
-	  PARASITICS_OUT=$$@ $(EXTRACT) flow/grade_parasitics.tcl)
+$(BUILD)/$(1)/12_trunk.sum: $(GRADE_BASE_BUILD)/$(1)/12_eco.odb FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/grade_trunk.tcl $(GRADE_BASE_BUILD)/$(1)/12_eco.odb \
+	  $$(call backend_inputs,$(1)) $$(call level_inputs,$(1))
 
-$(BUILD)/$(1)/12_eco.sum: $(GRADE_BASE_BUILD)/$(1)/12_eco.odb $(BUILD)/$(1)/base.spef FORCE
-	@$(PYTHON) scripts/stamp.py $$@ flow/grade_eco.tcl $(GRADE_BASE_BUILD)/$(1)/12_eco.odb $(BUILD)/$(1)/base.spef \
+$(BUILD)/$(1)/12_trunk.odb: $(BUILD)/$(1)/12_trunk.sum
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "layout: $(1) 12_trunk of grade $(GRADE)"
+	@$$(call run_logged,$(BUILD)/$(1)/logs/12_trunk.log,GRADE_BASE=$(GRADE_BASE_BUILD)/$(1)/12_eco.odb \
+	  THREADS=$(ROUTE_THREADS) $$(LAYOUT) flow/grade_trunk.tcl)
+	@grep -h '^grade trunk' $(BUILD)/$(1)/logs/12_trunk.log
+
+$(BUILD)/$(1)/base.spef: $(BUILD)/$(1)/12_trunk.odb flow/parasitics.tcl $($(1)_MACRO_LEFS)
+	@echo "parasitics: $(1) 12_trunk of grade $(GRADE)"
+	@$$(call run_logged,$(BUILD)/$(1)/logs/base_parasitics.log,PARASITICS_DEF=$(BUILD)/$(1)/12_trunk.def \
+	  PARASITICS_OUT=$$@ $(EXTRACT) flow/parasitics.tcl)
+
+# The grade's clock check reads OpenROAD's extraction of the final layout.
+$(BUILD)/$(1)/final_openroad.spef: $(BUILD)/$(1)/final.def flow/parasitics.tcl $($(1)_MACRO_LEFS)
+	@echo "parasitics: $(1) final layout of grade $(GRADE)"
+	@$$(call run_logged,$(BUILD)/$(1)/logs/final_parasitics.log,PARASITICS_DEF=$(BUILD)/$(1)/final.def \
+	  PARASITICS_OUT=$$@ $(EXTRACT) flow/parasitics.tcl)
+
+$(BUILD)/$(1)/12_eco.sum: $(BUILD)/$(1)/12_trunk.odb $(BUILD)/$(1)/base.spef FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/grade_eco.tcl $(BUILD)/$(1)/12_trunk.odb $(BUILD)/$(1)/base.spef \
 	  $$(call backend_inputs,$(1)) $(GRADE_CELL_LEFS) $$(call level_inputs,$(1))
 
 $(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/12_eco.sum
-	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "layout: $(1) 12_eco of grade $(GRADE)"
-	@$$(call run_logged,$(BUILD)/$(1)/logs/12_eco.log,GRADE_BASE=$(GRADE_BASE_BUILD)/$(1)/12_eco.odb \
+	@$$(call run_logged,$(BUILD)/$(1)/logs/12_eco.log,GRADE_BASE=$(BUILD)/$(1)/12_trunk.odb \
 	  GRADE_PARASITICS=$(BUILD)/$(1)/base.spef GRADE_LEFS="$(GRADE_CELL_LEFS)" $$(LAYOUT) flow/grade_eco.tcl)
 	@grep -h '^grade eco: flavour' $(BUILD)/$(1)/logs/12_eco.log
 	@cp $(GRADE_BASE_BUILD)/$(1)/scan_chains.txt $(GRADE_BASE_BUILD)/$(1)/scan_chains_stitched.txt \
@@ -178,12 +193,12 @@ MODES := func shift
 CORNERS := slow fast
 clock_check = DESIGN=$(1) RESULT_DIR=$(4) MACRO_LIBS="$($(1)_MACRO_LIBS)" \
   MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" CELL_LIBS_FAST="$(CELL_LIBS_FAST)" \
-  CHECK_STAGE=13_final CHECK_CORNER=$(2) CHECK_SDC=$(3) \
+  CHECK_STAGE=13_final CHECK_CORNER=$(2) CHECK_SDC=$(3) $(if $(GRADE),CHECK_PARASITICS=$(4)/final_openroad.spef) \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/clock_check.tcl
 
 define clock_check_rules
 .PHONY: clock-check-$(short_$(1))
-clock-check-$(short_$(1)): $(BUILD)/$(1)/13_final.odb flow/clock_check.tcl
+clock-check-$(short_$(1)): $(BUILD)/$(1)/13_final.odb flow/clock_check.tcl $(if $(GRADE),$(BUILD)/$(1)/final_openroad.spef)
 	@$$(foreach mode,$(MODES),$$(foreach corner,$(CORNERS),\
 	  $$(call run_logged,$(BUILD)/$(1)/logs/clock_check_$$(mode)_$$(corner).log,\
 	    $$(call clock_check,$(1),$$(corner),$$(call level_sdc,$(1),$$(mode)),$(BUILD)/$(1))) && \

@@ -53,9 +53,15 @@ if {[llength $unlimited]} {
 }
 
 # EXTRACTED LAYOUT
+# A speed grade reads OpenROAD's extraction, which loads long clock nets as
+# sign-off does.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+if {[info exists ::env(CHECK_PARASITICS)]} {
+  read_spef $::env(CHECK_PARASITICS)
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 
 # CLOCK NETWORK
 # The network is walked from each clock port through every cell that passes

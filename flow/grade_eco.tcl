@@ -23,7 +23,7 @@ lassign [split $routing_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 
 # The flavour is chosen on OpenROAD's extraction of the same wires
-# (flow/grade_parasitics.tcl), which reads long nets as sign-off does. The
+# (flow/parasitics.tcl), which reads long nets as sign-off does. The
 # kit has one set of extraction rules, so both corners take it.
 proc read_base_parasitics {} {
   foreach corner {slow fast} {
@@ -69,6 +69,16 @@ proc cells_under_margin {margin} {
 # moves no wire, so the rounds on the router's extraction follow without a
 # new route.
 set flavour_rank {R 0 L 1 SL 2}
+# A cell that the kit settings exclude keeps its flavour: release 1.4's
+# hold repair put the delay cells in, and no repair may take them.
+proc dont_use {master} {
+  foreach pattern $::env(DONT_USE) {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
 set swapped [dict create]
 proc swap_rounds {label} {
   foreach flavour $::flavour_steps {
@@ -80,7 +90,7 @@ proc swap_rounds {label} {
         if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base from]} continue
         if {[dict get $::flavour_rank $from] >= [dict get $::flavour_rank $flavour]} continue
         set target ${base}_ASAP7_75t_$flavour
-        if {[[ord::get_db] findMaster $target] eq "NULL"} continue
+        if {[[ord::get_db] findMaster $target] eq "NULL" || [dont_use $target]} continue
         replace_cell $name $target
         dict set ::swapped $name $target
         incr changed

@@ -9,6 +9,13 @@ synth = "build/1g25/release_1.4/fjf_tile/synth.v"
 def = "build/1g25/fjf_tile/final.def"
 gds = "build/1g25/fjf_tile/final.gds"
 
+# FROZEN
+# The grade is release 1.4's routed ECO layout with cells in other flavours.
+[frozen]
+start = "build/1g25/release_1.4/fjf_tile/12_eco.def"
+keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6"]
+
 # MODES
 [[mode]]
 name = "func"

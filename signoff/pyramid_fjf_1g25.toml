@@ -19,6 +19,15 @@ synth = "build/1g25/release_1.4/pyramid_fjf/synth.v"
 def = "build/1g25/pyramid_fjf/final.def"
 gds = "build/1g25/pyramid_fjf/final.gds"
 
+# FROZEN
+# The grade is release 1.4's routed ECO layout with cells in other flavours
+# and one more trunk buffer. That buffer's three nets are routed again, and
+# the router moves wires of some neighbours, so no layer is held and the
+# clock tree gains a cell.
+[frozen]
+start = "build/1g25/release_1.4/pyramid_fjf/12_eco.def"
+keep = ["logic", "placement", "pins", "pin_order", "outline"]
+
 # MODES
 [[mode]]
 name = "func"

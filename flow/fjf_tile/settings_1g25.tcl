@@ -16,3 +16,7 @@ set flavour_rounds 6
 foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   lappend filler_masters ${cell}_ASAP7_75t_SL
 }
+
+# CLOCK TRUNK
+# Buffer, load and new buffer of each split of the clock trunk (none here).
+set trunk_splits {}

@@ -16,3 +16,10 @@ set flavour_rounds 6
 foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
   lappend filler_masters ${cell}_ASAP7_75t_SL
 }
+
+# CLOCK TRUNK
+# Buffer, load and new buffer of each split of the tiles' clock trunk. The
+# west hub drives both west crossings over 87 um each, and the south-west
+# crossing's input read 58.5 ps at SS on sign-off's extraction, over the
+# grade's 57 ps.
+set trunk_splits {tile_clock_west tile_clock_sw tile_clock_west_sw}
