@@ -17,7 +17,9 @@ made on the RTL change by reading it and by proving the register block
 against release 1.2's. R29 to R31 came from a review of the release 1.4
 clock distribution at the top (the tiles' clock trunk and the hold delay
 cells), made on the plan, the scripts and the release build by a reviewer
-who had no part in them. Each fix is a rule of the specification,
+who had no part in them. R32 to R39 came from a review of the 1.25 GHz
+speed grade (plan, Speed grade 1.25 GHz) on its scripts, constraints,
+configurations and a complete build, by a reviewer who had no part in it. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -354,6 +356,65 @@ build.
        cells that hold repair inserts (531 in the top); with the resized
        buffers it would be 689, and 2,713 over the block, under the 5,000.
      - ``make cell-count``
+   * - R32
+     - 1.5 grade. The top's west trunk hub drove both west crossings over
+       87 um each, and ``tile_clock_sw/A`` read 58.5 ps at SS on
+       sign-off's extraction, over the grade's 57 ps. ``clock-check-top``
+       read 52.2 ps on the router's extraction, and sign-off's electrical
+       check does not hold that pin to the clock-path limit.
+     - high
+     - The grade splits the hub: a second BUFx16f beside it, fed from the
+       same net, drives the south-west crossing (``trunk_splits``, 51.7 ps
+       there). The grade's clock check reads OpenROAD's extraction of the
+       final layout.
+     - ``make GRADE=1g25 clock-check-top``
+   * - R33
+     - 1.5 grade. Nothing checked that the grade keeps release 1.4's cells,
+       places and wires, although the ECO stage may repair and route.
+     - medium
+     - Both grade configurations freeze release 1.4's routed ECO layout:
+       logic, placement, pins and outline, and in the tile also the clock
+       tree and every routing layer.
+     - sign-off frozen check
+   * - R34
+     - 1.5 grade. The flavour swap took two of release 1.4's hold delay
+       cells (HB4xp67, HB1xp67) to LVT, which the kit settings exclude, and
+       took 5.9 ps off the hold of ``jet_ready`` to the jet FIFO.
+     - low
+     - A cell whose faster flavour the kit settings exclude keeps its own.
+     - sign-off slack check (hold)
+   * - R35
+     - 1.5 grade. The grade's design descriptions named release 1.4's SDC.
+     - low
+     - They name the grade's.
+     - sign-off sdc check
+   * - R36
+     - 1.5 grade. The grade's settings are read by every layout stage, so
+       each stage of an existing release 1.4 build is redone once.
+     - low
+     - Kept: the stages of release 1.4 are rebuilt to byte-equal DEFs and
+       LEFs (run record release-1.5).
+     - ``make signoff``
+   * - R37
+     - 1.5 grade. ``make GRADE=1g25 place-tile`` and the like synthesized
+       and placed the design anew, with SLVT allowed.
+     - low
+     - A grade's make has no rule for the stages that it takes from
+       release 1.4, and stops with a message there.
+     - ``make GRADE=1g25 place-tile`` fails
+   * - R38
+     - 1.5 grade. No check judged global-route overflow for the grade.
+     - low
+     - The frozen check holds the tile's wires; the top's ECO routes only
+       the trunk split's three nets, and its detailed route ends clean.
+     - sign-off frozen and routing checks
+   * - R39
+     - 1.5 grade. The LEF comparison read release 1.4 as the same checkout
+       rebuilds it.
+     - low
+     - ``pins-against-base`` also checks the rebuilt LEFs against release
+       1.4's SHA-256 sums.
+     - ``make GRADE=1g25 pins-against-base``
 
 Status
 ------

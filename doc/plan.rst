@@ -804,7 +804,12 @@ sees with the real slews. Both tables are printed by
 each SDC and measure every pin of the routed, extracted layout in each mode
 at SS and FF. They fail on an SDC without the limit and name the pins over
 it, and they write every pin's slew to ``clock_slew_MODE_CORNER.csv`` beside
-the log. The sign-off command's electrical check applies the same limit.
+the log. The sign-off command's electrical check does not hold every tree
+pin to that limit (a trunk buffer's input at 58.5 ps passed it, review row
+R32), so these checks are what holds it. They read the router's extraction
+for release 1.4 and OpenROAD's, which loads long nets as sign-off does, for
+a speed grade. On OpenROAD's extraction release 1.4's worst pin reads 58.5
+ps at SS, under its 60 ps.
 
 Both trees are built to the limit. The tree builder reads it from the SDC
 as one of its own rules, which at the top gives about 490 buffers in place
@@ -1410,11 +1415,9 @@ No miss needs wires, repeaters, a floorplan or pin change, or another
 clock arrival: the flavour of the cells on the failing paths alone closes
 both levels, the tile with LVT, the top with SLVT on its all-LVT paths.
 The grade is therefore release 1.4's layout with faster cells on the paths
-that need them. The clock trees keep their cells, so their insertion,
-skew and slews stay release 1.4's. In the grade the flat ``clk_core`` skew
-is 53.0 ps at SS and 35.6 ps at FF (limit 90), and the worst clock-pin slew
-55.3 ps at the top (the jet FIFO's write gate, ``GCLK``) and 52.2 ps on the
-tiles' trunk.
+that need them. The clock trees keep their cells, but for one trunk buffer
+that the grade's slew limit needs (below), so their insertion and skew stay
+close to release 1.4's.
 
 Flavour by path
 ~~~~~~~~~~~~~~~
@@ -1428,8 +1431,9 @@ and touches no wire. In rounds, every endpoint under the grade's margin at
 SS gives the standard cells on its worst path, clock tree cells aside, and
 each of them that is slower than the step's flavour takes it: first LVT,
 up to six rounds while paths stay under the margin, then SLVT for the
-paths that LVT did not lift. Setup or hold left after that would be
-repaired as release 1.4's ECO stage repairs (setup first, its hold margins
+paths that LVT did not lift. A cell whose faster flavour the kit settings
+exclude (the hold delay cells) keeps its own. Setup or hold left after that
+would be repaired as release 1.4's ECO stage repairs (setup first, its hold margins
 and delay cells, the changed nets routed again); in the grade nothing was
 left. The final stage then fills the rows with the fill of each cell's
 flavour, SLVT's included.
@@ -1440,7 +1444,7 @@ nets of the top lighter than sign-off's (5 to 8% on the nets of a path
 across the centre, which read +13.8 ps in the flow and -8.1 ps at
 sign-off), and the tile's short nets heavier. OpenROAD's extraction with
 the kit's rules and the platform's via resistances
-(``flow/grade_parasitics.tcl``) gives what sign-off reads: the router
+(``flow/parasitics.tcl``) gives what sign-off reads: the router
 timing sign-off's SPEF read that path at -8.4 ps. The rounds therefore run
 on OpenROAD's extraction first and then on the router's (run record
 grade-1g25).
@@ -1473,8 +1477,19 @@ tree and 20 ps for the tiles' balance at the top, leaves 10 ps for slew, 5
 ps a level. ``python3 scripts/clock_slew_budget.py --skew-share 5 --step
 1`` on the SS ``SEQ`` and ``INVBUF`` libraries of both flavours gives 4.6 ps
 of skew a level at 57 ps and 5.3 ps at 58 ps, 2.2 ps of hold at 57 ps, so
-the limit is **57 ps**, set in every SDC of the grade. Release 1.4's worst
-clock-pin slew, 55.3 ps at the top, is under it.
+the limit is **57 ps**, set in every SDC of the grade.
+
+Release 1.4's trunk does not meet it. Its west hub drives both west
+crossings over 87 um each, and the south-west crossing's input reads 58.5
+ps at SS on OpenROAD's extraction (52.2 ps on the router's). The grade
+therefore splits that hub before its flavour rounds
+(``flow/grade_trunk.tcl``, ``trunk_splits`` in the grade's settings): a
+second BUFx16f beside the hub, fed from the same net, drives the south-west
+crossing, so both west branches keep their stages. Only the new cell is
+placed, and only its three nets are routed again (the router also moves a
+few wires of neighbouring nets near the hub). The crossing's input then
+reads 51.7 ps, and the top's worst pin is 55.3 ps (the jet FIFO's write
+gate), both on OpenROAD's extraction.
 
 Build and checks
 ~~~~~~~~~~~~~~~~
@@ -1485,7 +1500,14 @@ levels, runs the sign-off command on ``signoff/fjf_tile_1g25.toml`` and
 ``signoff/pyramid_fjf_1g25.toml`` and every own check with the grade's
 constraints and limits (clock check at 57 ps and a flat skew of 90 ps), and
 compares both LEFs with release 1.4's as the grade's folder rebuilds them
-(``pins-against-base``). The grade's constraints are
+(``pins-against-base``, which first checks those rebuilt LEFs against
+release 1.4's SHA-256 sums in ``runs/release-1.4.lef.sha256``). Both
+configurations freeze release 1.4's routed ECO layout (its logic,
+placement, pins and outline, and in the tile its clock tree and every
+routing layer), so sign-off's frozen check fails if the grade moves more
+than the plan says. The grade's own clock check reads OpenROAD's
+extraction. A grade's make has no rule for the stages that it takes from
+release 1.4 and stops with a message there. The grade's constraints are
 ``constraints/LEVEL_1g25.MODE.sdc``, its settings
 ``flow/LEVEL/settings_1g25.tcl`` after release 1.4's, and its make settings
 ``flow/grade.mk``. CI reads the grade's configurations and limits files

@@ -79,7 +79,7 @@ Try 2: OpenROAD's extraction alone
 
 In the working copy (not committed), the ECO stage then timed the flavour
 on OpenROAD's extraction of release 1.4's wires, with the kit's rules and
-the platform's via resistances (``flow/grade_parasitics.tcl``). A change of
+the platform's via resistances (``flow/parasitics.tcl``). A change of
 flavour moves no wire, so one extraction serves every round. The tile took
 225 LVT cells and the top 127 (115 SLVT, 12 LVT). ``signoff run --only slack`` read the tile at +10.8 ps,
 as the stage did, and the top at +15.6 ps, but failed the tile's minimum
@@ -163,6 +163,48 @@ other repair cells in the tile, 387, 531 and 6,554 at the top, and 5,454
 placement buffers. The block's power rises by 6.67 mW with the clock, of
 which 5.82 mW is its macros (the eight tiles and the SRAMs at 2.2 mW), and
 its leakage by 0.4%.
+
+Try 4: the review's fixes
+-------------------------
+
+Commit ``e32a576``. A review of try 3 by a reviewer who had no part in it
+(design review rows R32 to R39) found the top's west trunk over the
+grade's slew limit on sign-off's extraction, which no check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin, SS
+     - router's extraction
+     - OpenROAD's (sign-off's)
+   * - ``tile_clock_sw/A``, try 3
+     - 52.2 ps
+     - 58.5 ps (limit 57)
+   * - ``tile_clock_sw/A``, try 4
+     -
+     - 51.7 ps
+   * - worst pin of the top, try 4
+     -
+     - 55.3 ps (``u_output.u_jet_fifo.u_write_gate.u_icg/GCLK``)
+
+Flavour alone did not mend it with room to spare: SLVT hubs gave 56.6 ps,
+SLVT hubs with RVT crossings 56.1 ps, and the whole trunk in SLVT 57.0 ps.
+The grade now splits the west hub (``flow/grade_trunk.tcl``): a second
+BUFx16f beside it, fed from the same net, drives the south-west crossing.
+The router placed the one new cell and routed its three nets with no
+violation; it also moved wires of a few neighbouring nets near the hub,
+which the top's frozen check allows, since it holds logic, placement,
+pins and outline but no layer. The clock check of the grade now reads
+OpenROAD's extraction. Two hold delay cells that try 3 had taken to LVT
+keep their flavour, so the top has 140 changed cells (125 SLVT, 15 LVT).
+
+``signoff run --only slack,frozen,clocks,electrical,power`` on this build::
+
+    fjf_tile_1g25:    PASS frozen 12 of 12, slack, electrical, clocks; setup_slack_ns=0.02098 hold_slack_ns=0.009297
+    pyramid_fjf_1g25: PASS frozen 5 of 5, slack, electrical, clocks, power; setup_slack_ns=0.015698 hold_slack_ns=0.009588
+
+The release run of this commit and its full figures are in run record
+release-1.5.
 
 Not checked
 -----------
