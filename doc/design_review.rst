@@ -468,6 +468,15 @@ trunk buffers' places and the delay loop's stop, and the delay cells' DRC
 markers in the sampled windows. It did not time shift mode flat or look at
 crosstalk on the trunk.
 
+R32 to R39 hold for the 1.25 GHz grade of release 1.5: its clock checks
+read OpenROAD's extraction and passed at every pin, mode and corner at 57
+ps, its sign-off frozen check passed at both levels, and release 1.4's LEFs
+were rebuilt to their recorded sums (run record release-1.5). The review
+also found sound the grade's budgets and slew limit, the flat stall and
+broadcast paths on sign-off's parasitics, power, drop, SLVT share and the
+layout's VT layers over the whole top. It did not time shift mode flat or
+look at crosstalk.
+
 R28 holds for release 1.3. The register block was proved equal to release
 1.2's (run record recovery-2; since release 1.4 the proof runs as ``make
 regs-proof``, outside CI, and ``make regs-proof-fails`` sees it reject the

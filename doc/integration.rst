@@ -458,9 +458,9 @@ Speed grade 1.25 GHz (release 1.5)
 
 The block also comes as a faster bin, grade ``1g25``, with the same
 function, outline, pins, keep-out, supply straps and scan chains as
-release 1.4. It is release 1.4's layout with 276 cells of the tile and 135
-of the top in faster flavours (plan, Speed grade 1.25 GHz; run record
-grade-1g25). Its views are built by ``make GRADE=1g25 views`` in
+release 1.4. It is release 1.4's layout with 276 cells of the tile and 140
+of the top in faster flavours, and one more buffer in the top's clock trunk
+(plan, Speed grade 1.25 GHz; run record grade-1g25). Its views are built by ``make GRADE=1g25 views`` in
 ``build/1g25/handoff`` and read back by ``make GRADE=1g25 read-views``.
 
 .. list-table:: Clocks and budgets of the grade
@@ -476,9 +476,9 @@ grade-1g25). Its views are built by ``make GRADE=1g25 views`` in
      - 1,600.0 ps, 53 ps, 8 ps
      - 1,777.8 ps, 53 ps, 8 ps
    * - mean insertion delay, SS, TT, FF
-     - 343.2, 259.5, 211.9 ps (``clk_core``); 346.4, 256.6, 204.7 ps
+     - 343.1, 259.4, 211.9 ps (``clk_core``); 346.4, 256.6, 204.7 ps
        (``clk_cfg``)
-     - the same
+     - 343.2, 259.5, 211.9 ps; the same
    * - ``tower_*``, ``jet_*`` and other ports, input and output budget
      - 400 ps, 320 ps
      - 444 ps, 356 ps
@@ -489,13 +489,13 @@ grade-1g25). Its views are built by ``make GRADE=1g25 views`` in
      - 100 MHz, budgets 4.0 ns
      - the same
    * - clock-pin slew inside, every corner and mode
-     - at most 57 ps (55.3 ps measured)
+     - at most 57 ps (55.3 ps at SS on OpenROAD's extraction)
      - at most 60 ps
    * - ``clk_core`` skew over all flops, SS and FF
-     - 53.0 ps, 35.6 ps (limit 90)
+     - 51.9 ps, 34.7 ps (limit 90)
      - 53.0 ps, 35.5 ps (limit 100)
    * - power of the block on the reference workload, TT
-     - 70.94 mW, with each SRAM at an assumed 2.2 mW
+     - 70.96 mW, with each SRAM at an assumed 2.2 mW
      - 64.27 mW, 2.0 mW a SRAM
    * - static drop in the tile and the top, VDD
      - 0.27% and 1.37%
@@ -509,8 +509,10 @@ The grade's views differ from release 1.4's as follows.
   beside the LVT and RVT ones.
 - GDS, netlist and Liberty. Cells change flavour, so the cell names in the
   netlist and the layouts' implant shapes differ, and the timing views are
-  faster on the changed paths. The SPEF holds release 1.4's parasitics,
-  since no wire moved; only the cell names on its pins differ.
+  faster on the changed paths. The tile's SPEF holds release 1.4's
+  parasitics, since no wire moved, and only the cell names on its pins
+  differ. The top's also differs on the trunk buffer's three nets and on
+  the few neighbouring nets whose wires the router moved.
 - SDC. The grade's constraints (``pyramid_fjf.func.sdc`` in the grade's
   hand-off) carry its periods, budgets and the 57 ps clock slew limit.
 

@@ -1457,10 +1457,11 @@ leaves room for the top's view of the tile.
 We expected from the analysis the tile at about +10 ps with 300 cells in
 LVT and no SLVT, the top at about +10 ps with under 100 cells in SLVT, cell
 area unchanged, and power up with the clock (64.27 mW x 1.11 = 71.4 mW at 2
-mW a SRAM) and the swapped cells' leakage. Sign-off gave the tile +21.0 ps
-with 276 cells in LVT, the top +15.6 ps with 118 cells in SLVT and 17 in
-LVT (0.50% SLVT), hold +9.3 and +9.6 ps, the same cell area, and 70.94 mW
-with the SRAMs at 2.2 mW.
+mW a SRAM) and the swapped cells' leakage. Sign-off of release 1.5 gave the
+tile +21.0 ps with 276 cells in LVT, the top +15.7 ps with 125 cells in
+SLVT and 15 in LVT (0.53% SLVT), hold +9.3 and +9.6 ps, 0.3 um2 more cell
+area at the top (the trunk buffer), and 70.96 mW with the SRAMs at 2.2 mW
+(run record release-1.5).
 
 Port budgets and clock slew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

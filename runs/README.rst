@@ -518,3 +518,19 @@ the design area with the tower buffer.
      -
      - 0
      - 53911
+   * - `release-1.5 <release-1.5.rst>`_ (tile 1g25)
+     - sign-off
+     - 21.0
+     - 0
+     - 9.3
+     -
+     - 0
+     - 3444
+   * - release-1.5 (top 1g25)
+     - sign-off
+     - 15.7
+     - 0
+     - 9.6
+     -
+     - 0
+     - 53911
