@@ -42,6 +42,8 @@ stage_number = $(firstword $(subst _, ,$(1)))
 stage_name = $(patsubst $(call stage_number,$(1))_%,%,$(1))
 stage_script = $(firstword $(wildcard flow/$(1)/$(call stage_name,$(2)).tcl) flow/$(call stage_name,$(2)).tcl)
 stage_before = $(BUILD)/$(1)/$(word $(call stage_number,$(2)),synth.v $(addsuffix .odb,$(STAGES)))
+# Scripts that a stage sources besides its own.
+stage_inputs_6_global_place := flow/spares.tcl
 
 define level_variables
 $(BUILD)/$(1)/% doc/images/$(1).png doc/images/$(1)_routed.png: export DESIGN := $(1)
@@ -113,7 +115,7 @@ endef
 ifeq ($(GRADE),)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
-  $(eval $(call stage_rules,$(level),$(stage),$(call stage_before,$(level),$(stage))))))
+  $(eval $(call stage_rules,$(level),$(stage),$(call stage_before,$(level),$(stage)) $(stage_inputs_$(stage))))))
 else
 GRADE_BASE_FILES := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,synth.v checks.ok eq.ok \
   $(addsuffix .odb,$(STAGES) 8_stitch 9_cts 10_global_route 11_detail_route)))
@@ -436,6 +438,9 @@ ci: signoff-fast
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-spares
+	$(MAKE) check-spares-top
+	$(MAKE) check-spares-fails
 	$(MAKE) mutant-answers
 
 .PHONY: versions clean

@@ -1,5 +1,6 @@
 source flow/common.tcl
 load_stage 5_scan
+source flow/spares.tcl
 
 # GLOBAL PLACEMENT
 # Timing-driven placement keeps no buffers or sizes of its own. On release

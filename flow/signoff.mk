@@ -83,6 +83,42 @@ xcheck-fails:
 	@grep -q 'unknown:.* jet_valid' $(OWN_CHECKS)/bad_xcheck/check.log
 	@echo "four-state check rejects an unreset jet_valid, as it should"
 
+# SPARE CELLS
+# Each level's spares against the plan (the group in flow/spares.tcl, the
+# figures in the level's settings) and the list that placement wrote: every
+# planned spare present, of its master, at its place and FIXED, every input
+# tied, no output loaded, the area share, and the farthest register from a
+# whole group. CI judges the placed layouts, make signoff the final ones.
+check_spares = $(PYTHON) scripts/check_spares.py $(1) --def $(2) --list $(BUILD)/$(1)/spares.txt \
+  --settings flow/$(1)/settings.tcl --lefs "$(CELL_LEFS) $($(1)_MACRO_LEFS)" $(3)
+
+.PHONY: check-spares check-spares-top spares-tile spares-top check-spares-fails
+check-spares: $(BUILD)/fjf_tile/7_detail_place.odb
+	@$(call check_spares,fjf_tile,$(BUILD)/fjf_tile/7_detail_place.def)
+
+check-spares-top: $(BUILD)/pyramid_fjf/7_detail_place.odb
+	@$(call check_spares,pyramid_fjf,$(BUILD)/pyramid_fjf/7_detail_place.def)
+
+spares-tile:
+	@$(call check_spares,fjf_tile,$(BUILD)/fjf_tile/final.def,--final)
+
+spares-top:
+	@$(call check_spares,pyramid_fjf,$(BUILD)/pyramid_fjf/final.def,--final)
+
+# The check must reject the placed tile with one spare removed and one
+# spare input left open.
+check-spares-fails: $(BUILD)/fjf_tile/7_detail_place.odb
+	@rm -rf $(OWN_CHECKS)/bad_spares && mkdir -p $(OWN_CHECKS)/bad_spares
+	@$(PYTHON) scripts/plant_fault.py spare-removed-input-open $(BUILD)/fjf_tile/7_detail_place.def \
+	  $(OWN_CHECKS)/bad_spares/7_detail_place.def
+	@if $(call check_spares,fjf_tile,$(OWN_CHECKS)/bad_spares/7_detail_place.def) \
+	  > $(OWN_CHECKS)/bad_spares/check.log 2>&1; then \
+	  cat $(OWN_CHECKS)/bad_spares/check.log; echo "spare check passed a removed spare and an open input"; exit 1; fi
+	@grep -h '^FAIL' $(OWN_CHECKS)/bad_spares/check.log
+	@grep -q '^FAIL every planned spare is present' $(OWN_CHECKS)/bad_spares/check.log
+	@grep -q '^FAIL no spare input is open' $(OWN_CHECKS)/bad_spares/check.log
+	@echo "spare check rejects a removed spare and an open input, as it should"
+
 # CELL COUNTS
 # Standard cells of the placed and the final layout of each level, fill, tap
 # and decap cells aside, split by where they came from. The goals of release
@@ -95,7 +131,7 @@ cell_goals = $(PYTHON) scripts/cell_count.py --block $(BUILD)/pyramid_fjf --tile
 
 .PHONY: cell-count cell-count-fails
 cell-count:
-	@$(foreach level,$(LEVELS),echo "$(level)" && $(PYTHON) scripts/cell_count.py $(BUILD)/$(level) &&) true
+	@$(foreach level,$(LEVELS),echo "$(level)" && $(PYTHON) scripts/cell_count.py $(BUILD)/$(level) --area $(CELL_LEFS) &&) true
 	@$(call cell_goals,$(MAX_HOLD_CELLS),$(MAX_PLACEMENT_BUFFERS))
 
 # The check must reject the built layouts against goals one cell below
@@ -134,6 +170,7 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   clock-check-tile:clock-check-tile clock-check-top:clock-check-top \
   scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
+  spares-tile:spares-tile spares-top:spares-top \
   xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
   flat-timing:$(FLAT_TIMING_TARGET) cell-count:cell-count read-views:views,read-views \
   $(if $(GRADE),pins-against-release-1.4:pins-against-base)

@@ -46,6 +46,7 @@ if {[info exists scan_stripe_regions]} {
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} continue
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   lassign [$inst getLocation] x y
   set stripe 0
@@ -160,7 +161,7 @@ close $chain_report
 
 # UNUSED TIE CELLS
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set unused 1
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue

@@ -12,9 +12,10 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 # ORIGINS
 # Cells that synthesis wrote keep their names. The layout stages name what
-# they add by a prefix of their own. Every other new cell was added or
-# cloned by repair, tie cells and port buffers included.
+# they add by a prefix of their own, the spare cells too. Every other new
+# cell was added or cloned by repair, tie cells and port buffers included.
 ADDED = [
+    ("spare cells", re.compile(r"^spare_")),
     ("clock tree", re.compile(r"^(clkbuf|clkinv|clkload|.*_clock_delay$|clk_cfg_delay$)")),
     ("hold repair", re.compile(r"^hold")),
     ("scan", re.compile(r"^scan_out")),

@@ -39,11 +39,23 @@ def jet_valid_unreset(text):
     return text[:block.start(1)] + body + text[block.end(1):], count
 
 
+def spare_removed_input_open(text):
+    components = re.search(r"^COMPONENTS \d+ ;\n", text, re.M)
+    removed = re.compile(r"^\s*- (spare_\S+_nand0) .*?;\n", re.S | re.M).search(text, components.end())
+    if not components or not removed:
+        return text, 0
+    name = removed.group(1)
+    text = text[:removed.start()] + text[removed.end():]
+    opened, count = re.subn(r"\( (spare_\S+_nor0) B \)", "", text, count=1)
+    return opened, count + 1 if count else 0
+
+
 FAULTS = {
     "scan-input-low": scan_input_low,
     "third-of-cells-slvt": third_of_cells_slvt,
     "tile3-clock-from-port": tile3_clock_from_port,
     "jet-valid-unreset": jet_valid_unreset,
+    "spare-removed-input-open": spare_removed_input_open,
 }
 
 

@@ -26,6 +26,20 @@ set pin_excluded_edges {top:* left:*}
 # PLACEMENT
 set place_density 0.62
 
+# SPARE CELLS
+# The pitch gives 16 groups, the fewest square cells that reach 1% of the
+# tile's cell area; a spare's reach at SS (54 um) would allow 2 x 2 (plan,
+# Spare cells).
+set spare_cluster_master ""
+set spare_pitch 18.8
+set spare_halo 2.0                      ;# from macros and blockages
+set spare_pin_clearance 3.0             ;# inside the pin edges
+set spare_group_reach 8.0               ;# most that a group's cell lies from its site
+set spare_clock_port clk_core
+set spare_groups 16
+set spare_reach 54.0                    ;# um, a spare's reach at SS (plan)
+set spare_register_distance 20.0         ;# um, farthest register from a whole group (plan)
+
 # SCAN CHAINS
 # Chain k runs from scan_in[k] to scan_out[k] on the clock named here. The
 # flops of one clock are shared out evenly among its chains.

@@ -567,4 +567,12 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 report_corners 9_cts
 
+# SPARE FLOPS
+# Held from here on, as the other spares are from their placement.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 save_stage 9_cts

@@ -53,6 +53,19 @@ set unit_regions {
 # and out of the mouths of the channels.
 set west_region_margin 16.0
 
+# SPARE CELLS
+# The pitch is a spare's reach at SS in a quarter of the clk_core period
+# (plan, Spare cells). Tiles and channels get no group of the top's.
+set spare_cluster_master fjf_tile
+set spare_pitch 54.0
+set spare_halo 2.0                      ;# from tiles, SRAMs and the keep-out
+set spare_pin_clearance 3.0             ;# inside the pin edges
+set spare_group_reach 8.0               ;# most that a group's cell lies from its site
+set spare_clock_port clk_core
+set spare_groups 20
+set spare_reach 54.0                    ;# um, a spare's reach at SS (plan)
+set spare_register_distance 90.0         ;# um, farthest register from a whole group (plan)
+
 # POWER GRID
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.0}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0}
