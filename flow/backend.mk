@@ -6,6 +6,8 @@ BACKEND_STAGES := 8_stitch 9_cts 10_global_route 11_detail_route 12_eco 13_final
 STAGES += $(BACKEND_STAGES)
 ROUTE_THREADS ?= 8
 PYTHON_EXE ?= python3
+# OpenROAD's extraction (flow/parasitics.tcl) of a written DEF
+EXTRACT := openroad -no_splash -exit
 
 # The fakeregfiles and fakerams have no layout and stay empty cells in the
 # GDS, so they are black boxes to the decks.
@@ -42,7 +44,6 @@ $(foreach level,$(LEVELS),$(foreach stage,$(if $(GRADE),13_final,$(BACKEND_STAGE
 # or the grade's own inputs change. The flavour is chosen on OpenROAD's
 # extraction of release 1.4's wires (base.spef), since the router's own
 # reads long nets lighter than sign-off's.
-EXTRACT := openroad -no_splash -exit
 GRADE_BASE_BUILD := $(BUILD)/release_1.4
 GRADE_BASE_MAKE = $(MAKE) --no-print-directory GRADE= BUILD=$(GRADE_BASE_BUILD) \
   TOP_TILE_VIEWS=$(GRADE_BASE_BUILD)/fjf_tile/abstract
@@ -69,12 +70,6 @@ $(BUILD)/$(1)/base.spef: $(BUILD)/$(1)/12_trunk.odb flow/parasitics.tcl $($(1)_M
 	@$$(call run_logged,$(BUILD)/$(1)/logs/base_parasitics.log,PARASITICS_DEF=$(BUILD)/$(1)/12_trunk.def \
 	  PARASITICS_OUT=$$@ $(EXTRACT) flow/parasitics.tcl)
 
-# The grade's clock check reads OpenROAD's extraction of the final layout.
-$(BUILD)/$(1)/final_openroad.spef: $(BUILD)/$(1)/final.def flow/parasitics.tcl $($(1)_MACRO_LEFS)
-	@echo "parasitics: $(1) final layout of grade $(GRADE)"
-	@$$(call run_logged,$(BUILD)/$(1)/logs/final_parasitics.log,PARASITICS_DEF=$(BUILD)/$(1)/final.def \
-	  PARASITICS_OUT=$$@ $(EXTRACT) flow/parasitics.tcl)
-
 $(BUILD)/$(1)/12_eco.sum: $(BUILD)/$(1)/12_trunk.odb $(BUILD)/$(1)/base.spef FORCE
 	@$(PYTHON) scripts/stamp.py $$@ flow/grade_eco.tcl $(BUILD)/$(1)/12_trunk.odb $(BUILD)/$(1)/base.spef \
 	  $$(call backend_inputs,$(1)) $(GRADE_CELL_LEFS) $$(call level_inputs,$(1))
@@ -93,10 +88,17 @@ endif
 
 # FINAL VIEWS
 # The final stage writes the DEF and netlist that sign-off reads. The GDS is
-# merged from that DEF and the kit's cell layouts.
+# merged from that DEF and the kit's cell layouts. The clock checks and flat
+# timing read OpenROAD's extraction of that DEF, which loads long nets as
+# sign-off does.
 define final_rules
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/13_final.odb
 	@test -f $$@ && touch $$@
+
+$(BUILD)/$(1)/final_openroad.spef: $(BUILD)/$(1)/final.def flow/parasitics.tcl $($(1)_MACRO_LEFS)
+	@echo "parasitics: $(1) final layout"
+	@$$(call run_logged,$(BUILD)/$(1)/logs/final_parasitics.log,PARASITICS_DEF=$(BUILD)/$(1)/final.def \
+	  PARASITICS_OUT=$$@ $(EXTRACT) flow/parasitics.tcl)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $($(1)_MACRO_GDS)
 	$$(call run_logged,$(BUILD)/$(1)/logs/merge_gds.log,$(PYTHON_EXE) scripts/merge_gds.py \
@@ -284,34 +286,48 @@ scan-flush-fails: $(BUILD)/fjf_tile/final.v scripts/scan_flush.py
 
 # FLAT TIMING
 # The top with every copy of the routed tile, its netlist and parasitics,
-# in one session a corner. The stall and broadcast paths of each copy must
-# meet setup and hold, and clk_core's skew over all flops of the hierarchy
-# must stay within the specification's limit.
+# in one session a mode and corner, on OpenROAD's extraction of both final
+# layouts. In func the stall and broadcast paths of each copy must meet
+# setup and hold, and clk_core's skew over all flops of the hierarchy must
+# stay within the specification's limit. In shift the scan paths into and
+# out of each copy must meet setup at SS and hold at FF.
 FLAT_DIR := $(BUILD)/pyramid_fjf/flat
 FLAT_LEFS := $(filter-out %/fjf_tile.lef,$(pyramid_fjf_MACRO_LEFS)) $(fjf_tile_MACRO_LEFS)
 FLAT_MACRO_LIBS := $(filter-out %/fjf_tile_ss.lib,$(pyramid_fjf_MACRO_LIBS)) $(fjf_tile_MACRO_LIBS)
-flat_timing = FLAT_CORNER=$(1) FLAT_DIR=$(3) FLAT_LEFS="$(FLAT_LEFS)" \
-  FLAT_LIBS="$(CELL_LIBS_$(1)) $(FLAT_MACRO_LIBS)" SDC=$(call level_sdc,pyramid_fjf,func) \
-  TOP_NETLIST=$(2)/final.v TOP_SPEF=$(BUILD)/pyramid_fjf/final.spef \
-  TILE_NETLIST=$(BUILD)/fjf_tile/final.v TILE_SPEF=$(BUILD)/fjf_tile/final.spef \
+FLAT_SPEFS := $(BUILD)/pyramid_fjf/final_openroad.spef $(BUILD)/fjf_tile/final_openroad.spef
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(4) FLAT_LEFS="$(FLAT_LEFS)" \
+  FLAT_LIBS="$(CELL_LIBS_$(2)) $(FLAT_MACRO_LIBS)" SDC=$(or $(5),$(call level_sdc,pyramid_fjf,$(1))) \
+  TOP_NETLIST=$(3)/final.v TOP_SPEF=$(BUILD)/pyramid_fjf/final_openroad.spef \
+  TILE_NETLIST=$(BUILD)/fjf_tile/final.v TILE_SPEF=$(BUILD)/fjf_tile/final_openroad.spef \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/flat_timing.tcl
 CELL_LIBS_slow := $(CELL_LIBS_SLOW)
 CELL_LIBS_fast := $(CELL_LIBS_FAST)
 
 .PHONY: flat-timing-top flat-timing-fails
-flat-timing-top: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing.tcl
+flat-timing-top: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v $(FLAT_SPEFS) flow/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
-	@$(foreach corner,$(CORNERS),\
-	  $(call run_logged,$(FLAT_DIR)/flat_$(corner).log,$(call flat_timing,$(corner),$(BUILD)/pyramid_fjf,$(FLAT_DIR))) && \
-	  grep -h 'clk_core skew\|every stall' $(FLAT_DIR)/flat_$(corner).log &&) true
+	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	  $(call run_logged,$(FLAT_DIR)/flat_$(mode)_$(corner).log,\
+	    $(call flat_timing,$(mode),$(corner),$(BUILD)/pyramid_fjf,$(FLAT_DIR))) && \
+	  grep -h 'clk_core skew\|every stall\|every scan\|shift .*: u_tile' $(FLAT_DIR)/flat_$(mode)_$(corner).log &&)) true
 
 # The check must reject a top whose tile 3 takes clk_core straight from the
-# port, ahead of its delay buffers and the whole tree.
-flat-timing-fails: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing.tcl
+# port, ahead of its delay buffers and the whole tree, and in shift the
+# scan inputs launched 1 ns earlier than the shift SDC allows, which breaks
+# hold at FF on every chain into a tile.
+flat-timing-fails: $(BUILD)/pyramid_fjf/final.v $(BUILD)/fjf_tile/final.v $(FLAT_SPEFS) flow/flat_timing.tcl
 	@rm -rf $(BUILD)/bad_flat && mkdir -p $(BUILD)/bad_flat
 	@$(PYTHON) scripts/plant_fault.py tile3-clock-from-port $(BUILD)/pyramid_fjf/final.v $(BUILD)/bad_flat/final.v
-	@if $(call flat_timing,slow,$(BUILD)/bad_flat,$(BUILD)/bad_flat) > $(BUILD)/bad_flat/flat.log 2>&1; then \
+	@if $(call flat_timing,func,slow,$(BUILD)/bad_flat,$(BUILD)/bad_flat) > $(BUILD)/bad_flat/flat.log 2>&1; then \
 	  grep 'clk_core skew' $(BUILD)/bad_flat/flat.log; echo "flat timing passed a tile clocked from the port"; exit 1; fi
 	@grep -h 'clk_core skew\|^FLAT TIMING FAILED' $(BUILD)/bad_flat/flat.log
 	@grep -q '^FLAT TIMING FAILED: .*skew' $(BUILD)/bad_flat/flat.log
-	@echo "flat timing rejects a tile clocked from the port, as it should"
+	@sed 's/-min 0 \$$core_inputs/-min -1000 $$core_inputs/' $(call level_sdc,pyramid_fjf,shift) > $(BUILD)/bad_flat/early_scan.sdc
+	@! cmp -s $(call level_sdc,pyramid_fjf,shift) $(BUILD)/bad_flat/early_scan.sdc || \
+	  { echo "found no scan input hold budget to plant a fault in"; exit 1; }
+	@if $(call flat_timing,shift,fast,$(BUILD)/pyramid_fjf,$(BUILD)/bad_flat,$(BUILD)/bad_flat/early_scan.sdc) \
+	  > $(BUILD)/bad_flat/shift.log 2>&1; then \
+	  grep 'shift fast: u_tile' $(BUILD)/bad_flat/shift.log; echo "flat timing passed scan inputs 1 ns early"; exit 1; fi
+	@grep -h '^FLAT TIMING FAILED' $(BUILD)/bad_flat/shift.log
+	@grep -q '^FLAT TIMING FAILED: shift fast: .*scan_in hold' $(BUILD)/bad_flat/shift.log
+	@echo "flat timing rejects a tile clocked from the port and scan inputs 1 ns early, as it should"

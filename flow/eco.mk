@@ -141,7 +141,7 @@ xcheck-eco-final: $(ECO_BUILD)/final.v
 	@$(call xcheck,xcheck_eco_final,$(ECO_BUILD)/final.v $(BUILD)/fjf_tile/final.v,$(CELL_MODELS),$(XCHECK_SIMULATE_NETLIST))
 
 ECO_FLAT_DIR := $(ECO_BUILD)/flat
-eco_flat_timing = FLAT_CORNER=$(1) FLAT_DIR=$(ECO_FLAT_DIR) FLAT_LEFS="$(FLAT_LEFS)" \
+eco_flat_timing = FLAT_MODE=func FLAT_CORNER=$(1) FLAT_DIR=$(ECO_FLAT_DIR) FLAT_LEFS="$(FLAT_LEFS)" \
   FLAT_LIBS="$(CELL_LIBS_$(1)) $(FLAT_MACRO_LIBS)" SDC=constraints/pyramid_fjf.func.sdc \
   TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/final.spef \
   TILE_NETLIST=$(BUILD)/fjf_tile/final.v TILE_SPEF=$(BUILD)/fjf_tile/final.spef \

@@ -76,8 +76,8 @@ reason = "registers and the list window are word addressed, so address bits 1:0 
 [[fault]]
 name = "tile_clocked_from_port"
 build = "python3 scripts/plant_fault.py tile3-clock-from-port build/pyramid_fjf/final.v build/pyramid_fjf/final.v"
-command = "make -o build/pyramid_fjf/final.v -o build/fjf_tile/final.v flat-timing-top"
-needs = ["build/pyramid_fjf/final.v", "build/pyramid_fjf/final.spef", "build/fjf_tile/final.v", "build/fjf_tile/final.spef"]
+command = "make -o build/pyramid_fjf/final.v -o build/fjf_tile/final.v -o build/pyramid_fjf/final_openroad.spef -o build/fjf_tile/final_openroad.spef flat-timing-top"
+needs = ["build/pyramid_fjf/final.v", "build/pyramid_fjf/final_openroad.spef", "build/fjf_tile/final.v", "build/fjf_tile/final_openroad.spef"]
 says = "FLAT TIMING FAILED"
 
 [[fault]]

@@ -75,8 +75,8 @@ reason = "registers and the list window are word addressed, so address bits 1:0 
 [[fault]]
 name = "tile_clocked_from_port"
 build = "python3 scripts/plant_fault.py tile3-clock-from-port build/1g25/pyramid_fjf/final.v build/1g25/pyramid_fjf/final.v"
-command = "make GRADE=1g25 -o build/1g25/pyramid_fjf/final.v -o build/1g25/fjf_tile/final.v flat-timing-top"
-needs = ["build/1g25/pyramid_fjf/final.v", "build/1g25/pyramid_fjf/final.spef", "build/1g25/fjf_tile/final.v", "build/1g25/fjf_tile/final.spef"]
+command = "make GRADE=1g25 -o build/1g25/pyramid_fjf/final.v -o build/1g25/fjf_tile/final.v -o build/1g25/pyramid_fjf/final_openroad.spef -o build/1g25/fjf_tile/final_openroad.spef flat-timing-top"
+needs = ["build/1g25/pyramid_fjf/final.v", "build/1g25/pyramid_fjf/final_openroad.spef", "build/1g25/fjf_tile/final.v", "build/1g25/fjf_tile/final_openroad.spef"]
 says = "FLAT TIMING FAILED"
 
 [[fault]]
