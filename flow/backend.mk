@@ -187,20 +187,22 @@ endif
 
 # CLOCK CHECK
 # Skew across the registers and slew at every clock-tree pin, at each corner
-# and mode of the routed level. The skew limit is the specification's, and
-# the slew limit is the SDC's clock-path transition limit. Every pin's slew
-# goes to clock_slew_MODE_CORNER.csv beside the log.
+# and mode of the routed level, judged on OpenROAD's extraction of the final
+# layout. The worst slew on the router's extraction is printed beside it.
+# The skew limit is the specification's, and the slew limit is the SDC's
+# clock-path transition limit. Every pin's slew goes to
+# clock_slew_MODE_CORNER.csv beside the log.
 CLOCK_SKEW_LIMIT := $(or $(GRADE_CLOCK_SKEW_LIMIT),100)
 MODES := func shift
 CORNERS := slow fast
 clock_check = DESIGN=$(1) RESULT_DIR=$(4) MACRO_LIBS="$($(1)_MACRO_LIBS)" \
   MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" CELL_LIBS_FAST="$(CELL_LIBS_FAST)" \
-  CHECK_STAGE=13_final CHECK_CORNER=$(2) CHECK_SDC=$(3) $(if $(GRADE),CHECK_PARASITICS=$(4)/final_openroad.spef) \
+  CHECK_STAGE=13_final CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_PARASITICS=$(BUILD)/$(1)/final_openroad.spef \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/clock_check.tcl
 
 define clock_check_rules
 .PHONY: clock-check-$(short_$(1))
-clock-check-$(short_$(1)): $(BUILD)/$(1)/13_final.odb flow/clock_check.tcl $(if $(GRADE),$(BUILD)/$(1)/final_openroad.spef)
+clock-check-$(short_$(1)): $(BUILD)/$(1)/13_final.odb flow/clock_check.tcl $(BUILD)/$(1)/final_openroad.spef
 	@$$(foreach mode,$(MODES),$$(foreach corner,$(CORNERS),\
 	  $$(call run_logged,$(BUILD)/$(1)/logs/clock_check_$$(mode)_$$(corner).log,\
 	    $$(call clock_check,$(1),$$(corner),$$(call level_sdc,$(1),$$(mode)),$(BUILD)/$(1))) && \
@@ -211,12 +213,14 @@ $(foreach level,$(LEVELS),$(eval $(call clock_check_rules,$(level))))
 # The check must reject a tile in which one flop takes the clock straight
 # from the port, ahead of the whole tree, and one in which a clock leaf
 # buffer is swapped for a BUFx2, whose slew is far over the limit. It must
-# also refuse an SDC without a clock-path slew limit.
+# also refuse an SDC without a clock-path slew limit. The faults read the
+# tile's own extraction, since neither moves a wire.
 CLOCK_FAULT_SDC ?= constraints/fjf_tile.func.sdc
 WEAK_CLOCK_CELL := BUFx2_ASAP7_75t_R
 BAD_CLOCK := $(BUILD)/bad_clock
 .PHONY: clock-check-fails
-clock-check-fails: $(BUILD)/fjf_tile/13_final.odb flow/clock_check.tcl scripts/bypass_clock.tcl scripts/weak_clock_buffer.tcl
+clock-check-fails: $(BUILD)/fjf_tile/13_final.odb $(BUILD)/fjf_tile/final_openroad.spef flow/clock_check.tcl \
+  scripts/bypass_clock.tcl scripts/weak_clock_buffer.tcl
 	@grep -q '^ *set_max_transition .*-clock_path' $(CLOCK_FAULT_SDC) || \
 	  { echo "$(CLOCK_FAULT_SDC) sets no clock-path slew limit to plant a fault against"; exit 1; }
 	@rm -rf $(BAD_CLOCK) && mkdir -p $(BAD_CLOCK)/bypass $(BAD_CLOCK)/weak

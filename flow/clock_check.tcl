@@ -53,15 +53,12 @@ if {[llength $unlimited]} {
 }
 
 # EXTRACTED LAYOUT
-# A speed grade reads OpenROAD's extraction, which loads long clock nets as
-# sign-off does.
+# Skew and slew are judged on OpenROAD's extraction, which loads long clock
+# nets as sign-off does. The router's own reads them lighter (a trunk input
+# at 52.2 ps there read 58.5 ps in OpenROAD's), so it is only reported.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CHECK_PARASITICS)]} {
-  read_spef $::env(CHECK_PARASITICS)
-} else {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-}
+read_spef $::env(CHECK_PARASITICS)
 
 # CLOCK NETWORK
 # The network is walked from each clock port through every cell that passes
@@ -206,6 +203,19 @@ foreach kind {buffer gate logic register macro} {
     $label $kind [dict get $count $kind] {*}[dict get $worst $kind]]
 }
 puts "clock check $label: slew limits [join [lmap {clock limit} $slew_limits {string cat "$clock $limit ps"}] {, }], every pin in $csv"
+
+# THE ROUTER'S EXTRACTION
+set openroad_worst [lindex [lsort -real -decreasing -index 0 [dict values $worst]] 0]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set router_worst ""
+foreach pin [dict keys $pin_kind] {
+  set slew [get_property [get_pins $pin] slew_max]
+  if {$router_worst eq "" || $slew > [lindex $router_worst 0]} {
+    set router_worst [list $slew $pin]
+  }
+}
+puts [format "clock check %s: worst clock pin slew %.1f ps at %s on OpenROAD's extraction, %.1f ps at %s on the router's" \
+  $label {*}$openroad_worst {*}$router_worst]
 
 set failed 0
 if {$skew > $skew_limit} {

@@ -120,8 +120,8 @@ says = "pin scan_en is on the left edge"
 [[fault]]
 name = "flop_clocked_from_port"
 build = "make -o build/fjf_tile/13_final.odb plant-clock-bypass"
-command = "make -o build/fjf_tile/13_final.odb clock-check-tile"
-needs = ["build/fjf_tile/13_final.odb"]
+command = "make -o build/fjf_tile/13_final.odb -o build/fjf_tile/final_openroad.spef clock-check-tile"
+needs = ["build/fjf_tile/13_final.odb", "build/fjf_tile/final_openroad.spef"]
 says = "CLOCK CHECK FAILED: skew"
 
 [[fault]]

@@ -116,8 +116,8 @@ plusargs = ["+seed=11"]
 [[fault]]
 name = "flop_clocked_from_port"
 build = "make GRADE=1g25 -o build/1g25/fjf_tile/13_final.odb plant-clock-bypass"
-command = "make GRADE=1g25 -o build/1g25/fjf_tile/13_final.odb clock-check-tile"
-needs = ["build/1g25/fjf_tile/13_final.odb"]
+command = "make GRADE=1g25 -o build/1g25/fjf_tile/13_final.odb -o build/1g25/fjf_tile/final_openroad.spef clock-check-tile"
+needs = ["build/1g25/fjf_tile/13_final.odb", "build/1g25/fjf_tile/final_openroad.spef"]
 says = "CLOCK CHECK FAILED: skew"
 
 [[fault]]
