@@ -6,8 +6,9 @@ BACKEND_STAGES := 8_stitch 9_cts 10_global_route 11_detail_route 12_eco 13_final
 STAGES += $(BACKEND_STAGES)
 ROUTE_THREADS ?= 8
 PYTHON_EXE ?= python3
-# OpenROAD's extraction (flow/parasitics.tcl) of a written DEF
-EXTRACT := openroad -no_splash -exit
+# OpenROAD's extraction (flow/parasitics.tcl) of a written DEF, which the
+# routed repair and the final stage also run from their sessions
+export EXTRACT := openroad -no_splash -exit
 
 # The fakeregfiles and fakerams have no layout and stay empty cells in the
 # GDS, so they are black boxes to the decks.
@@ -30,9 +31,23 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call backend_variables,$(level))))
 
 backend_inputs = flow/corners.tcl flow/scan_order.tcl $($(1)_MACRO_LIBS_FAST) $(ROUTE_REPAIR_HOOK)
+# The routed repair and the final stage time on OpenROAD's extraction. The
+# repair starts from that of the routed layout.
+extraction_inputs = $(if $(filter 12_eco 13_final,$(2)),flow/openroad_extraction.tcl flow/parasitics.tcl \
+  $(if $(filter 12_eco,$(2)),$(BUILD)/$(1)/11_detail_route_openroad.spef))
 $(foreach level,$(LEVELS),$(foreach stage,$(if $(GRADE),13_final,$(BACKEND_STAGES)),\
   $(eval $(call stage_rules,$(level),$(stage),$(call stage_before,$(level),$(stage)) \
-    $(call backend_inputs,$(level))))))
+    $(call backend_inputs,$(level)) $(call extraction_inputs,$(level),$(stage))))))
+
+define routed_extraction_rules
+$(BUILD)/$(1)/11_detail_route_openroad.spef: $(BUILD)/$(1)/11_detail_route.odb flow/parasitics.tcl $($(1)_MACRO_LEFS)
+	@echo "parasitics: $(1) 11_detail_route"
+	@$$(call run_logged,$(BUILD)/$(1)/logs/11_detail_route_openroad.log,PARASITICS_DEF=$(BUILD)/$(1)/11_detail_route.def \
+	  PARASITICS_OUT=$$@ $(EXTRACT) flow/parasitics.tcl)
+endef
+ifeq ($(GRADE),)
+$(foreach level,$(LEVELS),$(eval $(call routed_extraction_rules,$(level))))
+endif
 
 # SPEED GRADE ECO
 # A grade's ECO stage starts from release 1.4's routed ECO database, which a
@@ -87,18 +102,13 @@ $(foreach level,$(LEVELS),$(eval $(call grade_rules,$(level))))
 endif
 
 # FINAL VIEWS
-# The final stage writes the DEF and netlist that sign-off reads. The GDS is
-# merged from that DEF and the kit's cell layouts. The clock checks and flat
-# timing read OpenROAD's extraction of that DEF, which loads long nets as
-# sign-off does.
+# The final stage writes the DEF and netlist that sign-off reads, and
+# OpenROAD's extraction of that DEF, which loads long nets as sign-off does
+# and which the clock checks and flat timing read. The GDS is merged from
+# that DEF and the kit's cell layouts.
 define final_rules
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/13_final.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final_openroad.spef: $(BUILD)/$(1)/13_final.odb
 	@test -f $$@ && touch $$@
-
-$(BUILD)/$(1)/final_openroad.spef: $(BUILD)/$(1)/final.def flow/parasitics.tcl $($(1)_MACRO_LEFS)
-	@echo "parasitics: $(1) final layout"
-	@$$(call run_logged,$(BUILD)/$(1)/logs/final_parasitics.log,PARASITICS_DEF=$(BUILD)/$(1)/final.def \
-	  PARASITICS_OUT=$$@ $(EXTRACT) flow/parasitics.tcl)
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/merge_gds.py $($(1)_MACRO_GDS)
 	$$(call run_logged,$(BUILD)/$(1)/logs/merge_gds.log,$(PYTHON_EXE) scripts/merge_gds.py \

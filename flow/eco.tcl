@@ -1,18 +1,22 @@
 set clock_tree_built 1
 source flow/common.tcl
 source flow/corners.tcl
+source flow/openroad_extraction.tcl
 load_corners 11_detail_route
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
 
 # PARASITICS
-extract_routed
+# Violations are judged and repaired on OpenROAD's extraction of the routed
+# layout, which sign-off's reading follows. The router's own reads long nets
+# up to 8% lighter.
+read_openroad_parasitics $results/11_detail_route_openroad.spef
 report_corners 12_eco_before
 
 # VIOLATIONS LEFT
-# Hold under the stage's margin counts as a violation, since sign-off's own
-# extraction reads hold a few ps lower than the flow.
+# Hold under the stage's margin counts as a violation, so that the paths
+# that routing leaves short are mended here.
 set hold_floor [expr {[dict get $hold_margins eco] * 1e-12}]
 proc violations_left {} {
   set setup [sta::worst_slack_scene [sta::find_scene slow] max]
@@ -45,7 +49,8 @@ proc net_pins {} {
 # REPAIR
 # The repair estimates its new wires before they are routed, and the routed
 # wires can read a few ps of hold worse, so a round that leaves violations
-# on the new extraction is followed by another.
+# on the new extraction is followed by another. Each round's layout is saved
+# and extracted by OpenROAD afresh for that decision.
 set block [ord::get_db_block]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set pins_before [net_pins]
@@ -74,11 +79,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-  extract_routed
+  save_stage 12_eco
+  extract_openroad $results/12_eco.def $results/12_eco_openroad.spef
   report_corners 12_eco_round_$round
   if {![violations_left]} break
 }
-
-save_stage 12_eco
-extract_routed
 report_corners 12_eco
