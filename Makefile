@@ -108,8 +108,8 @@ $(BUILD)/$(1)/eq.ok: $(BUILD)/$(1)/7_detail_place.odb flow/netlist.tcl $$(EQUIVA
 endef
 
 # A speed grade takes its synthesis and its layout up to the routed ECO stage
-# from release 1.4, built in the grade's folder by a make without GRADE
-# (flow/backend.mk), so a grade's make has no rule for them.
+# from its base, the main design built in the grade's folder by a make without
+# GRADE (flow/backend.mk), so a grade's make has no rule for them.
 ifeq ($(GRADE),)
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),\
@@ -118,7 +118,7 @@ else
 GRADE_BASE_FILES := $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,synth.v checks.ok eq.ok \
   $(addsuffix .odb,$(STAGES) 8_stitch 9_cts 10_global_route 11_detail_route)))
 $(GRADE_BASE_FILES):
-	@echo "grade $(GRADE): $@ is release 1.4's; it is built in $(GRADE_BASE_BUILD) by make BUILD=$(GRADE_BASE_BUILD)"
+	@echo "grade $(GRADE): $@ is the main design's; it is built in $(GRADE_BASE_BUILD) by make GRADE= BUILD=$(GRADE_BASE_BUILD)"
 	@exit 1
 endif
 

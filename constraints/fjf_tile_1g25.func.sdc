@@ -1,5 +1,5 @@
-# SPEED GRADE 1G25: release 1.4's constraints at clk_core 800 ps, its budgets
-# the same shares of the period (plan, Speed grade 1.25 GHz).
+# SPEED GRADE 1G25: the main design's constraints at clk_core 800 ps, its
+# budgets the same shares of the period (plan, Speed grade 1.25 GHz).
 # CLOCK
 create_clock -name clk_core -period 800.0 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
@@ -37,8 +37,8 @@ set_load 5 [all_outputs]
 # its fan-out to eight tiles). A fill word comes from the west strip and
 # crosses up to two tiles and two channels (about 260 um). At roughly 1 ps/um
 # for buffered M4 to M7 at SS, plus 60 ps of clock-to-output, the top needs
-# about 160 ps and 320 ps. Release 1.4 gave it 533 ps (60%) and 620 ps; the
-# 1.25 GHz grade keeps those shares of its 800 ps period, 480 ps and 558 ps,
+# about 160 ps and 320 ps. The main design gives it 533 ps (60%) and 620 ps;
+# the 1.25 GHz grade keeps those shares of its 800 ps period, 480 ps and 558 ps,
 # which leaves the tile at least 240 ps from pin to its input register.
 # Results leave registers at the pins and need about 160 ps in the top, so
 # the top gets 480 ps there as well.

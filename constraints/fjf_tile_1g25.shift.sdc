@@ -1,5 +1,5 @@
-# SPEED GRADE 1G25: release 1.4's constraints at clk_core 800 ps, its budgets
-# the same shares of the period (plan, Speed grade 1.25 GHz).
+# SPEED GRADE 1G25: the main design's constraints at clk_core 800 ps, its
+# budgets the same shares of the period (plan, Speed grade 1.25 GHz).
 # CLOCK
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]

@@ -1,5 +1,5 @@
-# SPEED GRADE 1G25: release 1.4's constraints at clk_core 800 ps, its budgets
-# the same shares of the period (plan, Speed grade 1.25 GHz).
+# SPEED GRADE 1G25: the main design's constraints at clk_core 800 ps, its
+# budgets the same shares of the period (plan, Speed grade 1.25 GHz).
 # CLOCKS AT THE BLOCK PINS
 # clk_cfg is clk_core divided by two, with its rising edges aligned to
 # clk_core's at the pins, so both are declared there and timed as related

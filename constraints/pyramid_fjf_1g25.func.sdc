@@ -1,5 +1,5 @@
-# SPEED GRADE 1G25: release 1.4's constraints at clk_core 800 ps, its budgets
-# the same shares of the period (plan, Speed grade 1.25 GHz).
+# SPEED GRADE 1G25: the main design's constraints at clk_core 800 ps, its
+# budgets the same shares of the period (plan, Speed grade 1.25 GHz).
 # CLOCKS
 # clk_cfg is divided from clk_core outside the block with rising edges
 # aligned at the pins, so the two are timed as synchronous clocks.

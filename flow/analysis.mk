@@ -84,10 +84,11 @@ analysis-buffers:
 	@$(PYTHON) scripts/placement_buffers.py report $(BUILD)/pyramid_fjf --lef $(BUFFER_LEFS) --work $(BUFFER_WORK)
 
 # WHAT LIMITS A GRADE
-# Release 1.4's routed layouts, as the grade's folder rebuilds them, timed
-# at SS against the grade's constraints: the failing endpoints by cause, and
-# what LVT and then SLVT on their paths alone would give (flow/grade_paths.tcl,
-# scripts/grade_paths.py). The top is timed on release 1.4's tile.
+# The base's routed layouts (the main design, as the grade's folder rebuilds
+# it), timed at SS against the grade's constraints: the failing endpoints by
+# cause, and what LVT and then SLVT on their paths alone would give
+# (flow/grade_paths.tcl, scripts/grade_paths.py). The top is timed on the
+# base's tile.
 grade_base_macro_libs_fjf_tile := $(fjf_tile_MACRO_LIBS)
 grade_base_macro_libs_pyramid_fjf := $(KIT_LIB)/fakeram7_128x64.lib $(KIT_LIB)/fakeregfile_128x64.lib \
   $(GRADE_BASE_BUILD)/fjf_tile/abstract/fjf_tile_ss.lib

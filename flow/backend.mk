@@ -33,20 +33,20 @@ $(foreach level,$(LEVELS),$(foreach stage,$(if $(GRADE),13_final,$(BACKEND_STAGE
     $(call backend_inputs,$(level))))))
 
 # SPEED GRADE ECO
-# A grade's ECO stage starts from release 1.4's routed ECO database, which a
-# make of release 1.4 rebuilds in a folder of its own under the grade's, the
-# top there on that release's own tile. The scan chains, the netlist before
-# layout and the placed stage are release 1.4's, and are copied beside the
-# grade's stages for the checks that read them. The grade's stamp holds that
-# database's content, so the grade is redone only when release 1.4's layout
-# or the grade's own inputs change. The flavour is chosen on OpenROAD's
-# extraction of release 1.4's wires (base.spef), since the router's own
-# reads long nets lighter than sign-off's.
+# A grade's stages start from the base, the main design of the same checkout,
+# whose routed ECO database a make without GRADE rebuilds in a folder of its
+# own under the grade's, the top there on the base's own tile. The scan
+# chains, the netlist before layout and the placed stage are the base's, and
+# are copied beside the grade's stages for the checks that read them. The
+# grade's stamp holds that database's content, so the grade is redone only
+# when the base's layout or the grade's own inputs change. The flavour is
+# chosen on OpenROAD's extraction of the base's wires (base.spef), since the
+# router's own reads long nets lighter than sign-off's.
 EXTRACT := openroad -no_splash -exit
-GRADE_BASE_BUILD := $(BUILD)/release_1.4
+GRADE_BASE_BUILD := $(BUILD)/base
 GRADE_BASE_MAKE = $(MAKE) --no-print-directory GRADE= BUILD=$(GRADE_BASE_BUILD) \
   TOP_TILE_VIEWS=$(GRADE_BASE_BUILD)/fjf_tile/abstract
-# The grade's netlist before layout is release 1.4's.
+# The grade's netlist before layout is the base's.
 SYNTH_BUILD := $(if $(GRADE),$(GRADE_BASE_BUILD),$(BUILD))
 
 define grade_rules

@@ -1,20 +1,20 @@
 # SPEED GRADES
-# GRADE names a speed grade of release 1.4; empty builds release 1.4 itself.
-# A grade is built in a folder of its own, build/GRADE. Its layout is release
-# 1.4's to the routed ECO stage, rebuilt by a make of release 1.4 in
-# build/GRADE/release_1.4; the grade's own ECO stage (flow/grade_eco.tcl)
-# starts from that database under the grade's constraints, and the final
-# stage, views and checks follow as for release 1.4. Its constraints are
-# constraints/LEVEL_GRADE.MODE.sdc, its settings flow/LEVEL/settings_GRADE.tcl
-# after release 1.4's, and its sign-off configurations
-# signoff/LEVEL_GRADE.toml (plan, Speed grade 1.25 GHz).
+# GRADE names a speed grade of the main design; empty builds the main design
+# itself. A grade is built in a folder of its own, build/GRADE. Its layout is
+# the main design's to the routed ECO stage, rebuilt from the same checkout by
+# a make without GRADE in build/GRADE/base. The grade's own stages start from
+# that database under the grade's constraints (flow/grade_trunk.tcl, then
+# flow/grade_eco.tcl), and the final stage, views and checks follow as for the
+# main design. Its constraints are constraints/LEVEL_GRADE.MODE.sdc, its
+# settings flow/LEVEL/settings_GRADE.tcl after the main design's, and its
+# sign-off configurations signoff/LEVEL_GRADE.toml (plan, Speed grade 1.25 GHz).
 GRADE ?=
 GRADES := 1g25
 ifneq ($(filter-out $(GRADES),$(GRADE)),)
 $(error GRADE=$(GRADE) is not one of: $(GRADES))
 endif
 grade_suffix := $(if $(GRADE),_$(GRADE))
-# The layout scripts read the grade's settings after release 1.4's.
+# The layout scripts read the grade's settings after the main design's.
 export GRADE
 
 # 1.25 GHz: clk_core at 800 ps. The ECO may also take SLVT cells, and the

@@ -3,8 +3,9 @@ source flow/common.tcl
 source flow/corners.tcl
 
 # SPEED GRADE ECO
-# A speed grade starts from release 1.4's routed and repaired database
-# (GRADE_BASE, its ECO stage) and is timed against the grade's constraints.
+# A speed grade starts from the main design's routed and repaired database
+# (GRADE_BASE, its ECO stage with the grade's trunk split) and is timed
+# against the grade's constraints.
 # Cells on the paths that miss the grade's setup margin take a faster
 # flavour of the same footprint, step by step as the settings list them.
 # The flavours' layouts differ only in their implant layers, so no wire is
@@ -69,7 +70,7 @@ proc cells_under_margin {margin} {
 # moves no wire, so the rounds on the router's extraction follow without a
 # new route.
 set flavour_rank {R 0 L 1 SL 2}
-# A cell that the kit settings exclude keeps its flavour: release 1.4's
+# A cell that the kit settings exclude keeps its flavour: the main design's
 # hold repair put the delay cells in, and no repair may take them.
 proc dont_use {master} {
   foreach pattern $::env(DONT_USE) {

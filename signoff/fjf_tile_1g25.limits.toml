@@ -1,6 +1,6 @@
 # SPEED GRADE 1G25
-# The 1.25 GHz grade of release 1.4: the targets of the grade, with every
-# other target the specification's as for release 1.4. Not locked.
+# The 1.25 GHz grade of the main design: the targets of the grade, with
+# every other target the specification's as for the main design. Not locked.
 kind = "block"
 kit = "asap7"
 cells = 52000                          # ceiling: twice the tile's 26,000-cell estimate

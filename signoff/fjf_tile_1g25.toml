@@ -1,18 +1,19 @@
 # SPEED GRADE 1G25 (plan, Speed grade 1.25 GHz)
-# The grade's layout is release 1.4's to the routed ECO stage; its netlist
-# before layout is release 1.4's, rebuilt in the grade's folder.
+# The grade's layout is the main design's to the routed ECO stage, and so is
+# its netlist before layout, both rebuilt in the grade's base folder.
 include = "signoff/fjf_tile_1g25.limits.toml"
 design = "designs/fjf_tile_1g25.json"
 
 [files]
-synth = "build/1g25/release_1.4/fjf_tile/synth.v"
+synth = "build/1g25/base/fjf_tile/synth.v"
 def = "build/1g25/fjf_tile/final.def"
 gds = "build/1g25/fjf_tile/final.gds"
 
 # FROZEN
-# The grade is release 1.4's routed ECO layout with cells in other flavours.
+# The grade is the main design's routed ECO layout with cells in other
+# flavours.
 [frozen]
-start = "build/1g25/release_1.4/fjf_tile/12_eco.def"
+start = "build/1g25/base/fjf_tile/12_eco.def"
 keep = ["logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6"]
 
@@ -26,7 +27,7 @@ name = "shift"
 sdc = ["constraints/fjf_tile_1g25.shift.sdc"]
 
 # PORTS
-# The tile's budgets are release 1.4's shares of the 800 ps period (plan,
+# The tile's budgets are the main design's shares of the 800 ps period (plan,
 # Speed grade 1.25 GHz). Every input but stall meets a register at the pins. The
 # earliest input change is the top's shortest path to a tile pin, about half
 # of what the routed top of release 1.1 gave at FF (plan, Tile port
@@ -111,8 +112,8 @@ plusargs = ["+seed=11"]
 
 # FAULTS
 # The own checks of the grade's tile, each on the built grade of a copy of
-# the project with one fault planted. The floorplan is release 1.4's, whose
-# configuration plants the misplaced pin.
+# the project with one fault planted. The floorplan is the main design's,
+# whose configuration plants the misplaced pin.
 [[fault]]
 name = "flop_clocked_from_port"
 build = "make GRADE=1g25 -o build/1g25/fjf_tile/13_final.odb plant-clock-bypass"

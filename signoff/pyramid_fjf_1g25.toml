@@ -1,7 +1,7 @@
 # SPEED GRADE 1G25 (plan, Speed grade 1.25 GHz)
-# The grade's layout is release 1.4's to the routed ECO stage, built on the
-# grade's tile; its netlist before layout is release 1.4's, rebuilt in the
-# grade's folder.
+# The grade's layout is the main design's to the routed ECO stage, built on
+# the grade's tile, and so is its netlist before layout, both rebuilt in the
+# grade's base folder.
 include = "signoff/pyramid_fjf_1g25.limits.toml"
 design = "designs/pyramid_fjf_1g25.json"
 patience = 4
@@ -15,17 +15,18 @@ related_clocks = [["clk_core", "clk_cfg"]]
 tile_views = "build/1g25/fjf_tile/abstract"
 
 [files]
-synth = "build/1g25/release_1.4/pyramid_fjf/synth.v"
+synth = "build/1g25/base/pyramid_fjf/synth.v"
 def = "build/1g25/pyramid_fjf/final.def"
 gds = "build/1g25/pyramid_fjf/final.gds"
 
 # FROZEN
-# The grade is release 1.4's routed ECO layout with cells in other flavours
-# and one more trunk buffer. That buffer's three nets are routed again, and
-# the router moves wires of some neighbours, so no layer is held and the
-# clock tree gains a cell.
+# The grade is the main design's routed ECO layout with cells in other
+# flavours and, where the main design does not carry it, one more trunk
+# buffer. That buffer's three nets are routed again, and the router moves
+# wires of some neighbours, so no layer is held and the clock tree gains a
+# cell.
 [frozen]
-start = "build/1g25/release_1.4/pyramid_fjf/12_eco.def"
+start = "build/1g25/base/pyramid_fjf/12_eco.def"
 keep = ["logic", "placement", "pins", "pin_order", "outline"]
 
 # MODES
@@ -71,7 +72,7 @@ reason = "registers and the list window are word addressed, so address bits 1:0 
 
 # FAULTS
 # The own checks of the grade's top, each on the built grade of a copy of the
-# project with one fault planted, as in release 1.4's configuration.
+# project with one fault planted, as in the main design's configuration.
 [[fault]]
 name = "tile_clocked_from_port"
 build = "python3 scripts/plant_fault.py tile3-clock-from-port build/1g25/pyramid_fjf/final.v build/1g25/pyramid_fjf/final.v"

@@ -1,6 +1,6 @@
 # SPEED GRADE 1G25
-# clk_core at 1.25 GHz. Every stage up to and with the routed ECO is release
-# 1.4's, with release 1.4's settings; the grade's ECO stage then starts from that
+# clk_core at 1.25 GHz. Every stage up to and with the routed ECO is the main
+# design's, with its settings; the grade's own stages then start from that
 # database under the grade's constraints (plan, Speed grade 1.25 GHz).
 
 # FLAVOUR
