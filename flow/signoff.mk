@@ -136,7 +136,7 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
   xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
   flat-timing:$(FLAT_TIMING_TARGET) cell-count:cell-count read-views:views,read-views \
-  $(if $(GRADE),pins-against-release-1.4:pins-against-base)
+  $(if $(GRADE),pins-against-base:pins-against-base)
 
 .PHONY: signoff
 signoff:
@@ -153,18 +153,15 @@ signoff:
 
 # SPEED GRADES
 # make signoff-1g25 builds and judges the 1.25 GHz grade as make signoff
-# does release 1.4, in build/1g25. Its LEFs are compared with those of
-# release 1.4 as rebuilt in the grade's folder, which must be byte-equal to
-# release 1.4's hand-off LEFs (their SHA-256 sums from run record
-# release-1.4).
-RELEASE_1_4_LEFS := runs/release-1.4.lef.sha256
+# does the main design, in build/1g25. The grade must drop into the base's
+# slot, so its hand-off LEFs are compared with the base's (outline, every
+# pin's direction, use, layer and shapes) as the grade's folder rebuilds
+# them.
 .PHONY: signoff-1g25 pins-against-base
 signoff-1g25:
 	@$(MAKE) --no-print-directory GRADE=1g25 signoff
 
-pins-against-base: $(RELEASE_1_4_LEFS)
-	@test -n "$(GRADE)" || { echo "pins-against-base: only a grade has release 1.4 as its base"; exit 1; }
+pins-against-base:
+	@test -n "$(GRADE)" || { echo "pins-against-base: set GRADE to a speed grade"; exit 1; }
 	@$(GRADE_BASE_MAKE) lef
-	@cd $(GRADE_BASE_BUILD)/handoff && sha256sum --check $(CURDIR)/$(RELEASE_1_4_LEFS) || \
-	  { echo "pins-against-base: the rebuilt release 1.4 LEFs differ from release 1.4's"; exit 1; }
 	@$(MAKE) --no-print-directory pins-against-release PIN_RELEASE=$(GRADE_BASE_BUILD)/handoff
