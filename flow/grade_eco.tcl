@@ -36,6 +36,28 @@ proc read_base_parasitics {} {
 read_base_parasitics
 report_corners 12_grade_before
 
+# SPARE CELLS
+# The main design's spare cells are kept for its metal-only ECOs, so the
+# grade never changes one. Every cell named spare_* and every dont_touch cell
+# keeps its flavour, place and pins. The spare flops are not dont_touch in the
+# database; they are held so for this session only, to keep repair off them,
+# and released before the stage is saved.
+set spare_cells [dict create]
+set dont_touch_cells [dict create]
+set spare_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    dict set spare_cells $name 1
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend spare_flops $inst
+    }
+  } elseif {[$inst isDoNotTouch]} {
+    dict set dont_touch_cells $name 1
+  }
+}
+
 # FLAVOUR
 # The clock tree keeps its cells: its balance was built with them.
 set clock_cells [dict create]
@@ -47,6 +69,9 @@ foreach net [$block getNets] {
 }
 
 # The standard cells on the data part of each path that is under the margin.
+# Spare and dont_touch cells met on a path are counted and left out.
+set skipped_spares [dict create]
+set skipped_dont_touch [dict create]
 proc cells_under_margin {margin} {
   set names [dict create]
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
@@ -55,6 +80,14 @@ proc cells_under_margin {margin} {
     foreach pin [[$path_end path] pins] {
       set name [get_full_name [get_cells -of_objects $pin]]
       if {[dict exists $::clock_cells $name]} continue
+      if {[dict exists $::spare_cells $name]} {
+        dict set ::skipped_spares $name 1
+        continue
+      }
+      if {[dict exists $::dont_touch_cells $name]} {
+        dict set ::skipped_dont_touch $name 1
+        continue
+      }
       set inst [$::block findInst $name]
       if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
       dict set names $name 1
@@ -110,6 +143,8 @@ dict for {name master} $swapped {
   dict incr counts $flavour
 }
 puts "grade eco: flavour changed on [dict size $swapped] cells ([join [lmap {k v} $counts {list $v $k}] {, }])"
+puts [format "grade eco: flavour kept on %d spare cells and %d other dont_touch cells on paths under %s ps (the layout holds %d and %d)" \
+  [dict size $skipped_spares] [dict size $skipped_dont_touch] $flavour_margin [dict size $spare_cells] [dict size $dont_touch_cells]]
 report_corners 12_grade_flavour_router
 read_base_parasitics
 report_corners 12_grade_flavour
@@ -158,7 +193,19 @@ for {set round 1} {$round <= $eco_rounds && $repair} {incr round} {
   } else {
     repair_timing -hold -hold_margin [dict get $hold_margins eco]
   }
+  # Legalization moves no spare or dont_touch cell.
+  set held {}
+  foreach name [concat [dict keys $spare_cells] [dict keys $dont_touch_cells]] {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set rerouted 0
@@ -179,6 +226,9 @@ for {set round 1} {$round <= $eco_rounds && $repair} {incr round} {
   set repair [violations_left]
 }
 
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
 save_stage 12_eco
 extract_routed
 report_corners 12_eco
