@@ -17,8 +17,51 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 lassign [split $routing_layers -] bottom_layer top_layer
 set block [ord::get_db_block]
 
-if {[llength $trunk_splits] == 0} {
-  puts "grade trunk: no split"
+# SPLITS TO MAKE
+# A split whose new buffer the main design already carries is not made again.
+# The trunk buffers are dont_touch in the main design to keep repair off the
+# clock trunk, and only they may be split. A spare cell, or a dont_touch cell
+# outside the clock tree, is left as it is.
+set splits {}
+foreach {driver load name} $trunk_splits {
+  set existing [$block findInst $name]
+  if {$existing ne "NULL"} {
+    set loads {}
+    set output [$existing findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads [[$iterm getInst] getName]
+        }
+      }
+    }
+    puts "grade trunk: $name is already in the main design's layout, driving [expr {[llength $loads] ? [join $loads {, }] : {nothing}}], so it is not split again"
+    continue
+  }
+  set refused {}
+  foreach cell [list $driver $load] {
+    set inst [$block findInst $cell]
+    if {$inst eq "NULL"} {
+      puts "grade trunk: $cell is not in the layout"
+      exit 1
+    }
+    set output [$inst findITerm Y]
+    set clock_cell [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+    if {[string match spare_* $cell]} {
+      lappend refused "$cell is a spare cell"
+    } elseif {[$inst isDoNotTouch] && !$clock_cell} {
+      lappend refused "$cell is dont_touch outside the clock tree"
+    }
+  }
+  if {[llength $refused] > 0} {
+    puts "grade trunk: $driver to $load is not split, since [join $refused { and }]"
+    continue
+  }
+  lappend splits $driver $load $name
+}
+
+if {[llength $splits] == 0} {
+  puts "grade trunk: no split made, the layout is the main design's as it is"
   save_stage 12_trunk
   exit
 }
@@ -33,7 +76,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 set changed {}
-foreach {driver load name} $trunk_splits {
+foreach {driver load name} $splits {
   set source [$block findInst $driver]
   set master [$source getMaster]
   set input [[$source findITerm A] getNet]
@@ -75,7 +118,7 @@ foreach net [lsort -unique $changed] {
 global_route -end_incremental
 detailed_route -output_drc $reports/grade_trunk_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
-foreach {driver load name} $trunk_splits {
+foreach {driver load name} $splits {
   set_dont_touch [list $load $name]
 }
 
