@@ -95,7 +95,8 @@ $(BUILD)/$(1)/12_eco.odb: $(BUILD)/$(1)/12_eco.sum
 	  GRADE_PARASITICS=$(BUILD)/$(1)/base.spef GRADE_LEFS="$(GRADE_CELL_LEFS)" $$(LAYOUT) flow/grade_eco.tcl)
 	@grep -h '^grade eco: flavour' $(BUILD)/$(1)/logs/12_eco.log
 	@cp $(GRADE_BASE_BUILD)/$(1)/scan_chains.txt $(GRADE_BASE_BUILD)/$(1)/scan_chains_stitched.txt \
-	  $(GRADE_BASE_BUILD)/$(1)/synth.v $(GRADE_BASE_BUILD)/$(1)/7_detail_place.def $(BUILD)/$(1)/
+	  $(GRADE_BASE_BUILD)/$(1)/synth.v $(GRADE_BASE_BUILD)/$(1)/7_detail_place.def $(GRADE_BASE_BUILD)/$(1)/spares.txt \
+	  $(BUILD)/$(1)/
 endef
 ifneq ($(GRADE),)
 $(foreach level,$(LEVELS),$(eval $(call grade_rules,$(level))))

@@ -28,4 +28,14 @@ if {$vias == 0} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(PARASITICS_OUT)
+
+# The date line is cleared, because the stages that stamp this SPEF would
+# otherwise be redone after every extraction.
+set file [open $::env(PARASITICS_OUT)]
+set text [read $file]
+close $file
+regsub {\n\*DATE "[^"]*"} $text "\n*DATE \"\"" text
+set file [open $::env(PARASITICS_OUT) w]
+puts -nonewline $file $text
+close $file
 puts "parasitics: $vias via layers, written to $::env(PARASITICS_OUT)"

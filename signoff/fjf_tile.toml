@@ -6,12 +6,12 @@ synth = "build/fjf_tile/synth.v"
 def = "build/fjf_tile/final.def"
 gds = "build/fjf_tile/final.gds"
 
-# RELEASE 1.3 GOALS
-# Cell area held at release 1.2's recovery (1.2: 3,161.3 um2; 1.0 and 1.1:
-# 3,246.6 um2).
+# RELEASE 1.6 GOALS
+# Release 1.3's cell area (3,180 um2, held at release 1.2's recovery) plus
+# the 34.8 um2 of the tile's spare cells (plan, Spare cells).
 [[goal]]
 figure = "cell_area_um2"
-max = 3180
+max = 3214.8
 
 # MODES
 [[mode]]

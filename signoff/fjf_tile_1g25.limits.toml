@@ -35,5 +35,5 @@ max = 5963
 
 # CELL AREA
 [[goal]]
-figure = "cell_area_um2"               # release 1.4's goal of 3,180 um2 plus 5%
-max = 3339
+figure = "cell_area_um2"               # the main design's goal of 3,214.8 um2 plus 5%
+max = 3375

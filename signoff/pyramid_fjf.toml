@@ -23,9 +23,11 @@ gds = "build/pyramid_fjf/final.gds"
 figure = "power_mw"
 max = 67.0
 
+# Release 1.6 adds the 43.5 um2 of the top's spare cells to the cell area
+# (plan, Spare cells).
 [[goal]]
 figure = "cell_area_um2"
-max = 3850
+max = 3893.5
 
 # MODES
 [[mode]]

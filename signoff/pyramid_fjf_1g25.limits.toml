@@ -96,5 +96,5 @@ figure = "power_mw"                    # release 1.4's goal of 67.0 mW scaled wi
 max = 74.4
 
 [[goal]]
-figure = "cell_area_um2"               # release 1.4's goal of 3,850 um2 plus 5%
-max = 4043
+figure = "cell_area_um2"               # the main design's goal of 3,893.5 um2 plus 5%
+max = 4088

@@ -327,6 +327,9 @@ set core_arrival [mean_arrival $core_pins]
 # crossings, or crossings that drove the pins themselves, left 60 to 66 ps
 # at the far ends at SS, and taking the nearest free crossing tile by tile
 # paired the tiles only by their order.
+# The south-west crossing has a hub of its own beside the west one: with
+# both west crossings on one hub its input read 60.6 ps at SS on OpenROAD's
+# extraction, over the 60 ps limit.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cluster_x [expr {[[odb::dbIntProperty_find $block cluster_x] getValue] / double($dbu)}]
 set cluster_y [expr {[[odb::dbIntProperty_find $block cluster_y] getValue] / double($dbu)}]
@@ -343,8 +346,9 @@ set tile_trunk [list \
   tile_clock_root  {}               $port_x                    [expr {$cluster_y - $tile_trunk_inset}] \
   tile_clock_feed  tile_clock_root  $middle                    $lower_channel \
   tile_clock_west  tile_clock_feed  $middle                    $centre_y \
+  tile_clock_west_sw tile_clock_feed $middle                   $centre_y \
   tile_clock_east  tile_clock_feed  $middle                    $centre_y \
-  tile_clock_sw    tile_clock_west  $west_channel              $lower_channel \
+  tile_clock_sw    tile_clock_west_sw $west_channel            $lower_channel \
   tile_clock_nw    tile_clock_west  $west_channel              $upper_channel \
   tile_clock_se    tile_clock_east  $east_channel              $lower_channel \
   tile_clock_ne    tile_clock_east  $east_channel              $upper_channel]
@@ -551,6 +555,40 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
   estimate_parasitics -placement
 }
 puts "clock slew: $resized drivers sized up, $moved_halfway buffers moved halfway to their gate; over $clock_slew_aim ps after $round rounds: [llength $over] nets, [llength $largest] of them with a driver of the largest size"
+
+# A net whose driver is of the largest size gets a repeater halfway to its
+# farthest load over the aim, where that load lies beyond the repeater
+# distance. With the spare cells placed, the clk_cfg tree ran one net 170 um
+# from the centre to the halo map's registers in the west strip, and its
+# far buffer read 94 ps at SS on OpenROAD's extraction.
+set repeaters 0
+foreach name $largest {
+  set driver [$block findInst $name]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach load [clock_loads [[$driver findITerm Y] getNet]] {
+    set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    if {[get_property [get_pins $pin] slew_max] <= $clock_slew_aim} continue
+    lassign [[$load getInst] getLocation] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$far eq "" || $distance > [lindex $far 1]} {
+      set far [list $pin $distance $x $y $load]
+    }
+  }
+  if {$far eq "" || [ord::dbu_to_microns [lindex $far 1]] < $clock_repeater_distance} continue
+  lassign $far pin distance x y load
+  set middle [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+  insert_buffer -load_pins [list $pin] -buffer_cell [lindex $clock_buffers 0] -location $middle \
+    -buffer_name clkbuf_repeater_$repeaters -net_name clknet_repeater_$repeaters
+  [$load getNet] setSigType CLOCK
+  puts [format "clock slew: repeater %d at %.1f %.1f um for %s (%.1f ps), %.1f um from %s" $repeaters {*}$middle $pin \
+    [expr {[get_property [get_pins $pin] slew_max] * 1e12}] [ord::dbu_to_microns $distance] $name]
+  incr repeaters
+}
+if {$repeaters} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # REPAIR
 repair_timing -setup -setup_margin [dict get $setup_margins cts]

@@ -106,6 +106,7 @@ set clock_max_skew 30
 set clock_max_slew 50
 set clock_slew_aim 48                   ;# at SS on the placement estimate, under the SDC's 60 ps
 set clock_slew_rounds 4
+set clock_repeater_distance 120.0       ;# um, from a largest driver to a load over the aim
 
 # REPAIR MARGINS
 # Slack in ps that the repair of each stage keeps in hand, from the gap
