@@ -213,9 +213,9 @@ bench:
 # HAND-OFF VIEWS
 # Each level's views go to build/handoff/LEVEL: the merged GDS, the LEF
 # abstract, Liberty at SS, TT and FF, the final netlist with its scan chain
-# order, parasitics and the SDC of each mode. The tile's are the views that
-# the top was built on. The top is built on the routed tile's views, so its
-# targets run in a make of their own.
+# order, parasitics, the SDC of each mode and the list of spare cells. The
+# tile's are the views that the top was built on. The top is built on the
+# routed tile's views, so its targets run in a make of their own.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
 TOP_VIEW_BUILD := $(BUILD)/pyramid_fjf
@@ -230,10 +230,11 @@ handoff_netlist = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).scan_chains.txt
 handoff_spef = $(if $(filter pyramid_fjf,$(1)),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef),\
   $(HANDOFF)/$(1)/$(1).spef)
 handoff_sdc = $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+handoff_spares = $(HANDOFF)/$(1)/$(1).spares.csv
 
-.PHONY: views gds lef lib netlist spef sdc
-views: gds lef lib netlist spef sdc
-gds lef lib netlist spef sdc:
+.PHONY: views gds lef lib netlist spef sdc spares
+views: gds lef lib netlist spef sdc spares
+gds lef lib netlist spef sdc spares:
 	@$(ROUTED_MAKE) $(foreach level,$(LEVELS),$(call handoff_$@,$(level)))
 
 copy_view = @mkdir -p $(@D) && cp $< $@
@@ -251,6 +252,8 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(view_build_$(1))/abstract/$(1)_%.lib
 	$$(copy_view)
 $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1)$(grade_suffix).%.sdc
 	$$(copy_view)
+$(HANDOFF)/$(1)/$(1).spares.csv: $(view_build_$(1))/final.def scripts/spare_list.py
+	@$(PYTHON) scripts/spare_list.py $(1) --def $$< --lefs "$(CELL_LEFS) $($(1)_MACRO_LEFS)" --out $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 

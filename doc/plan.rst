@@ -1307,6 +1307,191 @@ LEF (outline, every pin's direction, use, layer and shapes) with those of an
 earlier release's hand-off folder, and ``make pins-against-release-fails``
 sees it reject a top LEF with one pin moved by a track.
 
+Spare cells
+-----------
+
+From release 1.6 both levels carry groups of spare cells, so that a fix to
+the function found after the base layers are made can be wired up by a
+metal-only ECO. The spares are a layout stage (``flow/spares.tcl``, run at
+the start of global placement). The RTL, the netlists from synthesis, the
+outline, the pins and every target of release 1.4 stay as they were.
+
+Group
+~~~~~
+
+The block's own changes show what a late fix takes. Release 1.1's change
+(run record eco-1) was 68 registers and 456 gates, which no set of spares
+serves: a change of that size needs the base layers again. Its review fixes
+(run record eco-2) were each a register bit and a few gates: a flag set by
+one event and cleared by another (``drift_cleared``), a register that
+retimes a signal (``counts_live``), a qualifying gate on a pulse, and read
+data that holds or loads (a select in a data path). Add to these a counter
+bit and a comparison, and each fix is one or two register bits with up to
+about six gates. One group holds what two such fixes take:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - master
+     - serves
+   * - 2
+     - ``SDFHx1_ASAP7_75t_L``
+     - a flag, a counter or a retiming bit
+   * - 2 + 2
+     - ``NAND2x1``, ``NOR2x1``
+     - set and clear terms, a qualifier, the reduction of a comparison
+   * - 1 + 1
+     - ``AND2x2``, ``OR2x2``
+     - synchronous reset or enable at a flop's input, a carry
+   * - 1 + 1
+     - ``XOR2x1``, ``XNOR2x1``
+     - a counter bit, a sign, a bit of a comparison
+   * - 2
+     - ``AO22x1``
+     - a select in a data path (with an inverter), hold or load
+   * - 2
+     - ``INVx2``
+     - polarity, the select's inverse
+   * - 1
+     - ``BUFx4``
+     - a repeater on a long ECO wire, or more drive
+   * - 1 + 1
+     - ``TIELOx1``, ``TIEHIx1``
+     - the group's constants
+
+That is 17 cells and 2.17 um2 a group. Every cell is LVT, the faster of the
+two flavours that the design uses, since a fix usually lands on a path that
+has to be fast and a later change of flavour is not metal-only. The flops
+are the design's own scan flop. The design's resets are synchronous, so a
+flop with reset is a spare flop and a spare AND2 at its input, and no flop
+with an asynchronous reset is kept.
+
+Reach and pitch
+~~~~~~~~~~~~~~~
+
+A spare must drive the wire from its group to the register that it feeds
+within a quarter of the ``clk_core`` period at SS (222 ps), leaving the
+rest of the cycle to the logic it joins. ``scripts/spare_reach.py`` finds
+that reach from each master's SS tables and the platform's estimate of a
+signal wire (32.3 ohm and 0.173 fF a micron): the cell's delay at the
+wire's whole load plus the wire's Elmore delay to a 1.47 fF input at the far
+end, with 40 ps at the spare's input and at most 160 ps at the far end
+(half of the kit's 320 ps limit, so that the next cell is not slowed). The
+NAND2x1, NOR2x1, XOR2x1, XNOR2x1, AO22x1 and the flop reach 54 to 57 um,
+the others 88 to 113 um. The far-end slew binds: on delay alone the reach
+is 108 um. We take 54 um.
+
+Each standard-cell area is cut into the fewest equal cells no wider or
+taller than the pitch, and a group stands at the middle of each, so that no
+point of the area is more than one pitch (Manhattan) from its site. Its
+cells go to the free sites nearest that point, within 8 um, widest first,
+and keep 2 um from macros, tiles and the keep-out and 3 um from the level's
+own pins.
+
+- Tile. The core (75.1 um square) is the one area. A pitch of 54 um would
+  give 2 x 2 groups, 0.27% of the cell area, under the budget below. We
+  take the fewest square cells that reach 1%: 4 x 4 at 18.8 um, 16 groups.
+  The tower buffer and its halo move the groups beside it by at most a few
+  sites. The farthest register from a whole group (the farthest of its
+  cells) is 19.7 um, and the check allows 20 um.
+- Top. The areas, found by query from the tiles, the placement regions and
+  the keep-out, are the west strip with the feeders (50.5 by 285 um, 1 x 6
+  groups), the east strip above the keep-out (1 x 5), the band south of the
+  cluster (5 x 1) and the centre region (2 x 2), at the 54 um pitch: 20
+  groups. The channels hold the clock trunk, its crossings and the tiles'
+  pins on both sides, so they get no group, and the tiles' own groups serve
+  the tiles. Six reset flops of the top stand in the channels beside the
+  tiles' outer corners (``u_reset.tile_reset_n[0]`` to ``[6]`` but ``[3]``),
+  68 to 88 um from a whole group, beyond the reach. Every other register of
+  the top is within 48 um, and half of them within 23 um. The check allows
+  90 um.
+
+Names and list
+~~~~~~~~~~~~~~
+
+A spare is named ``spare_AREA_COLUMN_ROW_ROLEINDEX``, for example
+``spare_core_3_0_flop1`` in the tile or ``spare_centre_1_1_ao0`` at the top,
+with the areas ``core``, ``west``, ``east``, ``south`` and ``centre`` and
+columns and rows counted from the south-west. The group's tie net is
+``spare_AREA_COLUMN_ROW_low``. The placement stage writes every spare with
+its group, site, master, place and orientation to ``spares.txt`` in the
+level's build folder, and ``make handoff`` writes the list for the ECO team
+from the final layout (integration notes, Spare cells).
+
+How a spare is held
+~~~~~~~~~~~~~~~~~~~
+
+- Every input but a flop's clock reads the group's TIELO cell, and every
+  output is open. The TIEHI cell drives nothing and gives an ECO a constant
+  one (an AO22 used as a two-input AND, say).
+- The flops' clock pins are on ``clk_core`` from placement, so the tree
+  builder balances them with the registers. A metal-only ECO can't add a
+  clock buffer without one of the group's own, and a flop taken onto a
+  leaf by hand would add its wire and load to that leaf's registers. Their
+  load is counted in every clock figure (the clock checks list each pin).
+  In a try that hung the tile's spare flops on the nearest leaf without a
+  clock gate once the tree was built (the tile has 11 such leaves), their
+  clock pins read up to 97 ps at SS, over the 60 ps limit.
+- The flops' scan enable and scan input are tied low, and they are on no
+  chain. The chains stay the specification's: two a tile copy and four at
+  the top, with every functional flop on one (``make scan-flush-tile
+  scan-flush-top``). An ECO that takes a spare flop into use links it into
+  the nearest chain by metal (its scan input from a neighbour's output, its
+  output into the next scan input) and its chain file with it.
+- Every spare is placed FIXED before global placement, so placement,
+  legalization and the tree builder place around it. Every spare but the
+  flops is dont_touch from placement, and the tie nets too, so that repair
+  neither sizes, buffers nor removes them. The flops are dont_touch from
+  the end of the clock tree stage, since the tree builder refuses a
+  dont_touch sink. Scan stitching skips them and keeps their unused TIEHI
+  cells, and fill only fills empty sites.
+- ``make check-spares check-spares-top`` (CI, on the placed layouts) and
+  ``spares-tile spares-top`` (``make signoff``, on the final layouts) check
+  that every planned spare is there, of its master, at its place and
+  orientation and FIXED, within 16 um of its site, that every input is tied
+  to its group's tie cell (the flops' clocks on the clock port, and on a
+  leaf of the tree in the final layout), that no output has a load, the
+  area share, and the farthest register from a whole group. ``make
+  check-spares-fails`` sees it reject a placed tile with one spare removed
+  and one input left open.
+
+Budget
+~~~~~~
+
+The spares take 1% to 2% of a level's cell area. At the chosen mix and
+pitch they take 34.8 um2 in the tile (1.09% of 3,182.2 um2) and 43.5 um2 at
+the top (1.12% of 3,872.4 um2), 321.5 um2 and 2,516 cells over the block. The
+cell area goals become release 1.4's plus the spares: 3,214.8 um2 in the
+tile and 3,893.5 um2 at the top. ``make cell-count`` reports the spares
+apart from the function's cells. Every other goal stays release 1.4's:
+power at most 67.0 mW, at most 5,000 hold-repair cells over the block, at
+most 6,000 buffers of the top's placement repair, no global route edge
+short of tracks, the locked limits, die area and pins.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+For this kit and layout the base layers are everything in a cell's layout
+up to and including M1: fins, gates, active, the threshold-voltage and
+select implants, wells, local interconnect, V0 and M1 (cell pins, cell
+wiring and the rails). A metal-only ECO may change signal wires and vias
+from V1 and M2 up to the level's top routing layer (M6 in the tile, M7 at
+the top), and may add V1 cuts onto existing M1 pins. It changes no cell,
+master, flavour, place or orientation, no fill, decap or tap cell, no
+supply wire and no pin. A fix that needs a cell that no group holds, or a
+change of flavour, is not metal-only.
+
+The next job's sign-off configuration holds this with a ``[frozen]`` table
+whose start is release 1.6's final DEF of that level, with ``keep =
+["base_layers", "placement", "pins", "pin_order", "outline"]`` and ``layers
+= ["M1"]`` (``"M8", "M9"`` too at the top, which carry only supply).
+``base_layers`` is the check that the same cells stand in the same places,
+fill included. The spares taken into use keep their names, so no
+``except`` entry is needed. ``logic`` and ``clock_tree`` are left out,
+since the ECO changes the netlist, and a spare flop that is wired up joins
+the tree's sinks.
+
 Speed grade 1.25 GHz
 --------------------
 
