@@ -534,3 +534,35 @@ the design area with the tower buffer.
      -
      - 0
      - 53911
+   * - `spares-1 <spares-1.rst>`_ (try 1, tile)
+     - 13_final
+     - 65.1
+     - 0
+     - 10.8
+     -
+     - 0
+     - 3416
+   * - spares-1 (try 1, top)
+     - 13_final
+     - 30.8
+     - 0
+     - 7.3
+     -
+     - 0
+     - 53693
+   * - spares-1 (try 5, tile)
+     - 13_final
+     - 73.2
+     - 0
+     - 11.2
+     - 551
+     - 0
+     - 3416
+   * - spares-1 (try 5, top)
+     - 13_final
+     - 36.2
+     - 0
+     - 6.2
+     - 1
+     - 0
+     - 53663
