@@ -516,6 +516,36 @@ The grade's views differ from release 1.4's as follows.
 - SDC. The grade's constraints (``pyramid_fjf.func.sdc`` in the grade's
   hand-off) carry its periods, budgets and the 57 ps clock slew limit.
 
+Spare cells (release 1.6)
+-------------------------
+
+Release 1.6 is release 1.4's design laid out again with groups of spare
+cells for metal-only ECOs: 16 groups in the tile, so each of the eight
+copies carries its own, and 20 in the top's own area, 2,516 cells and
+321.5 um2 over the block (plan, Spare cells). The function, RTL, outline,
+keep-out and pins are release 1.4's.
+
+- Views. Both LEFs keep release 1.4's pins (``make pins-against-release``
+  against release 1.4's hand-off). The GDS, netlists, timing views and
+  parasitics are new, since both levels were placed and routed again. The
+  netlists hold the spares as unconnected logic: inputs on tie cells,
+  outputs open, and the spare flops' clock pins on ``clk_core``'s tree.
+  They are on no scan chain, so the chains and their lengths are
+  unchanged.
+- Spare list. ``make views`` writes ``LEVEL.spares.csv`` beside each
+  level's views in ``build/handoff/LEVEL``. After one comment line it has
+  one row a spare: ``instance``, ``group``, ``master``, ``x_um`` and
+  ``y_um`` (the lower-left corner in the level's own frame, in um),
+  ``orientation`` (as in DEF), ``inputs`` and ``outputs`` (``PIN=NET``
+  pairs, ``OPEN`` for an open pin). Every input but a flop's clock is on
+  its group's tie net ``GROUP_low``. The tile's places are in the tile's
+  own frame. The copies ``u_tile0`` to ``u_tile7`` stand at the top in the
+  orientations R0, R0, MY, MY, R180, R180, MX and MX.
+- Metal-only ECOs. A fix that the spares serve changes signal wires and
+  vias from V1 and M2 up (M6 in the tile, M7 at the top) and nothing
+  below, so the base layers of release 1.6 stay valid. A fix inside the
+  tile changes all eight copies alike.
+
 Open items and known limitations
 --------------------------------
 

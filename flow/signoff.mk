@@ -83,6 +83,22 @@ xcheck-fails:
 	@grep -q 'unknown:.* jet_valid' $(OWN_CHECKS)/bad_xcheck/check.log
 	@echo "four-state check rejects an unreset jet_valid, as it should"
 
+# EQUIVALENCE OF THE FINAL NETLISTS
+# Each level's final netlist, spares and repair included, against the RTL,
+# as CI proves the placed tile's.
+define eq_final_rules
+.PHONY: eq-final-$(short_$(1))
+eq-final-$(short_$(1)):
+	@echo "equivalence: $(1) final netlist against the RTL"
+	@mkdir -p $(BUILD)/$(1)/logs
+	@$$(call run_logged,$(BUILD)/$(1)/logs/eq_final.log,DESIGN=$(1) RTL_FILES="$($(1)_RTL)" \
+	  MACRO_LIBS="$($(1)_MACRO_LIBS)" BLACKBOXES="$($(1)_BLACKBOXES)" CLOCKS="$($(1)_CLOCKS)" \
+	  NETLIST=$(BUILD)/$(1)/final.v STAGES=$(SYNTH_BUILD)/$(1)/synth_stages WORK_DIR=$(BUILD)/$(1)/eq_final \
+	  $$(EQUIVALENCE))
+	@grep -h 'Verdict' $(BUILD)/$(1)/logs/eq_final.log | sed 's/.*Verdict/verdict/; s/).*/)/'
+endef
+$(foreach level,$(LEVELS),$(eval $(call eq_final_rules,$(level))))
+
 # SPARE CELLS
 # Each level's spares against the plan (the group in flow/spares.tcl, the
 # figures in the level's settings) and the list that placement wrote: every
@@ -170,7 +186,7 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   clock-check-tile:clock-check-tile clock-check-top:clock-check-top \
   scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
-  spares-tile:spares-tile spares-top:spares-top \
+  spares-tile:spares-tile spares-top:spares-top eq-final:eq-final-tile,eq-final-top \
   xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
   flat-timing:$(FLAT_TIMING_TARGET) cell-count:cell-count read-views:views,read-views \
   $(if $(GRADE),pins-against-base:pins-against-base)

@@ -6,10 +6,10 @@ fjf_tile,core_area_um2,5634
 fjf_tile,die_area_um2,5962.93
 fjf_tile,excepted_endpoints,0
 fjf_tile,exceptions,2
-fjf_tile,hold_slack_ns,0.007852
+fjf_tile,hold_slack_ns,0.010618
 fjf_tile,period_ns,0.8889
 fjf_tile,power_mw,4.7011
-fjf_tile,setup_slack_ns,0.045885
+fjf_tile,setup_slack_ns,0.07317
 fjf_tile,synth_cells,18001
 fjf_tile,timed_endpoints,12422
 fjf_tile,wire_length_um,235135
