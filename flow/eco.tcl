@@ -52,6 +52,23 @@ proc net_pins {} {
 # on the new extraction is followed by another. Each round's layout is saved
 # and extracted by OpenROAD afresh for that decision.
 set block [ord::get_db_block]
+
+# The port buffers keep their size through the repair. The hold repair took
+# an AXI data input's buffer at the top down to an HB1xp67, which drove 84 um
+# of wire at 389 ps at SS, over the kit's 320 ps. They are released again
+# before the stage is saved, since a speed grade may change their flavour.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      lappend port_buffers $inst
+    }
+  }
+}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set pins_before [net_pins]
   global_route -start_incremental
@@ -79,7 +96,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
   save_stage 12_eco
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+  }
   extract_openroad $results/12_eco.def $results/12_eco_openroad.spef
   report_corners 12_eco_round_$round
   if {![violations_left]} break

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Hold a level's spare cells to the plan: groups, places, ties and reach."""
 import argparse
+import fnmatch
 import pathlib
 import re
 import sys
@@ -75,7 +76,6 @@ def main():
     parser.add_argument("--min-share", type=float, default=1.0, help="spares' area, % of the level's cells")
     parser.add_argument("--max-share", type=float, default=2.0)
     parser.add_argument("--final", action="store_true", help="the tree is built: flop clocks on its leaves")
-    parser.add_argument("--clock", default="clk_core", help="the spare flops' clock port")
     arguments = parser.parse_args()
 
     layout = Def(pathlib.Path(arguments.def_path))
@@ -139,6 +139,34 @@ def main():
     for net, pins in nets.items():
         for component, pin in pins:
             pins_on[(component, pin)].append(net)
+    # A clock pin's net traced up through buffers and inverters alone to a
+    # port; a clock gate or any other cell on the way gives None.
+    driver_of = {}
+    for net, pins in nets.items():
+        for component, pin in pins:
+            if component == "PIN":
+                driver_of[net] = ("PIN", pin)
+            elif component in layout.components and \
+                    directions.get(layout.components[component][0], {}).get(pin) == "OUTPUT":
+                driver_of[net] = (component, pin)
+
+    def clock_port(net):
+        for _ in range(64):
+            driver = driver_of.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            if not re.match(r"^(BUF|INV|CKINV)", layout.components[driver[0]][0]):
+                return None
+            inputs = pins_on.get((driver[0], "A"))
+            if not inputs:
+                return None
+            net = inputs[0]
+        return None
+
+    clock_ports = {settings["spare_clock_port"]}
+    clocked = Counter()
     open_inputs, untied, clocks, loaded = [], [], [], []
     for name, spare in planned.items():
         if name not in layout.components:
@@ -152,13 +180,14 @@ def main():
                     continue
                 drivers = [(c, p) for c, p in nets[on[0]] if c != "PIN" and c in layout.components
                            and directions.get(layout.components[c][0], {}).get(p) == "OUTPUT"]
-                tied = len(drivers) == 1 and TIE.match(layout.components[drivers[0][0]][0]) \
+                tied = len(drivers) == 1 and layout.components[drivers[0][0]][0].startswith("TIELO") \
                     and drivers[0][0].startswith(spare["group"] + "_")
                 if pin == "CLK":
-                    on_tree = len(drivers) == 1 and layout.components[drivers[0][0]][0].startswith("BUF")
-                    on_port = not drivers and any(c == "PIN" and p == arguments.clock for c, p in nets[on[0]])
-                    if not (on_tree if arguments.final else on_tree or on_port):
+                    port = clock_port(on[0])
+                    if port not in clock_ports or (arguments.final and not drivers):
                         clocks.append(f"{name}/{pin}")
+                    else:
+                        clocked[port] += 1
                 elif not tied or not TIE.match(layout.components[drivers[0][0]][0]) \
                         or not drivers[0][0].startswith(spare["group"] + "_"):
                     untied.append(f"{name}/{pin}")
@@ -169,9 +198,11 @@ def main():
                 if loads:
                     loaded.append(f"{name}/{pin}")
     check(not open_inputs, "no spare input is open" + (f": {' '.join(open_inputs[:5])}" if open_inputs else ""))
-    check(not untied, "every spare input but a flop's clock reads a tie cell of its group"
+    check(not untied, "every spare input but a flop's clock reads the TIELO cell of its group"
           + (f", not {' '.join(untied[:5])}" if untied else ""))
-    check(not clocks, f"every spare flop's clock is on {'a leaf of the tree' if arguments.final else 'the clock port or the tree'}"
+    check(not clocks, f"every spare flop's clock reaches {' or '.join(sorted(clock_ports))} through "
+          + ("the tree's buffers alone" if arguments.final else "buffers alone")
+          + f" ({', '.join(f'{count} on {port}' for port, count in sorted(clocked.items()))})"
           + (f", not {' '.join(clocks[:5])}" if clocks else ""))
     check(not loaded, "no spare output has a load outside its group's ties"
           + (f": {' '.join(loaded[:5])}" if loaded else ""))
@@ -197,18 +228,24 @@ def main():
                  for name, (master, x, y, _) in layout.components.items()
                  if REGISTER.match(master) and not name.startswith("spare_") and x is not None]
     limit = float(settings["spare_register_distance"])
-    worst = (0.0, None)
+    far_limit = float(settings["spare_far_distance"])
+    far_patterns = settings["spare_far_registers"].strip("{}").split()
+    worst = {False: (0.0, None), True: (0.0, None)}
     beyond = 0
     reach_um = float(settings["spare_reach"])
     for name, x, y in registers:
         distance = min(max(abs(x - cx) + abs(y - cy) for cx, cy in members) for members in cells.values())
         if distance > reach_um:
             beyond += 1
-        if distance > worst[0]:
-            worst = (distance, name)
-    check(bool(registers) and worst[0] <= limit,
-          f"farthest register from a whole group {worst[0]:.1f} um ({worst[1]}), plan at most {limit:g} um; "
+        far = any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in far_patterns)
+        if distance > worst[far][0]:
+            worst[far] = (distance, name)
+    check(bool(registers) and worst[False][0] <= limit,
+          f"farthest register from a whole group {worst[False][0]:.1f} um ({worst[False][1]}), plan at most {limit:g} um; "
           f"{beyond} of {len(registers)} registers beyond the {reach_um:g} um reach")
+    if far_patterns:
+        check(worst[True][0] <= far_limit, f"farthest of the registers named {' '.join(far_patterns)} "
+              f"{worst[True][0]:.1f} um ({worst[True][1]}), plan at most {far_limit:g} um")
 
     print(f"spares of {arguments.level}: {len(groups)} groups, "
           + ", ".join(f"{count} {master}" for master, count in sorted(Counter(

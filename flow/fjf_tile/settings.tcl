@@ -39,6 +39,8 @@ set spare_clock_port clk_core
 set spare_groups 16
 set spare_reach 54.0                    ;# um, a spare's reach at SS (plan)
 set spare_register_distance 20.0         ;# um, farthest register from a whole group (plan)
+set spare_far_registers {}
+set spare_far_distance 0.0
 
 # SCAN CHAINS
 # Chain k runs from scan_in[k] to scan_out[k] on the clock named here. The

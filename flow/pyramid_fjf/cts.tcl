@@ -582,7 +582,7 @@ foreach name $largest {
     -buffer_name clkbuf_repeater_$repeaters -net_name clknet_repeater_$repeaters
   [$load getNet] setSigType CLOCK
   puts [format "clock slew: repeater %d at %.1f %.1f um for %s (%.1f ps), %.1f um from %s" $repeaters {*}$middle $pin \
-    [expr {[get_property [get_pins $pin] slew_max] * 1e12}] [ord::dbu_to_microns $distance] $name]
+    [get_property [get_pins $pin] slew_max] [ord::dbu_to_microns $distance] $name]
   incr repeaters
 }
 if {$repeaters} {

@@ -64,7 +64,9 @@ set spare_group_reach 8.0               ;# most that a group's cell lies from it
 set spare_clock_port clk_core
 set spare_groups 20
 set spare_reach 54.0                    ;# um, a spare's reach at SS (plan)
-set spare_register_distance 90.0         ;# um, farthest register from a whole group (plan)
+set spare_register_distance 50.0         ;# um, farthest register from a whole group (plan)
+set spare_far_registers {u_reset.*}       ;# the reset tree, in the channels and beside them
+set spare_far_distance 90.0
 
 # POWER GRID
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 8.64 -offset 2.0}
