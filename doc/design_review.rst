@@ -19,7 +19,13 @@ clock distribution at the top (the tiles' clock trunk and the hold delay
 cells), made on the plan, the scripts and the release build by a reviewer
 who had no part in them. R32 to R39 came from a review of the 1.25 GHz
 speed grade (plan, Speed grade 1.25 GHz) on its scripts, constraints,
-configurations and a complete build, by a reviewer who had no part in it. Each fix is a rule of the specification,
+configurations and a complete build, by a reviewer who had no part in it.
+R40 to R50 came from a review of the spare cells of release 1.6 (plan,
+Spare cells), made on the plan section and then on the placed and routed
+layouts of both levels by a reviewer who had no part in them, working a
+flop and three gates at the tile's far corners, at the feeders, beside the
+compactor and at the channels' reset flops, a spare on a scan chain, and
+the groups against the top's clock trunk. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -412,9 +418,107 @@ build.
      - 1.5 grade. The LEF comparison read release 1.4 as the same checkout
        rebuilds it.
      - low
-     - ``pins-against-base`` also checks the rebuilt LEFs against release
-       1.4's SHA-256 sums.
-     - ``make GRADE=1g25 pins-against-base``
+     - ``pins-against-base`` also checked the rebuilt LEFs against release
+       1.4's SHA-256 sums. From release 1.6 the grade's base is the main
+       design of the same checkout, so it compares the grade's LEFs with
+       the base's, and ``make pins-against-release`` compares the main
+       design's with release 1.4's hand-off.
+     - ``make GRADE=1g25 pins-against-base``, ``make pins-against-release``
+   * - R40
+     - 1.6 spares. The next job's frozen table held ``layers = ["M1"]``,
+       and the frozen check counts a via on both layers that it joins: a
+       new V1 onto ``spare_core_1_1_nand0/Y`` (M1 only) or onto a spare
+       flop's QN reads as a change of M1, so every fix that uses a spare
+       fails.
+     - high
+     - No signal layer is listed; ``base_layers`` and ``placement`` hold
+       the cells, and ``clock_tree`` the tree (plan, Spare cells).
+     - plan, Metal-only ECOs; the next job's ``frozen`` check
+   * - R41
+     - 1.6 spares. The plan's recipe for taking a spare flop onto a chain
+       left its scan enable on the tie: in shift the flop loads D and the
+       chain breaks. The chain file's length also sets the flush bench's
+       polarity, and a ``clk_cfg`` flop may join chain 3 alone.
+     - medium
+     - The recipe connects scan enable, joins a chain of the flop's own
+       clock, updates the chain file and checks both links' hold at FF
+       (worked by the review on tile chain 0: +6.2 and +30.7 ps).
+     - plan, How a spare is held; the next job's ``scan-flush``
+   * - R42
+     - 1.6 spares. No spare flop is on ``clk_cfg``; the top has 375
+       ``clk_cfg`` registers, and both earlier fixes of the register block
+       (run records eco-1, eco-2) were on that clock.
+     - medium
+     - None in the layout: a ``clk_cfg`` flop in each east group put a
+       ``clk_core`` buffer at 65.3 ps at SS, and one in every group of the
+       strips and centre grew the top to 3,939 um2 (run record spares-1). A
+       fix takes an east group's flop onto the nearest ``clk_cfg`` leaf
+       (5 to 28 um) by metal and checks it in its own sign-off. Listed as
+       open.
+     - plan, How a spare is held
+   * - R43
+     - 1.6 spares. The reach covered only the spare's own output wire. An
+       x1 RVT register reaches 46.8 um by the same rule, and a 41 um tap
+       adds 56.5 ps to the tapped register's clock-to-output, more than the
+       top's setup slack.
+     - medium
+     - The plan states the input side and the tap's cost; taps over about
+       20 um start with the group's BUFx4 and are timed in the fix's own
+       sign-off. The pitch stays 54 um.
+     - plan, Reach and pitch
+   * - R44
+     - 1.6 spares. Seven of the top's 20 groups (the five in the south band,
+       ``east_0_0``, ``west_0_0``) are the nearest group of two registers or
+       fewer, while the feeders' 2,741 registers have five groups.
+     - medium
+     - None: the pattern covers the standard-cell area by the plan's rule,
+       and the tries without the band's groups (more groups in the strips)
+       lost 180 ps at the clock tree stage and ended at +4.5 ps (run
+       record spares-1). Kept as the plan's choice.
+     - run record spares-1
+   * - R45
+     - 1.6 spares. The spare check passed planted layouts: a flop's clock
+       on a ``clk_cfg`` leaf, on a data buffer or behind a clock gate,
+       inputs on the TIEHI, a register 89.3 um from every group, and a group
+       moved into a channel with the list edited alike.
+     - medium
+     - The check traces each flop's clock to ``clk_core`` through buffers
+       alone, requires the TIELO, and holds registers to 50 um at the top
+       but the reset tree's (90 um). It still holds the layout to the list
+       that placement wrote, and does not recompute the areas: listed as
+       open.
+     - ``make check-spares check-spares-top spares-tile spares-top``,
+       ``check-spares-fails``
+   * - R46
+     - 1.6 spares. The plan put every cell's wiring below V1, but the flops,
+       clock gates, XOR2 and XNOR2 have V1 and M2 inside them, the scan
+       flop's data pins reach M2, and the rails run on M2 too.
+     - low
+     - The plan's base layers name them.
+     - plan, Metal-only ECOs
+   * - R47
+     - 1.6 spares. The delay-only reach read 108 um; the script gives 118 um.
+     - low
+     - Corrected.
+     - ``scripts/spare_reach.py``
+   * - R48
+     - 1.6 spares. The frozen table left out ``clock_tree`` for a wrong
+       reason: the spare flops are sinks of the tree already.
+     - low
+     - ``clock_tree`` is kept.
+     - plan, Metal-only ECOs
+   * - R49
+     - 1.6 spares. The clock repeater log printed slews 10^12 times too
+       large.
+     - low
+     - The log prints the timer's ps.
+     - 9_cts log of the top
+   * - R50
+     - 1.6 spares. The budget gave no figure for the tree's growth, the
+       flat skew or power.
+     - low
+     - The plan gives the tree and skew, and the release record the power.
+     - plan, Budget; run record release-1.6
 
 Status
 ------
@@ -467,6 +571,20 @@ tile boundary at FF, the stall path, the OCV on the trunk, the slews, the
 trunk buffers' places and the delay loop's stop, and the delay cells' DRC
 markers in the sampled windows. It did not time shift mode flat or look at
 crosstalk on the trunk.
+
+The review of the spare cells found sound: both far corners of the tile
+(a flop and three gates 18 um from a group, the spare flop driving 20 um in
+92 ps against the 222 ps quarter period), the feeders (at most 41.4 um from
+a group), the compactor (40.2 um) and the stall flop (20.0 um), the
+channels' reset flops (67.9 to 88.1 um, reached by the group's AND2, OR2,
+inverter and BUFx4), no group in a channel or within 17.5 um of a trunk
+buffer, no spare in the keep-out, every spare flop on a leaf of
+``clk_core`` without a clock gate (36.6 ps at SS at worst), the spares
+FIXED and unchanged from placement to the final layout, every tile register
+on a chain and no spare on one, the budget's arithmetic, and the reach of
+the NAND2x1 recomputed from its table. It did not run a routed ECO, sign-off
+or a power analysis. R42, R44 and the part of R45 that recomputes the areas
+stay open.
 
 R32 to R39 hold for the 1.25 GHz grade of release 1.5: its clock checks
 read OpenROAD's extraction and passed at every pin, mode and corner at 57

@@ -1380,7 +1380,18 @@ end, with 40 ps at the spare's input and at most 160 ps at the far end
 (half of the kit's 320 ps limit, so that the next cell is not slowed). The
 NAND2x1, NOR2x1, XOR2x1, XNOR2x1, AO22x1 and the flop reach 54 to 57 um,
 the others 88 to 113 um. The far-end slew binds: on delay alone the reach
-is 108 um. We take 54 um.
+is 118 um (the flop). We take 54 um.
+
+The reach covers the wire that a spare drives. The signals that a fix
+takes from the design come to the group on wires that the design's own
+cells drive, and by the same rule an x1 RVT driver (the commonest
+register, ``SDFHx1_ASAP7_75t_R``, or a NAND2x1) reaches 47 to 48 um. Such a
+tap also loads the register it is taken from: by the review's figures a
+20 um tap adds 33 ps to that register's clock-to-output at SS and a 41 um
+tap 57 ps, more than the top's setup slack. A fix therefore takes its
+signals from registers within about 20 um of the group where it can, and
+otherwise puts the group's BUFx4 at the start of the tap and times the
+tapped register's paths in its own sign-off.
 
 Each standard-cell area is cut into the fewest equal cells no wider or
 taller than the pitch, and a group stands at the middle of each, so that no
@@ -1405,7 +1416,8 @@ own pins.
   tiles' outer corners (``u_reset.tile_reset_n[0]`` to ``[6]`` but ``[3]``),
   68 to 88 um from a whole group, beyond the reach. Every other register of
   the top is within 48 um, and half of them within 23 um. The check allows
-  90 um.
+  90 um for the reset tree's registers (``u_reset.*``) and 50 um for the
+  others.
 
 Names and list
 ~~~~~~~~~~~~~~
@@ -1437,8 +1449,21 @@ How a spare is held
   chain. The chains stay the specification's: two a tile copy and four at
   the top, with every functional flop on one (``make scan-flush-tile
   scan-flush-top``). An ECO that takes a spare flop into use links it into
-  the nearest chain by metal (its scan input from a neighbour's output, its
-  output into the next scan input) and its chain file with it.
+  a chain of its own clock by metal: its scan enable onto that chain's
+  scan-enable net, its scan input from a neighbour's output and its output
+  into the next scan input. The chain file's order and length change with
+  it (the flush bench takes each chain's polarity from its length), and
+  both new links are checked for hold at FF against the routed repair's
+  4 ps margin.
+- Every spare flop is on ``clk_core``. A fix in the register block, on
+  ``clk_cfg``, takes a spare flop of an east group onto the nearest
+  ``clk_cfg`` leaf by metal (the review found one 5 to 28 um from each such
+  group) and checks that leaf's slew and skew in its own sign-off. Flops
+  of the east groups on ``clk_cfg`` from placement were tried: the top's
+  tree then put one ``clk_core`` buffer input at 65.3 ps at SS, over the
+  60 ps limit, and with a ``clk_cfg`` flop in every group of the strips and
+  the centre the top's cell area came to 3,939 um2, over its goal (run
+  record spares-1).
 - Every spare is placed FIXED before global placement, so placement,
   legalization and the tree builder place around it. Every spare but the
   flops is dont_touch from placement, and the tie nets too, so that repair
@@ -1449,10 +1474,13 @@ How a spare is held
 - ``make check-spares check-spares-top`` (CI, on the placed layouts) and
   ``spares-tile spares-top`` (``make signoff``, on the final layouts) check
   that every planned spare is there, of its master, at its place and
-  orientation and FIXED, within 16 um of its site, that every input is tied
-  to its group's tie cell (the flops' clocks on the clock port, and on a
-  leaf of the tree in the final layout), that no output has a load, the
-  area share, and the farthest register from a whole group. ``make
+  orientation and FIXED, within 16 um of its site, that every input reads
+  its group's TIELO cell, that each flop's clock reaches ``clk_core``
+  through buffers alone (on the port before the tree, through the tree's
+  buffers in the final layout), that no output has a load, the area share,
+  and the farthest register from a whole group. It does not recompute the
+  areas and sites from the floorplan: it holds the layout to the list that
+  the placement stage wrote. ``make
   check-spares-fails`` sees it reject a placed tile with one spare removed
   and one input left open.
 
@@ -1467,30 +1495,39 @@ tile and 3,893.5 um2 at the top. ``make cell-count`` reports the spares
 apart from the function's cells. Every other goal stays release 1.4's:
 power at most 67.0 mW, at most 5,000 hold-repair cells over the block, at
 most 6,000 buffers of the top's placement repair, no global route edge
-short of tracks, the locked limits, die area and pins.
+short of tracks, the locked limits, die area and pins. The spare flops are
+sinks of the tree and take the clock every cycle. The top's tree came out
+at 502 cells and 100.8 um2 against release 1.4's 387 and 68.7 um2 (run
+record spares-1), and the flat ``clk_core`` skew at SS at 64.0 ps against
+51.9 ps, both inside their limits.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-For this kit and layout the base layers are everything in a cell's layout
-up to and including M1: fins, gates, active, the threshold-voltage and
-select implants, wells, local interconnect, V0 and M1 (cell pins, cell
-wiring and the rails). A metal-only ECO may change signal wires and vias
-from V1 and M2 up to the level's top routing layer (M6 in the tile, M7 at
-the top), and may add V1 cuts onto existing M1 pins. It changes no cell,
-master, flavour, place or orientation, no fill, decap or tap cell, no
-supply wire and no pin. A fix that needs a cell that no group holds, or a
-change of flavour, is not metal-only.
+For this kit and layout the base layers are the fins, gates, active, the
+threshold-voltage and select implants, wells, local interconnect and V0,
+with the cells' own shapes on M1, V1 and M2: every flop, clock gate, XOR2
+and XNOR2 has wiring on V1 and M2 inside it (the scan flop's data, scan
+enable and scan input pins reach M2), and the rails run on M1 and M2. A
+metal-only ECO may change signal wires and vias from V1 up to the level's
+top routing layer (M6 in the tile, M7 at the top), outside the cells' own
+shapes: it lands on a pin with a new V1 on the pin's M1, or on the pin's
+M2. It changes no cell, master, flavour, place or orientation, no fill,
+decap or tap cell, no supply wire and no pin. A fix that needs a cell that
+no group holds, or a change of flavour, is not metal-only.
 
 The next job's sign-off configuration holds this with a ``[frozen]`` table
 whose start is release 1.6's final DEF of that level, with ``keep =
-["base_layers", "placement", "pins", "pin_order", "outline"]`` and ``layers
-= ["M1"]`` (``"M8", "M9"`` too at the top, which carry only supply).
-``base_layers`` is the check that the same cells stand in the same places,
-fill included. The spares taken into use keep their names, so no
-``except`` entry is needed. ``logic`` and ``clock_tree`` are left out,
-since the ECO changes the netlist, and a spare flop that is wired up joins
-the tree's sinks.
+["base_layers", "placement", "clock_tree", "pins", "pin_order",
+"outline"]``, and ``layers = ["M8", "M9"]`` at the top, which carry only
+supply. ``base_layers`` is the check that the same cells stand in the same
+places, fill included, and ``placement`` that none moved. No signal layer
+is listed: the frozen check counts a via on both layers that it joins, so
+``M1`` there would count every new V1 onto a spare's pin as a change of
+M1, and the routed layouts have no M1 wire of their own to hold. The spare
+flops are sinks of the tree already, so ``clock_tree`` holds for a fix
+that moves no clock pin. ``logic`` is left out, since the ECO changes the
+netlist.
 
 Speed grade 1.25 GHz
 --------------------
