@@ -1489,7 +1489,7 @@ Budget
 
 The spares take 1% to 2% of a level's cell area. At the chosen mix and
 pitch they take 34.8 um2 in the tile (1.09% of 3,182.2 um2) and 43.5 um2 at
-the top (1.12% of 3,872.4 um2), 321.5 um2 and 2,516 cells over the block. The
+the top (1.12% of 3,883.1 um2), 321.5 um2 and 2,516 cells over the block. The
 cell area goals become release 1.4's plus the spares: 3,214.8 um2 in the
 tile and 3,893.5 um2 at the top. ``make cell-count`` reports the spares
 apart from the function's cells. Every other goal stays release 1.4's:

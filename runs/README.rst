@@ -560,9 +560,9 @@ the design area with the tower buffer.
      - 3416
    * - spares-1 (try 5, top)
      - 13_final
-     - 36.2
+     - 37.0
      - 0
-     - 6.2
+     - 6.1
      - 1
      - 0
-     - 53663
+     - 53673

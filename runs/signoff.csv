@@ -29,18 +29,18 @@ fjf_tile_1g25,timed_endpoints,12422
 fjf_tile_1g25,wire_length_um,235135
 pyramid_fjf,bench_event_cycles,399
 pyramid_fjf,bench_nostall_event_cycles,324
-pyramid_fjf,cell_area_um2,3797.97
+pyramid_fjf,cell_area_um2,3883.11
 pyramid_fjf,core_area_um2,101617
 pyramid_fjf,die_area_um2,103007
 pyramid_fjf,excepted_endpoints,0
 pyramid_fjf,exceptions,2
-pyramid_fjf,hold_slack_ns,0.009588
+pyramid_fjf,hold_slack_ns,0.006116
 pyramid_fjf,period_ns,0.8889
-pyramid_fjf,power_mw,64.275
-pyramid_fjf,setup_slack_ns,0.046003
-pyramid_fjf,synth_cells,16163
+pyramid_fjf,power_mw,65.2798
+pyramid_fjf,setup_slack_ns,0.039182
+pyramid_fjf,synth_cells,16248
 pyramid_fjf,timed_endpoints,25300
-pyramid_fjf,wire_length_um,579932
+pyramid_fjf,wire_length_um,571098
 pyramid_fjf_1g25,bench_event_cycles,399
 pyramid_fjf_1g25,bench_nostall_event_cycles,324
 pyramid_fjf_1g25,cell_area_um2,3797.97

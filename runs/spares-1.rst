@@ -47,9 +47,9 @@ repair and the final report read OpenROAD's (plan, Repair margins).
    * - 5
      - on ``clk_core``
      - 20, as try 1
-     - +73.2 / +36.2
-     - 3,872.4
-     - released, after the two clock fixes below
+     - +73.2 / +37.0
+     - 3,883.1
+     - released, after the two clock fixes and the repair fix below
 
 Try 1 (commit ``2170b8a``). The tile came out better than release 1.4 (setup
 +65.1 against +30.6 ps on the same report) at 3,182.2 um2 with its spares.
@@ -91,6 +91,19 @@ failed on the tiles' trunk at 60.6 ps (``tile_clock_sw/A``), and the
 south-west crossing got the hub of its own that the 1.25 GHz grade had
 (31.7 ps after).
 
+The sign-off run of that layout then failed only its electrical check::
+
+    fail slew/func/SS: 2 pins over; worst remap67684/A1 0.3888 ns (at most 0.32), input66408/Y 0.3855 ns (at most 0.32)
+
+The routed repair had sized ``input66408``, the port buffer of
+``axi_wdata[14]`` on the north edge, from BUFx6f down to the delay cell
+HB1xp67 to mend a hold path, and it drove 84 um of wire. A ``repair_design``
+after the hold repair did not see the violation on its own estimate. The
+repair now holds the port buffers' sizes and inserts hold cells behind them
+instead (two rounds, 327 hold cells at the top against 184), and the next
+sign-off run passed every check of the top (setup +39.2 ps, hold +6.1 ps,
+power 65.28 mW).
+
 .. list-table:: Try 5 against release 1.4 (flow's final report and own checks)
    :header-rows: 1
 
@@ -99,19 +112,19 @@ south-west crossing got the hub of its own that the 1.25 GHz grade had
      - try 5
    * - setup SS, tile / top (ps)
      - +30.6 / +45.8 (router's), +45.9 / +46.0 at sign-off
-     - +73.2 / +36.2
+     - +73.2 / +37.0, +73.2 / +39.2 at sign-off
    * - hold FF, tile / top (ps)
      - +9.7 / +9.4 (router's)
-     - +12.2 / +6.2
+     - +12.2 / +6.1
    * - cell area, tile / top (um2)
      - 3,177.9 / 3,798.0
-     - 3,182.2 / 3,872.4 (spares 34.8 / 43.5)
+     - 3,182.2 / 3,883.1 (spares 34.8 / 43.5)
    * - clock tree at the top (cells, um2)
      - 387, 68.7
      - 502, 100.8
    * - hold cells over the block
      - 2,555
-     - 1,906 (8 x 145 + 746)
+     - 2,049 (8 x 145 + 889)
    * - placement buffers of the top
      - 5,454
      - 5,425
@@ -120,7 +133,7 @@ south-west crossing got the hub of its own that the 1.25 GHz grade had
      - 46.7 / 55.1
    * - flat clk_core skew SS / FF (ps)
      - 51.9 / 34.7
-     - 63.9 / 41.1
+     - 64.0 / 41.2
    * - global route, tracks over adjusted capacity, tile / top
      - 492 / 3, no edge short
      - 551 / 1, no edge short
