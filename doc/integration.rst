@@ -456,6 +456,11 @@ lose both flags, are not shown (review rows R19 and R20).
 Speed grade 1.25 GHz (release 1.5)
 ----------------------------------
 
+From release 1.6 the grade is built on release 1.6's layout, spares
+included, and its views change with it. The paragraphs below give release
+1.5's grade of release 1.4, and run record release-1.6 gives the grade's
+figures on release 1.6.
+
 The block also comes as a faster bin, grade ``1g25``, with the same
 function, outline, pins, keep-out, supply straps and scan chains as
 release 1.4. It is release 1.4's layout with 276 cells of the tile and 140

@@ -1532,11 +1532,13 @@ netlist.
 Speed grade 1.25 GHz
 --------------------
 
-The chip also takes a faster bin of this block. The grade ``1g25`` is
-release 1.4 closed at ``clk_core`` 1.25 GHz: the same function, RTL,
+The chip also takes a faster bin of this block. The grade ``1g25`` is the
+main design closed at ``clk_core`` 1.25 GHz: the same function, RTL,
 outline, pins, floorplan, clock trees and routes, so that it drops into the
-same slot. Release 1.4 stays the main design, and ``make signoff`` builds
-and judges it as before.
+same slot. Release 1.5 built it on release 1.4, and from release 1.6 it is
+built on release 1.6's layout with its spare cells (Grade on release 1.6,
+below). The analysis and figures of this section are release 1.5's on
+release 1.4.
 
 Targets
 ~~~~~~~
@@ -1736,3 +1738,19 @@ release 1.4 and stops with a message there. The grade's constraints are
 ``flow/grade.mk``. CI reads the grade's configurations and limits files
 with ``signoff validate`` (``make validate-grades``); the grade's build and
 every check of it run only in ``make signoff-1g25``.
+
+Grade on release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 the grade's base is the main design of the same checkout,
+rebuilt in ``build/1g25/base``, so the grade follows it without a change of
+its own. Release 1.6's top already carries the south-west hub, so the
+grade's trunk stage finds the split made and leaves the layout as it is.
+The flavour stage leaves spare cells and dont_touch cells as they are and
+logs how many lay on paths under its margin (none at either level).
+``pins-against-base`` compares the grade's hand-off LEFs with the base's,
+and ``make pins-against-release`` compares the base's with an earlier
+release's. The grade's cell area goals are the main design's plus 5%
+(3,375 and 4,088 um2). On release 1.6 the flavour stage makes 147 of the
+tile's cells LVT and 56 of the top's LVT and 38 SLVT (run record
+release-1.6).
