@@ -43,18 +43,18 @@ pyramid_fjf,timed_endpoints,25300
 pyramid_fjf,wire_length_um,571098
 pyramid_fjf_1g25,bench_event_cycles,399
 pyramid_fjf_1g25,bench_nostall_event_cycles,324
-pyramid_fjf_1g25,cell_area_um2,3797.97
+pyramid_fjf_1g25,cell_area_um2,3883.11
 pyramid_fjf_1g25,core_area_um2,101617
 pyramid_fjf_1g25,die_area_um2,103007
 pyramid_fjf_1g25,excepted_endpoints,0
 pyramid_fjf_1g25,exceptions,2
-pyramid_fjf_1g25,hold_slack_ns,0.009588
+pyramid_fjf_1g25,hold_slack_ns,0.006116
 pyramid_fjf_1g25,period_ns,0.8
 pyramid_fjf_1g25,power_mw,70.9415
-pyramid_fjf_1g25,setup_slack_ns,0.015624
-pyramid_fjf_1g25,synth_cells,16163
+pyramid_fjf_1g25,setup_slack_ns,0.013747
+pyramid_fjf_1g25,synth_cells,16248
 pyramid_fjf_1g25,timed_endpoints,25300
-pyramid_fjf_1g25,wire_length_um,579932
+pyramid_fjf_1g25,wire_length_um,571098
 pyramid_fjf_eco,bench_event_cycles,399
 pyramid_fjf_eco,bench_nostall_event_cycles,324
 pyramid_fjf_eco,cell_area_um2,4263.03
