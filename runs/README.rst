@@ -566,3 +566,35 @@ the design area with the tower buffer.
      - 1
      - 0
      - 53673
+   * - `release-1.6 <release-1.6.rst>`_ (tile)
+     - sign-off
+     - 73.2
+     - 0
+     - 10.6
+     - 551
+     - 0
+     - 3416
+   * - release-1.6 (top)
+     - sign-off
+     - 39.2
+     - 0
+     - 6.1
+     - 1
+     - 0
+     - 53673
+   * - release-1.6 (tile 1g25)
+     - sign-off
+     - 15.9
+     - 0
+     - 11.0
+     -
+     - 0
+     - 3416
+   * - release-1.6 (top 1g25)
+     - sign-off
+     - 13.7
+     - 0
+     - 6.1
+     -
+     - 0
+     - 53673

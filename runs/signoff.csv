@@ -1,32 +1,32 @@
 name,figure,value
 fjf_tile,bench_event_cycles,399
 fjf_tile,bench_nostall_event_cycles,324
-fjf_tile,cell_area_um2,3177.94
+fjf_tile,cell_area_um2,3182.17
 fjf_tile,core_area_um2,5634
 fjf_tile,die_area_um2,5962.93
 fjf_tile,excepted_endpoints,0
 fjf_tile,exceptions,2
 fjf_tile,hold_slack_ns,0.010618
 fjf_tile,period_ns,0.8889
-fjf_tile,power_mw,4.7011
+fjf_tile,power_mw,4.73111
 fjf_tile,setup_slack_ns,0.07317
 fjf_tile,synth_cells,18001
 fjf_tile,timed_endpoints,12422
-fjf_tile,wire_length_um,235135
+fjf_tile,wire_length_um,232514
 fjf_tile_1g25,bench_event_cycles,399
 fjf_tile_1g25,bench_nostall_event_cycles,324
-fjf_tile_1g25,cell_area_um2,3177.94
+fjf_tile_1g25,cell_area_um2,3182.17
 fjf_tile_1g25,core_area_um2,5634
 fjf_tile_1g25,die_area_um2,5962.93
 fjf_tile_1g25,excepted_endpoints,0
 fjf_tile_1g25,exceptions,2
-fjf_tile_1g25,hold_slack_ns,0.009297
+fjf_tile_1g25,hold_slack_ns,0.011038
 fjf_tile_1g25,period_ns,0.8
-fjf_tile_1g25,power_mw,5.19054
-fjf_tile_1g25,setup_slack_ns,0.02098
+fjf_tile_1g25,power_mw,5.22254
+fjf_tile_1g25,setup_slack_ns,0.015918
 fjf_tile_1g25,synth_cells,18001
 fjf_tile_1g25,timed_endpoints,12422
-fjf_tile_1g25,wire_length_um,235135
+fjf_tile_1g25,wire_length_um,232514
 pyramid_fjf,bench_event_cycles,399
 pyramid_fjf,bench_nostall_event_cycles,324
 pyramid_fjf,cell_area_um2,3883.11
@@ -50,7 +50,7 @@ pyramid_fjf_1g25,excepted_endpoints,0
 pyramid_fjf_1g25,exceptions,2
 pyramid_fjf_1g25,hold_slack_ns,0.006116
 pyramid_fjf_1g25,period_ns,0.8
-pyramid_fjf_1g25,power_mw,70.9415
+pyramid_fjf_1g25,power_mw,72.0439
 pyramid_fjf_1g25,setup_slack_ns,0.013747
 pyramid_fjf_1g25,synth_cells,16248
 pyramid_fjf_1g25,timed_endpoints,25300
