@@ -584,7 +584,9 @@ FIXED and unchanged from placement to the final layout, every tile register
 on a chain and no spare on one, the budget's arithmetic, and the reach of
 the NAND2x1 recomputed from its table. It did not run a routed ECO, sign-off
 or a power analysis. R42, R44 and the part of R45 that recomputes the areas
-stay open.
+stay open. The fixed rows hold for release 1.6: its release runs passed at both
+levels and for its grade, and ``spares-tile spares-top`` passed on the
+final layouts (run record release-1.6).
 
 R32 to R39 hold for the 1.25 GHz grade of release 1.5: its clock checks
 read OpenROAD's extraction and passed at every pin, mode and corner at 57

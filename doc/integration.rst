@@ -10,12 +10,12 @@ can read in the INFO register. The ports, word formats and registers are
 specified in the Pyramid-FJF interface note.
 
 Figures named with a run come from the records in ``runs/``. The delivered
-views are those of release 1.4 (record release-1.4): release 1.1's
-function, built anew for power and area in release 1.2 and finished in 1.3
-and 1.4, with the same outline and keep-out as releases 1.0 to 1.3. Both
-LEFs are byte-equal to release 1.3's (Pins), so a chip that took 1.3's
-LEFs needs no new ones; the top's GDS, timing views, netlist and parasitics
-are new. The SRAMs are clocked only in the cycles that use them,
+views are those of release 1.6 (record release-1.6): release 1.4's design,
+laid out again at both levels with spare cells for metal-only ECOs (Spare
+cells, below), with the same outline and keep-out as releases 1.0 to 1.4.
+Both LEFs are byte-equal to release 1.4's and 1.3's (Pins), so a chip that
+took those LEFs needs no new ones. The GDS, timing views, netlists and
+parasitics of both levels are new. The SRAMs are clocked only in the cycles that use them,
 which changes nothing at the ports, and every clock pin inside sees at most
 60 ps of slew. Figures that no later release changed still name
 release-1.0 to release-1.3. Release 1.5 adds a faster bin of release 1.4,
