@@ -332,7 +332,10 @@ Jet word
    * - 63
      - 0
      - 1
-   * - 62:55
+   * - 62
+     - 0
+     - saturated jet in the event (release 1.7)
+   * - 61:55
      - 0
      - 0
    * - 54:39
@@ -364,6 +367,42 @@ An event gives its side A jets, then its side B jets, then its trailer. Within
 a side, jets come in list row order, and within one row in octant order,
 lowest first. Events leave in the order in which they were accepted. No jet
 and no trailer is ever dropped, whatever ``jet_ready`` does.
+
+Saturated jet flag (change for release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 marks an event that holds a saturated jet in its trailer, so
+that the chip's trigger can read it from one word instead of scanning the
+event's jets. Trailer bit 62 is 1 when at least one jet word of the event,
+of side A or side B, has its seed sum saturated (bit 27) or its ring sum
+saturated (bit 13). It is 0 otherwise, also for an event without jets.
+Jet words keep bit 62 at 0. Nothing else changes at the ports or in the
+registers. The jet words, the jet count, the order of the words, the
+counters and the register map are those of release 1.6.
+
+The compactor keeps the flag. It is set on the edge that writes a jet word
+with bit 27 or bit 13 set into the jet FIFO, and cleared on the edge that
+writes the event's trailer, which carries the value that the flag had
+before that edge. The compactor writes one word a cycle, so a saturated jet
+that is the last jet word before its trailer sets that trailer's bit.
+
+- Backpressure. The bit does not change while ``jet_ready`` is low,
+  because it travels in the trailer word stored in the jet FIFO. Jet words
+  of the next event that are written behind a waiting trailer do not
+  change it.
+- ``core_rst_n``. The reset clears the flag, so a saturated jet written
+  before a core reset does not set the bit of the first trailer written
+  after it. That trailer belongs to a later event, because the events that
+  the reset cuts are lost (see Resets at the ports). A trailer written
+  before the reset and taken in the first two cycles of the pulse is
+  delivered with its bit as it was written.
+- ``cfg_rst_n`` does not reach the flag.
+
+Release 1.6 and every earlier release write bit 62 as 0 in every trailer,
+whatever its jets. No register tells the releases apart, so the chip must
+know which release it carries. On release 1.6 or earlier a 0 does not mean
+that the event has no saturated jet, and a trigger that needs to know reads
+bits 27 and 13 of the jet words.
 
 Tile ports
 ----------
