@@ -551,6 +551,31 @@ keep-out and pins are release 1.4's.
   below, so the base layers of release 1.6 stay valid. A fix inside the
   tile changes all eight copies alike.
 
+Saturated jet flag (release 1.7)
+--------------------------------
+
+Release 1.7 adds one flag for the chip's trigger. Trailer bit 62 is 1 when
+any jet word of the event, on either side, has a saturated seed sum (bit
+27) or ring sum (bit 13), so the trigger reads one bit of the trailer and
+need not scan the event's jets. Jet words keep bit 62 at 0, and nothing
+else changes at the ports or in the registers. The interface note ("Jet
+word", "Saturated jet flag") gives the rule and its cases under
+backpressure and around a core reset.
+
+Release 1.6 and earlier releases write bit 62 as 0 in every trailer, and no
+register tells the releases apart. The chip's software must therefore know
+which release it carries before the trigger relies on the bit.
+
+- Pins. The views' pins do not change. Both LEFs stay pin-equal to release
+  1.4's, which ``make pins-against-release`` checks against release 1.4's
+  hand-off, as for release 1.6.
+- Layout. The change is a metal-only ECO on release 1.6's routed top (plan,
+  Metal-only ECOs). The top's base layers, placement and clock tree are
+  those of release 1.6, and the tile is unchanged. The top's GDS, netlist,
+  parasitics and timing views are written again from the ECO's layout.
+- Figures. The release's timing, power and hand-off files with their sums
+  will be in run record release-1.7.
+
 Open items and known limitations
 --------------------------------
 
