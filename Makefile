@@ -215,10 +215,11 @@ bench:
 # abstract, Liberty at SS, TT and FF, the final netlist with its scan chain
 # order, parasitics, the SDC of each mode and the list of spare cells. The
 # tile's are the views that the top was built on. The top is built on the
-# routed tile's views, so its targets run in a make of their own.
+# routed tile's views, so its targets run in a make of their own. From
+# release 1.7 the top's views are those of its metal-only ECO.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss tt ff
-TOP_VIEW_BUILD := $(BUILD)/pyramid_fjf
+TOP_VIEW_BUILD := $(BUILD)/pyramid_fjf_eco
 TOP_VIEWS := $(TOP_VIEW_BUILD)/abstract
 view_build_fjf_tile := $(BUILD)/fjf_tile
 view_build_pyramid_fjf := $(TOP_VIEW_BUILD)
@@ -431,6 +432,8 @@ signoff-fast:
 validate-grades:
 	@$(foreach grade,$(GRADES),$(foreach level,$(LEVELS),\
 	  signoff validate signoff/$(level)_$(grade).limits.toml && signoff validate signoff/$(level)_$(grade).toml &&)) true
+	@$(foreach config,pyramid_fjf_eco $(foreach grade,$(GRADES),pyramid_fjf_$(grade)_eco),\
+	  signoff validate signoff/$(config).toml &&) true
 
 ci: signoff-fast
 	$(MAKE) validate-grades

@@ -1529,6 +1529,127 @@ flops are sinks of the tree already, so ``clock_tree`` holds for a fix
 that moves no clock pin. ``logic`` is left out, since the ECO changes the
 netlist.
 
+Trailer flag by metal-only ECO
+------------------------------
+
+Release 1.7 adds trailer bit 62, set when a jet word of the event has a
+saturated seed or ring sum (interface, Saturated jet flag). The tile does
+not change. The change is made on release 1.6's routed top by the recipe
+of the section above: it takes cells of one spare group by their pins and
+wires them on V1 and the signal layers, and every cell, fill cell and other
+wire stays where it was.
+
+Logic
+~~~~~
+
+The RTL change (``eco/rtl.patch``) is one register in the compactor,
+``saturated_seen``, set by a jet word written to the jet FIFO with bit 27 or
+bit 13 set, cleared when the trailer is written and by the core reset, and
+written as bit 62 of the trailer. In the netlist every signal that it needs
+is already at the jet FIFO's write port: the write enable, bit 63 (1 for a
+trailer) and bits 27 and 13, which are 0 in a trailer. The flop's data is
+therefore taken from those pins, and only the reset comes from elsewhere.
+The spare flop has only an inverted output, so it holds the complement of
+the next flag and its QN is the flag itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs
+   * - ``or0`` (OR2)
+     - ``saturated``
+     - write data bits 27 and 13
+   * - ``ao0`` (AO22)
+     - ``flag_set``, the flag or a saturated write
+     - write enable and ``saturated``, the flag and the group's TIEHI
+   * - ``nand0`` (NAND2)
+     - ``no_trailer_write``
+     - write enable and write data bit 63
+   * - ``and0`` (AND2)
+     - ``flag_kept``, out of reset and no trailer written
+     - ``core_reset_n``, ``no_trailer_write``
+   * - ``nand1`` (NAND2)
+     - the complement of the next flag, to the flop's D
+     - ``flag_kept``, ``flag_set``
+   * - ``flop0`` (SDFHx1)
+     - the flag on QN
+     - D from ``nand1``, clock already on ``clk_core``
+   * - ``ao1`` (AO22)
+     - the flag in a trailer only
+     - the flag and write data bit 63, its other inputs on the group's TIELO
+   * - ``buf0`` (BUFx4)
+     - drives write data bit 62
+     - ``ao1``
+
+The buffer is there for hold. The jet FIFO's write data needs 50 ps of hold
+at FF, and the flop and the AO22 alone give it with 0.6 ps to spare, under
+the routed repair's 4 ps margin. Through the buffer the path holds by 6.2 ps
+(run record release-1.7). The recipe is ``eco/trailer_flag.tcl``: each
+signal that the change takes from the design, each spare role with the
+signals on its pins, and the design pin that takes a new signal. A signal
+is a pin's net, or a register's value where its buffer tree passes nearest
+to the group with the right polarity (``core_reset_n`` is taken from the
+reset tree, 23 um from the group). ``make eq-final-eco`` proves the ECO
+netlist equal to the patched RTL, and sign-off's equiv and rtl do the same.
+
+Group, nets and chain
+~~~~~~~~~~~~~~~~~~~~~
+
+The stage (``flow/spare_eco.tcl``) takes the free group with the least
+wire to the signals and to the pin that it drives. For the jet FIFO's port
+that is ``spare_east_0_2``, east of the FIFO, 136 um in all against 335 um
+for the next one. The taps are 19 to 26 um from the group. The pins on the
+FIFO's west edge are reached over the macro.
+
+The change cuts and joins nine nets of release 1.6 and adds nine:
+
+- the write enable, write data bits 63, 27 and 13 and the reset net each
+  gain the pins of the spares that read them;
+- write data bit 62 leaves its TIELO cell's net, which keeps the cell and
+  no load;
+- the group's TIELO net loses the inputs that the change takes, and the
+  group's TIEHI gets a net to ``ao0``;
+- the scan input net and the scan-enable net of the chain link (below);
+- eight new nets between the spares, and the flop's output.
+
+The spare flop joins the ``clk_core`` chain that passes nearest to it, by
+the recipe of the section above: chain 2, between
+``u_output.u_fifo_control.read_addr[4]`` and ``read_addr[5]``, 42.5 um of
+link, on the same clock leaf as both. Its scan input takes the net that fed
+``read_addr[5]``, its scan enable that of ``read_addr[5]``, and
+``read_addr[5]`` shifts from the flag. Chain 2 grows by one flop, and the
+stage writes the new chain file, which the scan flush and the hand-off
+read. The stage also writes the spares in use with each pin's net, which
+``make spares-eco`` holds the layout to while it checks every other spare
+as before, and the hand-off's spare list marks them.
+
+Only the nets whose pins changed lose their wires and are routed again, on
+M2 to M7 with V1 onto the spares' pins. ``make eco-wires`` compares the
+ECO's DEF with release 1.6's and fails if a cell, pin or supply wire
+differs or if any other net's wire moved, and gives the wire and vias of
+the change by layer. ``make eco-checks-fail`` sees it and the spare check
+reject a copy with one other wire moved by a track and one spare pin left
+open.
+
+Sign-off
+~~~~~~~~
+
+``signoff/pyramid_fjf_eco.toml`` judges the ECO with release 1.6's locked
+limits and the patched copy's RTL, testbench and model. Its ``[frozen]``
+table is the one of the section above, from release 1.6's final DEF, and
+its goals are set before the run from the change itself: no cell added,
+removed, resized or moved, and at most 18 nets routed again, the change's
+own. ``make signoff`` builds release 1.6's top, judges it as before, then
+builds the ECO on it and judges that, with every own check of the top run
+on the ECO as well (``make eco-checks``). The hand-off views of release 1.7
+are the ECO's, and its pins are release 1.6's.
+
+The grade ``1g25`` takes the same recipe by the same stage on its own
+layout of release 1.6, under its own constraints
+(``signoff/pyramid_fjf_1g25_eco.toml``), in ``make signoff-1g25``.
+
 Speed grade 1.25 GHz
 --------------------
 

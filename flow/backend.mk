@@ -186,7 +186,7 @@ final-$(short_$(1)): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call backend_targets,$(level))))
 views-tile: $(BUILD)/fjf_tile/abstract/fjf_tile.lef $(foreach corner,ss tt ff,$(BUILD)/fjf_tile/abstract/fjf_tile_$(corner).lib)
-# The top's views come from the database of the release 1.1 ECO, which is
+# The top's views come from the database of the release 1.7 ECO, which is
 # built on the routed tile's views.
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
 views-top:
@@ -208,7 +208,7 @@ MODES := func shift
 CORNERS := slow fast
 clock_check = DESIGN=$(1) RESULT_DIR=$(4) MACRO_LIBS="$($(1)_MACRO_LIBS)" \
   MACRO_LIBS_FAST="$($(1)_MACRO_LIBS_FAST)" CELL_LIBS_FAST="$(CELL_LIBS_FAST)" \
-  CHECK_STAGE=13_final CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_PARASITICS=$(BUILD)/$(1)/final_openroad.spef \
+  CHECK_STAGE=13_final CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_PARASITICS=$(or $(5),$(BUILD)/$(1)/final_openroad.spef) \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/clock_check.tcl
 
 define clock_check_rules
@@ -312,7 +312,7 @@ FLAT_MACRO_LIBS := $(filter-out %/fjf_tile_ss.lib,$(pyramid_fjf_MACRO_LIBS)) $(f
 FLAT_SPEFS := $(BUILD)/pyramid_fjf/final_openroad.spef $(BUILD)/fjf_tile/final_openroad.spef
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(4) FLAT_LEFS="$(FLAT_LEFS)" \
   FLAT_LIBS="$(CELL_LIBS_$(2)) $(FLAT_MACRO_LIBS)" SDC=$(or $(5),$(call level_sdc,pyramid_fjf,$(1))) \
-  TOP_NETLIST=$(3)/final.v TOP_SPEF=$(BUILD)/pyramid_fjf/final_openroad.spef \
+  TOP_NETLIST=$(3)/final.v TOP_SPEF=$(or $(6),$(BUILD)/pyramid_fjf/final_openroad.spef) \
   TILE_NETLIST=$(BUILD)/fjf_tile/final.v TILE_SPEF=$(BUILD)/fjf_tile/final_openroad.spef \
   CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/flat_timing.tcl
 CELL_LIBS_slow := $(CELL_LIBS_SLOW)

@@ -2,13 +2,11 @@
 # A change to a frozen release is kept as patches in eco/. They are applied
 # to a copy of the frozen RTL, model, case generator and testbench under
 # build/eco/src, so that the frozen files still rebuild the release. The copy
-# is synthesized, the changed logic is copied into the routed top
-# (scripts/eco_netlist.py), and the ECO stage places, routes and repairs only
-# that logic on the routed database (flow/functional_eco.tcl). Its sign-off
-# configuration, signoff/pyramid_fjf_eco.toml, comes with the change and
-# holds the frozen layout and the size goals of that change. Release 1.1's
-# change, the last one, is part of the RTL since release 1.2, so no patch is
-# pending.
+# is synthesized as the reference of the change. Release 1.7's change is
+# wired from spare cells on release 1.6's routed top by metal alone
+# (flow/spare_eco.tcl), and its sign-off configuration,
+# signoff/pyramid_fjf_eco.toml, holds the frozen layout and the size goals of
+# that change.
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/pyramid_fjf_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -22,9 +20,9 @@ FROZEN_TOP := $(BUILD)/pyramid_fjf
 
 # The ECO is built on the routed tile's views, like the routed top.
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
-ECO_TARGETS := eco-src synth-eco eco-top final-eco signoff-run-eco eco-checks eco-size \
+ECO_TARGETS := eco-src synth-eco eco-top final-eco signoff-run-eco eco-checks eco-checks-fail \
   clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
-  xcheck-eco-final flat-timing-eco
+  xcheck-eco-final flat-timing-eco eco-wires spares-eco eq-final-eco
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
 	@$(ROUTED_MAKE) $@
@@ -51,7 +49,7 @@ eco-src: $(ECO_SRC)/applied.ok
 # SYNTHESIS
 $(ECO_BUILD)/%: export DESIGN := pyramid_fjf
 $(ECO_BUILD)/%: export RESULT_DIR := $(ECO_BUILD)
-$(ECO_BUILD)/%: export SDC := constraints/pyramid_fjf.func.sdc
+$(ECO_BUILD)/%: export SDC := $(call level_sdc,pyramid_fjf,func)
 $(ECO_BUILD)/%: export MACRO_LIBS := $(pyramid_fjf_MACRO_LIBS)
 $(ECO_BUILD)/%: export MACRO_LEFS := $(pyramid_fjf_MACRO_LEFS)
 $(ECO_BUILD)/%: export MACRO_LIBS_FAST := $(pyramid_fjf_MACRO_LIBS_FAST)
@@ -61,46 +59,38 @@ $(ECO_BUILD)/%: export CLOCKS := $(pyramid_fjf_CLOCKS)
 $(ECO_BUILD)/%: export RTL_FILES := $(ECO_RTL)
 
 $(ECO_BUILD)/synth.sum: $(ECO_SRC)/applied.ok $(pyramid_fjf_MACRO_LIBS) $(pyramid_fjf_MACRO_LEFS) FORCE
-	@$(PYTHON) scripts/stamp.py $@ tools/synth.tcl $(ECO_RTL) constraints/pyramid_fjf.func.sdc \
+	@$(PYTHON) scripts/stamp.py $@ tools/synth.tcl $(ECO_RTL) $(call level_sdc,pyramid_fjf,func) \
 	  $(pyramid_fjf_MACRO_LIBS) $(pyramid_fjf_MACRO_LEFS) --text "$(CELL_LIBS_SLOW) $(SYNTH_DONT_USE) $(pyramid_fjf_BLACKBOXES)"
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
 	@mkdir -p $(ECO_BUILD)/logs
-	@echo "synthesis: pyramid_fjf with the release 1.1 patches"
+	@echo "synthesis: pyramid_fjf with the patches of eco/"
 	@$(call run_logged,$(ECO_BUILD)/logs/synth.log,$(SYNTHESIZE))
 	@$(SYNTH_SUMMARY) $(ECO_BUILD)/logs/synth.log
 
 synth-eco: $(ECO_BUILD)/synth.v
 
-# PATCHED NETLIST
-# The frozen top's routed netlist with the cones that the change touches.
-# Its report gives the size of the patch before any layout.
-ECO_LEFS := $(CELL_LEFS) $(pyramid_fjf_MACRO_LEFS) $(KIT_LEF)/fakeregfile_64x64.lef
+# METAL-ONLY ECO STAGE
+# The change is wired from spare cells on the frozen top's final database
+# (flow/spare_eco.tcl, with the change's gates in ECO_RECIPE). The patched
+# copy's synthesis stays the reference that the ECO netlist is proved
+# against.
+ECO_RECIPE := eco/trailer_flag.tcl
 
-$(ECO_BUILD)/patched.v: $(ECO_BUILD)/synth.v $(FROZEN_TOP)/synth.v $(FROZEN_TOP)/final.v scripts/eco_netlist.py
-	@echo "eco: patched netlist"
-	@$(PYTHON) scripts/eco_netlist.py --old $(FROZEN_TOP)/synth.v --new $(ECO_BUILD)/synth.v \
-	  --routed $(FROZEN_TOP)/final.v --lefs "$(ECO_LEFS)" --libs "$(CELL_LIBS_SLOW)" \
-	  --out $@ --report $(ECO_BUILD)/patch.rpt
-
-eco-size: $(ECO_BUILD)/patched.v
-	@head -n 7 $(ECO_BUILD)/patch.rpt
-
-# ECO STAGE
-$(ECO_BUILD)/13_final.sum: $(ECO_BUILD)/patched.v $(FROZEN_TOP)/13_final.odb FORCE
-	@$(PYTHON) scripts/stamp.py $@ flow/functional_eco.tcl $(ECO_BUILD)/patched.v \
-	  $(FROZEN_TOP)/13_final.odb $(FROZEN_TOP)/scan_chains.txt $(ECO_HOOK) $(call backend_inputs,pyramid_fjf) \
+$(ECO_BUILD)/13_final.sum: $(FROZEN_TOP)/13_final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ flow/spare_eco.tcl $(ECO_RECIPE) $(FROZEN_TOP)/13_final.odb \
+	  $(FROZEN_TOP)/scan_chains.txt flow/openroad_extraction.tcl flow/parasitics.tcl $(call backend_inputs,pyramid_fjf) \
 	  $(call level_inputs,pyramid_fjf)
 
 $(ECO_BUILD)/13_final.odb: $(ECO_BUILD)/13_final.sum
 	@mkdir -p $(ECO_BUILD)/logs
-	@echo "layout: pyramid_fjf release 1.1 ECO"
+	@echo "layout: pyramid_fjf metal-only ECO"
 	@$(call run_logged,$(ECO_BUILD)/logs/13_final.log,START_DB=$(FROZEN_TOP)/13_final.odb \
-	  START_CHAINS=$(FROZEN_TOP)/scan_chains.txt ECO_NETLIST=$(ECO_BUILD)/patched.v THREADS=$(ROUTE_THREADS) \
-	  $(LAYOUT) flow/functional_eco.tcl)
-	@grep -h '^timing 13_final\|^eco: [0-9]' $(ECO_BUILD)/logs/13_final.log
+	  START_CHAINS=$(FROZEN_TOP)/scan_chains.txt ECO_RECIPE=$(ECO_RECIPE) THREADS=$(ROUTE_THREADS) \
+	  $(LAYOUT) flow/spare_eco.tcl)
+	@grep -h '^timing 13_final\|^spare eco: ' $(ECO_BUILD)/logs/13_final.log
 
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/13_final.odb
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef $(ECO_BUILD)/final_openroad.spef: $(ECO_BUILD)/13_final.odb
 	@test -f $@ && touch $@
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def scripts/merge_gds.py $(pyramid_fjf_MACRO_GDS)
@@ -113,10 +103,15 @@ eco-top: $(ECO_BUILD)/13_final.odb
 final-eco: $(ECO_BUILD)/final.def $(ECO_BUILD)/final.gds
 
 # OWN CHECKS ON THE ECO LAYOUT
-clock-check-eco: $(ECO_BUILD)/13_final.odb flow/clock_check.tcl
+# The main design's checks, on the ECO's final database and its OpenROAD
+# extraction, and three of the ECO's own: every wire but the change's is the
+# frozen top's (eco-wires), the spares in use are wired as the stage's list
+# says and every other spare is still held (spares-eco), and the ECO netlist
+# is equal to the patched RTL (eq-final-eco).
+clock-check-eco: $(ECO_BUILD)/13_final.odb flow/clock_check.tcl $(ECO_BUILD)/final_openroad.spef
 	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
 	  $(call run_logged,$(ECO_BUILD)/logs/clock_check_$(mode)_$(corner).log,\
-	    $(call clock_check,pyramid_fjf,$(corner),constraints/pyramid_fjf.$(mode).sdc,$(ECO_BUILD))) && \
+	    $(call clock_check,pyramid_fjf,$(corner),$(call level_sdc,pyramid_fjf,$(mode)),$(ECO_BUILD),$(ECO_BUILD)/final_openroad.spef)) && \
 	  grep -h '^clock check' $(ECO_BUILD)/logs/clock_check_$(mode)_$(corner).log &&)) true
 
 scan-flush-eco: $(ECO_BUILD)/final.v scripts/scan_flush.py
@@ -141,27 +136,54 @@ xcheck-eco-final: $(ECO_BUILD)/final.v
 	@$(call xcheck,xcheck_eco_final,$(ECO_BUILD)/final.v $(BUILD)/fjf_tile/final.v,$(CELL_MODELS),$(XCHECK_SIMULATE_NETLIST))
 
 ECO_FLAT_DIR := $(ECO_BUILD)/flat
-eco_flat_timing = FLAT_MODE=func FLAT_CORNER=$(1) FLAT_DIR=$(ECO_FLAT_DIR) FLAT_LEFS="$(FLAT_LEFS)" \
-  FLAT_LIBS="$(CELL_LIBS_$(1)) $(FLAT_MACRO_LIBS)" SDC=constraints/pyramid_fjf.func.sdc \
-  TOP_NETLIST=$(ECO_BUILD)/final.v TOP_SPEF=$(ECO_BUILD)/final.spef \
-  TILE_NETLIST=$(BUILD)/fjf_tile/final.v TILE_SPEF=$(BUILD)/fjf_tile/final.spef \
-  CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) $(LAYOUT) flow/flat_timing.tcl
-
-flat-timing-eco: $(ECO_BUILD)/final.v $(BUILD)/fjf_tile/final.v flow/flat_timing.tcl
+flat-timing-eco: $(ECO_BUILD)/final.v $(BUILD)/fjf_tile/final.v $(ECO_BUILD)/final_openroad.spef \
+  $(BUILD)/fjf_tile/final_openroad.spef flow/flat_timing.tcl
 	@mkdir -p $(ECO_FLAT_DIR)
-	@$(foreach corner,$(CORNERS),\
-	  $(call run_logged,$(ECO_FLAT_DIR)/flat_$(corner).log,$(call eco_flat_timing,$(corner))) && \
-	  grep -h 'clk_core skew\|every stall' $(ECO_FLAT_DIR)/flat_$(corner).log &&) true
+	@$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),\
+	  $(call run_logged,$(ECO_FLAT_DIR)/flat_$(mode)_$(corner).log,\
+	    $(call flat_timing,$(mode),$(corner),$(ECO_BUILD),$(ECO_FLAT_DIR),,$(ECO_BUILD)/final_openroad.spef)) && \
+	  grep -h 'clk_core skew\|every stall\|every scan\|shift .*: u_tile' $(ECO_FLAT_DIR)/flat_$(mode)_$(corner).log &&)) true
+
+eco-wires: $(ECO_BUILD)/final.def $(FROZEN_TOP)/final.def scripts/eco_wires.py
+	@$(PYTHON) scripts/eco_wires.py --start $(FROZEN_TOP)/final.def --eco $(ECO_BUILD)/final.def \
+	  > $(ECO_BUILD)/eco_wires.txt || { cat $(ECO_BUILD)/eco_wires.txt; exit 1; }
+	@cat $(ECO_BUILD)/eco_wires.txt
+
+spares-eco: $(ECO_BUILD)/final.def
+	@$(call check_spares,pyramid_fjf,$(ECO_BUILD)/final.def,--final --in-use $(ECO_BUILD)/spares_in_use.txt)
+
+eq-final-eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
+	@echo "equivalence: pyramid_fjf ECO netlist against the patched RTL"
+	@$(call run_logged,$(ECO_BUILD)/logs/eq_final.log,DESIGN=pyramid_fjf RTL_FILES="$(ECO_RTL)" \
+	  MACRO_LIBS="$(pyramid_fjf_MACRO_LIBS)" BLACKBOXES="$(pyramid_fjf_BLACKBOXES)" CLOCKS="$(pyramid_fjf_CLOCKS)" \
+	  NETLIST=$(ECO_BUILD)/final.v STAGES=$(SYNTH_BUILD)/pyramid_fjf/synth_stages WORK_DIR=$(ECO_BUILD)/eq_final $(EQUIVALENCE))
+
+# The wire and spare checks must reject an ECO layout in which one wire of a
+# net outside the change moved by a track and one pin of a spare in use was
+# left open.
+eco-checks-fail: $(ECO_BUILD)/final.def
+	@rm -rf $(OWN_CHECKS)/bad_eco && mkdir -p $(OWN_CHECKS)/bad_eco
+	@$(PYTHON) scripts/plant_fault.py eco-wire-moved-spare-open $(ECO_BUILD)/final.def $(OWN_CHECKS)/bad_eco/final.def
+	@if $(PYTHON) scripts/eco_wires.py --start $(FROZEN_TOP)/final.def --eco $(OWN_CHECKS)/bad_eco/final.def \
+	  > $(OWN_CHECKS)/bad_eco/wires.log 2>&1; then \
+	  cat $(OWN_CHECKS)/bad_eco/wires.log; echo "wire check passed a moved wire"; exit 1; fi
+	@grep -h '^FAIL every net whose pins stayed' $(OWN_CHECKS)/bad_eco/wires.log
+	@if $(call check_spares,pyramid_fjf,$(OWN_CHECKS)/bad_eco/final.def,--final --in-use $(ECO_BUILD)/spares_in_use.txt) \
+	  > $(OWN_CHECKS)/bad_eco/spares.log 2>&1; then \
+	  cat $(OWN_CHECKS)/bad_eco/spares.log; echo "spare check passed an open pin of a spare in use"; exit 1; fi
+	@grep -h '^FAIL .*spares in use' $(OWN_CHECKS)/bad_eco/spares.log
+	@echo "the ECO's wire and spare checks reject a moved wire and an open spare pin, as they should"
 
 # The own checks on the ECO layout, one after the other.
-eco-checks: clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
-  xcheck-eco-final flat-timing-eco
+eco-checks: eco-wires spares-eco eq-final-eco clock-check-eco scan-flush-eco slvt-share-eco keepout-eco \
+  xcheck-eco-rtl xcheck-eco-synth xcheck-eco-final flat-timing-eco
 
 signoff-run-eco:
 	@mkdir -p $(BUILD)/signoff/logs
-	@signoff run signoff/pyramid_fjf_eco.toml --out $(BUILD)/signoff/pyramid_fjf_eco \
-	  > $(BUILD)/signoff/logs/run_pyramid_fjf_eco.log 2>&1; tail -n 12 $(BUILD)/signoff/logs/run_pyramid_fjf_eco.log
-	@tail -n 1 $(BUILD)/signoff/logs/run_pyramid_fjf_eco.log | grep -q '^SIGNOFF PASS'
+	@signoff run signoff/pyramid_fjf$(grade_suffix)_eco.toml --out $(BUILD)/signoff/pyramid_fjf$(grade_suffix)_eco \
+	  > $(BUILD)/signoff/logs/run_pyramid_fjf$(grade_suffix)_eco.log 2>&1; \
+	  tail -n 12 $(BUILD)/signoff/logs/run_pyramid_fjf$(grade_suffix)_eco.log
+	@tail -n 1 $(BUILD)/signoff/logs/run_pyramid_fjf$(grade_suffix)_eco.log | grep -q '^SIGNOFF PASS'
 endif
 
 # PICTURE

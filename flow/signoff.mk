@@ -182,13 +182,16 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_run_rules,$(level))))
 # fails at the end if any did. Only SIGNOFF PASS counts as passed.
 FLAT_TIMING_TARGET ?= flat-timing-top
 SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signoff-run-tile \
-  build-top:final-top,views-top signoff-top:signoff-run-top \
-  clock-check-tile:clock-check-tile clock-check-top:clock-check-top \
-  scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top \
-  slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top keepout-top:keepout-top \
-  spares-tile:spares-tile spares-top:spares-top eq-final:eq-final-tile,eq-final-top \
-  xcheck-rtl:xcheck-rtl xcheck-synth:xcheck-synth xcheck-final:xcheck-final \
-  flat-timing:$(FLAT_TIMING_TARGET) cell-count:cell-count read-views:views,read-views \
+  build-top:final-top signoff-top:signoff-run-top build-eco:final-eco,views-top signoff-eco:signoff-run-eco \
+  clock-check-tile:clock-check-tile clock-check-top:clock-check-top clock-check-eco:clock-check-eco \
+  scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top scan-flush-eco:scan-flush-eco \
+  slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top slvt-share-eco:slvt-share-eco \
+  keepout-top:keepout-top keepout-eco:keepout-eco \
+  spares-tile:spares-tile spares-top:spares-top spares-eco:spares-eco eco-wires:eco-wires,eco-checks-fail \
+  eq-final:eq-final-tile,eq-final-top,eq-final-eco \
+  xcheck-rtl:xcheck-rtl,xcheck-eco-rtl xcheck-synth:xcheck-synth,xcheck-eco-synth \
+  xcheck-final:xcheck-final,xcheck-eco-final \
+  flat-timing:$(FLAT_TIMING_TARGET),flat-timing-eco cell-count:cell-count read-views:views,read-views \
   $(if $(GRADE),pins-against-base:pins-against-base)
 
 .PHONY: signoff

@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--min-share", type=float, default=1.0, help="spares' area, % of the level's cells")
     parser.add_argument("--max-share", type=float, default=2.0)
     parser.add_argument("--final", action="store_true", help="the tree is built: flop clocks on its leaves")
+    parser.add_argument("--in-use", type=pathlib.Path,
+                        help="spares that an ECO took, one 'instance pin net' line for each of their pins")
     arguments = parser.parse_args()
 
     layout = Def(pathlib.Path(arguments.def_path))
@@ -86,6 +88,12 @@ def main():
     group_mix = read_group(arguments.group)
     planned = read_list(arguments.list)
     nets = read_nets(layout.nets)
+    in_use = defaultdict(dict)
+    if arguments.in_use:
+        for line in arguments.in_use.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                instance, pin, net = line.split()
+                in_use[instance][pin] = net
     failures = []
 
     def check(condition, message):
@@ -167,13 +175,17 @@ def main():
 
     clock_ports = {settings["spare_clock_port"]}
     clocked = Counter()
-    open_inputs, untied, clocks, loaded = [], [], [], []
+    open_inputs, untied, clocks, loaded, miswired = [], [], [], [], []
     for name, spare in planned.items():
         if name not in layout.components:
             continue
         master = layout.components[name][0]
         for pin, direction in directions[master].items():
             on = pins_on.get((name, pin), [])
+            if pin in in_use.get(name, {}) and pin != "CLK":
+                if on != [in_use[name][pin]]:
+                    miswired.append(f"{name}/{pin}")
+                continue
             if direction == "INPUT":
                 if not on:
                     open_inputs.append(f"{name}/{pin}")
@@ -205,7 +217,14 @@ def main():
           + f" ({', '.join(f'{count} on {port}' for port, count in sorted(clocked.items()))})"
           + (f", not {' '.join(clocks[:5])}" if clocks else ""))
     check(not loaded, "no spare output has a load outside its group's ties"
-          + (f": {' '.join(loaded[:5])}" if loaded else ""))
+          + (f": {' '.join(loaded[:5])}" if loaded else "")
+          + (", but those of the spares in use" if in_use else ""))
+    if arguments.in_use:
+        unknown = sorted(set(in_use) - set(planned))
+        check(bool(in_use) and not unknown and not miswired,
+              f"{len(in_use)} spares in use, each pin on the net that the ECO's list gives"
+              + (f"; not spares: {' '.join(unknown[:5])}" if unknown else "")
+              + (f"; not so: {' '.join(miswired[:5])}" if miswired else ""))
 
     # AREA
     spare_area = sum(sizes[layout.components[n][0]][0] * sizes[layout.components[n][0]][1]

@@ -50,12 +50,25 @@ def spare_removed_input_open(text):
     return opened, count + 1 if count else 0
 
 
+def eco_wire_moved_spare_open(text):
+    nets = re.search(r"^NETS \d+ ;\n", text, re.M)
+    if not nets:
+        return text, 0
+    wire = re.compile(r"^\s*- (?!eco_|spare_)\S+ [^;]*?\+ ROUTED M2 \( (\d+) ", re.S | re.M).search(text, nets.end())
+    if not wire:
+        return text, 0
+    text = text[:wire.start(1)] + str(int(wire.group(1)) + 36) + text[wire.end(1):]
+    opened, count = re.subn(r"\( (spare_\S+_or0) A \)", "", text, count=1)
+    return opened, count + 1 if count else 0
+
+
 FAULTS = {
     "scan-input-low": scan_input_low,
     "third-of-cells-slvt": third_of_cells_slvt,
     "tile3-clock-from-port": tile3_clock_from_port,
     "jet-valid-unreset": jet_valid_unreset,
     "spare-removed-input-open": spare_removed_input_open,
+    "eco-wire-moved-spare-open": eco_wire_moved_spare_open,
 }
 
 

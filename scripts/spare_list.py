@@ -21,9 +21,30 @@ def main():
     layout = Def(pathlib.Path(arguments.def_path))
     directions = read_directions(arguments.lefs.split())
     net_of = {}
-    for net, pins in read_nets(layout.nets).items():
+    layout_nets = read_nets(layout.nets)
+    for net, pins in layout_nets.items():
         for component, pin in pins:
             net_of[(component, pin)] = net
+
+    # A spare is in use when an input other than a clock leaves its group's
+    # tie net, or an output drives a cell outside its group. A tie cell is in
+    # use when it drives a spare in use.
+    def in_use(name, group, master):
+        if master.startswith("TIE"):
+            net = next((net_of.get((name, pin)) for pin, kind in directions[master].items() if kind == "OUTPUT"), None)
+            return net is not None and any(component != name and component in layout.components and
+                                           in_use(component, group, layout.components[component][0])
+                                           for component, _ in layout_nets[net])
+        for pin, kind in directions[master].items():
+            net = net_of.get((name, pin))
+            if net is None:
+                continue
+            if kind == "INPUT" and pin != "CLK" and net != f"{group}_low":
+                return True
+            if kind == "OUTPUT" and any(component != name and not component.startswith(group + "_")
+                                        for component, _ in layout_nets[net]):
+                return True
+        return False
 
     rows = []
     for name, (master, x, y, orientation) in sorted(layout.components.items()):
@@ -37,7 +58,7 @@ def main():
         outputs = [f"{pin}={net_of.get((name, pin), 'OPEN')}" for pin, kind in sorted(directions[master].items())
                    if kind == "OUTPUT"]
         rows.append([name, group.group(1), master, f"{x:.3f}", f"{y:.3f}", orientation,
-                     " ".join(inputs), " ".join(outputs)])
+                     "in use" if in_use(name, group.group(1), master) else "free", " ".join(inputs), " ".join(outputs)])
     if not rows:
         sys.exit(f"spare_list: no spare cell in {arguments.def_path}")
 
@@ -46,9 +67,10 @@ def main():
         handle.write(f"# spare cells of {arguments.level}, written by scripts/spare_list.py from its final DEF; "
                      "places are lower-left corners in um, orientations as in DEF\n")
         writer = csv.writer(handle)
-        writer.writerow(["instance", "group", "master", "x_um", "y_um", "orientation", "inputs", "outputs"])
+        writer.writerow(["instance", "group", "master", "x_um", "y_um", "orientation", "state", "inputs", "outputs"])
         writer.writerows(rows)
-    print(f"spare_list: {len(rows)} spares of {arguments.level} written to {arguments.out}")
+    used = sum(row[6] == "in use" for row in rows)
+    print(f"spare_list: {len(rows)} spares of {arguments.level}, {used} in use, written to {arguments.out}")
 
 
 if __name__ == "__main__":
