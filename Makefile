@@ -212,8 +212,8 @@ bench:
 
 # HAND-OFF VIEWS
 # Each level's views go to build/handoff/LEVEL: the merged GDS, the LEF
-# abstract, Liberty at SS, TT and FF, the final netlist with its scan chain
-# order, parasitics, the SDC of each mode and the list of spare cells. The
+# abstract, Liberty and parasitics at SS, TT and FF, the final netlist with
+# its scan chain order, the SDC of each mode and the list of spare cells. The
 # tile's are the views that the top was built on. The top is built on the
 # routed tile's views, so its targets run in a make of their own.
 HANDOFF := $(BUILD)/handoff
@@ -227,8 +227,7 @@ handoff_gds = $(HANDOFF)/$(1)/$(1).gds
 handoff_lef = $(HANDOFF)/$(1)/$(1).lef
 handoff_lib = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
 handoff_netlist = $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).scan_chains.txt
-handoff_spef = $(if $(filter pyramid_fjf,$(1)),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef),\
-  $(HANDOFF)/$(1)/$(1).spef)
+handoff_spef = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef)
 handoff_sdc = $(HANDOFF)/$(1)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
 handoff_spares = $(HANDOFF)/$(1)/$(1).spares.csv
 
@@ -254,15 +253,23 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1)$(grade_suffix).%.sdc
 	$$(copy_view)
 $(HANDOFF)/$(1)/$(1).spares.csv: $(view_build_$(1))/final.def scripts/spare_list.py
 	@$(PYTHON) scripts/spare_list.py $(1) --def $$< --lefs "$(CELL_LEFS) $($(1)_MACRO_LEFS)" --out $$@
+
+# The SPEFs are OpenROAD's extraction of the final DEF, made as sign-off
+# makes its own. The kit has one set of extraction rules, so sign-off times
+# SS, TT and FF on that one extraction, and the TT and FF files are copies.
+$(view_build_$(1))/handoff_parasitics.sum: $(view_build_$(1))/final.def $($(1)_MACRO_LEFS) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $(view_build_$(1))/final.def flow/parasitics.tcl $($(1)_MACRO_LEFS) \
+	  --text "$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)"
+
+$(call handoff_spef,$(1)) &: $(view_build_$(1))/handoff_parasitics.sum
+	@mkdir -p $(HANDOFF)/$(1) $(view_build_$(1))/logs
+	@echo "parasitics: $(1) for hand-off"
+	@$$(call run_logged,$(view_build_$(1))/logs/handoff_parasitics.log,PARASITICS_DEF=$(view_build_$(1))/final.def \
+	  PARASITICS_OUT=$(HANDOFF)/$(1)/$(1)_ss.spef MACRO_LEFS="$($(1)_MACRO_LEFS)" $$(EXTRACT) flow/parasitics.tcl)
+	@cp $(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF)/$(1)/$(1)_tt.spef
+	@cp $(HANDOFF)/$(1)/$(1)_ss.spef $(HANDOFF)/$(1)/$(1)_ff.spef
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-
-# The tile's SPEF is the final stage's extraction, written beside its DEF.
-# The top's come from the session of each corner's timing view.
-$(HANDOFF)/fjf_tile/fjf_tile.spef: $(BUILD)/fjf_tile/final.def
-	@mkdir -p $(@D) && cp $(BUILD)/fjf_tile/final.spef $@
-$(HANDOFF)/pyramid_fjf/pyramid_fjf_%.spef: $(TOP_VIEWS)/pyramid_fjf_%.spef
-	$(copy_view)
 
 # READING THE VIEWS BACK
 # The top's views are read once as the chip would: the abstract and the

@@ -148,8 +148,10 @@ $(eval $(call view_rules,fjf_tile))
 # TOP VIEWS
 # The top's views go to the chip, so they are written from the func SDC
 # without set_driving_cell, whose cell the model would count into every arc.
-# Each corner's session also writes that corner's parasitics. The abstract
-# is opened over the keep-out only once the layout is seen to be clear there.
+# Each corner's session also writes the router's extraction beside its view.
+# That SPEF stays in the build, since the hand-off takes OpenROAD's. The
+# abstract is opened over the keep-out only once the layout is seen to be
+# clear there.
 view_macro_libs_ss = $($(1)_MACRO_LIBS)
 view_macro_libs_tt = $($(1)_MACRO_LIBS_TYPICAL)
 view_macro_libs_ff = $($(1)_MACRO_LIBS_FAST)
@@ -192,8 +194,7 @@ ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
 views-top:
 	@$(ROUTED_MAKE) views-top
 else
-views-top: $(TOP_VIEWS)/pyramid_fjf.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pyramid_fjf_$(corner).lib \
-  $(TOP_VIEWS)/pyramid_fjf_$(corner).spef)
+views-top: $(TOP_VIEWS)/pyramid_fjf.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/pyramid_fjf_$(corner).lib)
 endif
 
 # CLOCK CHECK
