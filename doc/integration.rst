@@ -391,17 +391,82 @@ tile, ``build/handoff/fjf_tile``.
    * - ``pyramid_fjf.v``, ``pyramid_fjf.scan_chains.txt``
      - routed netlist and the order of the top's chains
    * - ``pyramid_fjf_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - parasitics of the top's nets at each corner
+     - parasitics of the top's nets for each corner that sign-off times,
+       extracted as sign-off extracts them (Parasitics, below)
    * - ``pyramid_fjf.func.sdc``, ``pyramid_fjf.shift.sdc``
      - the block's constraints of each mode. They source the sign-off
        command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the port
        budgets against the mean register clock arrival
    * - ``fjf_tile.*``
-     - the same views of the tile, as the top was built on them, with one
-       SPEF
+     - the same views of the tile, as the top was built on them
 
-The Liberty area (33,051.7 um2) is that of the cells and macros inside. The
-outline is the LEF's.
+The Liberty area (33,170.7 um2 in release 1.6) is that of the cells and
+macros inside. The outline is the LEF's.
+
+Parasitics
+~~~~~~~~~~
+
+Each level's SPEF is OpenROAD's extraction of its final DEF, with the kit's
+rules (``rcx_patterns.rules``) and the platform's via resistances. Sign-off
+extracts the same DEF in the same way before it times the block, and our
+clock checks and flat timing read the same extraction. The kit has one set
+of rules, so sign-off times SS, TT and FF on one extraction, and the three
+files of a level are copies of it. On release 1.6's layout the hand-off
+files equal sign-off's SPEFs in every net's capacitance and resistance.
+Only the date line differs.
+
+Release 1.6 and earlier handed off the router's own extraction instead,
+with one file for the tile (``fjf_tile.spef``). That extraction has no coupling capacitance and
+gives other loads, so a chip that took those files should take these. On
+release 1.6's layout the two compare as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, sign-off's
+     - tile, router's
+     - top, sign-off's
+     - top, router's
+   * - nets
+     - 19,474
+     - 19,474
+     - 24,672
+     - 24,676
+   * - capacitance over all nets
+     - 45.88 pF
+     - 49.35 pF
+     - 100.20 pF
+     - 105.99 pF
+   * - of which coupling
+     - 27.32 pF
+     - none
+     - 60.53 pF
+     - none
+   * - resistance over all nets
+     - 10,802 kOhm
+     - 10,606 kOhm
+     - 16,905 kOhm
+     - 16,715 kOhm
+   * - heaviest net in sign-off's (``_02992_``, ``net65579``)
+     - 43.78 fF, 6,266 Ohm
+     - 45.17 fF, 6,181 Ohm
+     - 25.33 fF, 1,399 Ohm
+     - 23.61 fF, 1,389 Ohm
+   * - largest difference on one net
+     -
+     - +2.70 fF on 34.99 fF
+     -
+     - +6.30 fF on 19.89 fF
+
+The router's extraction of the top also holds four AXI address nets
+(``axi_araddr[1:0]``, ``axi_awaddr[1:0]``), which have no wire because the
+register map does not read them.
+
+The timing views are still written on the router's extraction. On release
+1.6's top, views written on OpenROAD's extraction moved the smallest port
+slack of each group by at most 15 ps at SS and FF (``axi_wvalid`` setup at
+FF, 605.4 against 590.4 ps), and every port still met its budget.
 
 Estimates
 ---------
