@@ -9,7 +9,6 @@ LAYOUT = laypnr -no_splash -exit
 LAYOUT_CHECKS = laypnr -no_splash --no-guess -exit
 CHECK_HOOK = tools/hooks/checks.tcl
 export ROUTE_REPAIR_HOOK := tools/hooks/route_repair.tcl
-export ECO_HOOK := tools/hooks/eco.tcl
 
 # EQUIVALENCE
 EQUIVALENCE = tools/eq/run.sh
