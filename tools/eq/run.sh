@@ -20,7 +20,11 @@ done
 gatesyn ref --top "$DESIGN" "${libs[@]}" -I rtl --remove-port scan_out \
   --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" $RTL_FILES
 python3 scripts/drop_ports.py "$NETLIST" "$work/net/net.v" --top "$DESIGN" --port scan_out
-cp -r "$STAGES" "$work/stages"
+# Without STAGES the proof runs without synthesis's intermediate netlists,
+# as for a netlist that another synthesis made.
+if [ -n "${STAGES:-}" ]; then
+  cp -r "$STAGES" "$work/stages"
+fi
 
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/ref/findings.txt"; then
@@ -31,6 +35,9 @@ clocks=$(for clock in $CLOCKS; do printf "'%s', " "$clock"; done)
 sed -e "s|@DESIGN@|$DESIGN|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
     -e "s|@CLOCKS@|${clocks%, }|" -e "s|@THREADS@|$THREADS|" \
     tools/eq/job.yaml.in > "$work/job.yaml"
+if [ -z "${STAGES:-}" ]; then
+  sed -i '/^hints:/d' "$work/job.yaml"
+fi
 if [ "$(wc -w <<< "$CLOCKS")" -gt 1 ]; then
   echo "control_rule: off" >> "$work/job.yaml"
 fi
