@@ -1563,7 +1563,7 @@ the next flag and its QN is the flag itself:
      - write data bits 27 and 13
    * - ``ao0`` (AO22)
      - ``flag_set``, the flag or a saturated write
-     - write enable and ``saturated``, the flag and the group's TIEHI
+     - write enable and ``saturated``, the flag on both other inputs
    * - ``nand0`` (NAND2)
      - ``no_trailer_write``
      - write enable and write data bit 63
@@ -1603,16 +1603,15 @@ that is ``spare_east_0_2``, east of the FIFO, 136 um in all against 335 um
 for the next one. The taps are 19 to 26 um from the group. The pins on the
 FIFO's west edge are reached over the macro.
 
-The change cuts and joins nine nets of release 1.6 and adds nine:
+The change cuts and joins nine nets of release 1.6 and adds eight:
 
 - the write enable, write data bits 63, 27 and 13 and the reset net each
   gain the pins of the spares that read them;
 - write data bit 62 leaves its TIELO cell's net, which keeps the cell and
   no load;
-- the group's TIELO net loses the inputs that the change takes, and the
-  group's TIEHI gets a net to ``ao0``;
+- the group's TIELO net loses the inputs that the change takes;
 - the scan input net and the scan-enable net of the chain link (below);
-- eight new nets between the spares, and the flop's output.
+- eight new nets between the spares, the flop's output among them.
 
 The spare flop joins the ``clk_core`` chain that passes nearest to it, by
 the recipe of the section above: chain 2, between
@@ -1640,8 +1639,11 @@ Sign-off
 limits and the patched copy's RTL, testbench and model. Its ``[frozen]``
 table is the one of the section above, from release 1.6's final DEF, and
 its goals are set before the run from the change itself: no cell added,
-removed, resized or moved, and at most 18 nets routed again, the change's
-own. ``make signoff`` builds release 1.6's top, judges it as before, then
+removed, resized or moved, and at most 17 nets routed again, the change's
+own. The AO22 that keeps the flag takes it on both of its second pair of
+inputs rather than on one of them and the group's TIEHI: a TIEHI without a
+net is written into the netlist without pins, and sign-off's frozen check
+counted it as a cell added once its output was wired. ``make signoff`` builds release 1.6's top, judges it as before, then
 builds the ECO on it and judges that, with every own check of the top run
 on the ECO as well (``make eco-checks``). The hand-off views of release 1.7
 are the ECO's, and its pins are release 1.6's.

@@ -21,7 +21,7 @@ set eco_signals {
 # AND alone give with 0.6 ps to spare, so the group's buffer drives the pin.
 set eco_gates {
   or0   {A seed_full B ring_full Y saturated}
-  ao0   {A1 write A2 saturated B1 flag B2 one Y flag_set}
+  ao0   {A1 write A2 saturated B1 flag B2 flag Y flag_set}
   nand0 {A write B trailer Y no_trailer_write}
   and0  {A running B no_trailer_write Y flag_kept}
   nand1 {A flag_kept B flag_set Y flag_next_n}

@@ -22,7 +22,7 @@ FROZEN_TOP := $(BUILD)/pyramid_fjf
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
 ECO_TARGETS := eco-src synth-eco eco-top final-eco signoff-run-eco eco-checks eco-checks-fail \
   clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
-  xcheck-eco-final flat-timing-eco eco-wires spares-eco eq-final-eco
+  xcheck-eco-final flat-timing-eco eco-wires spares-eco eq-final-eco eq-eco-fails
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
 	@$(ROUTED_MAKE) $@
@@ -152,11 +152,28 @@ eco-wires: $(ECO_BUILD)/final.def $(FROZEN_TOP)/final.def scripts/eco_wires.py
 spares-eco: $(ECO_BUILD)/final.def
 	@$(call check_spares,pyramid_fjf,$(ECO_BUILD)/final.def,--final --in-use $(ECO_BUILD)/spares_in_use.txt)
 
+# The ECO netlist descends from release 1.6's synthesis, not from the
+# patched copy's, so neither synthesis's intermediate netlists lead the proof
+# (with either it ended undecided after about five minutes); it runs without
+# them.
 eq-final-eco: $(ECO_BUILD)/final.v $(ECO_BUILD)/synth.v
 	@echo "equivalence: pyramid_fjf ECO netlist against the patched RTL"
 	@$(call run_logged,$(ECO_BUILD)/logs/eq_final.log,DESIGN=pyramid_fjf RTL_FILES="$(ECO_RTL)" \
 	  MACRO_LIBS="$(pyramid_fjf_MACRO_LIBS)" BLACKBOXES="$(pyramid_fjf_BLACKBOXES)" CLOCKS="$(pyramid_fjf_CLOCKS)" \
-	  NETLIST=$(ECO_BUILD)/final.v STAGES=$(SYNTH_BUILD)/pyramid_fjf/synth_stages WORK_DIR=$(ECO_BUILD)/eq_final $(EQUIVALENCE))
+	  NETLIST=$(ECO_BUILD)/final.v STAGES= WORK_DIR=$(ECO_BUILD)/eq_final $(EQUIVALENCE))
+
+# The proof must reject an ECO netlist that writes the flag into jet words
+# too (the AND in front of bit 62 takes the flag for bit 63).
+eq-eco-fails: $(ECO_BUILD)/final.v $(ECO_SRC)/applied.ok
+	@rm -rf $(OWN_CHECKS)/bad_eq && mkdir -p $(OWN_CHECKS)/bad_eq
+	@$(PYTHON) scripts/plant_fault.py eco-flag-in-jet-words $(ECO_BUILD)/final.v $(OWN_CHECKS)/bad_eq/final.v
+	@status=0; DESIGN=pyramid_fjf RTL_FILES="$(ECO_RTL)" MACRO_LIBS="$(pyramid_fjf_MACRO_LIBS)" \
+	  BLACKBOXES="$(pyramid_fjf_BLACKBOXES)" CLOCKS="$(pyramid_fjf_CLOCKS)" NETLIST=$(OWN_CHECKS)/bad_eq/final.v STAGES= \
+	  WORK_DIR=$(OWN_CHECKS)/bad_eq/eq $(EQUIVALENCE) > $(OWN_CHECKS)/bad_eq/eq.log 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then tail -n 5 $(OWN_CHECKS)/bad_eq/eq.log; \
+	    echo "eq-eco-fails: exit $$status, where a difference (exit 1) was expected"; exit 1; fi
+	@grep -h 'Verdict' $(OWN_CHECKS)/bad_eq/eq.log | cut -c1-160
+	@echo "the ECO's equivalence rejects a netlist that writes the flag into jet words, as it should"
 
 # The wire and spare checks must reject an ECO layout in which one wire of a
 # net outside the change moved by a track and one pin of a spare in use was

@@ -188,7 +188,7 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top slvt-share-eco:slvt-share-eco \
   keepout-top:keepout-top keepout-eco:keepout-eco \
   spares-tile:spares-tile spares-top:spares-top spares-eco:spares-eco eco-wires:eco-wires,eco-checks-fail \
-  eq-final:eq-final-tile,eq-final-top,eq-final-eco \
+  eq-final:eq-final-tile,eq-final-top,eq-final-eco,eq-eco-fails \
   xcheck-rtl:xcheck-rtl,xcheck-eco-rtl xcheck-synth:xcheck-synth,xcheck-eco-synth \
   xcheck-final:xcheck-final,xcheck-eco-final \
   flat-timing:$(FLAT_TIMING_TARGET),flat-timing-eco cell-count:cell-count read-views:views,read-views \

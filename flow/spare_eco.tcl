@@ -207,15 +207,6 @@ puts "spare eco: the change takes group $group"
 global_route -start_incremental
 set low [$block findNet spare_${group}_low]
 set signal_nets [dict create zero $low]
-set tiehi [dict get $groups $group roles tiehi0]
-set high [[$tiehi findITerm H] getNet]
-if {$high eq "NULL"} {
-  set high [odb::dbNet_create $block spare_${group}_high]
-  $tiehi setDoNotTouch 0
-  [$tiehi findITerm H] connect $high
-  $tiehi setDoNotTouch 1
-}
-dict set signal_nets one $high
 set report [open $results/eco.rpt w]
 puts $report "group $group"
 foreach name [dict keys $eco_signals] {
@@ -223,11 +214,24 @@ foreach name [dict keys $eco_signals] {
   dict set signal_nets $name $net
   puts $report [format "signal %s net %s nearest pin %.1f um" $name [$net getName] $d]
 }
+# A new net for each new signal, and the group's TIEHI gets a net when the
+# change first takes a constant one.
 proc change_net {name} {
-  if {![dict exists $::signal_nets $name]} {
-    dict set ::signal_nets $name [odb::dbNet_create [ord::get_db_block] eco_$name]
+  if {[dict exists $::signal_nets $name]} {
+    return [dict get $::signal_nets $name]
   }
-  dict get $::signal_nets $name
+  set block [ord::get_db_block]
+  if {$name eq "one"} {
+    set tiehi [dict get $::groups $::group roles tiehi0]
+    set net [odb::dbNet_create $block spare_${::group}_high]
+    $tiehi setDoNotTouch 0
+    [$tiehi findITerm H] connect $net
+    $tiehi setDoNotTouch 1
+  } else {
+    set net [odb::dbNet_create $block eco_$name]
+  }
+  dict set ::signal_nets $name $net
+  return $net
 }
 
 # EDITS

@@ -62,6 +62,16 @@ def eco_wire_moved_spare_open(text):
     return opened, count + 1 if count else 0
 
 
+def eco_flag_in_jet_words(text):
+    cells = [cell for cell in re.finditer(r"^\s*AO22x1\S* (spare_\w+?)_ao1 \(.*?;", text, re.S | re.M)
+             if ".A1(eco_flag)" in cell.group(0)]
+    if not cells:
+        return text, 0
+    cell = cells[0]
+    tied, count = re.subn(r"\.A2\([^)]*\)", ".A2(eco_flag)", cell.group(0))
+    return text[:cell.start()] + tied + text[cell.end():], count
+
+
 FAULTS = {
     "scan-input-low": scan_input_low,
     "third-of-cells-slvt": third_of_cells_slvt,
@@ -69,6 +79,7 @@ FAULTS = {
     "jet-valid-unreset": jet_valid_unreset,
     "spare-removed-input-open": spare_removed_input_open,
     "eco-wire-moved-spare-open": eco_wire_moved_spare_open,
+    "eco-flag-in-jet-words": eco_flag_in_jet_words,
 }
 
 
