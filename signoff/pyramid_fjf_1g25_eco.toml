@@ -47,11 +47,11 @@ max = 0
 
 # The change's own nets: the five signals that it takes from the design,
 # the jet FIFO's write-data bit 62 leaving its tie, the scan input and scan
-# enable of the chain link, the group's two tie nets and the eight new nets
-# between the spares (build/1g25/pyramid_fjf_eco/eco.rpt). No other net may move.
+# enable of the chain link, the group's TIELO net and the eight new nets
+# between the spares (eco.rpt of the ECO's build). No other net may move.
 [[goal]]
 figure = "nets_rerouted"
-max = 18
+max = 17
 
 # RELEASE 1.4 GOALS
 # The goals of release 1.3, which gave 64.68 mW (the SRAMs at the assumed
