@@ -17,6 +17,10 @@ EQUIVALENCE = tools/eq/run.sh
 # SIMULATION
 SIMULATE = poppy
 
+# The testbench is compiled once into obj/ of its work folder, with
+# Verilator's options, and each run starts that binary.
+BENCH_BUILD = poppy verilate --binary --timing -Wno-fatal -Mdir obj -f
+
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
 
 # SCAN FLUSH
