@@ -7,8 +7,8 @@
 # that logic on the routed database (flow/functional_eco.tcl). Its sign-off
 # configuration, signoff/pyramid_fjf_eco.toml, comes with the change and
 # holds the frozen layout and the size goals of that change. Release 1.1's
-# change, the last one, is part of the RTL since release 1.2, so no patch is
-# pending.
+# change is part of the RTL since release 1.2. Release 1.7's trailer flag is
+# the change pending in eco/.
 ECO_SRC := $(BUILD)/eco/src
 ECO_BUILD := $(BUILD)/pyramid_fjf_eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -22,7 +22,7 @@ FROZEN_TOP := $(BUILD)/pyramid_fjf
 
 # The ECO is built on the routed tile's views, like the routed top.
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
-ECO_TARGETS := eco-src synth-eco eco-top final-eco signoff-run-eco eco-checks eco-size \
+ECO_TARGETS := eco-src bench-eco synth-eco eco-top final-eco signoff-run-eco eco-checks eco-size \
   clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
   xcheck-eco-final flat-timing-eco
 .PHONY: $(ECO_TARGETS)
@@ -48,6 +48,16 @@ $(ECO_SRC)/applied.ok: $(ECO_SRC)/copy.sum
 
 eco-src: $(ECO_SRC)/applied.ok
 
+# PATCHED BENCH
+# The copy's bench runs as the sign-off's bench check runs it: built once
+# from the ECO's design file, and each run started from the project root
+# with the first clock's period last.
+ECO_BENCH_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
+
+bench-eco: $(ECO_SRC)/applied.ok
+	@$(PYTHON) scripts/run_bench.py --design designs/pyramid_fjf_eco.json --work $(BUILD)/eco/bench \
+	  --models "$(ECO_BENCH_MODELS)" --cell-models "$(SEQUENTIAL_MODEL)" --build "$(BENCH_BUILD)"
+
 # SYNTHESIS
 $(ECO_BUILD)/%: export DESIGN := pyramid_fjf
 $(ECO_BUILD)/%: export RESULT_DIR := $(ECO_BUILD)
@@ -66,7 +76,7 @@ $(ECO_BUILD)/synth.sum: $(ECO_SRC)/applied.ok $(pyramid_fjf_MACRO_LIBS) $(pyrami
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.sum
 	@mkdir -p $(ECO_BUILD)/logs
-	@echo "synthesis: pyramid_fjf with the release 1.1 patches"
+	@echo "synthesis: pyramid_fjf with the patches of eco/"
 	@$(call run_logged,$(ECO_BUILD)/logs/synth.log,$(SYNTHESIZE))
 	@$(SYNTH_SUMMARY) $(ECO_BUILD)/logs/synth.log
 
@@ -94,7 +104,7 @@ $(ECO_BUILD)/13_final.sum: $(ECO_BUILD)/patched.v $(FROZEN_TOP)/13_final.odb FOR
 
 $(ECO_BUILD)/13_final.odb: $(ECO_BUILD)/13_final.sum
 	@mkdir -p $(ECO_BUILD)/logs
-	@echo "layout: pyramid_fjf release 1.1 ECO"
+	@echo "layout: pyramid_fjf functional ECO"
 	@$(call run_logged,$(ECO_BUILD)/logs/13_final.log,START_DB=$(FROZEN_TOP)/13_final.odb \
 	  START_CHAINS=$(FROZEN_TOP)/scan_chains.txt ECO_NETLIST=$(ECO_BUILD)/patched.v THREADS=$(ROUTE_THREADS) \
 	  $(LAYOUT) flow/functional_eco.tcl)
