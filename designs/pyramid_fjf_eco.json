@@ -59,24 +59,26 @@
     "files": [
       "build/eco/src/tb/fjf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src/tb"
+    ],
     "data": [
       "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=nostall +seed=2",
-      "+test=dense +seed=3",
-      "+test=reset_core +seed=4",
-      "+test=reset_cfg +seed=5",
-      "+test=reset_both +seed=6",
-      "+test=malformed +seed=7",
-      "+test=registers +seed=8",
-      "+test=empty_backpressure +seed=9",
-      "+test=skew +seed=10",
-      "+test=rowcount +seed=11",
-      "+test=reset_sweep +seed=12"
+      "+test=workload +seed=1 +cases=build/eco/src/tests/cases",
+      "+test=nostall +seed=2 +cases=build/eco/src/tests/cases",
+      "+test=dense +seed=3 +cases=build/eco/src/tests/cases",
+      "+test=reset_core +seed=4 +cases=build/eco/src/tests/cases",
+      "+test=reset_cfg +seed=5 +cases=build/eco/src/tests/cases",
+      "+test=reset_both +seed=6 +cases=build/eco/src/tests/cases",
+      "+test=malformed +seed=7 +cases=build/eco/src/tests/cases",
+      "+test=registers +seed=8 +cases=build/eco/src/tests/cases",
+      "+test=saturation +seed=9 +cases=build/eco/src/tests/cases",
+      "+test=skew +seed=10 +cases=build/eco/src/tests/cases",
+      "+test=rowcount +seed=11 +cases=build/eco/src/tests/cases",
+      "+test=reset_sweep +seed=12 +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
