@@ -138,7 +138,7 @@
          fail($sformatf("jet word %0d: got %016h, expected %016h", expected_index, jet_data,
                         expected_words[expected_index]));
        end
-@@ -312,6 +315,32 @@ module fjf_tb;
+@@ -312,6 +315,36 @@ module fjf_tb;
        jet_ready = $urandom_range(99) >= ready_low_percent;
    end
  
@@ -146,15 +146,19 @@
 +  // Apart from the model, each trailer's bit 62 must equal the OR of bits 27 and 13 over
 +  // the jet words taken since the trailer before it. Words taken in the first two cycles
 +  // of a core reset were written before it, so the flag is cleared only from the edge
-+  // at which the port must be in reset.
++  // at which the port must be in reset. The check starts there too, because a netlist
++  // run may offer a word from its power-up state before the first reset acts.
 +  logic [CORE_PORT_DELAY:0] flag_pin_low = '0;     // bit k: core_rst_n low k edges back
++  bit                       flag_armed = 0;        // the port has been in reset
 +  bit                       port_saturated = 0;    // a saturated sum since the last trailer
 +
 +  always @(sample_core) begin
 +    flag_pin_low = {flag_pin_low[CORE_PORT_DELAY-1:0], core_rst_n !== 1'b1};
-+    if (flag_pin_low[CORE_PORT_DELAY])
++    if (flag_pin_low[CORE_PORT_DELAY]) begin
++      flag_armed = 1;
 +      port_saturated = 0;
-+    if (jet_valid === 1'b1 && jet_ready === 1'b1) begin
++    end
++    if (flag_armed && jet_valid === 1'b1 && jet_ready === 1'b1) begin
 +      if (jet_data[63] !== 1'b1) begin
 +        if (jet_data[62] !== 1'b0)
 +          fail($sformatf("jet word %016h has bit 62 set", jet_data));
@@ -171,7 +175,7 @@
    // PORTS IN RESET
    // The feeder queues and the output skid take core_rst_n two edges after the pin. Tower
    // ready and jet_valid clear one edge earlier and rise three edges after the pin is high
-@@ -1018,6 +1047,8 @@ module fjf_tb;
+@@ -1018,6 +1051,8 @@ module fjf_tb;
      join
    endtask
  
@@ -180,7 +184,7 @@
    task automatic register_checks();
      logic [31:0] data;
  
-@@ -2017,7 +2048,7 @@ module fjf_tb;
+@@ -2017,7 +2052,7 @@ module fjf_tb;
        "workload", "reset_core", "reset_cfg", "reset_both", "malformed", "skew": ready_low_percent = 10;
        "dense": ready_bursts = 1;
        "registers", "rowcount": ready_low_percent = 25;
@@ -189,7 +193,7 @@
        default: ready_low_percent = 0;
      endcase
      if (test_name == "malformed" || test_name == "registers") begin
-@@ -2067,6 +2098,7 @@ module fjf_tb;
+@@ -2067,6 +2102,7 @@ module fjf_tb;
        "registers": run_registers();
        "reset_sweep": run_reset_sweep();
        "empty_backpressure": run_empty_backpressure();
