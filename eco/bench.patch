@@ -35,7 +35,7 @@
  Case files
  ----------
  
-@@ -170,6 +189,18 @@ Runs
+@@ -170,6 +189,19 @@ Runs
       - 4 events without candidates and one with, ``jet_ready`` low for the
         first 1,200 cycles
       - every trailer delivered
@@ -44,10 +44,11 @@
 +       alone on side A, no jets, a saturated ring sum alone on side B, plain
 +       jets, the last jet word alone saturated on side B, the same on side A
 +       with no jets on side B, and no jets. ``jet_ready`` is low in bursts of
-+       500 to 800 cycles. A 2-cycle ``core_rst_n`` follows the first
-+       saturated jet of the next event at the port, with ``jet_ready`` held
-+       high from that event on, and 4 events follow the reset: plain jets, no
-+       jets, a saturated seed sum and no jets.
++       500 to 800 cycles. The next event has a saturated jet among its first
++       words, and a 2-cycle ``core_rst_n`` follows that jet at the port, with
++       ``jet_ready`` held high from the event's release to the reset. 4 events
++       follow the reset: plain jets, no jets, a saturated seed sum and no
++       jets.
 +     - trailer bit 62 (1, 0, 1, 0, 1, 1, 0 before the reset and 0, 0, 1, 0
 +       after it), the cut event's trailer not taken before the reset,
 +       counters up to the cut event and after the reset
