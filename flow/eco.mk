@@ -20,7 +20,7 @@ FROZEN_TOP := $(BUILD)/pyramid_fjf
 
 # The ECO is built on the routed tile's views, like the routed top.
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
-ECO_TARGETS := eco-src synth-eco eco-top final-eco signoff-run-eco eco-checks eco-checks-fail \
+ECO_TARGETS := eco-src bench-eco synth-eco eco-top final-eco signoff-run-eco eco-checks eco-checks-fail \
   clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
   xcheck-eco-final flat-timing-eco eco-wires spares-eco eq-final-eco eq-eco-fails
 .PHONY: $(ECO_TARGETS)
@@ -45,6 +45,16 @@ $(ECO_SRC)/applied.ok: $(ECO_SRC)/copy.sum
 	@touch $@
 
 eco-src: $(ECO_SRC)/applied.ok
+
+# PATCHED BENCH
+# The copy's bench runs as the sign-off's bench check runs it: built once
+# from the ECO's design file, and each run started from the project root
+# with the first clock's period last.
+ECO_BENCH_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
+
+bench-eco: $(ECO_SRC)/applied.ok
+	@$(PYTHON) scripts/run_bench.py --design designs/pyramid_fjf_eco.json --work $(BUILD)/eco/bench \
+	  --models "$(ECO_BENCH_MODELS)" --cell-models "$(SEQUENTIAL_MODEL)" --build "$(BENCH_BUILD)"
 
 # SYNTHESIS
 $(ECO_BUILD)/%: export DESIGN := pyramid_fjf
