@@ -204,11 +204,13 @@ doc/images/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
 	  PICTURE=$@ PICTURE_DEF=final.def openroad -no_splash -exit flow/picture.tcl)
 
 # BENCH
-BENCH_MAKEFILE ?= tb/bench.mk
+# The top's testbench runs as sign-off's bench check runs it: built once
+# from the design file, each run started from the project root.
+BENCH_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
 .PHONY: bench
 bench:
-	@test -f $(BENCH_MAKEFILE) || { echo "bench: $(BENCH_MAKEFILE) is missing"; exit 1; }
-	$(MAKE) -f $(BENCH_MAKEFILE)
+	@$(PYTHON) scripts/run_bench.py --design designs/pyramid_fjf.json --work $(BUILD)/bench \
+	  --models "$(BENCH_MODELS)" --cell-models "$(SEQUENTIAL_MODEL)" --build "$(BENCH_BUILD)"
 
 # HAND-OFF VIEWS
 # Each level's views go to build/handoff/LEVEL: the merged GDS, the LEF
@@ -432,6 +434,8 @@ regs-proof-fails: regs-release $(REGS_MERGED_PATCH)
 signoff-fast:
 	signoff run signoff/fjf_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/fjf_tile.fast
 	signoff run signoff/pyramid_fjf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pyramid_fjf.fast
+	$(MAKE) eco-src
+	signoff run signoff/pyramid_fjf_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pyramid_fjf_eco.fast
 
 # Each speed grade's configurations and limits files are read as the sign-off
 # command reads them; the grade's builds and checks run in make signoff-GRADE.

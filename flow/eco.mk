@@ -50,11 +50,9 @@ eco-src: $(ECO_SRC)/applied.ok
 # The copy's bench runs as the sign-off's bench check runs it: built once
 # from the ECO's design file, and each run started from the project root
 # with the first clock's period last.
-ECO_BENCH_MODELS := models/fakeram7_128x64.sv models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv
-
 bench-eco: $(ECO_SRC)/applied.ok
 	@$(PYTHON) scripts/run_bench.py --design designs/pyramid_fjf_eco.json --work $(BUILD)/eco/bench \
-	  --models "$(ECO_BENCH_MODELS)" --cell-models "$(SEQUENTIAL_MODEL)" --build "$(BENCH_BUILD)"
+	  --models "$(BENCH_MODELS)" --cell-models "$(SEQUENTIAL_MODEL)" --build "$(BENCH_BUILD)"
 
 # SYNTHESIS
 $(ECO_BUILD)/%: export DESIGN := pyramid_fjf
