@@ -25,7 +25,11 @@ Spare cells), made on the plan section and then on the placed and routed
 layouts of both levels by a reviewer who had no part in them, working a
 flop and three gates at the tile's far corners, at the feeders, beside the
 compactor and at the channels' reset flops, a spare on a scan chain, and
-the groups against the top's clock trunk. Each fix is a rule of the specification,
+the groups against the top's clock trunk. R51 to R59 came from a review of
+the release 1.7 metal-only ECO (plan, Trailer flag by metal-only ECO), made
+on the requirements, the interface note, the ECO's plan, recipe, stage and
+configurations and two successive builds of the ECO layout by a reviewer
+who had no part in them. R60 was found when the grade's ECO was built. Each fix is a rule of the specification,
 and each row names the testbench run (``+test=NAME``), the sign-off check or
 our own check (its make target) that covers it. The cases were worked at the
 planned 80 entries, and the fixes hold unchanged at the 96 entries that we
@@ -520,6 +524,90 @@ build.
      - The plan gives the tree and skew, and the release record the power.
      - plan, Budget; run record release-1.6
 
+   * - R51
+     - 1.7 ECO. With only the RTL patch applied, the copy's model never set
+       trailer bit 62: the patched ``dense`` run failed at jet word 96
+       (``c000000000000060`` against ``8000000000000060``), and no case
+       held a trailer with the bit set by a seed sum alone, a ring sum
+       alone, or cleared after a core reset.
+     - high
+     - Model, case and bench patches in ``eco/``: bit 62 of every trailer
+       against the model and against the jet words since the last
+       trailer, jet words' bit 62 at 0, and a ``saturation`` run with those
+       cases, a core reset between a saturated jet and its trailer and
+       long ``jet_ready`` low stretches.
+     - ``+test=saturation`` and every run of the patched bench
+       (``make bench-eco``; sign-off's bench and gatesim of
+       ``pyramid_fjf_eco``)
+   * - R52
+     - 1.7 ECO. The grade's ECO configuration named a design file that did
+       not exist, so its sign-off run stopped.
+     - medium
+     - ``designs/pyramid_fjf_1g25_eco.json``, the grade's patched copy
+       with its clocks and SDC.
+     - ``make signoff-1g25`` (``signoff-run-eco``)
+   * - R53
+     - 1.7 ECO. The grade's ECO configuration repeated the main design's
+       power goal of 67.0 mW, which the grade at 1.25 GHz exceeds (70.94
+       mW in release 1.5).
+     - medium
+     - The grade's goals come from its limits file alone.
+     - goals of ``pyramid_fjf_1g25_eco``
+   * - R54
+     - 1.7 ECO. Chain 2 grows from 1504 to 1505 flops, so its ``scan_out``
+       inverts against release 1.6: release 1.6's chain file on the ECO
+       netlist fails the flush on chain 2 (36 wrong bits). The integration
+       notes gave no word of it and chain lengths of release 1.4.
+     - medium
+     - Integration notes: chain lengths of release 1.6 and 1.7, and the
+       release 1.7 section names the change; the hand-off chain file is
+       the ECO's.
+     - ``scan-flush-eco``; integration notes, Scan
+   * - R55
+     - 1.7 ECO. The grade's keep-out fault planted into the main design's
+       ECO layout.
+     - low
+     - It plants into the grade's.
+     - faults of ``pyramid_fjf_1g25_eco``
+   * - R56
+     - 1.7 ECO. The wire check allowed ECO wire and patches on M1, which no
+       frozen layer holds, so a jog over a cell's own M1 would pass.
+     - low
+     - ``eco-wires`` fails on any ECO wire or patch on M1; only vias may
+       leave it.
+     - ``eco-checks-fail`` (a planted M1 jog)
+   * - R57
+     - 1.7 ECO. The plan's hold figure, a recipe comment and the tap rule:
+       the taps stand 23 to 26 um from the group, over Reach and pitch's
+       20 um, without a BUFx4.
+     - low
+     - Figures and comment corrected. The plan gives the taps' cost: 4.5
+       to 11.0 ps on the tapped drivers, 198 ps of setup left on the worst
+       path through them.
+     - plan, Trailer flag by metal-only ECO
+   * - R58
+     - 1.7 ECO. The group's TIEHI, unwired in release 1.6, is written into
+       the netlist without pins; wired to the flag's AO22 it counted as a
+       cell added, against the goal of none.
+     - high
+     - The AO22 takes the flag on both of its second inputs; the TIEHI stays
+       unwired.
+     - sign-off goals of ``pyramid_fjf_eco`` (``cells_added`` 0)
+   * - R59
+     - 1.7 ECO. The proof of the ECO netlist against the patched RTL ended
+       undecided after about five minutes with the intermediate netlists of
+       either synthesis.
+     - high
+     - The proof runs without them.
+     - ``eq-final-eco`` (EQUIVALENT), ``eq-eco-fails``
+   * - R60
+     - 1.7 ECO. On the grade's layout, whose wires equal the main design's,
+       the router's timing-driven choices took 6 of the 17 nets elsewhere, so
+       the two bins needed different metal masks.
+     - medium
+     - The change is routed without timing.
+     - ``eco-masks`` in ``make signoff-1g25``
+
 Status
 ------
 
@@ -587,6 +675,22 @@ or a power analysis. R42, R44 and the part of R45 that recomputes the areas
 stay open. The fixed rows hold for release 1.6: its release runs passed at both
 levels and for its grade, and ``spares-tile spares-top`` passed on the
 final layouts (run record release-1.6).
+
+The review of the release 1.7 ECO found sound: the gate recipe against the
+patched RTL in a unit bench of the compactor and the eight spares over
+three seeds (about 14,600 cycles and 490 trailers each, every case of the
+interface note, the flag equal every cycle, two planted faults caught);
+nothing sets or clears the flag while the write enable is low; the taps'
+nets (the FIFO's write port and ``core_reset_n`` through one inverter); the
+scan link's nets, the flush through all 20 chains, and hold at FF on both
+new links (37.5 and 25.4 ps against the 4 ps margin); setup at SS (152.9
+ps) and hold at FF (6.9 ps, the design's worst being 6.1 ps) on the new
+paths in both modes; the taps' added delay (4.5 to 11.0 ps, at least 198 ps
+left); the frozen table against the change (sign-off's frozen check at 0
+changes, the wire check's cells, pins, supply and other nets unchanged);
+and the stage on the grade's layout. It did not run a whole sign-off, flat
+timing, the clock checks or the decks; those ran in ``make signoff`` (run
+record release-1.7).
 
 R32 to R39 hold for the 1.25 GHz grade of release 1.5: its clock checks
 read OpenROAD's extraction and passed at every pin, mode and corner at 57

@@ -268,14 +268,18 @@ clocks at 10 ns and in phase.
      - where
      - clock
      - flops each
-   * - 0, 1, 2
+   * - 0, 1
      - top
      - ``clk_core``
-     - 1486
+     - 1504
+   * - 2
+     - top
+     - ``clk_core``
+     - 1505 (1504 up to release 1.6)
    * - 3
      - top
      - ``clk_cfg``
-     - 355
+     - 375
    * - ``4 + 2k``
      - tile ``k``, its chain 0
      - ``clk_core``
@@ -299,9 +303,15 @@ clocks at 10 ns and in phase.
   ``fjf_tile.scan_chains.txt``.
 
 A shift simulation passed a pattern through all 20 chains of the routed
-netlists (release-1.4). Since release 1.2 each chain runs leaf by leaf of
+netlists (release-1.7). Since release 1.2 each chain runs leaf by leaf of
 the clock tree, so its order differs from 1.1's, and the top's differs
-from 1.3's since its tree changed in 1.4; the chain files give it.
+from 1.3's since its tree changed in 1.4; the chain files give it. The
+lengths above are release 1.6's spare-cell layout and release 1.7's.
+Release 1.7's ECO puts its spare flop into chain 2 between
+``u_output.u_fifo_control.read_addr[4]`` and ``read_addr[5]``, so chain 2
+is one flop longer and, with one more inverting flop, its ``scan_out``
+shows the complement of what a release 1.6 pattern expects. Test patterns
+for release 1.7 must be made from its own chain file.
 
 Supply and power
 ----------------
@@ -606,9 +616,12 @@ keep-out and pins are release 1.4's.
   level's views in ``build/handoff/LEVEL``. After one comment line it has
   one row a spare: ``instance``, ``group``, ``master``, ``x_um`` and
   ``y_um`` (the lower-left corner in the level's own frame, in um),
-  ``orientation`` (as in DEF), ``inputs`` and ``outputs`` (``PIN=NET``
-  pairs, ``OPEN`` for an open pin). Every input but a flop's clock is on
-  its group's tie net ``GROUP_low``. The tile's places are in the tile's
+  ``orientation`` (as in DEF), ``state`` (``free``, or ``in use`` from
+  release 1.7), ``inputs`` and ``outputs`` (``PIN=NET`` pairs, ``OPEN``
+  for an open pin). Every input of a free spare but a flop's clock is on
+  its group's tie net ``GROUP_low``. A spare is in use when an input leaves
+  that net or an output drives a cell outside its group, and a tie cell
+  when it drives a spare in use. The tile's places are in the tile's
   own frame. The copies ``u_tile0`` to ``u_tile7`` stand at the top in the
   orientations R0, R0, MY, MY, R180, R180, MX and MX.
 - Metal-only ECOs. A fix that the spares serve changes signal wires and
@@ -635,9 +648,13 @@ which release it carries before the trigger relies on the bit.
   1.4's, which ``make pins-against-release`` checks against release 1.4's
   hand-off, as for release 1.6.
 - Layout. The change is a metal-only ECO on release 1.6's routed top (plan,
-  Metal-only ECOs). The top's base layers, placement and clock tree are
-  those of release 1.6, and the tile is unchanged. The top's GDS, netlist,
-  parasitics and timing views are written again from the ECO's layout.
+  Metal-only ECOs, and Trailer flag by metal-only ECO). The top's base
+  layers, placement and clock tree are those of release 1.6, and the tile
+  is unchanged. Eight spare cells of group ``spare_east_0_2`` are in use,
+  and the spare list marks them. The top's GDS, netlist, parasitics and
+  timing views are written again from the ECO's layout.
+- Scan. Chain 2 takes the ECO's spare flop and grows to 1505 flops (see
+  Scan above); its new order is in ``pyramid_fjf.scan_chains.txt``.
 - Figures. The release's timing, power and hand-off files with their sums
   will be in run record release-1.7.
 

@@ -1585,7 +1585,7 @@ the next flag and its QN is the flag itself:
 
 The buffer is there for hold. The jet FIFO's write data needs 50 ps of hold
 at FF, and the flop and the AO22 alone give it with 0.6 ps to spare, under
-the routed repair's 4 ps margin. Through the buffer the path holds by 6.2 ps
+the routed repair's 4 ps margin. Through the buffer the path holds by 6.9 ps
 (run record release-1.7). The recipe is ``eco/trailer_flag.tcl``: each
 signal that the change takes from the design, each spare role with the
 signals on its pins, and the design pin that takes a new signal. A signal
@@ -1600,8 +1600,13 @@ Group, nets and chain
 The stage (``flow/spare_eco.tcl``) takes the free group with the least
 wire to the signals and to the pin that it drives. For the jet FIFO's port
 that is ``spare_east_0_2``, east of the FIFO, 136 um in all against 335 um
-for the next one. The taps are 19 to 26 um from the group. The pins on the
-FIFO's west edge are reached over the macro.
+for the next one. The pins on the FIFO's west edge are reached over the
+macro. The taps are 19 to 26 um from the group, a little over the 20 um of
+Reach and pitch, and no BUFx4 stands at a tap, because every tap but the
+chain link's is taken from a buffer (BUFx2 or BUFx3) and not from a
+register. The added load costs the tapped drivers 4.5 to 11.0 ps at SS, and
+the worst path through a tapped net keeps 198 ps of setup (the write
+enable, into the jet FIFO's clock gate).
 
 The change cuts and joins nine nets of release 1.6 and adds eight:
 

@@ -18,7 +18,7 @@ set eco_signals {
 # Spare roles of one group and their pins. "zero" and "one" are the group's
 # tie cells, and every other name that no entry above gives is a new net.
 # The jet FIFO's write data needs 50 ps of hold at FF, which the flop and the
-# AND alone give with 0.6 ps to spare, so the group's buffer drives the pin.
+# AO22 alone give with 0.6 ps to spare, so the group's buffer drives the pin.
 set eco_gates {
   or0   {A seed_full B ring_full Y saturated}
   ao0   {A1 write A2 saturated B1 flag B2 flag Y flag_set}

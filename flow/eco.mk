@@ -22,7 +22,7 @@ FROZEN_TOP := $(BUILD)/pyramid_fjf
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
 ECO_TARGETS := eco-src bench-eco synth-eco eco-top final-eco signoff-run-eco eco-checks eco-checks-fail \
   clock-check-eco scan-flush-eco slvt-share-eco keepout-eco xcheck-eco-rtl xcheck-eco-synth \
-  xcheck-eco-final flat-timing-eco eco-wires spares-eco eq-final-eco eq-eco-fails
+  xcheck-eco-final flat-timing-eco eco-wires spares-eco eq-final-eco eq-eco-fails eco-masks
 .PHONY: $(ECO_TARGETS)
 $(ECO_TARGETS):
 	@$(ROUTED_MAKE) $@
@@ -184,20 +184,29 @@ eq-eco-fails: $(ECO_BUILD)/final.v $(ECO_SRC)/applied.ok
 	@echo "the ECO's equivalence rejects a netlist that writes the flag into jet words, as it should"
 
 # The wire and spare checks must reject an ECO layout in which one wire of a
-# net outside the change moved by a track and one pin of a spare in use was
-# left open.
+# net outside the change moved by a track, an ECO net runs a jog on M1, and
+# one pin of a spare in use was left open.
 eco-checks-fail: $(ECO_BUILD)/final.def
 	@rm -rf $(OWN_CHECKS)/bad_eco && mkdir -p $(OWN_CHECKS)/bad_eco
-	@$(PYTHON) scripts/plant_fault.py eco-wire-moved-spare-open $(ECO_BUILD)/final.def $(OWN_CHECKS)/bad_eco/final.def
+	@$(PYTHON) scripts/plant_fault.py eco-wire-moved-m1-jog-spare-open $(ECO_BUILD)/final.def $(OWN_CHECKS)/bad_eco/final.def
 	@if $(PYTHON) scripts/eco_wires.py --start $(FROZEN_TOP)/final.def --eco $(OWN_CHECKS)/bad_eco/final.def \
 	  > $(OWN_CHECKS)/bad_eco/wires.log 2>&1; then \
 	  cat $(OWN_CHECKS)/bad_eco/wires.log; echo "wire check passed a moved wire"; exit 1; fi
 	@grep -h '^FAIL every net whose pins stayed' $(OWN_CHECKS)/bad_eco/wires.log
+	@grep -h '^FAIL no wire or patch of the ECO on M1' $(OWN_CHECKS)/bad_eco/wires.log
 	@if $(call check_spares,pyramid_fjf,$(OWN_CHECKS)/bad_eco/final.def,--final --in-use $(ECO_BUILD)/spares_in_use.txt) \
 	  > $(OWN_CHECKS)/bad_eco/spares.log 2>&1; then \
 	  cat $(OWN_CHECKS)/bad_eco/spares.log; echo "spare check passed an open pin of a spare in use"; exit 1; fi
 	@grep -h '^FAIL .*spares in use' $(OWN_CHECKS)/bad_eco/spares.log
-	@echo "the ECO's wire and spare checks reject a moved wire and an open spare pin, as they should"
+	@echo "the ECO's wire and spare checks reject a moved wire, an M1 jog and an open spare pin, as they should"
+
+# A grade's ECO against its base's: whether one set of masks from V1 up
+# serves both bins (a report, not a check).
+eco-masks: $(ECO_BUILD)/final.def scripts/eco_wires.py
+	@test -n "$(GRADE)" || { echo "eco-masks: set GRADE to a speed grade"; exit 1; }
+	@$(GRADE_BASE_MAKE) final-eco
+	@$(PYTHON) scripts/eco_wires.py --masks --start $(GRADE_BASE_BUILD)/pyramid_fjf_eco/final.def \
+	  --eco $(ECO_BUILD)/final.def | tee $(ECO_BUILD)/eco_masks.txt
 
 # The own checks on the ECO layout, one after the other.
 eco-checks: eco-wires spares-eco eq-final-eco clock-check-eco scan-flush-eco slvt-share-eco keepout-eco \

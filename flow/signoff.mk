@@ -192,7 +192,7 @@ SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signo
   xcheck-rtl:xcheck-rtl,xcheck-eco-rtl xcheck-synth:xcheck-synth,xcheck-eco-synth \
   xcheck-final:xcheck-final,xcheck-eco-final \
   flat-timing:$(FLAT_TIMING_TARGET),flat-timing-eco cell-count:cell-count read-views:views,read-views \
-  $(if $(GRADE),pins-against-base:pins-against-base)
+  $(if $(GRADE),pins-against-base:pins-against-base eco-masks:eco-masks)
 
 .PHONY: signoff
 signoff:

@@ -33,8 +33,8 @@ def split_net(entry):
 
 
 def wire_figures(routing, dbu):
-    """Wire length in um by layer and vias by their lower layer."""
-    length, vias = Counter(), Counter()
+    """Wire length in um by layer, vias by their lower layer, and patches by layer."""
+    length, vias, patches = Counter(), Counter(), Counter()
     for path in re.split(r"\bNEW\b|\+\s*ROUTED\b|\+\s*FIXED\b|\+\s*COVER\b", routing):
         tokens = path.split()
         if not tokens:
@@ -46,13 +46,37 @@ def wire_figures(routing, dbu):
                 vias[layer] += 1
                 continue
             if match.group(0) == "RECT":
+                patches[layer] += 1
                 break
             x, y = match.group(1), match.group(2)
             point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)) if last else (int(x), int(y))
             if last:
                 length[layer] += (abs(point[0] - last[0]) + abs(point[1] - last[1])) / dbu
             last = point
-    return length, vias
+    return length, vias, patches
+
+
+def compare_masks(first_path, second_path):
+    """Whether two layouts share every wire, via and pin from V1 up."""
+    first_text, second_text = open(first_path).read(), open(second_path).read()
+    first = entries(section(first_text, "COMPONENTS"))
+    second = entries(section(second_text, "COMPONENTS"))
+    masters = sum(1 for name in first if name in second and first[name].split()[0] != second[name].split()[0])
+    places = sum(1 for name in first if name in second and first[name].split()[1:] != second[name].split()[1:])
+    print(f"eco masks: {len(first)} and {len(second)} cells, {masters} of another master, "
+          f"{places} placed otherwise, {len(set(first) ^ set(second))} in one layout only")
+    same = True
+    for name in ("PINS", "SPECIALNETS", "NETS"):
+        a, b = entries(section(first_text, name)), entries(section(second_text, name))
+        if name == "NETS":
+            a = {net: split_net(entry)[1] for net, entry in a.items()}
+            b = {net: split_net(entry)[1] for net, entry in b.items()}
+        differ = sorted(key for key in set(a) | set(b) if a.get(key) != b.get(key))
+        same = same and not differ
+        print(f"eco masks: {name.lower()}: {len(differ)} of {len(set(a) | set(b))} differ"
+              + (f", first {' '.join(differ[:5])}" if differ else ""))
+    print("eco masks: one set of masks from V1 up serves both" if same
+          else "eco masks: the layouts differ from V1 up")
 
 
 def main():
@@ -61,7 +85,13 @@ def main():
     parser.add_argument("--eco", required=True, help="final DEF of the ECO")
     parser.add_argument("--layers", default="M1 M2 M3 M4 M5 M6 M7",
                         help="layers that the ECO's signal wires may use")
+    parser.add_argument("--bottom", default="M1", help="layer of the cells' pins, on which the ECO lands vias only")
+    parser.add_argument("--masks", action="store_true",
+                        help="compare two layouts' wiring and pins only, cells aside, for one set of metal masks")
     arguments = parser.parse_args()
+    if arguments.masks:
+        compare_masks(arguments.start, arguments.eco)
+        return
     start_text = open(arguments.start).read()
     eco_text = open(arguments.eco).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", eco_text).group(1))
@@ -93,18 +123,24 @@ def main():
           + (f", not {' '.join(unrouted[:5])}" if unrouted else ""))
 
     allowed = set(arguments.layers.split())
-    old_length, old_vias, new_length, new_vias = Counter(), Counter(), Counter(), Counter()
+    old_length, old_vias, new_length, new_vias, new_patches = Counter(), Counter(), Counter(), Counter(), Counter()
     for net in rewired:
-        length, vias = wire_figures(before[net][1], dbu)
+        length, vias, _ = wire_figures(before[net][1], dbu)
         old_length.update(length)
         old_vias.update(vias)
     for net in rewired + new:
-        length, vias = wire_figures(after[net][1], dbu)
+        length, vias, patches = wire_figures(after[net][1], dbu)
         new_length.update(length)
         new_vias.update(vias)
-    outside = sorted(layer for layer in set(new_length) | set(new_vias) if layer not in allowed)
+        new_patches.update(patches)
+    outside = sorted(layer for layer in set(new_length) | set(new_vias) | set(new_patches) if layer not in allowed)
     check(not outside, f"the ECO's wires lie on {' '.join(sorted(allowed))}"
           + (f", not on {' '.join(outside)}" if outside else ""))
+    # The cells' own M1 stays as drawn: on M1 the ECO may only land a V1.
+    on_first = [layer for layer in (arguments.bottom,) if new_length[layer] > 0 or new_patches[layer] > 0]
+    check(not on_first, f"no wire or patch of the ECO on {arguments.bottom}, only vias up from it "
+          f"({new_vias[arguments.bottom]} vias)"
+          + (f", but {new_length[arguments.bottom]:.2f} um and {new_patches[arguments.bottom]} patches" if on_first else ""))
 
     print(f"eco wires: {len(rewired)} nets rewired, {len(new)} new, {len(rerouted) + len(new)} routed again or anew")
     print("eco wires: layer, wire um before and after, vias up from the layer before and after")
@@ -112,6 +148,7 @@ def main():
         print(f"eco wires: {layer} {old_length[layer]:.1f} {new_length[layer]:.1f} {old_vias[layer]} {new_vias[layer]}")
     print(f"eco wires: total {sum(old_length.values()):.1f} {sum(new_length.values()):.1f} "
           f"{sum(old_vias.values())} {sum(new_vias.values())}")
+    print("eco wires: patches by layer " + " ".join(f"{layer} {count}" for layer, count in sorted(new_patches.items())))
     for net in rewired + new:
         old = sum(wire_figures(before[net][1], dbu)[0].values()) if net in before else 0.0
         now = sum(wire_figures(after[net][1], dbu)[0].values())

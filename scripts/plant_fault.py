@@ -50,7 +50,7 @@ def spare_removed_input_open(text):
     return opened, count + 1 if count else 0
 
 
-def eco_wire_moved_spare_open(text):
+def eco_wire_moved_m1_jog_spare_open(text):
     nets = re.search(r"^NETS \d+ ;\n", text, re.M)
     if not nets:
         return text, 0
@@ -58,8 +58,13 @@ def eco_wire_moved_spare_open(text):
     if not wire:
         return text, 0
     text = text[:wire.start(1)] + str(int(wire.group(1)) + 36) + text[wire.end(1):]
+    jog = re.compile(r"NEW M1 \( (\d+) (\d+) \) VIA12").search(text, text.find("- eco_", nets.end()))
+    if not jog:
+        return text, 0
+    text = text[:jog.start()] + f"NEW M1 ( {jog.group(1)} {jog.group(2)} ) ( {int(jog.group(1)) + 54} * ) VIA12" \
+        + text[jog.end():]
     opened, count = re.subn(r"\( (spare_\S+_or0) A \)", "", text, count=1)
-    return opened, count + 1 if count else 0
+    return opened, count + 2 if count else 0
 
 
 def eco_flag_in_jet_words(text):
@@ -78,7 +83,7 @@ FAULTS = {
     "tile3-clock-from-port": tile3_clock_from_port,
     "jet-valid-unreset": jet_valid_unreset,
     "spare-removed-input-open": spare_removed_input_open,
-    "eco-wire-moved-spare-open": eco_wire_moved_spare_open,
+    "eco-wire-moved-m1-jog-spare-open": eco_wire_moved_m1_jog_spare_open,
     "eco-flag-in-jet-words": eco_flag_in_jet_words,
 }
 

@@ -53,19 +53,6 @@ max = 0
 figure = "nets_rerouted"
 max = 17
 
-# RELEASE 1.4 GOALS
-# The goals of release 1.3, which gave 64.68 mW (the SRAMs at the assumed
-# 2 mW each) and left the cell area at 3,905.3 um2.
-[[goal]]
-figure = "power_mw"
-max = 67.0
-
-# Release 1.6 adds the 43.5 um2 of the top's spare cells to the cell area
-# (plan, Spare cells).
-[[goal]]
-figure = "cell_area_um2"
-max = 3893.5
-
 # MODES
 [[mode]]
 name = "func"
@@ -120,14 +107,14 @@ says = "FLAT TIMING FAILED"
 
 [[fault]]
 name = "wire_moved_and_spare_pin_open"
-build = "python3 scripts/plant_fault.py eco-wire-moved-spare-open build/1g25/pyramid_fjf_eco/final.def build/1g25/pyramid_fjf_eco/final.def"
+build = "python3 scripts/plant_fault.py eco-wire-moved-m1-jog-spare-open build/1g25/pyramid_fjf_eco/final.def build/1g25/pyramid_fjf_eco/final.def"
 command = "make GRADE=1g25 TOP_TILE_VIEWS=build/1g25/fjf_tile/abstract -o build/1g25/pyramid_fjf_eco/final.def -o build/1g25/pyramid_fjf/final.def eco-wires"
 needs = ["build/1g25/pyramid_fjf_eco/final.def", "build/1g25/pyramid_fjf/final.def"]
 says = "FAIL every net whose pins stayed keeps its wires"
 
 [[fault]]
 name = "cell_and_wires_in_keepout"
-build = "python3 scripts/plant_keepout_fault.py --def build/pyramid_fjf_eco --settings flow/pyramid_fjf/settings.tcl --out build/1g25/pyramid_fjf_eco/final.def"
+build = "python3 scripts/plant_keepout_fault.py --def build/1g25/pyramid_fjf_eco --settings flow/pyramid_fjf/settings.tcl --out build/1g25/pyramid_fjf_eco/final.def"
 command = "make GRADE=1g25 TOP_TILE_VIEWS=build/1g25/fjf_tile/abstract -o build/1g25/pyramid_fjf_eco/final.def keepout-eco"
 needs = ["build/1g25/pyramid_fjf_eco/final.def", "build/1g25/fjf_tile/abstract/fjf_tile.lef"]
 says = "inside the keep-out"

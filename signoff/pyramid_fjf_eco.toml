@@ -118,7 +118,7 @@ says = "FLAT TIMING FAILED"
 
 [[fault]]
 name = "wire_moved_and_spare_pin_open"
-build = "python3 scripts/plant_fault.py eco-wire-moved-spare-open build/pyramid_fjf_eco/final.def build/pyramid_fjf_eco/final.def"
+build = "python3 scripts/plant_fault.py eco-wire-moved-m1-jog-spare-open build/pyramid_fjf_eco/final.def build/pyramid_fjf_eco/final.def"
 command = "make TOP_TILE_VIEWS=build/fjf_tile/abstract -o build/pyramid_fjf_eco/final.def -o build/pyramid_fjf/final.def eco-wires"
 needs = ["build/pyramid_fjf_eco/final.def", "build/pyramid_fjf/final.def"]
 says = "FAIL every net whose pins stayed keeps its wires"
