@@ -602,11 +602,15 @@ build.
      - ``eq-final-eco`` (EQUIVALENT), ``eq-eco-fails``
    * - R60
      - 1.7 ECO. On the grade's layout, whose wires equal the main design's,
-       the router's timing-driven choices took 6 of the 17 nets elsewhere, so
-       the two bins needed different metal masks.
+       the router took 6 of the 17 nets of the change elsewhere, so the two
+       bins do not share their metal masks from V1 up.
      - medium
-     - The change is routed without timing.
-     - ``eco-masks`` in ``make signoff-1g25``
+     - Not fixed. Routed without timing, 16 of the 17 nets agreed, and the
+       scan-enable net still differed by one via beside cells of the other
+       flavour, at a cost of 3.5 ps (grade) and 3.8 ps (main design) of
+       setup at SS. The change keeps the router's timing-driven routes, and
+       each bin has its own masks for those 6 nets.
+     - ``eco-masks`` in ``make signoff-1g25``; run record release-1.7
 
 Status
 ------

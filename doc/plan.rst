@@ -1655,7 +1655,15 @@ are the ECO's, and its pins are release 1.6's.
 
 The grade ``1g25`` takes the same recipe by the same stage on its own
 layout of release 1.6, under its own constraints
-(``signoff/pyramid_fjf_1g25_eco.toml``), in ``make signoff-1g25``.
+(``signoff/pyramid_fjf_1g25_eco.toml``), in ``make signoff-1g25``. It
+takes the same group, spares, taps and chain link. Release 1.6's wires are
+the same in both bins, but the router places the change's wires by the
+paths' slack, which differs at 1.25 GHz, and 6 of its 17 nets take other
+routes in the grade (``make GRADE=1g25 eco-masks``). A try without timing
+brought that down to one net, the scan enable, which still differed by one
+via beside cells of the other flavour, and cost 3.5 to 3.8 ps of setup at
+SS at both levels, so the routes stay timing-driven and each bin keeps its
+own metal masks for those nets.
 
 Speed grade 1.25 GHz
 --------------------

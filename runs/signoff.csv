@@ -57,15 +57,15 @@ pyramid_fjf_1g25,timed_endpoints,25300
 pyramid_fjf_1g25,wire_length_um,571098
 pyramid_fjf_eco,bench_event_cycles,399
 pyramid_fjf_eco,bench_nostall_event_cycles,324
-pyramid_fjf_eco,cell_area_um2,4263.03
+pyramid_fjf_eco,cell_area_um2,3883.11
 pyramid_fjf_eco,core_area_um2,101617
 pyramid_fjf_eco,die_area_um2,103007
 pyramid_fjf_eco,excepted_endpoints,0
 pyramid_fjf_eco,exceptions,2
-pyramid_fjf_eco,hold_slack_ns,0.011215
+pyramid_fjf_eco,hold_slack_ns,0.006116
 pyramid_fjf_eco,period_ns,0.8889
-pyramid_fjf_eco,power_mw,124.535
-pyramid_fjf_eco,setup_slack_ns,0.025193
-pyramid_fjf_eco,synth_cells,16360
-pyramid_fjf_eco,timed_endpoints,25286
-pyramid_fjf_eco,wire_length_um,653552
+pyramid_fjf_eco,power_mw,65.28
+pyramid_fjf_eco,setup_slack_ns,0.040992
+pyramid_fjf_eco,synth_cells,16129
+pyramid_fjf_eco,timed_endpoints,25306
+pyramid_fjf_eco,wire_length_um,571295
