@@ -225,10 +225,22 @@ endif
 ifneq ($(TOP_TILE_VIEWS),$(BUILD)/fjf_tile/abstract)
 .PHONY: pictures-eco
 pictures-eco:
-	@$(ROUTED_MAKE) doc/images/pyramid_fjf_eco_routed.png
+	@$(ROUTED_MAKE) doc/images/pyramid_fjf_eco_routed.png doc/images/pyramid_fjf_eco_change.png
 else
-doc/images/pyramid_fjf_eco_routed.png: export RESULT_DIR := $(ECO_BUILD)
-doc/images/pyramid_fjf_eco_routed.png: export MACRO_LEFS := $(pyramid_fjf_MACRO_LEFS)
+doc/images/pyramid_fjf_eco_routed.png doc/images/pyramid_fjf_eco_change.png: export RESULT_DIR := $(ECO_BUILD)
+doc/images/pyramid_fjf_eco_routed.png doc/images/pyramid_fjf_eco_change.png: export MACRO_LEFS := $(pyramid_fjf_MACRO_LEFS)
+
+# The change up close: the jet FIFO, the spare group east of it and the new
+# nets, highlighted with the spares in use and the supply left out. Only
+# OpenROAD's GUI draws a highlight, offscreen here.
+ECO_PICTURE_AREA := 280 110 350 200
+doc/images/pyramid_fjf_eco_change.png: $(ECO_BUILD)/final.def flow/picture.tcl
+	@mkdir -p doc/images
+	@echo "picture: $@"
+	@$(call run_logged,$(ECO_BUILD)/logs/picture_change.log,QT_QPA_PLATFORM=offscreen \
+	  PICTURE=$@ PICTURE_DEF=final.def PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  PICTURE_HIGHLIGHT="eco_* $$(cut -d' ' -f1 $(ECO_BUILD)/spares_in_use.txt | sort -u | tr '\n' ' ')" \
+	  openroad -no_splash -gui -exit flow/picture.tcl)
 endif
 
 .PHONY: clean-eco
