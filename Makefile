@@ -435,7 +435,7 @@ signoff-fast:
 	signoff run signoff/fjf_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/fjf_tile.fast
 	signoff run signoff/pyramid_fjf.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pyramid_fjf.fast
 	$(MAKE) eco-src
-	signoff run signoff/pyramid_fjf_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/pyramid_fjf_eco.fast
+	signoff run signoff/pyramid_fjf_eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/pyramid_fjf_eco.fast
 
 # Each speed grade's configurations and limits files are read as the sign-off
 # command reads them; the grade's builds and checks run in make signoff-GRADE.

@@ -55,6 +55,20 @@ pyramid_fjf_1g25,setup_slack_ns,0.013747
 pyramid_fjf_1g25,synth_cells,16248
 pyramid_fjf_1g25,timed_endpoints,25300
 pyramid_fjf_1g25,wire_length_um,571098
+pyramid_fjf_1g25_eco,bench_event_cycles,399
+pyramid_fjf_1g25_eco,bench_nostall_event_cycles,324
+pyramid_fjf_1g25_eco,cell_area_um2,3883.11
+pyramid_fjf_1g25_eco,core_area_um2,101617
+pyramid_fjf_1g25_eco,die_area_um2,103007
+pyramid_fjf_1g25_eco,excepted_endpoints,0
+pyramid_fjf_1g25_eco,exceptions,2
+pyramid_fjf_1g25_eco,hold_slack_ns,0.006116
+pyramid_fjf_1g25_eco,period_ns,0.8
+pyramid_fjf_1g25_eco,power_mw,72.0441
+pyramid_fjf_1g25_eco,setup_slack_ns,0.01513
+pyramid_fjf_1g25_eco,synth_cells,16216
+pyramid_fjf_1g25_eco,timed_endpoints,25306
+pyramid_fjf_1g25_eco,wire_length_um,571294
 pyramid_fjf_eco,bench_event_cycles,399
 pyramid_fjf_eco,bench_nostall_event_cycles,324
 pyramid_fjf_eco,cell_area_um2,3883.11
