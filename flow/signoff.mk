@@ -182,7 +182,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_run_rules,$(level))))
 # fails at the end if any did. Only SIGNOFF PASS counts as passed.
 FLAT_TIMING_TARGET ?= flat-timing-top
 SIGNOFF_STEPS := clean:clean build-tile:final-tile,views-tile signoff-tile:signoff-run-tile \
-  build-top:final-top signoff-top:signoff-run-top build-eco:final-eco,views-top signoff-eco:signoff-run-eco \
+  build-top:final-top signoff-top:signoff-run-top build-eco:synth-eco,final-eco,views-top signoff-eco:signoff-run-eco \
   clock-check-tile:clock-check-tile clock-check-top:clock-check-top clock-check-eco:clock-check-eco \
   scan-flush-tile:scan-flush-tile scan-flush-top:scan-flush-top scan-flush-eco:scan-flush-eco \
   slvt-share-tile:slvt-share-tile slvt-share-top:slvt-share-top slvt-share-eco:slvt-share-eco \
