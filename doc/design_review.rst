@@ -693,8 +693,12 @@ paths in both modes; the taps' added delay (4.5 to 11.0 ps, at least 198 ps
 left); the frozen table against the change (sign-off's frozen check at 0
 changes, the wire check's cells, pins, supply and other nets unchanged);
 and the stage on the grade's layout. It did not run a whole sign-off, flat
-timing, the clock checks or the decks; those ran in ``make signoff`` (run
-record release-1.7).
+timing, the clock checks or the decks; those ran in ``make signoff`` and
+``make signoff-1g25`` (run record release-1.7). R51 to R59 hold for release
+1.7 there: the patched bench and gatesim passed in the ECO's sign-off runs,
+both ECO configurations passed with their goals (0 cells added, 17 nets),
+``eq-final-eco`` and ``eq-eco-fails`` passed at both levels, and
+``eco-checks-fail`` saw the M1 jog. R60 stays open.
 
 R32 to R39 hold for the 1.25 GHz grade of release 1.5: its clock checks
 read OpenROAD's extraction and passed at every pin, mode and corner at 57

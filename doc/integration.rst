@@ -10,12 +10,15 @@ can read in the INFO register. The ports, word formats and registers are
 specified in the Pyramid-FJF interface note.
 
 Figures named with a run come from the records in ``runs/``. The delivered
-views are those of release 1.6 (record release-1.6): release 1.4's design,
-laid out again at both levels with spare cells for metal-only ECOs (Spare
-cells, below), with the same outline and keep-out as releases 1.0 to 1.4.
-Both LEFs are byte-equal to release 1.4's and 1.3's (Pins), so a chip that
-took those LEFs needs no new ones. The GDS, timing views, netlists and
-parasitics of both levels are new. The SRAMs are clocked only in the cycles that use them,
+views are those of release 1.7 (record release-1.7): release 1.6's tile,
+and release 1.6's top with the saturated jet flag added by a metal-only ECO
+(Saturated jet flag, below). Release 1.6 is release 1.4's design, laid out
+again at both levels with spare cells for metal-only ECOs (Spare cells,
+below), with the same outline and keep-out as releases 1.0 to 1.4. Both
+LEFs are byte-equal to release 1.4's and 1.3's (Pins), so a chip that took
+those LEFs needs no new ones. The top's GDS, timing views, netlist, scan
+chain file, spare list and parasitics are new in release 1.7; the tile's
+are those of release 1.6 but for the parasitics, now OpenROAD's. The SRAMs are clocked only in the cycles that use them,
 which changes nothing at the ports, and every clock pin inside sees at most
 60 ps of slew. Figures that no later release changed still name
 release-1.0 to release-1.3. Release 1.5 adds a faster bin of release 1.4,
@@ -655,8 +658,10 @@ which release it carries before the trigger relies on the bit.
   timing views are written again from the ECO's layout.
 - Scan. Chain 2 takes the ECO's spare flop and grows to 1505 flops (see
   Scan above); its new order is in ``pyramid_fjf.scan_chains.txt``.
-- Figures. The release's timing, power and hand-off files with their sums
-  will be in run record release-1.7.
+- Figures. Setup at the top is +41.0 ps and hold +6.1 ps, the flag's own
+  paths +152.9 ps and +6.9 ps, power 65.28 mW and the flat figures within
+  0.5 ps of release 1.6's. Run record release-1.7 gives them all and the
+  hand-off files with their sums.
 
 Open items and known limitations
 --------------------------------

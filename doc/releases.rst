@@ -8,6 +8,36 @@ release. Here we keep what each release changed and what its release runs
 gave, newest first. The full results, the hand-off files and their SHA-256
 sums are in each release's run record.
 
+Release 1.7: trailer flag by metal-only ECO
+-------------------------------------------
+
+Release 1.7 sets trailer bit 62 when any jet word of the event has a
+saturated seed or ring sum (interface note, Saturated jet flag), for the
+chip's trigger. It is a metal-only ECO on release 1.6's routed top (plan,
+Trailer flag by metal-only ECO); the tile and release 1.6's top are
+unchanged and signed off in the same runs.
+
+- The RTL, model, case and testbench changes are patches in ``eco/``,
+  applied to a copy, since those files stay locked. The patched bench checks
+  bit 62 of every trailer in every run, and its ``saturation`` run covers a
+  flag set by a seed sum alone, a ring sum alone and the last jet, cleared
+  after a core reset, under long backpressure.
+- The flag takes eight cells of one spare group beside the jet FIFO
+  (``spare_east_0_2``): a scan flop, OR2, two AO22, two NAND2, AND2 and
+  BUFx4, taking the FIFO's write port and the core reset. The stage maps a
+  written recipe onto the nearest free group, cuts and joins nine nets,
+  adds eight, links the flop into chain 2 (now 1505 flops) and routes only
+  those 17 nets; no cell is added, moved or resized, and every other wire
+  stays. The ECO's netlist is proved equal to the patched RTL.
+- The hand-off SPEFs of both levels are now OpenROAD's extraction, as
+  sign-off's, one file for each corner.
+- Figures, against release 1.6 (run record release-1.7): setup at the top
+  +41.0 ps (release 1.6: +39.2 ps), hold +6.1 ps unchanged, new paths +152.9 ps setup and +6.9 ps
+  hold, flat figures within 0.5 ps, power 65.28 mW unchanged; the grade's ECO
+  setup +15.1 ps (+13.7 ps) and 72.04 mW.
+- Open: the two bins differ in 6 of the change's 17 nets (review row R60),
+  and R42, R44 and part of R45 stay open from release 1.6.
+
 Release 1.6: spare cells
 ------------------------
 

@@ -598,3 +598,35 @@ the design area with the tower buffer.
      -
      - 0
      - 53673
+   * - `release-1.7 <release-1.7.rst>`_ (tile)
+     - sign-off
+     - 73.2
+     - 0
+     - 10.6
+     - 551
+     - 0
+     - 3416
+   * - release-1.7 (ECO top)
+     - sign-off
+     - 41.0
+     - 0
+     - 6.1
+     - 1
+     - 0
+     - 53673
+   * - release-1.7 (tile 1g25)
+     - sign-off
+     - 15.9
+     - 0
+     - 11.0
+     -
+     - 0
+     - 3416
+   * - release-1.7 (ECO top 1g25)
+     - sign-off
+     - 15.1
+     - 0
+     - 6.1
+     -
+     - 0
+     - 53673
