@@ -141,8 +141,8 @@ build.
        registers on port paths.
      - medium
      - The stall budget counts the early clock. The tile's sign-off
-       configuration lists the gates as registers clocked apart, with that
-       reason.
+       configuration lists no registers clocked apart, and its clock check
+       passes without them.
      - sign-off clocks at the tile, ``clock-check-tile``,
        ``flat-timing-top``
    * - R12

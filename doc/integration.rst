@@ -409,7 +409,11 @@ tile, ``build/handoff/fjf_tile``.
    * - ``pyramid_fjf.func.sdc``, ``pyramid_fjf.shift.sdc``
      - the block's constraints of each mode. They source the sign-off
        command's ``sdc.tcl`` for ``at_mean_arrival``, which sets the port
-       budgets against the mean register clock arrival
+       budgets against the mean register clock arrival. The func file holds
+       ``scan_en`` at 0 by case analysis only when ``SIGNOFF_MODE`` (a Tcl
+       or environment variable) is set. As delivered, without it, a chip's
+       timing run gets the multicycle branch: paths from ``scan_en`` have
+       two cycles for setup
    * - ``fjf_tile.*``
      - the same views of the tile, as the top was built on them
 
@@ -521,10 +525,13 @@ and logs the skip counts. A set bit 2 means that every event since the
 drift has mixed the two sides of different crossings, and DRIFT says how far
 and which way the links are apart. The block does not bring the sides back
 itself. Software clears run, waits for STATUS to show idle, has the links
-brought back in step (for example by dropping ``DRIFT`` events on the side
-ahead at its deserializer), writes STEP_CLEAR with bits 0 and 1 set, and sets
-run again. A core reset alone does not help, because the first pairing after
-it takes the sides as in step wherever they are. Events paired while bit 2
+brought back in step, for example by dropping ``DRIFT`` events on the side
+behind (side B when DRIFT is positive) at its deserializer, writes
+STEP_CLEAR with bits 0 and 1 set, and sets run again. A link may have
+delivered the first two words of one event when STATUS shows idle (interface
+note, "Settings while events run"). A core reset alone does not help,
+because the first pairing after it takes the sides as in step wherever they
+are. Events paired while bit 2
 was set should be marked bad by the chip, since the jet words carry no sign.
 
 The sign rests on the flags that the block takes: a drift that a start flag

@@ -152,11 +152,11 @@ and its slots 2 to 5 are ignored.
      - tower in slot ``i`` (0 to 5), 10-bit unsigned, 0.5 GeV a count, 1023
        saturated
 
-The tag of word 0 is the tag of the side event. A side event is whole when
-it has a start flag on word 0, a last flag on word 85 and neither flag on
-any other word. The two sides start an event together, once both start words
-are waiting, their tags are equal and the next buffer half is free. Each
-drop below adds one to MALFORMED:
+The tag of word 0 is the tag of the side event. A side event is whole when it
+has a start flag on word 0, a last flag on word 85 and neither flag on any
+other word. A last flag on a start word is ignored. The two sides start an
+event together, once both start words are waiting, their tags are equal and
+the next buffer half is free. Each drop below adds one to MALFORMED:
 
 - a last flag before word 85, or none on word 85, on either side drops the
   event on both sides,
@@ -315,10 +315,11 @@ write returns the cleared values, except for pulses of later cycles.
 
 Software brings sides out of step back as follows. It clears run, waits for
 STATUS to show idle, has the chip bring the two links back in step, writes
-STEP_CLEAR with bits 0 and 1 set, and sets run again. Bit 2 and DRIFT then
-show any new drift from the next judged pairing on. A core reset alone does
-not help, since the first pairing after it takes the sides as in step
-wherever they are.
+STEP_CLEAR with bits 0 and 1 set, and sets run again. A link may have
+delivered the first two words of one event when STATUS shows idle (see
+Settings while events run). Bit 2 and DRIFT then show any new drift from the
+next judged pairing on. A core reset alone does not help, since the first
+pairing after it takes the sides as in step wherever they are.
 
 Jet word
 ~~~~~~~~
@@ -550,8 +551,10 @@ above ``ENTRIES``) adds nothing, and the sum's flag is set if any tower it
 adds is 1023. Pass 2 marks a candidate when ``list_core`` is set, the seed
 sum is at least ``threshold``, and for each compare slot ``j`` that is not
 empty the seed sum is greater than the neighbour's sum (``list_tie[j]`` set)
-or greater than or equal to it (``list_tie[j]`` clear). Flags take no part
-in comparisons. The threshold used is the one taken into L3 with the list
+or greater than or equal to it (``list_tie[j]`` clear). A compare slot that
+names a row at or above the event's row count compares with the sum that
+pass 1 last wrote there, unknown after power-up. Flags take no part in
+comparisons. The threshold used is the one taken into L3 with the list
 word.
 
 Bank load
@@ -625,7 +628,8 @@ and address bits 1:0 are ignored.
      - STATUS
      - RO
      -
-     - bit 0 idle (feeders and sequencer idle, both buffer halves empty), bit
+     - bit 0 idle (no event paired and unfinished, both buffer halves empty,
+       nothing in the sequencer), bit
        1 core in reset. In 1.1, bit 2 out of step (sides were paired out of
        step, until cleared through STEP_CLEAR) and bits 13:8 DRIFT (signed,
        see Tower word).
@@ -702,10 +706,12 @@ wrap.
 
 An access ends with SLVERR and changes nothing when:
 
-- the address is not in the map above (a read then returns 0),
+- the address is not in the map above,
 - a write goes to a read-only register,
 - a write would leave ROW_COUNT at 0 or above ``ENTRIES``,
 - a list window access is refused, as below.
+
+A read that ends with SLVERR returns 0.
 
 List window
 ~~~~~~~~~~~
@@ -717,7 +723,8 @@ Addresses 0x400 to 0xFFF are the list window. Bits 11:10 select list SRAM
   SRAM, so it always ends with OKAY. There is one staging register for the
   whole window.
 - A write of the upper half writes ``{upper, staging}`` to the addressed row.
-  It must carry all four strobes, or it ends with SLVERR.
+  It must carry all four strobes, or it ends with SLVERR. An upper-half
+  write leaves the staging register as it is.
 - A read returns the addressed half of the SRAM word, with one SRAM read for
   each half.
 
@@ -749,7 +756,9 @@ When requests meet
        access. If a half completes while a window access waits, the order is
        free. The access either ends before the event's first list read or
        ends with SLVERR.
-   * - AXI read and write arriving in one cycle, same register
+   * - AXI read and write arriving in one cycle (the read's address and the
+       later of the write's address and data taken on one ``clk_cfg`` edge),
+       same register or list window word
      - The write is served first. The read returns the new value.
    * - AXI read and write arriving in one cycle, other addresses
      - The write is served first. Both complete.
@@ -772,8 +781,9 @@ When requests meet
 Settings while events run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An event starts in the tiles when the sequencer issues its first pass-1 row,
-and it takes THRESHOLD and ROW_COUNT in that cycle for both of its sides. A
+An event starts in the tiles when the sequencer issues its first pass-1 row
+(the cycle before that row enters L0, three cycles before it is at L2), and
+it takes THRESHOLD and ROW_COUNT in that cycle for both of its sides. A
 register changes on the ``clk_cfg`` edge that offers the write's response,
 so an event that starts in or after the first cycle of the response takes the
 new value, and an event that started before keeps the old one.
@@ -784,12 +794,15 @@ time, so a change while events are taken can give one event a map that
 mixes old and new slots, or sides with different maps. Software changes the
 halo map only while STATUS shows idle with run clear.
 
-A write that sets run lets the feeders take the next start word on each
-side. A write that clears run stops them at the next event boundary, with
-ready low ahead of the start word. Events already buffered are processed,
-and STATUS shows idle once both halves are empty and the sequencer has
-issued the last row. The last event's jet words may still be on their way to
-``jet_data`` then.
+A write that sets run lets the feeders take the next start word on each side.
+With run clear a side takes no word at an event boundary, and a core reset
+leaves it at one. Ready follows a write that clears run from the second
+``clk_core`` cycle of its response, so a side can then hold the start word and
+the next word of one unpaired event, which pairs first when run is set again.
+Events already buffered are processed, and STATUS shows idle once no event is
+paired and unfinished, both halves are empty and the sequencer has issued the
+last row. The last event's jet words may still be on their way to ``jet_data``
+then.
 
 Resets at the ports
 -------------------

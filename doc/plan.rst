@@ -100,12 +100,14 @@ review table lists them as R12 to R15):
   can't then overwrite an event that still waits for its other side. Since
   both sides start an event together, the two flags of a half are set and
   cleared on the same edges, and the RTL keeps them as one flag a half.
-- **Run at event boundaries.** The feeders take a new event only while run is
-  set, and they stop at an event boundary with ready low ahead of the start
-  word. After run is cleared, the events already buffered are processed.
-- **Idle.** The block reports idle (STATUS bit 0) only when no event is partly
-  taken, both buffer halves are empty and the sequencer has nothing in flight.
-  Idle opens the list window and makes a change of the halo map safe.
+- **Run at event boundaries.** The feeders pair a new event only while run is
+  set. Ready follows a run clear from the second ``clk_core`` cycle of its
+  response, so a side can then hold the start word and the next word of one
+  unpaired event, which pairs first when run is set again. After run is
+  cleared, the events already buffered are processed.
+- **Idle.** The block reports idle (STATUS bit 0) when no event is paired and
+  unfinished, both buffer halves are empty and the sequencer has nothing in
+  flight. Idle opens the list window and makes a change of the halo map safe.
 
 Each side takes the halo map as the first buffer word of its event is
 formed, a few cycles after its start word, and keeps it for that event.
@@ -451,10 +453,10 @@ measured on the routed tile.
 The gates on the stall path sit ahead of their flops in the clock tree, so
 their clock pins see the edge about 80 ps before the flops do. That early
 clock is counted above. It lies outside the window in which sign-off keeps
-registers on port paths (5% of the period, 44 ps), so the tile's sign-off
-configuration lists these gates as registers clocked apart. The path figure
-is an estimate until flat timing of the routed top measures it for each of
-the eight instances at SS and FF.
+registers on port paths (5% of the period, 44 ps). The tile's sign-off
+configuration lists no registers clocked apart, and its clock check passes
+without them. The path figure is an estimate until flat timing of the routed
+top measures it for each of the eight instances at SS and FF.
 
 Floorplan
 ---------
